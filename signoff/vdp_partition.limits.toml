@@ -19,3 +19,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline fixed at RTL freeze: 1016.64 x 1697.22 um, 52% utilization of the rows that the SRAMs leave
+[[goal]]
+figure = "die_area_um2"
+min = 1725461
+max = 1725462

@@ -77,3 +77,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_refresh_cycles"
 max = 4096
+
+# Outline fixed at RTL freeze: 4155.84 x 2077.92 um, 2:1, from the partitions at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 8635502
+max = 8635504
