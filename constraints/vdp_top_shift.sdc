@@ -27,16 +27,12 @@ set_timing_derate -late 1.05 -net_delay
 
 # Scan chains and functional ports, scan_clk
 # Ports keep 40% of the scan period each way, the tester's own budget.
+# rst_n is one of them: test_mode bypasses every reset synchronizer, so the tester drives it on
+# scan_clk like any scan input, and every reset pin gets recovery and removal against scan_clk.
 set scan [at_mean_arrival scan_clk]
-set scan_inputs [get_ports {scan_in[*] bf_valid bf_emission bf_gate bf_data[*] apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] spectrum_ready pm_stop_req}]
+set scan_inputs [get_ports {scan_in[*] rst_n bf_valid bf_emission bf_gate bf_data[*] apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] spectrum_ready pm_stop_req}]
 set scan_outputs [get_ports {scan_out[*] apb_prdata[*] apb_pready apb_pslverr spectrum_valid spectrum_first spectrum_last spectrum_data[*] pm_stop_ack}]
 set_input_delay {*}$scan -max 16.0 $scan_inputs
 set_input_delay {*}$scan -min 0.0 $scan_inputs
 set_output_delay {*}$scan -max 16.0 $scan_outputs
 set_output_delay {*}$scan -min 0.0 $scan_outputs
-
-# Chip reset
-# Bound rst_n to every flop, since test_mode bypasses the synchronizers and the tester releases it while scan_clk is stopped.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
-# Drop the removal check on rst_n, since no scan_clk edge comes near its release.
-set_false_path -hold -from [get_ports rst_n]

@@ -16,6 +16,7 @@ module vdp_gate_fifo
   input  logic                   read_rst_n,
   input  logic                   read,
   output logic                   read_valid,
+  output logic                   read_empty,
   output logic [ENTRY_WIDTH-1:0] read_entry,
   output logic                   read_restart
 );
@@ -156,6 +157,9 @@ module vdp_gate_fifo
   // A clk_bf reset drops the old entries: the read pointer follows the cleared write pointer
   assign read_blocked = read_restart | clear_request | clear_acknowledge_seen;
   assign read_valid = ~read_blocked & (read_gray != write_gray_seen);
+  // Empty as the read side sees it; entries written in the last few clk_dsp cycles are not yet
+  // counted (the pointer synchronizer), which the stop handshake's bound allows for
+  assign read_empty = read_gray == write_gray_seen;
   assign read_entry = storage[read_binary[ADDRESS_WIDTH-1:0]];
   assign read_next = read_binary + 1'b1;
 

@@ -22,6 +22,7 @@ module vdp_output_queue
 
   input  logic         pm_stop_req,
   output logic         pm_stop_ack,
+  input  logic         fifo_empty,
   output logic         freeze,
   output logic         record_sent
 );
@@ -33,6 +34,8 @@ module vdp_output_queue
 
   // Synchronize the stop request
   logic stop;
+  logic hold;
+  logic stopping;
 
   vdp_sync #(
     .WIDTH  (1),
@@ -50,6 +53,11 @@ module vdp_output_queue
   logic run;
 
   assign run = !freeze;
+
+  // A request is taken only while the gate FIFO reads empty on the read side, so that a stop of
+  // the longest allowed length, from an empty FIFO, cannot overflow it; once taken it stays taken
+  // until the request falls. From then on no new beat is shown.
+  assign hold = stop && (stopping || fifo_empty);
 
   // Round-robin choice of the next lane
   logic                    busy;
@@ -187,16 +195,17 @@ module vdp_output_queue
 
   // Output stage and its skid entry
   // spectrum_ready arrives late in the cycle, so it drives only the output register enables and
-  // the skid flag. The FIFO sees only registered state (skid_valid and stop).
+  // the skid flag. The FIFO sees only registered state (skid_valid, stop, stopping) and the gate
+  // FIFO's empty flag.
   logic                 skid_valid;
   logic [WORD_BITS-1:0] skid_word;
   logic [WORD_BITS-1:0] output_word;
   logic                 output_next;
   logic                 output_load;
 
-  assign pop = fifo_valid && !skid_valid && !stop;
+  assign pop = fifo_valid && !skid_valid && !hold;
   assign output_word = skid_valid ? skid_word : head_word;
-  assign output_next = !stop && (skid_valid || pop);
+  assign output_next = !hold && (skid_valid || pop);
   assign output_load = spectrum_ready || !spectrum_valid;
 
   always_ff @(posedge clk_dsp or negedge rst_n) begin
@@ -212,7 +221,7 @@ module vdp_output_queue
         spectrum_last <= output_next && output_word[WORD_BITS-2];
       end
       if (skid_valid) begin
-        skid_valid <= !(output_load && !stop);
+        skid_valid <= !(output_load && !hold);
       end else begin
         skid_valid <= pop && !output_load;
       end
@@ -228,14 +237,17 @@ module vdp_output_queue
     end
   end
 
-  // Stop handshake
+  // Stop handshake: freeze once the port shows nothing and the gate FIFO still reads empty; a
+  // frozen read side keeps its empty flag, so the freeze holds until the request falls
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
+      stopping <= 1'b0;
       freeze <= 1'b0;
       pm_stop_ack <= 1'b0;
       record_sent <= 1'b0;
     end else begin
-      freeze <= stop && !spectrum_valid;
+      stopping <= hold;
+      freeze <= hold && !spectrum_valid && (freeze || fifo_empty);
       pm_stop_ack <= stop && freeze;
       record_sent <= pop && head_word[WORD_BITS-2];
     end

@@ -65,6 +65,7 @@ module vdp_top
   logic                   restart_acknowledge;
   logic                   fifo_read;
   logic                   fifo_valid;
+  logic                   fifo_empty;
   logic [ENTRY_WIDTH-1:0] fifo_read_entry;
   logic                   restart_seen;
   logic [15:0]            marker_drops;
@@ -182,6 +183,7 @@ module vdp_top
     .read_rst_n            (dsp_rst_n),
     .read                  (fifo_read),
     .read_valid            (fifo_valid),
+    .read_empty            (fifo_empty),
     .read_entry            (fifo_read_entry),
     .read_restart          (restart_seen)
   );
@@ -526,6 +528,7 @@ module vdp_top
     .spectrum_ready    (spectrum_ready),
     .pm_stop_req       (pm_stop_req),
     .pm_stop_ack       (pm_stop_ack),
+    .fifo_empty        (fifo_empty),
     .freeze            (freeze),
     .record_sent       (record_sent)
   );

@@ -45,9 +45,9 @@ check-scan-top:
 	$(call scan_shift,vdp_top,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST))
 
 # Flat timing of both levels, one session for each mode and corner
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 FLAT_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP_FINAL_RESULTS)/6_final.spef
 FLAT_PARTITION_SPEF ?= $(PARTITION_RESULTS)/6_final.spef
 define flat_session
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCK_TREE=$(3) FLAT_PROJECT=$(PROJECT_DIR) \
@@ -78,7 +78,7 @@ check-clock-tree:
 
 # Partition utilization and the channels between partitions, from the final DEF of each level
 UTILIZATION_DEF ?= $(PARTITION_RESULTS)/6_final.def
-CHANNELS_DEF ?= $(TOP_RESULTS)/6_final.def
+CHANNELS_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
 CHANNELS_PARTITION_LEF ?= $(PARTITION_WORK)/results/ihp-sg13g2/vdp_partition/abstract/vdp_partition.lef
 KIT_LEFS = $(STDCELL_DIR)/lef/sg13g2_tech.lef $(STDCELL_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
 

@@ -122,10 +122,9 @@ proc worst_checks { clock } {
 }
 
 # Report every clock of the mode
-# In shift, rst_n is released while scan_clk is stopped and its removal is false, so that mode has no removal check.
 if { $mode eq "shift" } {
   set clocks {scan_clk}
-  set required {setup hold recovery}
+  set required {setup hold recovery removal}
 } else {
   set clocks {clk_dsp clk_bf clk_apb}
   set required {setup hold recovery removal}
