@@ -137,7 +137,9 @@ Power-manager stop
 Before it stops ``clk_dsp``, the power manager raises ``pm_stop_req`` and waits for
 ``pm_stop_ack``. It restarts the clock before it lowers the request, and the time from the
 rise of ``pm_stop_ack`` to the fall of ``pm_stop_req`` must stay within 0.9 us while the
-beamformer streams, and the request must then stay low for at least 0.8 us before the next stop.
+beamformer streams. The acknowledge comes at most 0.75 us after the request while
+``spectrum_ready`` is high, because the block takes the request only once the gate FIFO reads
+empty. The request may rise again as soon as ``pm_stop_ack`` has fallen.
 The frozen time within one emission period must stay within 21.8 us at 25 kHz PRF (4.8 us if the
 block is built at 64 points). The specification derives these bounds (section Stops). The frame-store controller
 must keep taking beats until the acknowledge comes, because the beat shown completes first.

@@ -216,13 +216,16 @@ Power-manager stop
    * - Step
      - Event
    * - 1
-     - The power manager raises ``pm_stop_req``. The block sees it two clk_dsp edges later.
+     - The power manager raises ``pm_stop_req``. The block sees it two clk_dsp edges later and
+       takes it in the first cycle in which the gate FIFO reads empty, which is at most 77 cycles
+       later. Until then the port and the processing branch run as usual.
    * - 2
      - The beat shown on the port stays until it transfers. No new beat is shown after it, and
        ``spectrum_valid`` goes low.
    * - 3
-     - One cycle after ``spectrum_valid`` is low, the processing branch is frozen. One cycle
-       after that, ``pm_stop_ack`` rises.
+     - In the first cycle in which ``spectrum_valid`` is low and the gate FIFO still reads
+       empty, the processing branch is frozen. One cycle after that, ``pm_stop_ack`` rises. With
+       ``spectrum_ready`` high, ``pm_stop_ack`` rises at most 0.75 us after ``pm_stop_req``.
    * - 4
      - The power manager may stop clk_dsp. It must restart the clock and lower
        ``pm_stop_req`` no more than 0.9 us after ``pm_stop_ack`` rose.
@@ -230,11 +233,11 @@ Power-manager stop
      - Three clk_dsp edges after ``pm_stop_req`` falls, the processing branch runs again and
        ``pm_stop_ack`` falls. Beats held in the output queue are shown again.
 
-After step 5, ``pm_stop_req`` must stay low for at least 0.8 us before the next stop, so that
-the gate FIFO drains. The frozen time within one emission period must also stay within the
-per-emission bound of the specification, 21.8 us at 25 kHz PRF at 32 points (4.8 us at 64). The
-frame-store controller must keep ``spectrum_ready`` working during step 2, or the acknowledge
-never comes.
+The power manager may raise ``pm_stop_req`` again as soon as ``pm_stop_ack`` has fallen. The
+handshake leaves the running time that the gate FIFO needs between two stops, by waiting in
+step 1. The frozen time within one emission period must stay within the per-emission bound of
+the specification, 21.8 us at 25 kHz PRF at 32 points (4.8 us at 64). The frame-store controller
+must keep ``spectrum_ready`` working during step 2, or the acknowledge never comes.
 
 APB3 port
 ---------
@@ -540,7 +543,10 @@ Where requests meet
    * - ``pm_stop_req`` while a beat is shown
      - The beat stays until it transfers, then ``spectrum_valid`` falls and the acknowledge
        follows. No beat is shown twice or lost.
-   * - ``pm_stop_req`` raised again less than 0.8 us after a stop, or held past 0.9 us
+   * - ``pm_stop_req`` raised again right after a stop
+     - The acknowledge waits until the gate FIFO reads empty, at most 77 cycles with
+       ``spectrum_ready`` high. No entry is dropped.
+   * - ``pm_stop_req`` held past 0.9 us
      - The handshake runs as usual. While the beamformer streams, the gate FIFO can fill, and the
        rest of that emission is then dropped as for a full FIFO below.
    * - ``pm_stop_req`` during a clk_dsp reset

@@ -475,13 +475,16 @@ Stops
 Power-manager stop
 ------------------
 
-``pm_stop_req`` is synchronized into clk_dsp (two stages). The output stage completes the beat
-that it shows, then holds ``spectrum_valid`` low. In the next cycle the processing branch of
-clk_dsp (dealer, gate FIFO read side, partitions and lanes) is frozen by ``vdp_clock_gate`` at
-its root, and one cycle later ``pm_stop_ack`` rises. The power manager may then stop clk_dsp.
-When it sees ``pm_stop_req`` low again, the block unfreezes the processing branch and drops
-``pm_stop_ack``. The output queue, the stop handshake, the clk_dsp sides of the APB crossings
-and the reset synchronizer stay on the free-running clk_dsp.
+``pm_stop_req`` is synchronized into clk_dsp (two stages). The block takes the request only in
+a cycle in which the gate FIFO reads empty on its read side, and from then on it holds the
+request as taken until ``pm_stop_req`` falls. The output stage completes the beat that it shows,
+then holds ``spectrum_valid`` low. In the first cycle in which ``spectrum_valid`` is low and the
+gate FIFO still reads empty, the processing branch of clk_dsp (dealer, gate FIFO read side,
+partitions and lanes) is frozen by ``vdp_clock_gate`` at its root, and one cycle later
+``pm_stop_ack`` rises. The power manager may then stop clk_dsp. When it sees ``pm_stop_req`` low
+again, the block unfreezes the processing branch and drops ``pm_stop_ack``. The output queue,
+the stop handshake, the clk_dsp sides of the APB crossings and the reset synchronizer stay on
+the free-running clk_dsp.
 
 Because the processing branch is frozen from the moment ``spectrum_valid`` is held low,
 blocked-but-running time counts as stopped time. A power manager that keeps clk_dsp running
@@ -491,11 +494,12 @@ Gate FIFO cover and the longest stop
 ------------------------------------
 
 The FIFO holds 16 entries. At the shortest gate (4 samples at 16.667 ns) a new entry arrives
-every 66.7 ns, so the FIFO fills in 16 x 66.7 = 1,067 ns while its read side is frozen. Two
+every 66.7 ns, so an empty FIFO fills in 16 x 66.7 = 1,067 ns while its read side is frozen. Two
 synchronizer delays shorten this:
 
-* An entry written up to four clk_dsp cycles (33 ns) before the first frozen edge is still
-  unread, because the write pointer passes three clk_dsp stages before the dealer can read it.
+* An entry written up to four clk_dsp cycles (33 ns) before the first frozen edge is not yet
+  seen by the read side, because the write pointer passes three clk_dsp stages. The FIFO can
+  therefore read empty while it holds that entry.
 * After the restart, the read on the first running edge passes three clk_bf stages before the
   front end sees the free place, which takes up to four clk_bf cycles (67 ns).
 
@@ -506,25 +510,36 @@ freeze register and the clock gate).
 
 The longest stop, measured from the rise of ``pm_stop_ack`` to the fall of ``pm_stop_req``, is
 **0.9 us** (108 clk_dsp cycles). The exact limit is 933 ns, and the rest is margin for the
-request's path. The cover assumes gates of full length. Gate markers closer together than
-2\ :sup:`GATE_SHIFT` samples shorten it in proportion.
+request's path. One entry more in the FIFO at the freeze would take 66.7 ns from this cover and
+leave 867 ns, less than the bound, so the handshake freezes only while the FIFO reads empty. The
+cover assumes gates of full length. Gate markers closer together than 2\ :sup:`GATE_SHIFT`
+samples shorten it in proportion.
 
-Running time between stops
---------------------------
+Request to acknowledge
+----------------------
 
-A stop that reaches the bound above leaves the gate FIFO nearly full, and the next stop is
-covered only once the FIFO has drained. The dealer takes at most one entry every three clk_dsp
-cycles, because it loads its head register, plans the entry and delivers it before it loads the
-next. At 4-sample gates the front end adds one entry every eight cycles (66.7 ns), so a full FIFO
-drains at 1/3 - 1/8 = 5/24 entry per cycle and is empty after 16 x 24/5 = 77 cycles (642 ns).
-The front end sees the free places only after the read pointer has passed its three clk_bf stages
-(up to 67 ns), and the processing branch runs again up to four cycles (33 ns) after
-``pm_stop_req`` falls. The sum is 742 ns.
+A stop that reaches the bound above can leave the gate FIFO full. The dealer takes at most one
+entry every three clk_dsp cycles, because it loads its head register, plans the entry and
+delivers it before it loads the next. At 4-sample gates the front end adds one entry every eight
+cycles, so a full FIFO drains at 1/3 - 1/8 = 5/24 entry per cycle and reads empty after
+16 x 24/5 = 77 cycles. A request that comes while the FIFO holds entries is therefore taken at
+most 77 cycles later, and the port and the processing branch keep running until then. Two stops
+can follow each other with any spacing, because the handshake itself leaves the running time
+that the FIFO needs between them.
 
-After each stop, ``pm_stop_req`` must therefore stay low for at least **0.8 us** (96 clk_dsp
-cycles) before it rises again. Two stops with less running time between them act as one stop
-of their added length. Two 0.9 us stops a few cycles apart overflow the FIFO, and every later
-gate of that emission is lost.
+The longest time from the rise of ``pm_stop_req`` to the rise of ``pm_stop_ack``, while
+``spectrum_ready`` is high and the partitions keep up with the stream, is the sum of
+
+* three clk_dsp edges for the request's synchronizer,
+* 77 cycles until the FIFO reads empty,
+* one cycle for the shown beat to transfer,
+* three cycles for an entry that became visible meanwhile to be read (one entry at most, since
+  entries arrive eight cycles apart),
+* one cycle for the freeze register and one for the acknowledge,
+
+that is 86 cycles (717 ns). The power manager must allow **0.75 us** (90 cycles). Every cycle in
+which the shown beat waits for ``spectrum_ready`` adds to it. With the FIFO empty and the port
+idle, the acknowledge rises five clk_dsp edges after the request.
 
 Stop time per emission
 ----------------------
@@ -555,8 +570,8 @@ At 25 kHz PRF, T_E = 40 us = 4,800 cycles, and the bound is
      - 4.8 us
      - 4,800 - 4,096 - 128 = 576
 
-Every single stop must also keep the 0.9 us bound and the running time above. A partition that
-falls behind makes the dealer wait, and the gate FIFO then overflows at the next stop.
+Every single stop must also keep the 0.9 us bound above. A partition that falls behind makes the
+dealer wait, and the acknowledge then waits with it.
 
 clk_bf stops
 ------------
