@@ -216,18 +216,19 @@ Power-manager stop
    * - Step
      - Event
    * - 1
-     - The power manager raises ``pm_stop_req``. The block sees it two clk_dsp edges later and
-       takes it in the first cycle in which the gate FIFO reads empty, which is at most 77 cycles
-       later. Until then the port and the processing branch run as usual.
+     - The power manager raises ``pm_stop_req`` while ``pm_stop_ack`` is low. The block sees it
+       two clk_dsp edges later. While the gate FIFO holds entries, the port and the processing
+       branch run as usual.
    * - 2
-     - The beat shown on the port stays until it transfers. No new beat is shown after it, and
-       ``spectrum_valid`` goes low.
+     - Once the gate FIFO reads empty, no new beat is shown. The beat shown on the port stays
+       until it transfers.
    * - 3
-     - In the first cycle in which ``spectrum_valid`` is low and the gate FIFO still reads
-       empty, the processing branch is frozen. One cycle after that, ``pm_stop_ack`` rises. With
-       ``spectrum_ready`` high, ``pm_stop_ack`` rises at most 0.75 us after ``pm_stop_req``.
+     - On the edge that takes that beat, or the next edge if none is shown, ``spectrum_valid``
+       falls and the processing branch takes its last edge. One edge later ``pm_stop_ack`` rises.
+       With ``spectrum_ready`` high it rises at most 0.75 us after ``pm_stop_req``, and at most
+       five edges after it when the gate FIFO is empty.
    * - 4
-     - The power manager may stop clk_dsp. It must restart the clock and lower
+     - The power manager may stop clk_dsp. It must restart the clock and then lower
        ``pm_stop_req`` no more than 0.9 us after ``pm_stop_ack`` rose.
    * - 5
      - Three clk_dsp edges after ``pm_stop_req`` falls, the processing branch runs again and

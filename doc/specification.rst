@@ -475,45 +475,54 @@ Stops
 Power-manager stop
 ------------------
 
-``pm_stop_req`` is synchronized into clk_dsp (two stages). The block takes the request only in
-a cycle in which the gate FIFO reads empty on its read side, and from then on it holds the
-request as taken until ``pm_stop_req`` falls. The output stage completes the beat that it shows,
-then holds ``spectrum_valid`` low. In the first cycle in which ``spectrum_valid`` is low and the
-gate FIFO still reads empty, the processing branch of clk_dsp (dealer, gate FIFO read side,
-partitions and lanes) is frozen by ``vdp_clock_gate`` at its root, and one cycle later
-``pm_stop_ack`` rises. The power manager may then stop clk_dsp. When it sees ``pm_stop_req`` low
-again, the block unfreezes the processing branch and drops ``pm_stop_ack``. The output queue,
-the stop handshake, the clk_dsp sides of the APB crossings and the reset synchronizer stay on
-the free-running clk_dsp.
+``pm_stop_req`` and ``pm_stop_ack`` form a four-phase handshake. The power manager raises the
+request only while the acknowledge is low, holds it until the acknowledge rises, restarts
+clk_dsp before it lowers the request, and raises it again only after the acknowledge has fallen.
 
-Because the processing branch is frozen from the moment ``spectrum_valid`` is held low,
-blocked-but-running time counts as stopped time. A power manager that keeps clk_dsp running
-while it holds the request therefore loses no record either, as long as the bounds below hold.
+``pm_stop_req`` is synchronized into clk_dsp (two stages). While the request is seen and the
+gate FIFO reads empty on its read side, the output stage shows no new beat. In the first such
+cycle in which the port shows no beat, or its beat transfers, the freeze register is set, and
+``spectrum_valid`` falls on the same edge. The processing branch of clk_dsp (dealer, gate FIFO
+read side, partitions and lanes) takes that edge as its last, because ``vdp_clock_gate`` at its
+root closes behind the freeze register, and ``pm_stop_ack`` rises on the next edge, the first
+frozen one. While the FIFO holds entries, the port and the processing branch run as usual, so a
+request can wait. When the request is seen low again, the freeze register falls and
+``pm_stop_ack`` falls with it. The output queue, the stop handshake, the clk_dsp sides of the APB
+crossings and the reset synchronizer stay on the free-running clk_dsp.
+
+The processing branch thus runs at most one cycle with the port held, as it would for one cycle
+of ``spectrum_ready`` low, and the time from then to the restart counts as stopped time. A power
+manager that keeps clk_dsp running while it holds the request therefore loses no record either,
+as long as the bounds below hold.
 
 Gate FIFO cover and the longest stop
 ------------------------------------
 
 The FIFO holds 16 entries. At the shortest gate (4 samples at 16.667 ns) a new entry arrives
-every 66.7 ns, so an empty FIFO fills in 16 x 66.7 = 1,067 ns while its read side is frozen. Two
-synchronizer delays shorten this:
+every 66.7 ns, so an empty FIFO fills in 16 x 66.7 = 1,067 ns while its read side is frozen.
+Three synchronizer delays shorten this:
 
 * An entry written up to four clk_dsp cycles (33 ns) before the first frozen edge is not yet
   seen by the read side, because the write pointer passes three clk_dsp stages. The FIFO can
   therefore read empty while it holds that entry.
-* After the restart, the read on the first running edge passes three clk_bf stages before the
-  front end sees the free place, which takes up to four clk_bf cycles (67 ns).
+* The write pointer synchronizer is part of the frozen read side. After the restart it needs up
+  to three running edges (25 ns) before the dealer sees the entries written during the stop.
+* The dealer's first read then passes three clk_bf stages before the front end sees the free
+  place, which takes up to four clk_bf cycles (67 ns).
 
 The time from the first frozen edge to the first running edge may therefore be at most
-1,067 - 33 - 67 = 967 ns. ``pm_stop_ack`` rises on the first frozen edge, and the first running
-edge comes at most four cycles (33 ns) after ``pm_stop_req`` falls (two synchronizer stages, the
-freeze register and the clock gate).
+1,067 - 33 - 25 - 67 = 942 ns. ``pm_stop_ack`` rises on the first frozen edge, and the first
+running edge comes at most four cycles (33 ns) after ``pm_stop_req`` falls (two synchronizer
+stages, the freeze register and the clock gate), provided clk_dsp runs by then.
 
 The longest stop, measured from the rise of ``pm_stop_ack`` to the fall of ``pm_stop_req``, is
-**0.9 us** (108 clk_dsp cycles). The exact limit is 933 ns, and the rest is margin for the
-request's path. One entry more in the FIFO at the freeze would take 66.7 ns from this cover and
-leave 867 ns, less than the bound, so the handshake freezes only while the FIFO reads empty. The
-cover assumes gates of full length. Gate markers closer together than 2\ :sup:`GATE_SHIFT`
-samples shorten it in proportion.
+**0.9 us**. The exact limit is 942 - 33 = 909 ns. One entry more in the FIFO at the freeze would
+take 66.7 ns from the cover, so the block freezes only while the FIFO reads empty.
+
+The cover assumes gate markers at least 4 samples apart, the shortest gate that ``GATE_SHIFT``
+allows. Markers closer together shorten the cover and lengthen the drain below in proportion.
+At 3 samples a gate or fewer the dealer cannot keep up even without stops, and the FIFO then
+overflows as described in the interface.
 
 Request to acknowledge
 ----------------------
@@ -522,24 +531,21 @@ A stop that reaches the bound above can leave the gate FIFO full. The dealer tak
 entry every three clk_dsp cycles, because it loads its head register, plans the entry and
 delivers it before it loads the next. At 4-sample gates the front end adds one entry every eight
 cycles, so a full FIFO drains at 1/3 - 1/8 = 5/24 entry per cycle and reads empty after
-16 x 24/5 = 77 cycles. A request that comes while the FIFO holds entries is therefore taken at
-most 77 cycles later, and the port and the processing branch keep running until then. Two stops
-can follow each other with any spacing, because the handshake itself leaves the running time
-that the FIFO needs between them.
+16 x 24/5 = 77 cycles. Two stops can therefore follow each other with any spacing, since the
+handshake itself leaves the running time that the FIFO needs between them.
+
+The drain assumes that the partition of each entry accepts it. Gates are dealt by depth, so all
+16 entries can belong to one partition. Its corner turn accepts an entry every cycle while no
+more than one entry waits in its input queue and no more than 31 gates wait to be read, which
+holds while the frozen time per emission stays within the bound below.
 
 The longest time from the rise of ``pm_stop_req`` to the rise of ``pm_stop_ack``, while
-``spectrum_ready`` is high and the partitions keep up with the stream, is the sum of
-
-* three clk_dsp edges for the request's synchronizer,
-* 77 cycles until the FIFO reads empty,
-* one cycle for the shown beat to transfer,
-* three cycles for an entry that became visible meanwhile to be read (one entry at most, since
-  entries arrive eight cycles apart),
-* one cycle for the freeze register and one for the acknowledge,
-
-that is 86 cycles (717 ns). The power manager must allow **0.75 us** (90 cycles). Every cycle in
-which the shown beat waits for ``spectrum_ready`` adds to it. With the FIFO empty and the port
-idle, the acknowledge rises five clk_dsp edges after the request.
+``spectrum_ready`` is high, is three edges for the request's synchronizer, 77 cycles until the
+FIFO reads empty, and one edge each for the freeze register and the acknowledge, 82 cycles
+(683 ns) in all. The power manager must allow **0.75 us**. Every cycle in which the shown beat
+waits for ``spectrum_ready`` adds to it. With the FIFO empty, the acknowledge rises at most five
+clk_dsp edges after the request. From the fall of ``pm_stop_req`` to the fall of
+``pm_stop_ack`` there are at most three edges.
 
 Stop time per emission
 ----------------------

@@ -35,7 +35,6 @@ module vdp_output_queue
   // Synchronize the stop request
   logic stop;
   logic hold;
-  logic stopping;
 
   vdp_sync #(
     .WIDTH  (1),
@@ -54,10 +53,10 @@ module vdp_output_queue
 
   assign run = !freeze;
 
-  // A request is taken only while the gate FIFO reads empty on the read side, so that a stop of
-  // the longest allowed length, from an empty FIFO, cannot overflow it; once taken it stays taken
-  // until the request falls. From then on no new beat is shown.
-  assign hold = stop && (stopping || fifo_empty);
+  // Show no new beat while a request is pending and the gate FIFO reads empty, so that the freeze
+  // can follow in the cycle in which the shown beat transfers. While the FIFO holds entries the
+  // port keeps running, and a stop of the longest length from an empty FIFO cannot overflow it.
+  assign hold = stop && (freeze || fifo_empty);
 
   // Round-robin choice of the next lane
   logic                    busy;
@@ -195,8 +194,8 @@ module vdp_output_queue
 
   // Output stage and its skid entry
   // spectrum_ready arrives late in the cycle, so it drives only the output register enables and
-  // the skid flag. The FIFO sees only registered state (skid_valid, stop, stopping) and the gate
-  // FIFO's empty flag.
+  // the skid flag and the freeze decision. The FIFO sees only registered state (skid_valid, stop,
+  // freeze) and the gate FIFO's empty flag.
   logic                 skid_valid;
   logic [WORD_BITS-1:0] skid_word;
   logic [WORD_BITS-1:0] output_word;
@@ -237,17 +236,17 @@ module vdp_output_queue
     end
   end
 
-  // Stop handshake: freeze once the port shows nothing and the gate FIFO still reads empty; a
-  // frozen read side keeps its empty flag, so the freeze holds until the request falls
+  // Stop handshake
+  // Freeze in the cycle in which the port shows nothing or its beat transfers while the gate FIFO
+  // reads empty. A frozen read side keeps its empty flag, so the freeze holds until the request
+  // falls.
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
-      stopping <= 1'b0;
       freeze <= 1'b0;
       pm_stop_ack <= 1'b0;
       record_sent <= 1'b0;
     end else begin
-      stopping <= hold;
-      freeze <= hold && !spectrum_valid && (freeze || fifo_empty);
+      freeze <= stop && (freeze || (fifo_empty && output_load));
       pm_stop_ack <= stop && freeze;
       record_sent <= pop && head_word[WORD_BITS-2];
     end
