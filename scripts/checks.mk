@@ -45,14 +45,19 @@ check-scan-top:
 	$(call scan_shift,vdp_top,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST))
 
 # Flat timing of both levels, one session for each mode and corner
+# Each level's parasitics are the sign-off's own extraction of that corner, so that flat figures
+# compare with the sign-off's figures of each level. The flow's single SPEF gave a partition
+# hold path 78 ps less than the sign-off's extraction (runs/013).
+SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
 FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 FLAT_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_FINAL_RESULTS)/6_final.spef
-FLAT_PARTITION_SPEF ?= $(PARTITION_RESULTS)/6_final.spef
+FLAT_TOP_PARASITICS ?= $(SIGNOFF_OUT)/vdp_top/parasitics
+FLAT_PARTITION_PARASITICS ?= $(SIGNOFF_OUT)/vdp_partition/parasitics
 define flat_session
+case $(2) in slow) extraction=slow_1p08V_125C ;; fast) extraction=fast_1p32V_m40C ;; *) echo "no extraction corner for $(2)"; exit 2 ;; esac
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCK_TREE=$(3) FLAT_PROJECT=$(PROJECT_DIR) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
-  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$extraction.spef FLAT_PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/$$extraction.spef \
   timeout 3600 $(STA) -exit -threads $(NUM_CORES) $(PROJECT_DIR)/scripts/flat_timing.tcl \
   2>&1 | tee $(CHECKS_DIR)/flat/$(1)_$(2).log | grep -v '^Warning'
 endef

@@ -8,16 +8,18 @@ set tree_limits {
 }
 
 # Collect the clock pin arrivals of every edge-triggered register, by level
-# Each register's latency is taken midway between its early and late arrival, as for the port budgets,
-# so that the derates widen neither the skew nor the insertion.
+# Skew takes each register's latency midway between its early and late arrival, as the port budgets
+# do, so that the derates do not widen it. Insertion takes the latest late, derated arrival, the
+# strictest reading of the limit.
 # SRAMs are no sinks of the tree, since their clock pins may be scheduled early, so they are left out.
-puts [format "%-8s %-9s %6s %9s %9s %9s  %s" clock level sinks least_ns most_ns limit_ns verdict]
+puts [format "%-8s %-9s %6s %9s %9s %9s %9s  %s" clock level sinks least_ns most_ns late_ns limit_ns verdict]
 foreach {clock limits} $tree_limits {
   lassign $limits skew_limit partition_limit top_limit
   set middle {}
   set sinks [dict create partition 0 top 0]
   set earliest [dict create partition {} top {}]
   set latest [dict create partition {} top {}]
+  set latest_late [dict create partition {} top {}]
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if { [get_property [get_lib_cells -of_objects $cell] is_memory] } {
@@ -38,29 +40,32 @@ foreach {clock limits} $tree_limits {
     if { [dict get $latest $level] eq "" || $latency > [dict get $latest $level] } {
       dict set latest $level $latency
     }
+    if { [dict get $latest_late $level] eq "" || $late > [dict get $latest_late $level] } {
+      dict set latest_late $level $late
+    }
   }
 
   # Check insertion at each level that the clock reaches
   foreach level {partition top} limit [list $partition_limit $top_limit] {
     if { [dict get $sinks $level] == 0 } {
       if { $clock eq "clk_dsp" } {
-        puts [format "%-8s %-9s %6d %9s %9s %9.3f  %s" $clock $level 0 - - $limit "no sinks, FAIL"]
+        puts [format "%-8s %-9s %6d %9s %9s %9s %9.3f  %s" $clock $level 0 - - - $limit "no sinks, FAIL"]
         incr tree_failures
       }
       continue
     }
-    set late [dict get $latest $level]
+    set late [dict get $latest_late $level]
     set verdict [expr { $late <= $limit ? "met" : "MISSED" }]
     if { $late > $limit } {
       incr tree_failures
     }
-    puts [format "%-8s %-9s %6d %9.3f %9.3f %9.3f  insertion %s" $clock $level [dict get $sinks $level] \
-            [dict get $earliest $level] $late $limit $verdict]
+    puts [format "%-8s %-9s %6d %9.3f %9.3f %9.3f %9.3f  insertion %s" $clock $level [dict get $sinks $level] \
+            [dict get $earliest $level] [dict get $latest $level] $late $limit $verdict]
   }
 
   # Check the skew over both levels
   if { [llength $middle] == 0 } {
-    puts [format "%-8s %-9s %6d %9s %9s %9.3f  %s" $clock both 0 - - $skew_limit "no sinks, FAIL"]
+    puts [format "%-8s %-9s %6d %9s %9s %9s %9.3f  %s" $clock both 0 - - - $skew_limit "no sinks, FAIL"]
     incr tree_failures
     continue
   }
@@ -71,6 +76,6 @@ foreach {clock limits} $tree_limits {
   if { $skew > $skew_limit } {
     incr tree_failures
   }
-  puts [format "%-8s %-9s %6d %9.3f %9.3f %9.3f  skew %.3f %s" $clock both [llength $middle] $low $high \
-          $skew_limit $skew $verdict]
+  puts [format "%-8s %-9s %6d %9.3f %9.3f %9s %9.3f  skew %.3f %s" $clock both [llength $middle] $low $high \
+          - $skew_limit $skew $verdict]
 }

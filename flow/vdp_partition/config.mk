@@ -56,8 +56,8 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/detail_place_done.tcl
 
 # Clock tree
-export CLOCK_TRUNK_CELL = sg13g2_buf_8
-export CLOCK_TRUNK_PITCH = 200
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_PITCH = 900
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -53,18 +53,18 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/detail_place_done.tcl
 # The trunk to the partitions' clk_dsp pins is built by hand before the tree, so that the four pins
 # share one delay; the tree builder then balances the top's registers against trunk and partitions.
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
-export CLOCK_TRUNK_PITCH = 550
+export CLOCK_TRUNK_PITCH = 1100
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -no_gate_clones
-# Mean late clk_dsp arrival at the top's registers at the slow corner. The partitions' registers
-# arrive 1.9 to 2.2 ns after their pins (about 1.2 ns), and the top's may arrive at most 3.0 ns late
-# and within 0.7 ns of every partition register.
-export TOP_CLOCK_ARRIVAL = 2.85
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
+# Mean late clk_dsp arrival at the top's registers of each branch at the slow corner. The
+# partitions' registers arrive about 1.2 ns after their pins (about 1.1 ns), and the top's latest
+# must arrive within 3.0 ns and within 0.7 ns of every partition register.
+export TOP_CLOCK_ARRIVAL = 2.6
 export SCAN_CLOCK_CELL = sg13g2_buf_4
 export SCAN_CLOCK_DELAY_CELL = sg13g2_buf_2
 export CROSSING_DELAY_CELL = sg13g2_dlygate4sd3_1
-# Longest delay from the clk_dsp reset synchronizer through its tree. In shift, rst_n reaches the
-# bypass in about 1.6 ns and must reach every register within 8.0 ns less 0.3 ns of recovery.
+# Longest delay from the clk_dsp reset synchronizer through its tree. In shift, rst_n comes from the
+# tester 16 ns after scan_clk and passes the bypass to the same tree, which then has well over 6 ns.
 export RESET_TREE_DELAY = 6.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_done.tcl

@@ -37,9 +37,9 @@ source [file join [file dirname [info script]] scan_clock.tcl]
 source [file join [file dirname [info script]] crossing_delay.tcl]
 
 # Bound the clk_dsp reset tree for shift
-# In shift, test_mode passes rst_n through the synchronizer's bypass to every clk_dsp register within
-# 8.0 ns, a path that the flow's test_mode = 0 hides. The tree behind the synchronizer is the same, so
-# it is held to what shift leaves it after the pin's own way to the bypass.
+# In shift, test_mode passes rst_n through the synchronizer's bypass to every clk_dsp register, a path
+# that the flow's test_mode = 0 hides. The tree behind the synchronizer is the same, so it is held to
+# a bound that leaves shift recovery ample room after the scan port budget.
 set_max_delay $::env(RESET_TREE_DELAY) -ignore_clock_latency -from [get_pins u_clock_reset.u_dsp_reset.second*/Q]
 
 # Report the clock arrival at the partitions' clock pins and the reset paths to their rst_n
