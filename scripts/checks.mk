@@ -10,9 +10,10 @@ STA ?= sta
 
 .PHONY: checks check-reset-x check-reset-x-netlist check-scan-partition check-scan-top
 .PHONY: check-flat-timing check-clock-tree check-utilization check-channels check-stop-restart
+.PHONY: ir-sources check-ir-sources
 
 checks: check-reset-x check-reset-x-netlist check-scan-partition check-scan-top check-flat-timing check-clock-tree \
-  check-utilization check-channels check-stop-restart
+  check-utilization check-channels check-stop-restart check-ir-sources
 
 # Four-state reset simulation, on RTL and on netlists
 RESET_X_NETLISTS ?= $(TOP_NETLIST) $(PARTITION_NETLIST)
@@ -96,3 +97,26 @@ check-stop-restart:
 	  --model $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	  --model $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  --model tests/unit/vdp_kit_cells.sv --define FUNCTIONAL --work $(CHECKS_DIR)/stop_restart
+
+# Supply feed points of the IR-drop check, from the final layouts of both levels
+IR_SOURCES_TOP_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
+IR_SOURCES_PARTITION_DEF ?= $(PARTITION_RESULTS)/6_final.def
+# The four partitions get 952 via stacks per net each, at different phases of the TopMetal1 pitch.
+# The ir check run with each one's put u_partition1 highest, so its via stacks feed the partition.
+IR_SOURCES_INSTANCE ?= u_partition1
+# Chip supply grid on TopMetal2: horizontal straps, width and pitch of one net, first VDD centre, um
+IR_CHIP_WIDTH ?= 10
+IR_CHIP_PITCH ?= 100
+IR_CHIP_OFFSET ?= 25
+define ir_sources
+cd $(PROJECT_DIR) && $(PYTHON) scripts/ir_sources.py --top-def $(IR_SOURCES_TOP_DEF) \
+  --partition-def $(IR_SOURCES_PARTITION_DEF) --instance $(IR_SOURCES_INSTANCE) \
+  --chip-width $(IR_CHIP_WIDTH) --chip-pitch $(IR_CHIP_PITCH) --chip-offset $(IR_CHIP_OFFSET) \
+  --partition-out signoff/vdp_partition.sources.toml --top-out signoff/vdp_top.sources.toml $(1)
+endef
+
+ir-sources:
+	$(call ir_sources,)
+
+check-ir-sources:
+	$(call ir_sources,--compare)

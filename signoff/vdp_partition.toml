@@ -1,4 +1,4 @@
-include = "signoff/vdp_partition.limits.toml"
+include = ["signoff/vdp_partition.limits.toml", "signoff/vdp_partition.sources.toml"]
 design = "designs/vdp_partition.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = "signoff/vdp_top.limits.toml"
+include = ["signoff/vdp_top.limits.toml", "signoff/vdp_top.sources.toml"]
 design = "designs/vdp_top.json"
 patience = 3
 
