@@ -175,9 +175,117 @@ The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal. Its supply 
 TopMetal1 straps that run over the whole outline. Connect the chip's TopMetal2 grid to every
 strap with TopVia2. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block.
 
-The static IR drop inside the block is at most 3% per rail from its TopMetal1 pins (2% inside
-each partition and 1% at the top level). The chip's drop down to those pins is outside that
-budget and adds to it.
+Supply grids
+------------
+
+Each level has a grid of its own. VDD and VSS straps alternate at half the pitch of one net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 10 14 32
+
+   * - Level
+     - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Extent
+   * - partition
+     - Metal1
+     - horizontal
+     - 0.44 um
+     - 7.56 um
+     - rails along the rows
+   * - partition
+     - Metal4
+     - vertical
+     - 1.8 um
+     - 50.4 um
+     - over the standard cells
+   * - partition
+     - Metal5
+     - horizontal
+     - 2.2 um
+     - 30.24 um
+     - the whole partition, 56 straps per net, which are its supply pins
+   * - top
+     - Metal1, Metal4, Metal5
+     - as in the partition
+     -
+     -
+     - outside the partitions
+   * - top
+     - TopMetal1
+     - vertical
+     - 4.0 um
+     - 60 um
+     - the whole outline, 71 straps per net, which are the block's supply pins
+
+The partition's Metal5 straps also join the SRAMs' Metal4 supply pins. The top's TopMetal1
+straps stand with VSS at x = 7.84 um and VDD at x = 37.84 um plus multiples of 60 um, an offset
+that keeps every strap clear of the partitions' edges, and one more strap of each net runs in the
+channels between partitions. Every TopMetal1 strap drops through TopVia1 onto each Metal5 strap
+of its net that it crosses. Each partition gets 17 of these stacks on every Metal5 strap, 952 per
+net. The four partitions get the same number of stacks, at a different phase of the 60 um pitch.
+
+Chip grid
+---------
+
+The IR figures below assume a chip grid of horizontal TopMetal2 straps, 10 um wide at a pitch of
+100 um per net. VDD straps are centred 25 um above the block's south edge and every 100 um
+above that, and each VSS strap lies 50 um above a VDD strap. TopVia2 joins every TopMetal2
+strap to each TopMetal1 strap of its net that it crosses. Over the block this gives 21 VDD
+straps with 1,483 connections and 20 VSS straps with 1,417 connections. If your grid is coarser
+or has another offset, give its width, pitch and offset to ``make ir-sources``
+(``IR_CHIP_WIDTH``, ``IR_CHIP_PITCH`` and ``IR_CHIP_OFFSET``) and run the top's IR check again.
+
+IR drop
+-------
+
+The static IR drop is budgeted at 3% per rail from the chip's TopVia2 connections, with 2%
+inside each partition and 1% at the top level. The chip's own drop down to those connections
+adds to it. The sign-off's IR check feeds each level only where the level above feeds it in the
+chip:
+
+* The partition is fed at the TopVia1 stacks that the top places over ``u_partition1``, in the
+  partition's own coordinates. The check was run with the stacks of each of the four instances,
+  and ``u_partition1`` gave the highest drop (VSS 0.791, 0.818, 0.798 and 0.818 mV, VDD 0.668,
+  0.683, 0.682 and 0.676 mV for ``u_partition0`` to ``u_partition3``).
+* The top level is fed at the TopVia2 connections of the chip grid above, and each partition
+  draws the power of its own sign-off run.
+
+``make ir-sources`` writes these feed points from the final layouts of both levels, and
+``make check-ir-sources`` fails when the committed feed points differ from the layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 18 34
+
+   * - Level
+     - Budget
+     - VDD
+     - VSS
+     - Run
+   * - partition
+     - 2% (24 mV)
+     - 0.683 mV (0.057%)
+     - 0.818 mV (0.068%)
+     - ``signoff run signoff/vdp_partition.toml --only ir``
+   * - top
+     - 1% (12 mV)
+     - 0.523 mV (0.044%)
+     - 0.555 mV (0.046%)
+     - ``signoff run signoff/vdp_top.toml --only ir``, with the partition's whole run
+   * - sum
+     - 3% (36 mV)
+     - 1.206 mV (0.101%)
+     - 1.373 mV (0.114%)
+     -
+
+These figures come from the layouts of commit ``e7caedc`` (partition power 39.7 mW, block
+power 195 mW) and will be refreshed from the final sign-off run. The worst points of the two
+levels lie apart, the partition's at its east and west edges and the top's in the strip, so the
+sum overstates the drop at any one cell.
 
 Scan
 ====
@@ -199,5 +307,5 @@ What the block needs from the chip
 * ``rst_n`` of at least 20 ns, asynchronous.
 * A frame-store controller that meets the ``spectrum_ready`` timing and duty above.
 * ``test_mode`` and ``scan_en`` held at 0 outside test.
-* TopMetal2 over the block for the chip's supply grid and routing. The block uses nothing above
-  TopMetal1.
+* TopMetal2 over the block for the chip's supply grid and routing, with a supply grid at least
+  as dense as the one in section Chip grid. The block uses nothing above TopMetal1.
