@@ -12,6 +12,7 @@ module vdp_dealer
   input  logic                   restart_seen,
   input  logic                   bf_in_reset,
   output logic                   restart_acknowledge,
+  output logic                   idle,
 
   output logic [PARTITIONS-1:0]  stage_load,
   output logic [PARTITIONS-1:0]  stage_empty,
@@ -121,6 +122,9 @@ module vdp_dealer
   // logic does not reach the load enable of the whole entry
   assign head_free = ~head_valid | (plan_valid & plan_discard);
   assign fifo_read = fifo_valid & head_free & ~flushing;
+
+  // Holding no entry and no flush, so the next FIFO read can come on the next running edge
+  assign idle = ~head_valid & ~flushing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

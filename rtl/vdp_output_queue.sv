@@ -22,7 +22,7 @@ module vdp_output_queue
 
   input  logic         pm_stop_req,
   output logic         pm_stop_ack,
-  input  logic         fifo_empty,
+  input  logic         input_idle,
   output logic         freeze,
   output logic         record_sent
 );
@@ -53,10 +53,26 @@ module vdp_output_queue
 
   assign run = !freeze;
 
-  // Show no new beat while a request is pending and the gate FIFO reads empty, so that the freeze
-  // can follow in the cycle in which the shown beat transfers. While the FIFO holds entries the
-  // port keeps running, and a stop of the longest length from an empty FIFO cannot overflow it.
-  assign hold = stop && (freeze || fifo_empty);
+  // Running edges since the last freeze, up to three
+  // The gate FIFO's write pointer synchronizer stops with the processing branch, so for three
+  // edges after a restart its empty flag still shows the FIFO as it was before the stop.
+  logic [1:0] settle;
+
+  always_ff @(posedge clk_dsp or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'd3;
+    end else if (freeze) begin
+      settle <= 2'd0;
+    end else if (settle != 2'd3) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  // Show no new beat while a request is pending and the processing branch's input is idle (the
+  // gate FIFO reads empty and the dealer holds no entry), so that the freeze can follow in the
+  // cycle in which the shown beat transfers. Otherwise the port keeps running, and a stop of the
+  // longest length, from an idle input, cannot overflow the FIFO.
+  assign hold = stop && (freeze || (input_idle && settle == 2'd3));
 
   // Round-robin choice of the next lane
   logic                    busy;
@@ -195,7 +211,7 @@ module vdp_output_queue
   // Output stage and its skid entry
   // spectrum_ready arrives late in the cycle, so it drives only the output register enables and
   // the skid flag and the freeze decision. The FIFO sees only registered state (skid_valid, stop,
-  // freeze) and the gate FIFO's empty flag.
+  // freeze, settle) and the input's idle flag.
   logic                 skid_valid;
   logic [WORD_BITS-1:0] skid_word;
   logic [WORD_BITS-1:0] output_word;
@@ -237,16 +253,15 @@ module vdp_output_queue
   end
 
   // Stop handshake
-  // Freeze in the cycle in which the port shows nothing or its beat transfers while the gate FIFO
-  // reads empty. A frozen read side keeps its empty flag, so the freeze holds until the request
-  // falls.
+  // Freeze in the cycle in which the port shows nothing or its beat transfers while the input is
+  // idle. The freeze then holds until the request falls.
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
       freeze <= 1'b0;
       pm_stop_ack <= 1'b0;
       record_sent <= 1'b0;
     end else begin
-      freeze <= stop && (freeze || (fifo_empty && output_load));
+      freeze <= stop && (freeze || (input_idle && settle == 2'd3 && output_load));
       pm_stop_ack <= stop && freeze;
       record_sent <= pop && head_word[WORD_BITS-2];
     end

@@ -66,6 +66,7 @@ module vdp_top
   logic                   fifo_read;
   logic                   fifo_valid;
   logic                   fifo_empty;
+  logic                   dealer_idle;
   logic [ENTRY_WIDTH-1:0] fifo_read_entry;
   logic                   restart_seen;
   logic [15:0]            marker_drops;
@@ -198,6 +199,7 @@ module vdp_top
     .restart_seen        (restart_seen),
     .bf_in_reset         (dsp_bf_in_reset),
     .restart_acknowledge (restart_acknowledge),
+    .idle                (dealer_idle),
     .stage_load          (stage_load),
     .stage_empty         (stage_empty),
     .stage_data          (stage_data),
@@ -528,7 +530,7 @@ module vdp_top
     .spectrum_ready    (spectrum_ready),
     .pm_stop_req       (pm_stop_req),
     .pm_stop_ack       (pm_stop_ack),
-    .fifo_empty        (fifo_empty),
+    .input_idle        (fifo_empty & dealer_idle),
     .freeze            (freeze),
     .record_sent       (record_sent)
   );
