@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stop-restart figures of the top-level testbench against their targets."""
+"""Figures of the top-level testbench's stop runs against their targets."""
 
 import argparse
 import json
@@ -9,31 +9,47 @@ import sys
 
 from check_run import CheckError, run
 
-# Figure, comparison and target
-TARGETS = [
-    ("stops_clk_bf", ">=", 60),
-    ("stops_clk_dsp", ">=", 60),
-    ("stop_window_cycles", "<=", 40000),
-    ("records_checked", ">=", 1),
-    ("records_lost", "==", 0),
-    ("records_repeated", "==", 0),
-    ("records_wrong", "==", 0),
-    ("fifo_overflows", "==", 0),
-]
+# Figure, comparison and target of each run, a target in words naming another figure of the run
+TARGETS = {
+    "stop_restart": [
+        ("stops_clk_bf", ">=", 60),
+        ("stops_clk_dsp", ">=", 60),
+        ("stop_window_cycles", "<=", 40000),
+        ("records_checked", ">=", 1),
+        ("records_lost", "==", 0),
+        ("records_repeated", "==", 0),
+        ("records_wrong", "==", 0),
+        ("fifo_overflows", "==", 0),
+        ("stop_acknowledge_cycles", "<=", 90),
+        ("stop_longest_ns", "<=", 900),
+        ("stops_at_longest", ">=", 1),
+        ("emission_frozen_ns", "<=", "emission_frozen_bound_ns"),
+    ],
+}
+
+# Figures printed without a target
+REPORTED = {
+    "stop_restart": ["stop_running_cycles", "emission_frozen_bound_ns"],
+}
+
+COMPARE = {">=": lambda a, b: a >= b, "<=": lambda a, b: a <= b, "==": lambda a, b: a == b, ">": lambda a, b: a > b}
 
 
 def progress(text):
     print(f"stop_restart: {text}", flush=True)
 
 
-def build_and_run(arguments):
-    # Find the run in the bench description
+def build(arguments):
+    # Find the runs in the bench description
     with open(arguments.design) as handle:
         design = json.load(handle)
     bench = design["bench"]
-    entries = [entry for entry in bench["plusargs"] if f"+test={arguments.test}" in entry.split()]
-    if len(entries) != 1:
-        raise CheckError(f"{len(entries)} bench runs named {arguments.test} in {arguments.design}")
+    entries = {}
+    for test in arguments.test:
+        found = [entry for entry in bench["plusargs"] if f"+test={test}" in entry.split()]
+        if len(found) != 1:
+            raise CheckError(f"{len(found)} bench runs named {test} in {arguments.design}")
+        entries[test] = found[0]
     period = design["clocks"][0]["period_ns"]
     files = design["files"] + arguments.model + bench["files"]
     for path in files:
@@ -49,10 +65,13 @@ def build_and_run(arguments):
                "--Mdir", objects] + [f"+define+{name}" for name in arguments.define] + files
     if run(command, os.path.join(arguments.work, "build.log"), arguments.build_timeout) != 0:
         raise CheckError(f"bench build failed, see {arguments.work}/build.log")
+    return os.path.join(objects, f"V{bench['top']}"), entries, period
 
+
+def run_test(arguments, binary, entry, period, test):
     # Run it from the project root, with the clock period last
-    log_path = os.path.join(arguments.work, f"{arguments.test}.log")
-    command = [os.path.join(objects, f"V{bench['top']}")] + entries[0].split() + [f"+period_ns={period}"]
+    log_path = os.path.join(arguments.work, f"{test}.log")
+    command = [binary] + entry.split() + [f"+period_ns={period}"]
     progress(f"running {' '.join(command[1:])}")
     run(command, log_path, arguments.run_timeout, echo=("FIGURE", "BENCH"))
     return log_path
@@ -79,35 +98,58 @@ def read_figures(log_path):
     return figures, verdict
 
 
+def compare(test, log_path):
+    # Compare the figures of one run with their targets
+    figures, verdict = read_figures(log_path)
+    progress(f"{test} run: {len(figures)} figures in {log_path}, bench says: {verdict}")
+    failures = [] if verdict == "BENCH PASS" else [f"{test} bench run"]
+    for name, comparison, target in TARGETS[test]:
+        if name not in figures:
+            raise CheckError(f"no line 'FIGURE {name} N' in {log_path}")
+        if isinstance(target, str):
+            if target not in figures:
+                raise CheckError(f"no line 'FIGURE {target} N' in {log_path}")
+            target = figures[target]
+        value = figures[name]
+        met = COMPARE[comparison](value, target)
+        print(f"  {name:28s} {value:8d}   target {comparison} {target:<6d} {'met' if met else 'MISSED'}")
+        if not met:
+            failures.append(name)
+    for name in REPORTED[test]:
+        if name not in figures:
+            raise CheckError(f"no line 'FIGURE {name} N' in {log_path}")
+        print(f"  {name:28s} {figures[name]:8d}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="designs/vdp_top.json")
-    parser.add_argument("--test", default="stop_restart")
+    parser.add_argument("--test", action="append", choices=sorted(TARGETS),
+                        help="bench run to check, stop_restart unless given, may be repeated")
     parser.add_argument("--model", action="append", default=[], help="simulation model of a kit cell or macro")
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--work", default="build/checks/stop_restart")
-    parser.add_argument("--log", help="read the figures from this run log, without building")
+    parser.add_argument("--log", action="append", help="read the figures from this run log, without building, "
+                        "one for each --test")
     parser.add_argument("--build-timeout", type=int, default=1800)
     parser.add_argument("--run-timeout", type=int, default=600)
     arguments = parser.parse_args()
+    arguments.test = arguments.test or ["stop_restart"]
 
+    failures = []
     try:
-        log_path = arguments.log or build_and_run(arguments)
-        if not os.path.isfile(log_path):
-            raise CheckError(f"missing run log {log_path}")
-
-        # Compare the figures with their targets
-        figures, verdict = read_figures(log_path)
-        progress(f"{len(figures)} figures in {log_path}, bench says: {verdict}")
-        failures = [] if verdict == "BENCH PASS" else ["bench run"]
-        for name, comparison, target in TARGETS:
-            if name not in figures:
-                raise CheckError(f"no line 'FIGURE {name} N' in {log_path}")
-            value = figures[name]
-            met = {">=": value >= target, "<=": value <= target, "==": value == target}[comparison]
-            print(f"  {name:20s} {value:8d}   target {comparison} {target:<6d} {'met' if met else 'MISSED'}")
-            if not met:
-                failures.append(name)
+        if arguments.log:
+            if len(arguments.log) != len(arguments.test):
+                raise CheckError(f"{len(arguments.log)} logs for {len(arguments.test)} runs")
+            logs = arguments.log
+        else:
+            binary, entries, period = build(arguments)
+            logs = [run_test(arguments, binary, entries[test], period, test) for test in arguments.test]
+        for test, log_path in zip(arguments.test, logs):
+            if not os.path.isfile(log_path):
+                raise CheckError(f"missing run log {log_path}")
+            failures += compare(test, log_path)
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"stop_restart: cannot run: {error}", file=sys.stderr)
         print("stop_restart: FAIL")

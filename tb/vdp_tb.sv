@@ -23,12 +23,12 @@ module vdp_tb;
   localparam real CHIP_RESET_NS = 20.0;
   localparam int SOFT_RESET_APB_CYCLES = 8;
   localparam real STOP_MAX_NS = 900.0;
-  localparam real STOP_SUM_NS = 4800.0;
+  localparam int STOP_ACKNOWLEDGE_CYCLES = 90;
   localparam int STOP_RESTART_CYCLES = 4;
 
-  // running time between two stops, which the specification leaves open: time for the gate FIFO
-  // to drain after a stop at the longest length
-  localparam real STOP_GAP_NS = 1000.0;
+  // frozen time per emission period at 25 kHz PRF: 4,800 cycles less 64 N and the latency budget
+  localparam int STOP_SUM_CYCLES = 4800 - 64 * FFT_POINTS - 128;
+  localparam real STOP_SUM_NS = STOP_SUM_CYCLES * 8.333;
 
   // gate FIFO depth, so the gates of an emission that fit while its read side is frozen
   localparam int FIFO_ENTRIES = 16;
@@ -1227,59 +1227,159 @@ module vdp_tb;
 
   int dsp_stops = 0;
   int bf_stops = 0;
-  real stop_sum_ns [MAX_EMISSIONS];
-  real longest_stop_ns = 0.0;
+  bit stop_past_bound = 1'b0;
 
-  // stop clk_dsp through the handshake: request, acknowledge, blocked, stopped, running, release
-  task automatic dsp_stop(real hold_ns, int blocked_before, int running_after, int emission);
+  // handshake figures of the current run
+  bit request_waiting = 1'b0;
+  int request_edges = 0;
+  int request_ready_waits = 0;
+  int acknowledge_edges_longest = 0;
+  int acknowledge_waits_most = 0;
+  real acknowledge_rise_ns = 0.0;
+  int acknowledge_emission = 0;
+  bit acknowledge_before = 1'b0;
+  longint acknowledge_fall_edge = -1;
+  longint running_fewest = -1;
+  real stop_longest_ns = 0.0;
+  real frozen_ns [MAX_EMISSIONS];
+
+  // a new request: count clk_dsp edges until the acknowledge
+  always @(posedge pm_stop_req) begin
+    request_edges = 0;
+    request_ready_waits = 0;
+    request_waiting = 1'b1;
+  end
+
+  always @(posedge pm_stop_ack) begin
+    acknowledge_rise_ns = $realtime;
+    acknowledge_emission = (stim_emission < 0) ? 0 : stim_emission;
+    if (acknowledge_emission >= MAX_EMISSIONS)
+      acknowledge_emission = MAX_EMISSIONS - 1;
+  end
+
+  // Frozen time runs from the acknowledge to the first running edge, which follows the edge that
+  // drops the acknowledge
+  always @(negedge pm_stop_ack) begin
+    if (rst_n && !dsp_in_reset && !dsp_reset_window)
+      frozen_ns[acknowledge_emission] += $realtime + dsp_period - acknowledge_rise_ns;
+  end
+
+  // stop length from the acknowledge to the release
+  always @(negedge pm_stop_req) begin
+    request_waiting = 1'b0;
+    if (pm_stop_ack === 1'b1) begin
+      real length;
+      length = $realtime - acknowledge_rise_ns;
+      if (length > stop_longest_ns)
+        stop_longest_ns = length;
+      if (!stop_past_bound && length > STOP_MAX_NS + 0.001)
+        fail($sformatf("bench held a stop for %0.3f ns, beyond the stated %0.1f ns", length, STOP_MAX_NS));
+    end
+  end
+
+  // The acknowledge must follow the request within STOP_ACKNOWLEDGE_CYCLES edges, plus one for every
+  // cycle in which the shown beat waited for spectrum_ready. Values are those before the edge, so an
+  // acknowledge seen here rose on the previous edge, which was counted.
+  always @(posedge clk_dsp) begin
+    if (request_waiting && pm_stop_ack === 1'b1) begin
+      request_waiting = 1'b0;
+      if (request_edges - request_ready_waits > acknowledge_edges_longest)
+        acknowledge_edges_longest = request_edges - request_ready_waits;
+      if (request_ready_waits > acknowledge_waits_most)
+        acknowledge_waits_most = request_ready_waits;
+      if (request_edges - request_ready_waits > STOP_ACKNOWLEDGE_CYCLES)
+        fail($sformatf("pm_stop_ack rose %0d clk_dsp edges after pm_stop_req, %0d of them waiting for spectrum_ready, more than %0d + %0d",
+                       request_edges, request_ready_waits, STOP_ACKNOWLEDGE_CYCLES, request_ready_waits));
+    end else if (request_waiting) begin
+      request_edges++;
+      if (spectrum_valid === 1'b1 && spectrum_ready !== 1'b1)
+        request_ready_waits++;
+    end
+
+    // running cycles from the fall of the acknowledge to its next rise
+    if (pm_stop_ack === 1'b1 && !acknowledge_before && acknowledge_fall_edge >= 0)
+      if (running_fewest < 0 || dsp_cycle - acknowledge_fall_edge < running_fewest)
+        running_fewest = dsp_cycle - acknowledge_fall_edge;
+    if (pm_stop_ack !== 1'b1 && acknowledge_before)
+      acknowledge_fall_edge = dsp_cycle;
+    acknowledge_before = (pm_stop_ack === 1'b1);
+  end
+
+  // Stop clk_dsp through the handshake: request, acknowledge, blocked edges, clock held low,
+  // running edges, and the release length_ns after the acknowledge rose. The clock restarts half a
+  // cycle off the release, so that no edge meets it.
+  task automatic dsp_stop(real length_ns, int blocked_before, int running_after);
     int waited;
     real acknowledged;
-    real released;
+    real stopped_ns;
 
-    #($urandom_range(700) / 100.0);
     pm_stop_req = 1'b1;
     waited = 0;
-    do begin
-      @(posedge clk_dsp);
-      waited++;
-    end while (pm_stop_ack !== 1'b1 && waited < 400);
-    if (ready_mode == 0 && waited > 12)
-      fail($sformatf("pm_stop_ack rose %0d clk_dsp edges after pm_stop_req with spectrum_ready high", waited));
+    while (pm_stop_ack !== 1'b1 && waited < 400) begin
+      @(posedge clk_dsp or posedge pm_stop_ack);
+      if (pm_stop_ack !== 1'b1)
+        waited++;
+    end
     if (pm_stop_ack !== 1'b1) begin
       fail("pm_stop_ack does not rise within 400 clk_dsp cycles");
       pm_stop_req = 1'b0;
       return;
     end
     acknowledged = $realtime;
+
+    // hold clk_dsp low for the time that the blocked and running edges leave
     repeat (blocked_before)
       @(posedge clk_dsp);
-    #(1.0);
-    dsp_enable = 1'b0;
-    #(hold_ns);
-    dsp_enable = 1'b1;
-    repeat (running_after)
-      @(posedge clk_dsp);
-    #($urandom_range(700) / 100.0);
+    stopped_ns = acknowledged + length_ns - $realtime - 1.0 - (running_after + 1.5) * dsp_period;
+    if (stopped_ns > dsp_period) begin
+      #(1.0);
+      dsp_enable = 1'b0;
+      #(stopped_ns);
+      dsp_enable = 1'b1;
+      repeat (running_after)
+        @(posedge clk_dsp);
+    end
+    if (acknowledged + length_ns > $realtime)
+      #(acknowledged + length_ns - $realtime);
     pm_stop_req = 1'b0;
-    released = $realtime;
-    if (released - acknowledged > longest_stop_ns)
-      longest_stop_ns = released - acknowledged;
-    if (hold_ns < 2000.0 && released - acknowledged > STOP_MAX_NS)
-      fail($sformatf("bench held a stop for %0.1f ns, beyond the stated %0.1f ns", released - acknowledged,
-                     STOP_MAX_NS));
-    waited = 0;
-    do begin
-      @(posedge clk_dsp);
-      waited++;
-    end while (pm_stop_ack !== 1'b0 && waited < 400);
-    if (waited > 6)
-      fail($sformatf("pm_stop_ack fell %0d clk_dsp edges after pm_stop_req", waited));
 
-    // count frozen time from the acknowledge to the first running edge after the release
-    if (emission >= 0 && emission < MAX_EMISSIONS)
-      stop_sum_ns[emission] += released - acknowledged + STOP_RESTART_CYCLES * dsp_period;
+    // the acknowledge falls three edges after the release
+    waited = 0;
+    while (pm_stop_ack !== 1'b0 && waited < 400) begin
+      @(posedge clk_dsp or negedge pm_stop_ack);
+      if (pm_stop_ack !== 1'b0)
+        waited++;
+    end
+    if (waited > 3)
+      fail($sformatf("pm_stop_ack fell %0d clk_dsp edges after pm_stop_req", waited));
     dsp_stops++;
   endtask
+
+  // round a time for a figure line
+  function automatic int whole_ns(real value);
+    return int'($floor(value + 0.5));
+  endfunction
+
+  // largest frozen time in one emission period
+  function automatic real frozen_most();
+    real most;
+    most = 0.0;
+    for (int e = 0; e < MAX_EMISSIONS; e++)
+      if (frozen_ns[e] > most)
+        most = frozen_ns[e];
+    return most;
+  endfunction
+
+  // report the handshake as the run saw it
+  function automatic void note_handshake();
+    note($sformatf("request to acknowledge at most %0d clk_dsp edges less the waits for spectrum_ready (at most %0d waits)",
+                   acknowledge_edges_longest, acknowledge_waits_most));
+    note($sformatf("longest stop %0.3f ns from acknowledge to release, fewest running cycles between stops %0d",
+                   stop_longest_ns, running_fewest));
+    for (int e = 0; e < MAX_EMISSIONS; e++)
+      if (frozen_ns[e] > 0.0)
+        note($sformatf("emission %0d: processing frozen %0.1f ns in total", e, frozen_ns[e]));
+  endfunction
 
   // Run steps
 
@@ -1487,7 +1587,8 @@ module vdp_tb;
       for (int i = 0; i < 12; i++) begin
         repeat (random_range(600, 1400))
           @(posedge clk_dsp);
-        dsp_stop(real'(random_range(20, 400)), random_range(0, 4), random_range(0, 4), -1);
+        #($urandom_range(1, 700) / 100.0);
+        dsp_stop(real'(random_range(60, 480)), random_range(0, 4), random_range(0, 4));
       end
       note("12 clk_dsp stops requested under overload");
 
@@ -1507,11 +1608,17 @@ module vdp_tb;
       fail($sformatf("the overload dropped %0d records, fewer than %0d", records_dropped, OVERLOAD_DROPS_MIN));
   endtask
 
-  // 60 handshake stops of clk_dsp and 60 stops of clk_bf within 40,000 clk_dsp cycles
+  // 60 handshake stops of clk_dsp and 60 stops of clk_bf at random points within 40,000 clk_dsp
+  // cycles. The points of each clock are drawn uniformly and sorted, and a point that falls inside
+  // the previous stop waits for its end: the acknowledge's fall for clk_dsp, one edge for clk_bf.
   task automatic run_stop_restart();
     int marked_emission;
     longint window_start;
+    real window_start_ns;
     longint dsp_stops_end;
+    longint bf_stops_end;
+    longint window_cycles;
+    int longest_stops;
     load_case("workload");
     power_up(1'b0);
     marked_emission = 3;
@@ -1520,69 +1627,69 @@ module vdp_tb;
     if (stop_after_index < 0)
       fail("no last sample found for the marked clk_bf stop");
     window_start = dsp_cycle;
+    window_start_ns = $realtime;
     dsp_stops_end = 0;
+    bf_stops_end = 0;
+    longest_stops = 0;
     fork
-      // stop clk_dsp through the handshake at random points
+      // stop clk_dsp through the handshake, points in clk_dsp cycles
       begin
         longint points [$];
         for (int i = 0; i < 60; i++)
           points.push_back(window_start + 200 + longint'($urandom_range(37000)));
         points.sort();
         for (int i = 0; i < 60; i++) begin
+          real length;
           real budget;
-          real total;
           int emission;
           int blocked;
           int running;
           while (dsp_cycle < points[i])
             @(posedge clk_dsp);
+          #($urandom_range(1, 700) / 100.0);
 
-          // wait for the next emission once this one's frozen time is used up
-          forever begin
-            emission = (stim_emission < 0) ? 0 : stim_emission;
-            budget = STOP_SUM_NS - stop_sum_ns[emission] - STOP_RESTART_CYCLES * dsp_period - 20.0;
-            if (budget >= 60.0)
-              break;
-            repeat (64)
-              @(posedge clk_dsp);
-          end
+          // every sixth stop at the stated longest, the others at random up to it, all within the
+          // emission's frozen time
+          length = (i % 6 == 3) ? STOP_MAX_NS : real'(random_range(20, 900));
+          emission = (stim_emission < 0) ? 0 : stim_emission;
+          budget = STOP_SUM_NS - frozen_ns[emission] - STOP_RESTART_CYCLES * dsp_period;
+          if (length > budget)
+            length = (budget > 20.0) ? budget : 20.0;
+          if (length == STOP_MAX_NS)
+            longest_stops++;
 
-          // every eighth stop at the stated longest, the others drawn within the emission's budget
-          total = (i % 8 == 3) ? STOP_MAX_NS - 2.0 : real'(random_range(30, 700));
-          if (total > budget)
-            total = budget;
-
-          // split the time from acknowledge to release into blocked, stopped and running parts
+          // split the stop into blocked edges, clock held low and running edges
           blocked = random_range(0, 8);
           running = random_range(0, 8);
-          total = total - (blocked + running + 1) * dsp_period - 9.0;
-          if (total < 5.0) begin
-            blocked = 0;
-            running = 0;
-            total = 5.0;
-          end
           if ($test$plusargs("trace_stops"))
-            note($sformatf("clk_dsp stop %0d: emission %0d, %0d blocked, %0.1f ns stopped, %0d running", i, emission,
-                           blocked, total, running));
-          dsp_stop(total, blocked, running, emission);
-          #(STOP_GAP_NS);
+            note($sformatf("clk_dsp stop %0d: emission %0d, %0.1f ns, %0d blocked, %0d running", i, emission, length,
+                           blocked, running));
+          dsp_stop(length, blocked, running);
         end
         dsp_stops_end = dsp_cycle;
       end
 
-      // stop clk_bf without notice
+      // stop clk_bf without notice, points in time, never inside the marked stop
       begin
+        real points [$];
+        for (int i = 0; i < 59; i++)
+          points.push_back(window_start_ns + dsp_period * (200.0 + real'($urandom_range(3700000)) / 100.0));
+        points.sort();
         for (int i = 0; i < 59; i++) begin
-          longint at;
-          at = window_start + 200 + longint'(i) * 650 + random_range(0, 300);
-          while (dsp_cycle < at)
-            @(posedge clk_dsp);
-          #($urandom_range(1600) / 100.0);
+          if (points[i] > $realtime)
+            #(points[i] - $realtime);
+          do begin
+            wait (!bf_stop_marked);
+            @(posedge clk_bf);
+            #($urandom_range(1, 1600) / 100.0);
+          end while (bf_stop_marked);
           bf_stop_random = 1'b1;
           #(random_range(10, 1500) * 1.0);
           bf_stop_random = 1'b0;
           bf_stops++;
         end
+        if (dsp_cycle > bf_stops_end)
+          bf_stops_end = dsp_cycle;
       end
 
       // hold clk_bf after an emission's last sample until that emission's last gate comes out
@@ -1599,31 +1706,38 @@ module vdp_tb;
           fail($sformatf("gate 127 of emission %0d did not come out while clk_bf was stopped", marked_emission));
         bf_stop_marked = 1'b0;
         bf_stops++;
+        if (dsp_cycle > bf_stops_end)
+          bf_stops_end = dsp_cycle;
       end
     join
-    note($sformatf("%0d clk_dsp stops (longest %0.1f ns from acknowledge to release), %0d clk_bf stops, in %0d clk_dsp cycles",
-                   dsp_stops, longest_stop_ns, bf_stops, dsp_stops_end - window_start));
-    if (dsp_stops != 60 || bf_stops != 60 || dsp_stops_end - window_start > 40000)
+    window_cycles = ((dsp_stops_end > bf_stops_end) ? dsp_stops_end : bf_stops_end) - window_start;
+    note($sformatf("%0d clk_dsp stops (%0d at %0.1f ns), %0d clk_bf stops, in %0d clk_dsp cycles", dsp_stops,
+                   longest_stops, STOP_MAX_NS, bf_stops, window_cycles));
+    note_handshake();
+    if (dsp_stops != 60 || bf_stops != 60 || window_cycles > 40000)
       fail("the stops did not fit 60 of each clock within 40,000 clk_dsp cycles");
-    for (int e = 0; e < MAX_EMISSIONS; e++) begin
-      if (stop_sum_ns[e] > 0.0)
-        note($sformatf("emission %0d: clk_dsp frozen %0.1f ns in total", e, stop_sum_ns[e]));
-      if (stop_sum_ns[e] > STOP_SUM_NS)
-        fail($sformatf("bench froze clk_dsp %0.1f ns in emission %0d, beyond the stated %0.1f ns", stop_sum_ns[e], e,
+    for (int e = 0; e < MAX_EMISSIONS; e++)
+      if (frozen_ns[e] > STOP_SUM_NS)
+        fail($sformatf("processing frozen %0.1f ns in emission %0d, beyond the stated %0.1f ns", frozen_ns[e], e,
                        STOP_SUM_NS));
-    end
     drain(20000.0);
     final_checks();
 
     // report the stop-restart figures
     $display("FIGURE stops_clk_bf %0d", bf_stops);
     $display("FIGURE stops_clk_dsp %0d", dsp_stops);
-    $display("FIGURE stop_window_cycles %0d", dsp_stops_end - window_start);
+    $display("FIGURE stop_window_cycles %0d", window_cycles);
     $display("FIGURE records_checked %0d", records_received);
     $display("FIGURE records_lost %0d", records_lost);
     $display("FIGURE records_repeated %0d", records_repeated);
     $display("FIGURE records_wrong %0d", records_wrong);
     $display("FIGURE fifo_overflows %0d", overflow_count);
+    $display("FIGURE stop_acknowledge_cycles %0d", acknowledge_edges_longest);
+    $display("FIGURE stop_longest_ns %0d", whole_ns(stop_longest_ns));
+    $display("FIGURE stops_at_longest %0d", longest_stops);
+    $display("FIGURE stop_running_cycles %0d", running_fewest);
+    $display("FIGURE emission_frozen_ns %0d", whole_ns(frozen_most()));
+    $display("FIGURE emission_frozen_bound_ns %0d", whole_ns(STOP_SUM_NS));
   endtask
 
   // one domain's soft reset, or the chip reset, in mid-traffic
@@ -1875,7 +1989,9 @@ module vdp_tb;
     play_segment(0);
     wait_stim_index(marker_index[0][cut] - 8);
     note($sformatf("clk_dsp stopped across the gates of emission %0d", cut));
-    dsp_stop(12000.0, 2, 2, -1);
+    stop_past_bound = 1'b1;
+    dsp_stop(12000.0, 2, 2);
+    stop_past_bound = 1'b0;
     overflow_expected = 1'b1;
     drain(20000.0);
     final_checks();
@@ -1967,7 +2083,7 @@ module vdp_tb;
       partition_last_out[p] = 0;
     end
     for (int e = 0; e < MAX_EMISSIONS; e++)
-      stop_sum_ns[e] = 0.0;
+      frozen_ns[e] = 0.0;
     note($sformatf("test %s, seed %0d, clk_dsp %0.3f ns, FFT_POINTS %0d, %0d beats per record", test_name, seed,
                    dsp_period, FFT_POINTS, RECORD_BEATS));
 
