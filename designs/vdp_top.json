@@ -81,6 +81,7 @@
       "+test=backpressure +seed=2",
       "+test=overload +seed=3",
       "+test=stop_restart +seed=4",
+      "+test=stop_edges +seed=12",
       "+test=reset_dsp +seed=5",
       "+test=reset_bf +seed=6",
       "+test=reset_apb +seed=7",

@@ -25,11 +25,27 @@ TARGETS = {
         ("stops_at_longest", ">=", 1),
         ("emission_frozen_ns", "<=", "emission_frozen_bound_ns"),
     ],
+    "stop_edges": [
+        ("edge_overflows_single", "==", 0),
+        ("edge_drops_at_duty", "==", 0),
+        ("edge_past_ns", ">", 933),
+        ("edge_overflows_past", "==", 1),
+        ("edge_stops_at_longest", ">=", 1),
+        ("edge_frozen_ns", "<=", "emission_frozen_bound_ns"),
+        ("edge_overflows_back_to_back", "==", 0),
+        ("edge_acknowledge_cycles", "<=", 90),
+        ("edge_records_checked", ">=", 1),
+        ("edge_records_lost", "==", 0),
+        ("edge_records_repeated", "==", 0),
+        ("edge_records_wrong", "==", 0),
+    ],
 }
 
 # Figures printed without a target
 REPORTED = {
     "stop_restart": ["stop_running_cycles", "emission_frozen_bound_ns"],
+    "stop_edges": ["edge_ready_window", "edge_ready_high_at_duty", "edge_ready_high_below", "edge_drops_below",
+                   "edge_running_cycles", "emission_frozen_bound_ns"],
 }
 
 COMPARE = {">=": lambda a, b: a >= b, "<=": lambda a, b: a <= b, "==": lambda a, b: a == b, ">": lambda a, b: a > b}

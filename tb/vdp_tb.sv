@@ -30,6 +30,12 @@ module vdp_tb;
   localparam int STOP_SUM_CYCLES = 4800 - 64 * FFT_POINTS - 128;
   localparam real STOP_SUM_NS = STOP_SUM_CYCLES * 8.333;
 
+  // a stop just past the exact limit of the gate FIFO's cover (933 ns)
+  localparam real STOP_PAST_NS = 1050.0;
+
+  // request this long before a gate entry is written, for an acknowledge just as it is written
+  localparam real STOP_LEAD_NS = 20.0;
+
   // gate FIFO depth, so the gates of an emission that fit while its read side is frozen
   localparam int FIFO_ENTRIES = 16;
 
@@ -909,9 +915,12 @@ module vdp_tb;
       fail("apb_pready high while rst_n is asserted");
   end
 
-  // spectrum_ready patterns: 0 always high, 1 random at the duty floor, 2 random below it
+  // spectrum_ready patterns: 0 always high, 1 random at the duty floor, 2 random below it, 3 low
+  // then high in each READY_WINDOW cycles, ready_pattern_high of them high
   int ready_mode = 0;
   int ready_high_count = 0;
+  int ready_high_fewest = READY_WINDOW;
+  int ready_pattern_high = READY_HIGH_MIN;
   int overload_percent = OVERLOAD_HIGH_PERCENT;
 
   // drive spectrum_ready a little after each clk_dsp edge
@@ -931,11 +940,14 @@ module vdp_tb;
       case (ready_mode)
         1: ready = ($urandom_range(99) < 35) ? 1'b1 : 1'b0;
         2: ready = ($urandom_range(99) < overload_percent) ? 1'b1 : 1'b0;
+        3: ready = (position >= READY_WINDOW - ready_pattern_high) ? 1'b1 : 1'b0;
         default: ready = 1'b1;
       endcase
       if (ready_mode == 1 && !ready && ready_high_count - int'(history[position]) < READY_HIGH_MIN)
         ready = 1'b1;
       ready_high_count += int'(ready) - int'(history[position]);
+      if (ready_high_count < ready_high_fewest)
+        ready_high_fewest = ready_high_count;
       history[position] = ready;
       position = (position + 1) % READY_WINDOW;
       spectrum_ready = ready;
@@ -1228,6 +1240,8 @@ module vdp_tb;
   int dsp_stops = 0;
   int bf_stops = 0;
   bit stop_past_bound = 1'b0;
+  real stop_acknowledged_ns = 0.0;
+  real stop_frozen_ns = 0.0;
 
   // handshake figures of the current run
   bit request_waiting = 1'b0;
@@ -1326,6 +1340,7 @@ module vdp_tb;
       return;
     end
     acknowledged = $realtime;
+    stop_acknowledged_ns = acknowledged;
 
     // hold clk_dsp low for the time that the blocked and running edges leave
     repeat (blocked_before)
@@ -1352,6 +1367,7 @@ module vdp_tb;
     end
     if (waited > 3)
       fail($sformatf("pm_stop_ack fell %0d clk_dsp edges after pm_stop_req", waited));
+    stop_frozen_ns = $realtime + dsp_period - acknowledged;
     dsp_stops++;
   endtask
 
@@ -1740,6 +1756,163 @@ module vdp_tb;
     $display("FIGURE emission_frozen_bound_ns %0d", whole_ns(STOP_SUM_NS));
   endtask
 
+  // wait until lead_ns before the clk_bf edge that writes the entry of gate 0 of an emission
+  task automatic wait_first_entry(int emission, real lead_ns, output real written_ns);
+    int samples;
+    samples = 1 << int'(settings_of(stim_segment, emission) >> 60);
+    wait_stim_index(marker_index[stim_segment][emission]);
+    written_ns = $realtime + samples * BF_PERIOD_NS;
+    #(samples * BF_PERIOD_NS - lead_ns);
+  endtask
+
+  // wait until every expected record up to a given emission has arrived
+  task automatic wait_records_through(int emission);
+    forever begin
+      bit done;
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        int index;
+        index = segment_next[current_segment][p];
+        if (index < segment_end[current_segment][p] && record_emission(partition_records[p][index]) <= emission)
+          done = 1'b0;
+      end
+      if (done || stim_done())
+        break;
+      @(record_event or posedge clk_bf);
+    end
+  endtask
+
+  // Stops and spectrum_ready at the edges of their stated bounds, on the restart case with gates 16
+  // to 127 of emission 1 lost to a FIFO overflow. Every stop starts at the worst phase for the
+  // gate FIFO, acknowledged as the first gate entry of an emission is written.
+  //   emission 0: one stop of the longest length, then spectrum_ready at the stated duty
+  //   emission 1: one stop just past the exact limit, which overflows the FIFO at gate 16
+  //   emission 2: spectrum_ready one high cycle below the duty in every window
+  //   emission 3: stops of the longest length back to back, each requested right after the last
+  //   acknowledge fell, until the frozen time reaches its bound
+  task automatic run_stop_edges();
+    real written_ns;
+    real spent_ns;
+    int longest_stops;
+    int overflows_single;
+    int overflows_past;
+    int overflows_back_to_back;
+    int counter;
+    int drops_at_duty;
+    int drops_below;
+    int fewest_at_duty;
+    int fewest_below;
+    load_case("restart", "restart_overflow");
+    power_up(1'b0);
+    play_segment(0);
+
+    // emission 0: one stop of the longest length from the first gate entry
+    wait_first_entry(0, STOP_LEAD_NS, written_ns);
+    dsp_stop(STOP_MAX_NS, 0, 2);
+    note($sformatf("emission 0: stop of %0.1f ns acknowledged %0.1f ns after gate 0 was written", STOP_MAX_NS,
+                   stop_acknowledged_ns - written_ns));
+
+    // spectrum_ready low, then high, in every READY_WINDOW cycles exactly READY_HIGH_MIN high
+    ready_pattern_high = READY_HIGH_MIN;
+    ready_high_fewest = READY_WINDOW;
+    ready_mode = 3;
+    note($sformatf("emission 0: spectrum_ready high in exactly %0d of every %0d cycles", READY_HIGH_MIN, READY_WINDOW));
+    wait_records_through(0);
+    fewest_at_duty = ready_high_fewest;
+    ready_mode = 0;
+    drops_at_duty = records_dropped + records_lost;
+    read_counter(ADDRESS_FIFO_OVERFLOWS, counter);
+    overflows_single = counter - overflows_start;
+    if (overflows_single != 0)
+      fail($sformatf("FIFO_OVERFLOWS rose by %0d in a stop of the longest length", overflows_single));
+
+    // emission 1: one stop past the exact limit
+    wait_first_entry(1, STOP_LEAD_NS, written_ns);
+    stop_past_bound = 1'b1;
+    dsp_stop(STOP_PAST_NS, 0, 2);
+    stop_past_bound = 1'b0;
+    overflow_expected = 1'b1;
+    note($sformatf("emission 1: stop of %0.1f ns acknowledged %0.1f ns after gate 0 was written, first running edge %0.1f ns after gate %0d",
+                   STOP_PAST_NS, stop_acknowledged_ns - written_ns,
+                   stop_acknowledged_ns + stop_frozen_ns - written_ns - FIFO_ENTRIES * 4 * BF_PERIOD_NS, FIFO_ENTRIES));
+
+    // emission 2: one high cycle fewer, records may be dropped but must be whole and counted
+    wait_stim_index(marker_index[0][2]);
+    read_counter(ADDRESS_FIFO_OVERFLOWS, counter);
+    overflows_past = counter - overflows_start;
+    ready_pattern_high = READY_HIGH_MIN - 1;
+    ready_high_fewest = READY_WINDOW;
+    ready_mode = 3;
+    drops_allowed = 1'b1;
+    note($sformatf("emission 2: spectrum_ready high in exactly %0d of every %0d cycles", READY_HIGH_MIN - 1,
+                   READY_WINDOW));
+    wait_records_through(2);
+    fewest_below = ready_high_fewest;
+    ready_mode = 0;
+    drops_allowed = 1'b0;
+    drops_below = records_dropped;
+
+    // emission 3: stops of the longest length back to back
+    wait_first_entry(3, STOP_LEAD_NS, written_ns);
+    spent_ns = 0.0;
+    longest_stops = 0;
+    forever begin
+      real length;
+      length = STOP_SUM_NS - spent_ns - STOP_RESTART_CYCLES * dsp_period;
+      if (length < 20.0)
+        break;
+      if (length >= STOP_MAX_NS) begin
+        length = STOP_MAX_NS;
+        longest_stops++;
+      end
+      dsp_stop(length, 0, 2);
+      if ($test$plusargs("trace_stops"))
+        note($sformatf("clk_dsp stop %0d: %0.1f ns, acknowledged %0.1f ns after gate 0 was written, %0d edges after its request",
+                       dsp_stops - 1, length, stop_acknowledged_ns - written_ns, request_edges));
+      spent_ns += stop_frozen_ns;
+      #(0.5);
+    end
+    note($sformatf("emission 3: %0d stops back to back, %0d of %0.1f ns", dsp_stops - 2, longest_stops, STOP_MAX_NS));
+    drain(20000.0);
+    read_counter(ADDRESS_FIFO_OVERFLOWS, counter);
+    overflows_back_to_back = counter - overflows_start - overflows_past;
+    if (overflows_back_to_back != 0)
+      fail($sformatf("FIFO_OVERFLOWS rose by %0d in back-to-back stops of the longest length", overflows_back_to_back));
+
+    // the overflow of emission 1 is checked with the others
+    overflows_start += overflows_back_to_back;
+    note_handshake();
+    for (int e = 0; e < MAX_EMISSIONS; e++)
+      if (frozen_ns[e] > STOP_SUM_NS)
+        fail($sformatf("processing frozen %0.1f ns in emission %0d, beyond the stated %0.1f ns", frozen_ns[e], e,
+                       STOP_SUM_NS));
+    final_checks();
+    if (fewest_at_duty != READY_HIGH_MIN || fewest_below != READY_HIGH_MIN - 1)
+      fail($sformatf("spectrum_ready windows held at least %0d and %0d high cycles, expected %0d and %0d",
+                     fewest_at_duty, fewest_below, READY_HIGH_MIN, READY_HIGH_MIN - 1));
+    note($sformatf("records dropped: %0d at the duty, %0d below it", drops_at_duty, drops_below));
+
+    // report the edge figures
+    $display("FIGURE edge_overflows_single %0d", overflows_single);
+    $display("FIGURE edge_ready_window %0d", READY_WINDOW);
+    $display("FIGURE edge_ready_high_at_duty %0d", fewest_at_duty);
+    $display("FIGURE edge_drops_at_duty %0d", drops_at_duty);
+    $display("FIGURE edge_past_ns %0d", whole_ns(STOP_PAST_NS));
+    $display("FIGURE edge_overflows_past %0d", overflows_past);
+    $display("FIGURE edge_ready_high_below %0d", fewest_below);
+    $display("FIGURE edge_drops_below %0d", drops_below);
+    $display("FIGURE edge_stops_at_longest %0d", longest_stops);
+    $display("FIGURE edge_frozen_ns %0d", whole_ns(frozen_ns[3]));
+    $display("FIGURE emission_frozen_bound_ns %0d", whole_ns(STOP_SUM_NS));
+    $display("FIGURE edge_overflows_back_to_back %0d", overflows_back_to_back);
+    $display("FIGURE edge_acknowledge_cycles %0d", acknowledge_edges_longest);
+    $display("FIGURE edge_running_cycles %0d", running_fewest);
+    $display("FIGURE edge_records_checked %0d", records_received);
+    $display("FIGURE edge_records_lost %0d", records_lost);
+    $display("FIGURE edge_records_repeated %0d", records_repeated);
+    $display("FIGURE edge_records_wrong %0d", records_wrong);
+  endtask
+
   // one domain's soft reset, or the chip reset, in mid-traffic
   task automatic run_reset(string which);
     int pulse;
@@ -2092,6 +2265,7 @@ module vdp_tb;
       "backpressure": run_backpressure(1'b0);
       "overload": run_backpressure(1'b1);
       "stop_restart": run_stop_restart();
+      "stop_edges": run_stop_edges();
       "reset_dsp": run_reset("dsp");
       "reset_bf": run_reset("bf");
       "reset_apb": run_reset("apb");
