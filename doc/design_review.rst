@@ -6,7 +6,8 @@ The plan was reviewed before any design work, by working concrete cases through 
 recomputing its budgets. Only faults that could be shown with a failing case were kept. A second
 review of the changed plan added six cases, S1 to S6. Every review finding has been fixed in the
 plan and in the Nushagak-VDP specification. A third table holds a fault that the testbench found
-in the specification's stop bounds. Each row names the run or check that covers it.
+in the specification's stop bounds and two in the handshake that replaced its rule, and a fourth
+the review of that handshake, H1 to H9. Each row names the run or check that covers it.
 
 Runs are named as the testbench calls them (``test=NAME``). All twelve runs pass on the RTL at
 32 points (``refresh_cycles`` 2,048). Layout figures are at the slow corner and come from the
@@ -258,7 +259,107 @@ Found by the testbench
        Five 0.9 us stops with 0 to 400 ns of running time between them acted as one long stop,
        and the gate FIFO overflowed in every emission.
      - serious
-     - The specification requires 0.8 us of running time after each stop, from the FIFO's drain
-       rate (section Running time between stops).
-     - stop-restart run with 1.0 us of running time between stops. Passes. The 0.8 us edge is
-       not tested.
+     - First a rule for the power manager, 0.8 us of running time after each stop. The block now
+       carries it: a request is taken only while the processing branch's input is idle (section
+       Request to acknowledge, and H1 to H9 below).
+     - stop-restart run with its 60 stops of each clock at uniformly random points and no
+       spacing rule. Passes.
+   * - T2
+     - With the handshake of H1, a request raised just after ``pm_stop_ack`` fell was taken on
+       the stale empty flag of the frozen write pointer synchronizer. A second 0.9 us stop then
+       overflowed the gate FIFO, and 89 records were lost.
+     - serious
+     - A request is taken only three running edges after the last stop.
+     - stop-edges run, 0.9 us stops back to back up to the per-emission bound. Passes.
+   * - T3
+     - A 0.9 us stop taken as the first entry of the emission after an overflow arrived overflowed
+       the FIFO again, because the dealer fills the lost gates before it reads on.
+     - serious
+     - A request is taken only while the dealer holds no entry.
+     - stop-edges run (one stop past the exact limit, then stops at the first entry of the next
+       emission). Passes.
+
+Review of the changed stop handshake
+====================================
+
+T1 was first closed by a rule for the power manager. To carry that rule in the block, the stop
+handshake was changed after RTL freeze so that a request is taken only while the gate FIFO reads
+empty. The changed section Stops of the specification was reviewed against the requirements
+alone, without the RTL, the rest of the specification or the testbench. The first version of the
+change held the port from the first cycle in which the FIFO read empty and froze the processing
+branch only once the shown beat had transferred and the FIFO read empty again (H1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With the port held, a new entry made the FIFO read non-empty, and the processing branch
+       ran on with ``spectrum_valid`` low until the dealer had read it. A stall of the dealer
+       behind a full output would never end. The section also still said that the branch was
+       frozen from the moment ``spectrum_valid`` was held low.
+     - serious
+     - The freeze is decided in the cycle in which the FIFO reads empty and the shown beat
+       transfers, or none is shown. While the FIFO holds entries the port runs. The branch runs
+       at most one cycle with the port held. A full output never stalls the dealer, because the
+       lanes drop records (section Output rate and the spectrum_ready duty).
+     - stop-restart and stop-edges runs. Pass.
+   * - H2
+     - The write pointer synchronizer is frozen with the read side, so after the restart the
+       dealer sees new entries up to three edges (25 ns) later, which the cover did not count.
+     - serious
+     - Counted: the exact limit is 909 ns, and the 0.9 us bound stands. The review also
+       counted five cycles for the restart and one more cycle before the acknowledge. The
+       synchronizer's output falls at most two edges after the request, and the acknowledge
+       rises on the first frozen edge, which the section now says in those terms.
+     - stop-edges run at 0.9 us and at 1.05 us. Pass, with one counted overflow past the limit.
+   * - H3
+     - The order of the clock restart and the fall of the request was not stated. A request
+       lowered with the clock still stopped hides frozen time from the bound.
+     - serious
+     - Stated: the power manager restarts clk_dsp before it lowers the request.
+     - interface rule, not testable in the block
+   * - H4
+     - The handshake's phases were not defined: a request pulse too short to be synchronized, a
+       request withdrawn before the acknowledge, a new request while the acknowledge is high.
+     - serious
+     - Stated as a four-phase handshake, with at most three edges from the fall of the request
+       to the fall of the acknowledge.
+     - stop-restart run (each request waits for the acknowledge to fall)
+   * - H5
+     - Gate markers closer than 4 samples shorten the cover and lengthen the drain, and with a
+       marker on every sample the dealer cannot keep up at all.
+     - serious
+     - Stated: the bounds assume markers at least 4 samples apart, the shortest gate that
+       ``GATE_SHIFT`` allows. Closer markers are outside the bounds, and a full FIFO drops and
+       counts as the interface describes.
+     - overflow run (FIFO full, counted)
+   * - H6
+     - 60 stops of up to 0.9 us in 40,000 cycles put about 790 frozen cycles into an emission
+       period, above the 576-cycle bound at 64 points.
+     - serious
+     - The bound per emission is the power manager's, and the stop-restart run prints its
+       largest frozen time per emission period. At 64 points the run must keep that bound.
+     - stop-restart run at 32 and at 64 points
+   * - H7
+     - The section gives no reset behaviour of the handshake.
+     - remark
+     - The interface's outcome table and the section Resets give it. Not changed.
+     - reset runs
+   * - H8
+     - The 77-cycle drain assumes that the partition of each entry accepts it, and all 16
+       entries can belong to one partition.
+     - minor
+     - Stated: the corner turn's acceptance and the condition under which it holds.
+     - sustained and stop-restart runs
+   * - H9
+     - Limits were repeated in several units.
+     - minor
+     - Each limit is now given once, in bold, with the rest as its derivation.
+     - none needed
+

@@ -217,11 +217,12 @@ Power-manager stop
      - Event
    * - 1
      - The power manager raises ``pm_stop_req`` while ``pm_stop_ack`` is low. The block sees it
-       two clk_dsp edges later. While the gate FIFO holds entries, the port and the processing
-       branch run as usual.
+       two clk_dsp edges later. While the gate FIFO holds entries, the dealer holds one, or fewer
+       than three edges have passed since the last stop, the port and the processing branch run
+       as usual.
    * - 2
-     - Once the gate FIFO reads empty, no new beat is shown. The beat shown on the port stays
-       until it transfers.
+     - Once none of these holds, no new beat is shown. The beat shown on the port stays until it
+       transfers.
    * - 3
      - On the edge that takes that beat, or the next edge if none is shown, ``spectrum_valid``
        falls and the processing branch takes its last edge. One edge later ``pm_stop_ack`` rises.

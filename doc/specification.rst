@@ -479,13 +479,16 @@ Power-manager stop
 request only while the acknowledge is low, holds it until the acknowledge rises, restarts
 clk_dsp before it lowers the request, and raises it again only after the acknowledge has fallen.
 
-``pm_stop_req`` is synchronized into clk_dsp (two stages). While the request is seen and the
-gate FIFO reads empty on its read side, the output stage shows no new beat. In the first such
+``pm_stop_req`` is synchronized into clk_dsp (two stages). The processing branch's input is idle
+while the gate FIFO reads empty on its read side, the dealer holds no entry and three running
+edges have passed since the last stop (the FIFO's write pointer synchronizer stops with the
+branch, so its empty flag is stale for three edges after a restart). While the request is seen
+and the input is idle, the output stage shows no new beat. In the first such
 cycle in which the port shows no beat, or its beat transfers, the freeze register is set, and
 ``spectrum_valid`` falls on the same edge. The processing branch of clk_dsp (dealer, gate FIFO
 read side, partitions and lanes) takes that edge as its last, because ``vdp_clock_gate`` at its
 root closes behind the freeze register, and ``pm_stop_ack`` rises on the next edge, the first
-frozen one. While the FIFO holds entries, the port and the processing branch run as usual, so a
+frozen one. While the input is busy, the port and the processing branch run as usual, so a
 request can wait. When the request is seen low again, the freeze register falls and
 ``pm_stop_ack`` falls with it. The output queue, the stop handshake, the clk_dsp sides of the APB
 crossings and the reset synchronizer stay on the free-running clk_dsp.
@@ -517,12 +520,15 @@ stages, the freeze register and the clock gate), provided clk_dsp runs by then.
 
 The longest stop, measured from the rise of ``pm_stop_ack`` to the fall of ``pm_stop_req``, is
 **0.9 us**. The exact limit is 942 - 33 = 909 ns. One entry more in the FIFO at the freeze would
-take 66.7 ns from the cover, so the block freezes only while the FIFO reads empty.
+take 66.7 ns from the cover, so the block freezes only while the FIFO reads empty. The dealer must
+also hold no entry, because an entry that opens a gap (the gates that a short emission or an
+overflow left out) keeps the dealer filling empty gates for many cycles before it reads the FIFO
+again, and those cycles after the restart would add to the stop.
 
 The cover assumes gate markers at least 4 samples apart, the shortest gate that ``GATE_SHIFT``
 allows. Markers closer together shorten the cover and lengthen the drain below in proportion.
-At 3 samples a gate or fewer the dealer cannot keep up even without stops, and the FIFO then
-overflows as described in the interface.
+With a marker on every sample (one entry every two clk_dsp cycles) the dealer cannot keep up even
+without stops, and the FIFO then overflows as described in the interface.
 
 Request to acknowledge
 ----------------------
@@ -532,7 +538,8 @@ entry every three clk_dsp cycles, because it loads its head register, plans the 
 delivers it before it loads the next. At 4-sample gates the front end adds one entry every eight
 cycles, so a full FIFO drains at 1/3 - 1/8 = 5/24 entry per cycle and reads empty after
 16 x 24/5 = 77 cycles. Two stops can therefore follow each other with any spacing, since the
-handshake itself leaves the running time that the FIFO needs between them.
+handshake itself leaves the running time that the FIFO needs between them. The three edges after
+a restart in which the input never counts as idle fall within that drain.
 
 The drain assumes that the partition of each entry accepts it. Gates are dealt by depth, so all
 16 entries can belong to one partition. Its corner turn accepts an entry every cycle while no
@@ -543,7 +550,8 @@ The longest time from the rise of ``pm_stop_req`` to the rise of ``pm_stop_ack``
 ``spectrum_ready`` is high, is three edges for the request's synchronizer, 77 cycles until the
 FIFO reads empty, and one edge each for the freeze register and the acknowledge, 82 cycles
 (683 ns) in all. The power manager must allow **0.75 us**. Every cycle in which the shown beat
-waits for ``spectrum_ready`` adds to it. With the FIFO empty, the acknowledge rises at most five
+waits for ``spectrum_ready`` adds to it, and so does the time in which the dealer fills the gates
+that a short emission or an overflow left out, up to 32 empty entries to each partition. With the FIFO empty, the acknowledge rises at most five
 clk_dsp edges after the request. From the fall of ``pm_stop_req`` to the fall of
 ``pm_stop_ack`` there are at most three edges.
 

@@ -96,12 +96,19 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Worst slack of each check at the endpoints of one clock
+# Output ports are left to each level's own sign-off: their budgets count from the mean clock
+# arrival at that level's registers, which a flat session would take over both levels.
+set ::output_ports_skipped 0
 proc worst_checks { clock } {
   set worst [dict create]
   foreach min_max {max min} {
     set ends [find_timing_paths -to [get_clocks $clock] -path_delay $min_max \
-                -group_path_count 200 -endpoint_path_count 1 -unique_paths_to_endpoint]
+                -group_path_count 400 -endpoint_path_count 1 -unique_paths_to_endpoint]
     foreach end $ends {
+      if { [string first / [get_full_name [get_property $end endpoint]]] < 0 } {
+        incr ::output_ports_skipped
+        continue
+      }
       set role [$end check_role]
       if { [string match *recovery* $role] } {
         set check recovery
@@ -156,6 +163,8 @@ foreach clock $clocks {
     puts [format "%-9s %-9s %9.3f  %s (%s%s)" $clock $check $slack $endpoint $role $verdict]
   }
 }
+
+puts "flat_timing: $::output_ports_skipped output port paths left to the levels' own sign-off"
 
 # Measure the clock trees in the same session
 set tree_failures 0

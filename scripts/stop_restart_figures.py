@@ -28,7 +28,7 @@ TARGETS = {
     "stop_edges": [
         ("edge_overflows_single", "==", 0),
         ("edge_drops_at_duty", "==", 0),
-        ("edge_past_ns", ">", 933),
+        ("edge_past_ns", ">", 909),
         ("edge_overflows_past", "==", 1),
         ("edge_stops_at_longest", ">=", 1),
         ("edge_frozen_ns", "<=", "emission_frozen_bound_ns"),

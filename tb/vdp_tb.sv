@@ -30,7 +30,7 @@ module vdp_tb;
   localparam int STOP_SUM_CYCLES = 4800 - 64 * FFT_POINTS - 128;
   localparam real STOP_SUM_NS = STOP_SUM_CYCLES * 8.333;
 
-  // a stop just past the exact limit of the gate FIFO's cover (933 ns)
+  // a stop just past the exact limit of the gate FIFO's cover (909 ns)
   localparam real STOP_PAST_NS = 1050.0;
 
   // request this long before a gate entry is written, for an acknowledge just as it is written

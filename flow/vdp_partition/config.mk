@@ -59,7 +59,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/detail_place_done.tcl
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export CLOCK_TRUNK_PITCH = 900
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEVELS = 2
 export SRAM_CLOCK_CELL = sg13g2_buf_16
@@ -80,4 +80,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Timing repair
 export SETUP_SLACK_MARGIN ?= 0.0
 export PLACE_SETUP_MARGIN ?= 0.0
-export HOLD_SLACK_MARGIN ?= 0.1
+# The flow's fast corner reads hold into the SRAMs' data pins about 0.07 ns better than sign-off,
+# which extracts that corner with minimum RC, so repair keeps 0.15 ns.
+export HOLD_SLACK_MARGIN ?= 0.15
