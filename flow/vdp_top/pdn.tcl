@@ -51,5 +51,10 @@ add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Drop onto the partitions' Metal5 supply pins
-define_pdn_grid -name partition -macro -cells {vdp_partition} -voltage_domains CORE -grid_over_boundary
+# A side halo of half a channel on each partition keeps the strip's grid out of the channels.
+# Nothing stands there, and straps left in a channel form an island that pdngen joins with an
+# extra TopMetal1 strap, which starts 0.22 um below the south edge.
+set channel_halo [expr { $::env(PARTITION_CHANNEL) / 2.0 }]
+define_pdn_grid -name partition -macro -cells {vdp_partition} -voltage_domains CORE -grid_over_boundary \
+  -halo [list $channel_halo 0 $channel_halo 0]
 add_pdn_connect -grid partition -layers {Metal5 TopMetal1}
