@@ -105,12 +105,13 @@ partition-steps:
 # Views of a routed level: $(call write_views,LEVEL,NETLIST,RESULTS,VIEWS,EXTRA)
 # The timing views are written from a copy of the SDC without set_driving_cell, which would count
 # the port driver into every arc, and in one session for each corner, so that no corner takes
-# another's delays. The physical view leaves the pin strips open on the pins' layers.
+# another's delays. Each corner is timed on its own copy of the extracted wires, which stays beside
+# the views. The physical view leaves the pin strips open on the pins' layers.
 VIEW_SCRIPTS = $(PROJECT_DIR)/flow/common
 VIEW_VARS = FLOW_VARIANT=abstract
 define write_views
 mkdir -p $(4)
-rm -f $(4)/$(1).lef $(4)/$(1)_*.lib
+rm -f $(4)/$(1).lef $(4)/$(1)_*.lib $(4)/$(1)_*.spef
 cp $(3)/6_final.odb $(3)/6_final.spef $(4)/
 grep -v set_driving_cell $(3)/6_final.sdc > $(4)/6_final.sdc
 for corner in slow typ fast; do
@@ -166,8 +167,6 @@ top-gds: top-eco
 TOP_ABSTRACT = $(TOP_WORK)/results/ihp-sg13g2/vdp_top/abstract
 top-abstract: top-eco
 	$(call write_views,vdp_top,$(TOP_NETLIST),$(TOP_FINAL_RESULTS),$(TOP_ABSTRACT),$(TOP_FLOW_VARS))
-
-handoff: top-abstract
 
 # Derive the outline again from the placed cell areas of both levels and their growth to the final layout
 outline:
