@@ -213,3 +213,4 @@ CHANNELS_DEF = $(TOP_FINAL_RESULTS)/6_final.def
 include $(PROJECT_DIR)/scripts/checks.mk
 include $(PROJECT_DIR)/ci.mk
 include $(PROJECT_DIR)/signoff.mk
+include $(PROJECT_DIR)/handoff.mk
