@@ -190,10 +190,10 @@ ci-flow: partition-global-place
 check-floorplan:
 	$(call check_floorplan,vdp_partition,$(PARTITION_RESULTS)/3_place.def,$(SRAM_LEF))
 
-# Layout pictures: $(call save_image,DEF,LEFS,PNG)
+# Layout pictures: $(call save_image,DEF,LEFS,PNG,MICRONS_PER_PIXEL)
 define save_image
 QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef SC_LEF=$(STDCELL_DIR)/lef/sg13g2_stdcell.lef \
-  ADDITIONAL_LEFS="$(2)" IMAGE_DEF=$(1) IMAGE_FILE=$(3) IMAGE_RESOLUTION=1.0 \
+  ADDITIONAL_LEFS="$(2)" IMAGE_DEF=$(1) IMAGE_FILE=$(3) IMAGE_RESOLUTION=$(if $(4),$(4),1.0) \
   openroad -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/common/save_image.tcl
 endef
 
@@ -205,6 +205,30 @@ partition-image:
 
 top-image:
 	$(call save_image,$(TOP_RESULTS)/3_place.def,$(PARTITION_ABSTRACT)/vdp_partition.lef,$(TOP_WORK)/vdp_top_placed.png)
+
+# Pictures of the final levels for the documents
+# Cells show the placement density, macros stand out, and the clock trunk is the only wiring drawn.
+# The top's picture takes the partition's over each partition, at the same scale.
+TOP_PICTURE ?= $(PROJECT_DIR)/doc/images/vdp_top_routed.png
+PARTITION_PICTURE ?= $(PROJECT_DIR)/doc/images/vdp_partition_routed.png
+TOP_PICTURE_SCALE ?= 3.0
+PARTITION_PICTURE_SCALE ?= 1.5
+.PHONY: pictures top-picture partition-picture
+pictures: top-picture partition-picture
+
+top-picture:
+	mkdir -p $(TOP_WORK)
+	$(call save_image,$(PARTITION_RESULTS)/6_final.def,$(SRAM_LEF),$(TOP_WORK)/partition_at_top_scale.png,$(TOP_PICTURE_SCALE))
+	$(call save_image,$(TOP_FINAL_RESULTS)/6_final.def,$(PARTITION_ABSTRACT)/vdp_partition.lef,$(TOP_WORK)/top_cells.png,$(TOP_PICTURE_SCALE))
+	LAYOUT_LEVEL_PNG=$(TOP_WORK)/top_cells.png LAYOUT_DEF=$(TOP_FINAL_RESULTS)/6_final.def \
+	  LAYOUT_PARTITION_PNG=$(TOP_WORK)/partition_at_top_scale.png LAYOUT_PARTITION_DEF=$(PARTITION_RESULTS)/6_final.def \
+	  LAYOUT_RESOLUTION=$(TOP_PICTURE_SCALE) LAYOUT_PNG=$(TOP_PICTURE) klayout -zz -r $(PROJECT_DIR)/scripts/layout_image.py
+
+partition-picture:
+	mkdir -p $(PARTITION_WORK)
+	$(call save_image,$(PARTITION_RESULTS)/6_final.def,$(SRAM_LEF),$(PARTITION_WORK)/partition_cells.png,$(PARTITION_PICTURE_SCALE))
+	LAYOUT_LEVEL_PNG=$(PARTITION_WORK)/partition_cells.png LAYOUT_DEF=$(PARTITION_RESULTS)/6_final.def \
+	  LAYOUT_RESOLUTION=$(PARTITION_PICTURE_SCALE) LAYOUT_PNG=$(PARTITION_PICTURE) klayout -zz -r $(PROJECT_DIR)/scripts/layout_image.py
 
 # The project's checks read the top after its ECO
 FLAT_TOP_NETLIST = $(TOP_FINAL_RESULTS)/6_final.v

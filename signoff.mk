@@ -20,9 +20,3 @@ signoff-partition: partition-gds partition-abstract
 
 signoff-top: top-gds
 	signoff run signoff/vdp_top.toml -D run=$(RUN) -j $(SIGNOFF_CORES)
-
-# Picture of the routed top for the README, from the merged GDS
-LAYOUT_PICTURE ?= $(PROJECT_DIR)/doc/images/vdp_top_routed.png
-top-picture:
-	LAYOUT_GDS=$(TOP_FINAL_RESULTS)/6_final.gds LAYOUT_PNG=$(LAYOUT_PICTURE) LAYOUT_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  klayout -zz -r $(PROJECT_DIR)/scripts/layout_image.py

@@ -1,26 +1,44 @@
 # Layout picture
 
-# Read the placed view
+# Read the layout
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-
-# Drop the supply wires and pins from the drawing
-# At the scale of a whole block they cover the cells, and the display controls need a window.
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    foreach wire [$net getSWires] {
-      odb::dbSWire_destroy $wire
-    }
-    foreach bterm [$net getBTerms] {
-      foreach pin [$bterm getBPins] {
-        odb::dbBPin_destroy $pin
+set dbu [$block getDbUnitsPerMicron]
+
+# Keep the clock trunk alone among the clock nets
+# The trunk cells of both levels are named clock_trunk*. The other clock nets are drawn as signals,
+# which the picture leaves out, so that the trunk stands clear of the trees.
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if { [string match clock_trunk* [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+        lappend trunk_nets [$net getName]
       }
     }
   }
 }
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
+if { [llength $trunk_nets] > 0 } {
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "CLOCK" && [lsearch -exact $trunk_nets [$net getName]] < 0 } {
+      $net setSigType SIGNAL
+    }
+  }
+}
+puts "save_image: [llength [lsort -unique $trunk_nets]] clock trunk nets"
+
+# Draw the outline at the given scale, with cells and macros, without supply, signal wires and fill
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr { double($value) / $dbu } }]
+set options {}
+foreach {control visible} {Nets/Power false Nets/Ground false Nets/Signal false {Instances/Physical/Fill cell} false} {
+  lappend options -display_option [list $control $visible]
+}
+save_image -area $area -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)
+puts "save_image: wrote $::env(IMAGE_FILE)"

@@ -17,9 +17,11 @@ clk_dsp (120 MHz), clk_bf (60 MHz, forwarded by the beamformer), clk_apb (50 MHz
 
 ![Routed top level](doc/images/vdp_top_routed.png)
 
-The routed top of run 32 (commit `1cb63c4`, on the previous outline) with the four partitions merged, drawn from its GDS
-by `make top-picture` (scripts/layout_image.py). The sixteen SRAMs stand in two strips in each
-partition, and the top's logic fills the strip along the north edge.
+The routed top of run 32 (commit `1cb63c4`, on the previous outline) with the four partitions merged, drawn from its GDS.
+The sixteen SRAMs stand in two strips in each partition, and the top's logic fills the strip along
+the north edge. `make pictures` draws the final levels from their DEFs, with the cells for the
+placement density, the SRAMs and the clock trunk of both levels, into this file and
+doc/images/vdp_partition_routed.png.
 
 ## Status
 
@@ -98,7 +100,9 @@ Its last line counts the steps that passed and failed.
 | `make top-gds` | the routed top with the partitions merged |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, the project's checks and the hand-off views |
 | `make checks` | the project's own checks (scan shift, four-state reset, flat timing, clock trees, utilization and channels, stop-restart figures) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of each mode of both levels in `build/handoff/`, from the final layouts |
+| `make handoff-checks` | the hand-off SDC against the project's SDC in OpenSTA, the LEF and GDS against the layout, the top's Liberty against flat timing |
+| `make pictures` | the pictures of the final top and partition in `doc/images/` |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the committed files.
 
