@@ -13,7 +13,7 @@ TECH_LEF = $(STDCELL_DIR)/lef/sg13g2_tech.lef
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_LIBS = $(SRAM_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_typ_1p20V_25C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
 
-.PHONY: handoff handoff-checks handoff-check-sdc handoff-check-abstract handoff-check-liberty
+.PHONY: handoff handoff-checks handoff-check-sdc handoff-check-abstract handoff-check-liberty handoff-figures
 
 # Where each level's views come from
 # The top's extracted wires of each corner are the ones its hold ECO timed; the partition's are
@@ -164,3 +164,18 @@ handoff-check-liberty: handoff
 	    --model $(HANDOFF_CHECK_WORK)/liberty_model_$$corner.txt --corner $$corner || status=1
 	done
 	exit $$status
+
+# Pin sides, clock insertion and the budgets' reference registers of the hand-off views, for the
+# integration notes
+handoff-figures: handoff
+	for level in vdp_partition vdp_top; do
+	  if [ $$level = vdp_top ]; then
+	    macro_libs="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vdp_partition/vdp_partition_$(corner).lib)"
+	  else
+	    macro_libs="$(SRAM_LIBS)"
+	  fi
+	  for mode in $(HANDOFF_MODES); do
+	    PDK_ROOT=$(PDK_ROOT) FIGURES_LEVEL=$$level FIGURES_MODE=$$mode FIGURES_DIR=$(HANDOFF_DIR) FIGURES_MACRO_LIBS="$$macro_libs" \
+	      timeout 3600 $(STA_TOOL) -exit -threads $(NUM_CORES) $(PROJECT_DIR)/scripts/handoff_figures.tcl 2>&1 | grep "^FIGURE\|^handoff_figures"
+	  done
+	done

@@ -11,39 +11,121 @@ Nushagak-VDP specification shows in section Outline from the utilization.
 Hand-off views
 ==============
 
-``make`` builds every view from a clean checkout of the block.
+``make handoff`` collects the views of both levels from the final layouts into
+``build/handoff/RUN/vdp_top`` and ``build/handoff/RUN/vdp_partition``. It rebuilds no layout step,
+so build the layouts first (``make signoff``, or ``make top-gds partition-abstract``). The top's
+views are those of the block you place. The partition's views are there for timing the block
+flat, because the top's Liberty and SPEF hold the partitions only as macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 14 22 32 32
 
    * - View
-     - Contents
+     - File
+     - Made by
+     - Checked by
    * - GDS
-     - the whole block, partitions and SRAMs merged
+     - ``LEVEL.gds``
+     - the flow's GDS merge (``make top-gds``, after the hold ECO at the top, ``make partition-gds``).
+       The top's holds the partitions and SRAMs merged.
+     - sign-off (DRC, LVS), and ``make handoff-check-abstract``, which holds every metal and cut
+       layer to the outline
    * - LEF
-     - outline, pins on their edges, supply pins on TopMetal1, obstruction on Metal1 to
-       TopMetal1 over the whole outline
+     - ``LEVEL.lef``
+     - ``flow/common/abstract_lef.tcl`` on the final database (views step of ``make handoff``)
+     - ``make handoff-check-abstract`` (``scripts/check_abstract.tcl`` in the layout tool): pins by
+       name, direction, layer and shape against the layout, every shape inside the outline, and
+       every layout shape under an obstruction or a pin
    * - Liberty
-     - port timing at the slow (1.08 V, 125 C), typical and fast corners, written from an SDC
-       without driving cells
+     - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
+     - ``flow/common/abstract_timing.tcl``, one session a corner on that corner's SPEF, from the
+       flow's SDC without driving cells
+     - ``make handoff-check-liberty`` (``scripts/liberty_timing.tcl``,
+       ``scripts/liberty_compare.py``): the top's view against flat timing of both levels
    * - netlist
-     - the routed Verilog netlist with its scan chains
+     - ``LEVEL.v``
+     - the flow's final report (``6_final.v``), with the scan chains and without fill cells and
+       antenna diodes
+     - sign-off (equivalence, gate-level simulation)
    * - SPEF
-     - parasitics of the routed top level, and of each partition
+     - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
+     - the flow's extraction on the final layout, with the capacitance scaled by 1.12, 1 and 0.88.
+       The top's come from its hold ECO, the partition's from the views step.
+     - no check of its own. The SDC and Liberty checks read it, and sign-off extracts afresh.
    * - SDC
-     - one file per mode, ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``make handoff``: OpenROAD reads ``constraints/LEVEL_MODE.sdc`` on the final netlist and
+       SPEF as sign-off does, and ``scripts/handoff_sdc.py`` cleans what it writes out
+     - ``make handoff-check-sdc`` (``scripts/handoff_timing.tcl`` in OpenSTA,
+       ``scripts/handoff_sdc.py compare``)
+
+The project's SDC sources a helper of the sign-off installation, which counts each port budget
+from the mean clock arrival at the registers once the trees stand. The hand-off SDC holds the
+result as plain SDC: clocks propagated, and each budget given ``-reference_pin`` at the register
+whose clock arrival lies nearest the mean at all three corners. It reads in any STA tool with the
+hand-off netlist and SPEF alone. The reason for each exception is given in the project's SDC.
+
+The netlist leaves out the antenna diodes, whose pins the SPEF still names. An STA tool warns
+about those pins and skips them, which leaves a few fF of diode input capacitance out of the
+nets that carry one.
 
 The views use the kit's timing models of the SRAM. Figures that rest only on an abstract of a
 partition are marked as estimates where the block's documents give them.
+
+Checks of the views
+-------------------
+
+``make handoff-checks`` runs the three checks below and fails if any fails. Each reads the
+views from ``HANDOFF_CHECK_DIR`` (default the hand-off folder), so you can run it on a copy in
+which one file is changed. The results below come from the layouts of commit ``e7caedc`` and are
+to be refreshed from the final run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Check
+     - What it compares
+     - Result on ``e7caedc``
+   * - ``handoff-check-sdc``
+     - the worst slack and endpoint of every check into every clock, from every input and to
+       every output, at each corner and in each mode, with the hand-off SDC alone in OpenSTA and
+       with the project's SDC in OpenROAD. Any difference fails.
+     - all 4,677 figures equal at both levels. With the partition's ``rst_n`` input delay
+       changed from 4.167 to 4.0 ns, 6 figures differed and the check failed.
+   * - ``handoff-check-abstract``
+     - each LEF read back into the layout tool beside its final database, and each GDS
+       against the outline
+     - the partition passes. The top fails on its Metal1 to TopMetal1 obstructions and three
+       TopMetal1 supply pins, which reach 0.22 um below the die (see below). With the
+       partition's ``clk_dsp`` pin moved by 0.48 um, the check failed on that pin.
+   * - ``handoff-check-liberty``
+     - for every port of the top and each of its clocks, the worst setup and hold slack through
+       the top's Liberty against flat timing of both levels, with the ports at zero delay
+     - passes at the three corners (456 figures each). The view reads 0.36 ns below to 0.056 ns
+       above flat timing, inside the tolerance of -0.45 to +0.075 ns. With one setup arc of
+       ``bf_valid`` lowered by 0.5 ns, the check failed.
+
+The Liberty tolerance has two sides. The view's input arcs hold part of the 5% late derate of
+the SDC that the views are written with, so they read up to 0.36 ns pessimistic at the slow
+corner, where the beamformer inputs need up to 7.6 ns of setup against ``clk_bf``. Its
+clock-to-output arcs read 13 to 56 ps shorter than flat timing, on arcs of 0.70 to 4.70 ns, which
+is the optimism you must allow when you time the chip with the view. The chain ends ``scan_out[15:0]`` are not compared, because ``test_mode`` holds them low
+inside the partitions where the view cannot see it, and neither are removal and hold from
+``rst_n`` and ``pm_stop_req``, which the views' SDC cuts.
+
+The top's layout of ``e7caedc`` carries Metal1 rails in the rows of the plain channels between
+the partitions, with Metal4 straps and off-pitch TopMetal1 straps joined to them, half a rail
+(0.22 um) below the south edge. The floorplan now leaves the channels without rows and keeps the
+strip's power grid out of them, so the final layout must pass this check. A floorplan of the top
+on the present scripts has no supply shape outside the die.
 
 Ports and pin sides
 ===================
 
 Every port, its clock and its meaning are listed in the Nushagak-VDP interface document. The
-pins sit on the sides that face their partners on the chip. The west and east pins are on
-Metal3 at a 4.2 um pitch from 20 um below the north corner. The north pins are on Metal2 at a
-4.8 um pitch, from west to east in the order of the table, so that ``clk_dsp`` stands above the
+pins sit on the sides that face their partners on the chip, and ``clk_dsp`` stands above the
 root of the block's clock and reset trunks:
 
 .. list-table::
@@ -66,7 +148,7 @@ root of the block's clock and reset trunks:
      - north
      - the control fabric's APB3 requester
    * - ``clk_dsp``
-     - north, x = 1,606.56 um
+     - north, x = 1,609.44 um (``e7caedc``)
      - 120 MHz from the chip PLL
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - north
@@ -75,34 +157,119 @@ root of the block's clock and reset trunks:
      - east, north end
      - the frame-store controller
 
-Port timing
------------
+Pins by edge
+------------
 
-Every port is timed against its own clock at the block's clock pin, and no port is timed against
-a clock that the block generates. The budgets at the slow corner are:
+The positions are pin centres along the edge, from the west or south corner, in the layouts of
+``e7caedc``. ``make handoff-figures`` prints them again from the final run. The partition's pins
+face the top's strip and are reached only by the top's own wiring.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 10 10 8 20 38
 
-   * - Ports
-     - The chip must meet
-   * - ``bf_*``
-     - data settled between 0 and 7.5 ns after the ``clk_bf`` edge at the block's ``clk_bf``
-       pin. Route ``clk_bf`` and ``bf_*`` so that their delays from the beamformer match.
-   * - ``apb_*``
-     - inputs within 8.0 ns of the ``clk_apb`` edge, outputs taken 8.0 ns before the next edge
-   * - ``spectrum_*`` outputs
-     - captured with 5.4 ns of the period left outside the block
-   * - ``spectrum_ready``
-     - settled within 5.4 ns of the ``clk_dsp`` edge. The frame-store controller registers
-       nothing on its side, so this covers its logic and the wire across the die.
-   * - ``pm_stop_req``, ``pm_stop_ack``, ``rst_n``
-     - asynchronous, synchronized inside the block
-   * - all ports in ``shift``
-     - 16.0 ns each way against ``scan_clk``
+   * - Level, edge
+     - Layer
+     - Pins
+     - Pitch
+     - Span (um)
+     - Order, west to east or south to north
+   * - top, north
+     - Metal2
+     - 133
+     - 4.80
+     - 1,139.04 to 1,772.64
+     - ``rst_n``, ``pm_stop_req``, ``pm_stop_ack``, ``scan_clk``, ``scan_en``, ``scan_in``,
+       ``test_mode``, ``scan_out``, ``clk_apb``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, ``apb_pwdata``, ``clk_dsp``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+   * - top, west
+     - Metal3
+     - 68
+     - 4.20
+     - 1,776.18 to 2,057.58
+     - ``bf_data``, ``bf_gate``, ``bf_emission``, ``bf_valid``, ``clk_bf``
+   * - top, east
+     - Metal3
+     - 68
+     - 4.20
+     - 1,776.18 to 2,057.58
+     - ``spectrum_data``, ``spectrum_last``, ``spectrum_first``, ``spectrum_valid``,
+       ``spectrum_ready``
+   * - partition, north
+     - Metal2
+     - 158
+     - 5.76
+     - 39.84 to 958.08
+     - ``clk_dsp``, ``rst_n``, ``scan_en``, ``scan_in``, ``test_mode``, ``scan_out``, ``sample_*``,
+       ``config_*``, ``sample_ready``, ``sample_flush_done``, ``result_*``
 
-The block assumes ``sg13g2_buf_4`` drivers on its inputs and 20 fF on each output.
+Buses run from bit 0 upwards in the order given. The supply pins are the TopMetal1 straps at the
+top and the Metal5 straps in the partition.
+
+Port budgets
+------------
+
+Each budget is the share of the period left outside the block, as set in ``constraints/``. It
+counts from the clock at the block's registers (the ``-reference_pin`` register of the hand-off
+SDC, whose arrival the next section gives), except for ``bf_*``, which count from the ``clk_bf``
+pin because the beamformer forwards the clock with its data. Every input is driven by
+``sg13g2_buf_4``, every output loads 20 fF, and the SDC derates cells and nets by 5% each way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 32 24 24
+
+   * - Level
+     - Mode
+     - Ports
+     - Inputs (max, min)
+     - Outputs (max, min)
+   * - top
+     - func
+     - ``bf_*`` against ``clk_bf``
+     - 7.5, 0 ns at the pin
+     -
+   * - top
+     - func
+     - ``apb_*`` against ``clk_apb``
+     - 8.0, 0 ns
+     - 8.0, 0 ns
+   * - top
+     - func
+     - ``spectrum_ready``, ``spectrum_*`` against ``clk_dsp``
+     - 5.4, 0 ns
+     - 5.4, 0 ns
+   * - top
+     - func
+     - ``scan_out[19:0]``, ``[20]``, ``[21]`` against ``clk_dsp``, ``clk_bf``, ``clk_apb``
+     -
+     - 3.334, 6.667 and 8.0 ns, min 0. The outputs are held low in ``func``.
+   * - top
+     - func
+     - ``rst_n``, ``pm_stop_req``, ``pm_stop_ack``
+     - asynchronous: at most 8.0 ns to their synchronizers, hold not checked
+     - ``pm_stop_ack``: at most 8.0 ns from its register, hold not checked
+   * - top
+     - shift
+     - every port but the clocks, ``test_mode`` and ``scan_en``, against ``scan_clk``
+     - 16.0, 0 ns
+     - 16.0, 0 ns
+   * - partition
+     - func
+     - ``sample_*``, ``config_*``; ``rst_n``; ``sample_ready``, ``sample_flush_done``,
+       ``result_*``, ``scan_out`` against ``clk_dsp``
+     - 3.333, 0 ns; ``rst_n`` 4.167, 0 ns
+     - 4.167, 0 ns
+   * - partition
+     - shift
+     - every port but ``clk_dsp``, ``test_mode`` and ``scan_en``, against ``scan_clk`` on the
+       ``clk_dsp`` pin
+     - 16.0, 0 ns
+     - 16.0, 0 ns
+
+Route ``clk_bf`` and ``bf_*`` so that their delays from the beamformer match. The frame-store
+controller registers nothing on its side, so the 5.4 ns of ``spectrum_ready`` covers its logic
+and the wire across the die.
 
 Clocks
 ======
@@ -130,6 +297,48 @@ Clocks
      - Used only in ``shift``. It reaches every domain through the block's root muxes.
 
 In functional operation ``test_mode`` and ``scan_en`` must be held at 0.
+
+Clock latency at the ports
+--------------------------
+
+The block's trees are built, so the hand-off SDC propagates every clock from its pin. The table
+gives the insertion from each clock pin, with the SDC's derates (early and late), in the layouts
+of ``e7caedc``. The reference register is the one that the port budgets count from. The
+partition's figures are from its own ``clk_dsp`` pin, and the top's trunk reaches the four
+partition pins between 1.177 and 1.361 ns at slow, 0.729 and 0.851 ns at typical and 0.467 and
+0.550 ns at fast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - Clock
+     - Corner
+     - Registers, first to last (ns)
+     - Reference register (ns)
+   * - top ``clk_dsp``
+     - slow, typ, fast
+     - 2.494 to 3.198, 1.543 to 1.939, 0.995 to 1.227
+     - 2.598 to 2.976, 1.601 to 1.848, 1.030 to 1.198
+   * - top ``clk_bf``
+     - slow, typ, fast
+     - 1.182 to 1.562, 0.732 to 0.968, 0.473 to 0.629
+     - 1.213 to 1.519, 0.746 to 0.949, 0.479 to 0.617
+   * - top ``clk_apb``
+     - slow, typ, fast
+     - 0.707 to 0.902, 0.438 to 0.563, 0.286 to 0.371
+     - 0.714 to 0.886, 0.442 to 0.555, 0.289 to 0.368
+   * - top ``scan_clk``
+     - slow, typ, fast
+     - 2.550 to 3.688, 1.562 to 2.226, 1.022 to 1.409
+     - 2.973 to 3.373, 1.821 to 2.081, 1.171 to 1.346
+   * - partition ``clk_dsp``
+     - slow, typ, fast
+     - 1.433 to 2.127, 0.890 to 1.317, 0.592 to 0.866 (the first are the SRAM clock pins)
+     - 1.814 to 2.049, 1.119 to 1.271, 0.731 to 0.834
+
+The top's registers include only its own. Partition registers see the top's trunk delay to the
+partition pin added to the partition's own figure.
 
 Power-manager stop
 ------------------
@@ -165,8 +374,40 @@ accesses wait with ``apb_pready`` low until clk_apb is out of reset.
 Software can also reset each domain alone through the ``RESET`` register. What each reset does,
 and its length, are in the specification, section Resets.
 
-In ``shift`` the reset synchronizers are bypassed and ``rst_n`` reaches every flop within
-8.0 ns. The soft reset bits are masked in ``shift``, so scan data never resets the block.
+In ``shift`` the reset synchronizers are bypassed, and ``rst_n`` is a scan input with the same
+budget against ``scan_clk`` as the others, so every reset pin is timed for recovery and removal
+against ``scan_clk``. The soft reset bits are masked in ``shift``, so scan data never resets the
+block.
+
+Start-up and test sequences
+===========================
+
+At power-up the chip must provide the following, in this order:
+
+#. Hold ``rst_n`` low while the supplies ramp, and for at least 20 ns once they are stable.
+   ``test_mode`` and ``scan_en`` are 0 throughout.
+#. Start ``clk_dsp`` and ``clk_apb``. They may start before or after ``rst_n`` rises, because each
+   domain leaves reset two edges of its own clock after the release.
+#. Release ``rst_n``. APB accesses may start at once; ``apb_pready`` stays low until clk_apb is
+   out of reset.
+#. Write the settings over APB, then let the beamformer start ``clk_bf`` and its stream. The
+   front end waits for the first emission marker.
+#. Hold ``spectrum_ready`` high as often as the output rate above needs.
+
+To stop ``clk_dsp``, use the power-manager handshake above. ``clk_bf`` may stop and restart at
+any edge. A stopped ``clk_apb`` hangs nothing but the APB port itself.
+
+For scan shift the tester must:
+
+#. Stop ``clk_dsp`` (through the handshake), ``clk_bf`` and ``clk_apb``, and hold them low.
+#. Raise ``test_mode`` and ``scan_en`` while every clock is stopped. ``test_mode`` is static in
+   each mode and changes only while the clocks are stopped, because it switches the root muxes.
+#. Drive ``rst_n`` as a scan input on ``scan_clk`` and hold it high while shifting, because
+   ``test_mode`` passes it straight to every reset pin.
+#. Shift at 25 MHz for the length of the longest chain (1,815 cycles).
+#. To leave test, stop ``scan_clk``, lower ``scan_en`` and ``test_mode``, and apply ``rst_n`` as at
+   power-up. The chains leave every register with shifted data, the soft reset bits included,
+   and only ``rst_n`` clears those bits.
 
 Power
 =====
@@ -182,13 +423,35 @@ budget and adds to it.
 Scan
 ====
 
-The block has 22 scan chains on ``scan_in[21:0]`` and ``scan_out[21:0]``: 16 partition chains on
-bits 15 to 0 (chain c of partition p on bit 4p + c), four top clk_dsp chains on bits 19 to 16,
-the top clk_bf chain on bit 20 and the top clk_apb chain on bit 21. Each chain lies in one clock
-domain. Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` at 1. The scan outputs are 0
-while ``test_mode`` is 0. Each partition chain holds 970 or 971 flops, the top clk_dsp chains
-1,814 or 1,815, the clk_bf chain 1,373 and the clk_apb chain 243, so a full shift takes 1,815
-scan_clk cycles.
+Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` at 1. Each chain lies in one clock domain,
+and the scan outputs are 0 while ``test_mode`` is 0. The chains are stitched by location after
+placement, so their lengths come from the layout, here from ``e7caedc``. A full shift takes
+1,815 ``scan_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - Ports
+     - Chains
+     - Count
+     - Flops per chain
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - partition p, chain c on bit 4p + c (clk_dsp)
+     - 16
+     - 970 or 971
+   * - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - top clk_dsp
+     - 4
+     - 1,814 or 1,815
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - top clk_bf
+     - 1
+     - 1,373
+   * - ``scan_in[21]``, ``scan_out[21]``
+     - top clk_apb
+     - 1
+     - 243, with the soft reset bits at positions 46, 73 and 75
 
 What the block needs from the chip
 ==================================

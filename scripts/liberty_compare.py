@@ -6,10 +6,10 @@ import re
 import sys
 
 # The view may read a port's slack higher than flat timing by at most OPTIMISTIC_NS: its
-# clock-to-output arcs came out 13 to 56 ps shorter than the flat paths of 2.5 to 4.4 ns, as the
+# clock-to-output arcs of 0.70 to 4.70 ns came out 13 to 56 ps shorter than flat timing, as the
 # layout tool characterised them. It may read lower by at most PESSIMISTIC_NS: its input arcs hold
 # part of the 5% late derate of the SDC that the views are written with, up to 0.36 ns at slow on
-# the 8.4 ns beamformer paths.
+# the beamformer inputs, which need up to 7.6 ns of setup.
 OPTIMISTIC_NS = 0.075
 PESSIMISTIC_NS = 0.45
 

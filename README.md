@@ -102,6 +102,7 @@ Its last line counts the steps that passed and failed.
 | `make checks` | the project's own checks (scan shift, four-state reset, flat timing, clock trees, utilization and channels, stop-restart figures) |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of each mode of both levels in `build/handoff/`, from the final layouts |
 | `make handoff-checks` | the hand-off SDC against the project's SDC in OpenSTA, the LEF and GDS against the layout, the top's Liberty against flat timing |
+| `make handoff-figures` | the pin sides, clock insertion and budget reference registers of the hand-off views, for doc/integration.rst |
 | `make pictures` | the pictures of the final top and partition in `doc/images/` |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the committed files.
