@@ -105,12 +105,13 @@ partition-steps:
 # Views of a routed level: $(call write_views,LEVEL,NETLIST,RESULTS,VIEWS,EXTRA)
 # The timing views are written from a copy of the SDC without set_driving_cell, which would count
 # the port driver into every arc, and in one session for each corner, so that no corner takes
-# another's delays. The physical view leaves the pin strips open on the pins' layers.
+# another's delays. Each corner is timed on its own copy of the extracted wires, which stays beside
+# the views. The physical view leaves the pin strips open on the pins' layers.
 VIEW_SCRIPTS = $(PROJECT_DIR)/flow/common
 VIEW_VARS = FLOW_VARIANT=abstract
 define write_views
 mkdir -p $(4)
-rm -f $(4)/$(1).lef $(4)/$(1)_*.lib
+rm -f $(4)/$(1).lef $(4)/$(1)_*.lib $(4)/$(1)_*.spef
 cp $(3)/6_final.odb $(3)/6_final.spef $(4)/
 grep -v set_driving_cell $(3)/6_final.sdc > $(4)/6_final.sdc
 for corner in slow typ fast; do
@@ -167,8 +168,6 @@ TOP_ABSTRACT = $(TOP_WORK)/results/ihp-sg13g2/vdp_top/abstract
 top-abstract: top-eco
 	$(call write_views,vdp_top,$(TOP_NETLIST),$(TOP_FINAL_RESULTS),$(TOP_ABSTRACT),$(TOP_FLOW_VARS))
 
-handoff: top-abstract
-
 # Derive the outline again from the placed cell areas of both levels and their growth to the final layout
 outline:
 	$(PYTHON) $(PROJECT_DIR)/scripts/outline.py --partition $(PARTITION_RESULTS)/3_place.def \
@@ -191,10 +190,10 @@ ci-flow: partition-global-place
 check-floorplan:
 	$(call check_floorplan,vdp_partition,$(PARTITION_RESULTS)/3_place.def,$(SRAM_LEF))
 
-# Layout pictures: $(call save_image,DEF,LEFS,PNG)
+# Layout pictures: $(call save_image,DEF,LEFS,PNG,MICRONS_PER_PIXEL)
 define save_image
 QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef SC_LEF=$(STDCELL_DIR)/lef/sg13g2_stdcell.lef \
-  ADDITIONAL_LEFS="$(2)" IMAGE_DEF=$(1) IMAGE_FILE=$(3) IMAGE_RESOLUTION=1.0 \
+  ADDITIONAL_LEFS="$(2)" IMAGE_DEF=$(1) IMAGE_FILE=$(3) IMAGE_RESOLUTION=$(if $(4),$(4),1.0) \
   openroad -exit -no_init -threads $(NUM_CORES) $(PROJECT_DIR)/flow/common/save_image.tcl
 endef
 
@@ -207,6 +206,30 @@ partition-image:
 top-image:
 	$(call save_image,$(TOP_RESULTS)/3_place.def,$(PARTITION_ABSTRACT)/vdp_partition.lef,$(TOP_WORK)/vdp_top_placed.png)
 
+# Pictures of the final levels for the documents
+# Cells show the placement density, macros stand out, and the clock trunk is the only wiring drawn.
+# The top's picture takes the partition's over each partition, at the same scale.
+TOP_PICTURE ?= $(PROJECT_DIR)/doc/images/vdp_top_routed.png
+PARTITION_PICTURE ?= $(PROJECT_DIR)/doc/images/vdp_partition_routed.png
+TOP_PICTURE_SCALE ?= 3.0
+PARTITION_PICTURE_SCALE ?= 1.5
+.PHONY: pictures top-picture partition-picture
+pictures: top-picture partition-picture
+
+top-picture:
+	mkdir -p $(TOP_WORK)
+	$(call save_image,$(PARTITION_RESULTS)/6_final.def,$(SRAM_LEF),$(TOP_WORK)/partition_at_top_scale.png,$(TOP_PICTURE_SCALE))
+	$(call save_image,$(TOP_FINAL_RESULTS)/6_final.def,$(PARTITION_ABSTRACT)/vdp_partition.lef,$(TOP_WORK)/top_cells.png,$(TOP_PICTURE_SCALE))
+	LAYOUT_LEVEL_PNG=$(TOP_WORK)/top_cells.png LAYOUT_DEF=$(TOP_FINAL_RESULTS)/6_final.def \
+	  LAYOUT_PARTITION_PNG=$(TOP_WORK)/partition_at_top_scale.png LAYOUT_PARTITION_DEF=$(PARTITION_RESULTS)/6_final.def \
+	  LAYOUT_RESOLUTION=$(TOP_PICTURE_SCALE) LAYOUT_PNG=$(TOP_PICTURE) klayout -zz -r $(PROJECT_DIR)/scripts/layout_image.py
+
+partition-picture:
+	mkdir -p $(PARTITION_WORK)
+	$(call save_image,$(PARTITION_RESULTS)/6_final.def,$(SRAM_LEF),$(PARTITION_WORK)/partition_cells.png,$(PARTITION_PICTURE_SCALE))
+	LAYOUT_LEVEL_PNG=$(PARTITION_WORK)/partition_cells.png LAYOUT_DEF=$(PARTITION_RESULTS)/6_final.def \
+	  LAYOUT_RESOLUTION=$(PARTITION_PICTURE_SCALE) LAYOUT_PNG=$(PARTITION_PICTURE) klayout -zz -r $(PROJECT_DIR)/scripts/layout_image.py
+
 # The project's checks read the top after its ECO
 FLAT_TOP_NETLIST = $(TOP_FINAL_RESULTS)/6_final.v
 FLAT_TOP_SPEF = $(TOP_FINAL_RESULTS)/6_final.spef
@@ -214,3 +237,4 @@ CHANNELS_DEF = $(TOP_FINAL_RESULTS)/6_final.def
 include $(PROJECT_DIR)/scripts/checks.mk
 include $(PROJECT_DIR)/ci.mk
 include $(PROJECT_DIR)/signoff.mk
+include $(PROJECT_DIR)/handoff.mk
