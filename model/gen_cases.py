@@ -4,6 +4,7 @@
 import math
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import vdp_model as model
@@ -328,6 +329,78 @@ def case_restart():
                  % FIFO_ENTRIES, kept, settings_list, status.marker_drops)
 
 
+# Registers of the settings as the APB register map places them
+REGISTER_ADDRESS = {"gate_shift": 0x008, "window": 0x00C, "scale": 0x010, "log_offset": 0x014, "kz": 0x018,
+                    "kx": 0x01C}
+
+# The case starts from a rectangular window, because the other windows leave the few newest
+# samples of a short history almost nothing to show a change with.
+FLIGHT_START = Settings(window=model.WINDOW_RECTANGULAR)
+
+# One register written at the first sample of a gate, in an emission of its own:
+# (emission, gate, register, value). WINDOW and SCALE are written twice, six gates apart in the
+# stream, so that the write meets each partition at two points of a gate's reads.
+FLIGHT_WRITES = [
+    (1, 72, "log_offset", 8),
+    (2, 88, "kz", -1200 & 0xFFFF),
+    (3, 48, "kx", 3000),
+    (4, 64, "gate_shift", 3),
+    (5, 40, "window", model.WINDOW_BLACKMAN),
+    (6, 56, "scale", 0b010110),
+    (7, 46, "window", model.WINDOW_HANN),
+    (8, 62, "scale", 0b101001),
+]
+FLIGHT_EMISSIONS = 10
+
+
+def case_settings_in_flight():
+    # Each emission lists the settings it starts with and the settings after its own write. The
+    # clk_dsp settings may switch at any gate of the emission in which they are written, so the
+    # old and the new records of that emission are both written out. GATE_SHIFT applies from the
+    # next emission marker, which both lists show.
+    scene = VesselScene(seed=8008, center=70, radius=28, axial_bins=5.0, lateral_bins=-8.0)
+    old_list = []
+    new_list = []
+    current = FLIGHT_START
+    shift_next = None
+    for emission in range(FLIGHT_EMISSIONS):
+        if shift_next is not None:
+            current = replace(current, gate_shift=shift_next)
+            shift_next = None
+        old_list.append(current)
+        for write_emission, _, register, value in FLIGHT_WRITES:
+            if write_emission != emission:
+                continue
+            if register == "gate_shift":
+                shift_next = value
+            else:
+                current = replace(current, **{register: value})
+        new_list.append(replace(current, gate_shift=old_list[-1].gate_shift))
+
+    # stimulus, noting the word at which each write starts
+    stimulus = Stimulus()
+    points = {(emission, gate): (register, value) for emission, gate, register, value in FLIGHT_WRITES}
+    writes = []
+    for emission, settings in enumerate(old_list):
+        stimulus.pad_to(FIRST_MARKER + emission * EMISSION_PERIOD)
+        stimulus.note("emission %d" % emission)
+        for gate in range(GATES):
+            if (emission, gate) in points:
+                register, value = points[emission, gate]
+                stimulus.note("emission %d gate %d: write %s = %d" % (emission, gate, register, value))
+                writes.append(len(stimulus.cycles) << 44 | REGISTER_ADDRESS[register] << 32 | value)
+            play_gate(stimulus, scene, emission, gate, 1 << settings.gate_shift, emission_marker=gate == 0)
+    stimulus.pad_to(FIRST_MARKER + FLIGHT_EMISSIONS * EMISSION_PERIOD)
+
+    description = "settings_in_flight: one setting written per emission while gates are in flight"
+    write_case("settings_in_flight", description, stimulus, old_list)
+    write_hex("settings_in_flight.writes.hex", 16, len(writes), writes,
+              [description, "one word per write: {stimulus word[63:44], address[43:32], data[31:0]}"])
+    entries, status = model.front_end(stimulus.cycles, lambda emission: old_list[emission])
+    write_expect("settings_in_flight_new", "settings_in_flight_new: the records of settings_in_flight with each "
+                 "emission's write applied to all its gates", entries, new_list, status.marker_drops)
+
+
 # partition vectors
 
 def partition_emissions():
@@ -409,6 +482,7 @@ def main(arguments):
     case_restart()
     case_sustained()
     case_saturation()
+    case_settings_in_flight()
     write_partition()
     return 0
 

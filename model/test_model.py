@@ -155,6 +155,8 @@ CASE_FILES = ["%s.%s.hex" % (name, kind)
               for name in ("workload", "settings", "markers", "restart", "sustained", "saturation")
               for kind in ("stim", "settings", "n64.expect", "n32.expect")]
 CASE_FILES += ["%s.n%d.expect.hex" % (name, points) for name in ("restart_skip", "restart_overflow") for points in POINTS]
+CASE_FILES += ["settings_in_flight.%s.hex" % kind for kind in ("stim", "settings", "writes", "n64.expect", "n32.expect")]
+CASE_FILES += ["settings_in_flight_new.n%d.expect.hex" % points for points in POINTS]
 CASE_FILES += ["partition_input.hex"] + ["partition_expect.n%d.hex" % points for points in POINTS]
 generated_folder = None
 
@@ -237,6 +239,26 @@ def check_restart_variants(folder, skip_name="restart_skip", overflow_name="rest
                     overflow_name, gate, emission)
 
 
+def check_flight_variants(folder, new_name="settings_in_flight_new"):
+    # The bench tells the old records from the new ones only where they differ, so every
+    # partition must have differing records in each emission with a clk_dsp write
+    folder = Path(folder)
+    written = {emission for emission, _, register, _ in gen_cases.FLIGHT_WRITES if register != "gate_shift"}
+    for points in POINTS:
+        old = expect_records(folder / ("settings_in_flight.n%d.expect.hex" % points))
+        new = expect_records(folder / ("%s.n%d.expect.hex" % (new_name, points)))
+        assert sorted(old) == sorted(new), "%s holds other records than settings_in_flight" % new_name
+        for emission in range(gen_cases.FLIGHT_EMISSIONS):
+            differing = {gate % model.PARTITIONS for gate in range(model.GATES)
+                         if old[emission, gate] != new[emission, gate]}
+            if emission in written:
+                assert len(differing) == model.PARTITIONS, \
+                    "emission %d at N = %d: old and new records differ in partitions %s only" % (
+                        emission, points, sorted(differing))
+            else:
+                assert not differing, "emission %d at N = %d has no write, but its records differ" % (emission, points)
+
+
 # run each check on the model, then on a bad input, where it must fail
 
 def bad_twiddle_spectrum(samples, scale, points):
@@ -299,6 +321,8 @@ CHECKS = [
                                   "restart_overflow.n64.expect.hex"])),
     ("restart_skip and restart_overflow records", lambda: check_restart_variants(gen_cases.CASES),
      lambda: check_restart_variants(gen_cases.CASES, skip_name="restart", overflow_name="restart")),
+    ("settings_in_flight old and new records", lambda: check_flight_variants(gen_cases.CASES),
+     lambda: check_flight_variants(gen_cases.CASES, new_name="settings_in_flight")),
 ]
 
 
