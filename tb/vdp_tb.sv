@@ -2239,6 +2239,340 @@ module vdp_tb;
     final_checks();
   endtask
 
+  // Settings written while gates are in flight
+
+  localparam int FLIGHT_WRITES_MAX = 16;
+
+  // the destination takes a held copy within about 0.1 us at clk_dsp and 0.15 us at clk_bf
+  localparam real SETTING_DSP_NS = 100.0;
+  localparam real SETTING_BF_NS = 150.0;
+
+  // A record's first beat reaches the port C + d + 8 cycles after its gate's first code reaches
+  // the lane at the earliest, so the port time bounds the gate's start from above. The margin
+  // covers the register stage between that code and the lane's sampling edge.
+  localparam int PORT_LEAD_CYCLES = 2 * FFT_POINTS + 20;
+  localparam int FLIGHT_MARGIN_CYCLES = 4;
+
+  logic [63:0] flight_memory [0:FLIGHT_WRITES_MAX];
+  int flight_writes = 0;
+  longint flight_write_cycle [FLIGHT_WRITES_MAX];
+  int flight_write_emission [FLIGHT_WRITES_MAX];
+  bit flight_monitor = 1'b0;
+  logic [63:0] flight_beats [$];
+  longint flight_header_cycle = 0;
+  longint flight_last_cycle = 0;
+  longint flight_beat_count = 0;
+  int flight_next [4];
+  int flight_records = 0;
+  int flight_wrong = 0;
+  int flight_lost = 0;
+
+  // per record of the old case: 1 old setting, 2 new setting, 3 both alike; and its port cycle
+  int flight_kind [int];
+  longint flight_out [int];
+
+  // read the writes of the case and find the emission of each
+  task automatic load_flight_writes(string name);
+    string file;
+    file = {"tests/cases/", name, ".writes.hex"};
+    if (!file_exists(file)) begin
+      fail($sformatf("case %s: missing file %s", name, file));
+      abort_run();
+    end
+    flight_memory[0] = '0;
+    $readmemh(file, flight_memory);
+    flight_writes = int'(flight_memory[0][31:0]);
+    if (flight_writes == 0 || flight_writes > FLIGHT_WRITES_MAX) begin
+      fail($sformatf("case %s: %0d writes", name, flight_writes));
+      abort_run();
+    end
+    for (int j = 0; j < flight_writes; j++) begin
+      int index;
+      index = int'(flight_memory[1 + j][63:44]);
+      flight_write_emission[j] = -1;
+      for (int e = 0; e < emission_count[0] && e < MAX_EMISSIONS; e++)
+        if (marker_index[0][e] >= 0 && marker_index[0][e] <= index)
+          flight_write_emission[j] = e;
+    end
+    note($sformatf("case %s: %0d writes", name, flight_writes));
+  endtask
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      ADDRESS_GATE_SHIFT: return "GATE_SHIFT";
+      ADDRESS_WINDOW: return "WINDOW";
+      ADDRESS_SCALE: return "SCALE";
+      ADDRESS_LOG_OFFSET: return "LOG_OFFSET";
+      ADDRESS_KZ: return "KZ";
+      ADDRESS_KX: return "KX";
+      default: return $sformatf("register %h", address);
+    endcase
+  endfunction
+
+  function automatic int first_differing_beat(int id);
+    for (int b = 0; b < RECORD_BEATS; b++)
+      if (flight_beats[b] !== expect_beats[id * RECORD_BEATS + b])
+        return b;
+    return -1;
+  endfunction
+
+  // match a record against the old and the new setting's record of the same gate
+  function automatic void flight_check_record();
+    logic [15:0] key;
+    int p;
+    int index;
+    int found;
+    int old_id;
+    int new_id;
+    int kind;
+
+    key = flight_beats[0][15:0];
+    p = int'(key[1:0]);
+    index = flight_next[p];
+    found = -1;
+    for (int j = index; j < segment_end[0][p]; j++) begin
+      if (record_key(partition_records[p][j]) == key) begin
+        found = j;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("unexpected record gate %0d refresh %0d from partition %0d", key[6:0], key[15:8], p));
+      flight_wrong++;
+      return;
+    end
+    if (found != index) begin
+      fail($sformatf("record gate %0d refresh %0d arrived, %0d record(s) of partition %0d before it were lost",
+                     key[6:0], key[15:8], found - index, p));
+      flight_lost += found - index;
+    end
+
+    old_id = partition_records[p][found];
+    new_id = partition_records[p][segment_start[1][p] + found - segment_start[0][p]];
+    kind = (first_differing_beat(old_id) < 0 ? 1 : 0) + (first_differing_beat(new_id) < 0 ? 2 : 0);
+    if (kind == 0) begin
+      int old_beat;
+      int new_beat;
+      old_beat = first_differing_beat(old_id);
+      new_beat = first_differing_beat(new_id);
+      fail($sformatf("record gate %0d refresh %0d matches neither setting: beat %0d is %h, old %h; beat %0d is %h, new %h",
+                     key[6:0], key[15:8], old_beat, flight_beats[old_beat], expect_beats[old_id * RECORD_BEATS + old_beat],
+                     new_beat, flight_beats[new_beat], expect_beats[new_id * RECORD_BEATS + new_beat]));
+      flight_wrong++;
+    end
+    flight_kind[old_id] = kind;
+    flight_out[old_id] = flight_header_cycle;
+    flight_next[p] = found + 1;
+    flight_records++;
+  endfunction
+
+  // spectrum port while the run takes records of either setting
+  always @(posedge clk_dsp) begin
+    if (flight_monitor) begin
+      if ($isunknown(spectrum_valid))
+        fail("spectrum_valid unknown");
+      if (spectrum_valid === 1'b1 && spectrum_ready) begin
+        flight_last_cycle = dsp_cycle;
+        flight_beat_count++;
+        if ($isunknown({spectrum_first, spectrum_last, spectrum_data}))
+          fail("unknown bits in a transferred beat");
+        if (spectrum_first) begin
+          if (flight_beats.size() != 0)
+            fail($sformatf("spectrum_first after %0d beats of a record without spectrum_last", flight_beats.size()));
+          flight_beats.delete();
+          flight_header_cycle = dsp_cycle;
+        end
+        if (!spectrum_first && flight_beats.size() == 0) begin
+          fail("beat without a header (spectrum_first low outside a record)");
+        end else begin
+          flight_beats.push_back(spectrum_data);
+          if (spectrum_last) begin
+            if (flight_beats.size() != RECORD_BEATS)
+              fail($sformatf("record of %0d beats, expected %0d", flight_beats.size(), RECORD_BEATS));
+            else
+              flight_check_record();
+            flight_beats.delete();
+          end else if (flight_beats.size() >= RECORD_BEATS) begin
+            fail($sformatf("no spectrum_last on beat %0d", flight_beats.size() - 1));
+            flight_beats.delete();
+          end
+        end
+      end
+    end
+  end
+
+  // The ports show no gate start, so the run bounds each one. A gate's first read comes no earlier
+  // than its last sample and 2N cycles after the previous gate's, and its first code reaches the
+  // lane no earlier than that read and 2N cycles after the previous gate's. Both come no later
+  // than PORT_LEAD_CYCLES before the record's first beat. A gate that started before the write
+  // must keep the old setting, and one that started after the new setting can have arrived must
+  // take it. Each partition and lane must switch once, inside the written emission.
+  function automatic void flight_check_switches();
+    longint arrival_cycles;
+    arrival_cycles = longint'($ceil(SETTING_DSP_NS / dsp_period));
+    for (int j = 0; j < flight_writes; j++) begin
+      logic [11:0] address;
+      bit lane;
+      string unit;
+      address = flight_memory[1 + j][43:32];
+      if (address == ADDRESS_GATE_SHIFT)
+        continue;
+      lane = (address == ADDRESS_KZ || address == ADDRESS_KX);
+      unit = "partition";
+      if (lane)
+        unit = "lane";
+      for (int p = 0; p < 4; p++) begin
+        longint read_low;
+        longint code_low;
+        int last_old;
+        int first_new;
+        int old_until;
+        int new_from;
+        read_low = 0;
+        code_low = 0;
+        last_old = -1;
+        first_new = -1;
+        old_until = -1;
+        new_from = -1;
+        for (int index = segment_start[0][p]; index < segment_end[0][p]; index++) begin
+          int id;
+          int key;
+          longint arrival;
+          longint low;
+          longint high;
+          bit must_old;
+          bit must_new;
+          id = partition_records[p][index];
+          key = record_emission(id) * 128 + record_gate(id);
+          arrival = arrival_cycle.exists(key) ? arrival_cycle[key] : 0;
+          read_low = (arrival > read_low + 2 * FFT_POINTS) ? arrival : read_low + 2 * FFT_POINTS;
+          code_low = (read_low > code_low + 2 * FFT_POINTS) ? read_low : code_low + 2 * FFT_POINTS;
+          if (record_emission(id) != flight_write_emission[j] || !flight_kind.exists(id))
+            continue;
+          low = lane ? code_low : read_low;
+          high = flight_out[id] - PORT_LEAD_CYCLES;
+          must_old = high + FLIGHT_MARGIN_CYCLES < flight_write_cycle[j];
+          must_new = low - FLIGHT_MARGIN_CYCLES > flight_write_cycle[j] + arrival_cycles;
+          if (must_old)
+            old_until = record_gate(id);
+          if (must_new && new_from < 0)
+            new_from = record_gate(id);
+          if (must_old && flight_kind[id] == 2)
+            fail($sformatf("%s %0d: gate %0d started before the %s write but has the new setting", unit, p,
+                           record_gate(id), register_name(address)));
+          if (must_new && flight_kind[id] == 1)
+            fail($sformatf("%s %0d: gate %0d started after the %s write had arrived but has the old setting",
+                           unit, p, record_gate(id), register_name(address)));
+          if (flight_kind[id] == 1) begin
+            if (first_new >= 0)
+              fail($sformatf("%s %0d: gate %0d has the old %s after gate %0d had the new one", unit, p,
+                             record_gate(id), register_name(address), first_new));
+            last_old = record_gate(id);
+          end
+          if (flight_kind[id] == 2 && first_new < 0)
+            first_new = record_gate(id);
+        end
+        if (last_old < 0 || first_new < 0)
+          fail($sformatf("%s %0d: the %s write did not fall between two gates of emission %0d (last old gate %0d, first new gate %0d)",
+                         unit, p, register_name(address), flight_write_emission[j], last_old, first_new));
+        note($sformatf("%s %0d, %s: last old gate %0d, first new gate %0d (old required up to gate %0d, new from gate %0d)",
+                       unit, p, register_name(address), last_old, first_new, old_until, new_from));
+      end
+    end
+  endfunction
+
+  // one setting written per emission while every partition and lane has a gate in flight
+  task automatic run_settings_in_flight();
+    int missing;
+    int marker_drops;
+    int overflows;
+    int record_drops;
+    int records_sent;
+    real quiet_since;
+    logic [63:0] first;
+
+    load_case("settings_in_flight");
+    load_case("settings_in_flight", "settings_in_flight_new");
+    load_flight_writes("settings_in_flight");
+    power_up(1'b0);
+    first = settings_of(0, 0);
+    if (first != DEFAULT_SETTINGS) begin
+      write_settings(first, first[63:60] != DEFAULT_SETTINGS[63:60], first[59:0] != DEFAULT_SETTINGS[59:0]);
+      wait_settings_settled("before the case");
+      note($sformatf("settings of emission 0 written: %h", first));
+    end
+
+    // take the port from the monitor of one case
+    monitor_enable = 1'b0;
+    for (int p = 0; p < 4; p++)
+      flight_next[p] = segment_start[0][p];
+    flight_monitor = 1'b1;
+
+    dense_period = DENSE_PERIOD_BF;
+    play_segment(0);
+    for (int j = 0; j < flight_writes; j++) begin
+      logic [63:0] word;
+      int emission;
+      word = flight_memory[1 + j];
+      emission = flight_write_emission[j];
+      wait_stim_index(int'(word[63:44]));
+      apb_write(word[43:32], word[31:0]);
+      flight_write_cycle[j] = dsp_cycle;
+      note($sformatf("%s = %0d written in emission %0d, stimulus word %0d", register_name(word[43:32]), word[31:0],
+                     emission, stim_index));
+
+      // GATE_SHIFT must reach clk_bf before the next emission marker
+      if (word[43:32] == ADDRESS_GATE_SHIFT && emission + 1 < emission_count[0] &&
+          real'(marker_index[0][emission + 1] - stim_index) * BF_PERIOD_NS < SETTING_BF_NS + BF_PERIOD_NS)
+        fail($sformatf("GATE_SHIFT written %0d clk_bf cycles before the next emission marker",
+                       marker_index[0][emission + 1] - stim_index));
+    end
+
+    // wait for every record of the case
+    while (!stim_done())
+      @(posedge clk_bf);
+    quiet_since = $realtime;
+    forever begin
+      bit complete;
+      complete = 1'b1;
+      for (int p = 0; p < 4; p++)
+        if (flight_next[p] < segment_end[0][p])
+          complete = 1'b0;
+      if (complete)
+        break;
+      #(100.0);
+      if (dsp_cycle - flight_last_cycle < 16)
+        quiet_since = $realtime;
+      if ($realtime - quiet_since > 20000.0)
+        break;
+    end
+    #(3000.0);
+    flight_monitor = 1'b0;
+
+    // records, counters and switch points
+    missing = 0;
+    for (int p = 0; p < 4; p++)
+      missing += segment_end[0][p] - flight_next[p];
+    if (missing != 0)
+      fail($sformatf("%0d record(s) never arrived", missing));
+    flight_lost += missing;
+    if (flight_beats.size() != 0)
+      fail($sformatf("a record stopped after %0d beats", flight_beats.size()));
+    read_counter(ADDRESS_MARKER_DROPS, marker_drops);
+    read_counter(ADDRESS_FIFO_OVERFLOWS, overflows);
+    read_counter(ADDRESS_RECORD_DROPS, record_drops);
+    read_counter(ADDRESS_RECORDS, records_sent);
+    if (marker_drops != 0 || overflows != 0 || record_drops != 0)
+      fail($sformatf("MARKER_DROPS %0d, FIFO_OVERFLOWS %0d, RECORD_DROPS %0d, expected 0", marker_drops, overflows,
+                     record_drops));
+    if (records_sent != (flight_records & 16'hffff))
+      fail($sformatf("RECORDS reads %0d, %0d records were received", records_sent, flight_records));
+    expect_settings(settings_of(0, emission_count[0] - 1), "after the writes");
+    flight_check_switches();
+    note($sformatf("beats %0d, records received %0d, dropped 0, cut by resets 0, wrong %0d, lost %0d", flight_beat_count,
+                   flight_records, flight_wrong, flight_lost));
+  endtask
+
   // Main
 
   real watchdog_ns = 3.0e6;
@@ -2274,6 +2608,7 @@ module vdp_tb;
       "markers": run_markers();
       "overflow": run_overflow();
       "settings": run_settings();
+      "settings_in_flight": run_settings_in_flight();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
