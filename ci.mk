@@ -3,7 +3,7 @@
 UNIT_DIR = $(PROJECT_DIR)/build/unit
 UNIT_VERILATOR = verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: ci unit unit-partition unit-input unit-apb unit-lane early-partition early-top
+.PHONY: ci unit unit-partition unit-input unit-apb unit-lane early-partition early-top bench-64
 
 ci:
 	bash $(PROJECT_DIR)/scripts/ci.sh
@@ -30,6 +30,17 @@ unit-input:
 
 unit-apb:
 	$(call run_unit_bench,apb,vdp_apb_tb)
+
+# Top-level testbench at 64 points, outside CI and the sign-off bench list
+# Runs listed in the design description take their plusargs from there.
+BENCH_64_RUNS ?= workload stop_restart
+BENCH_64_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(PROJECT_DIR)/tests/unit/vdp_kit_cells.sv
+
+bench-64:
+	cd $(PROJECT_DIR) && time $(PYTHON) scripts/bench_points.py --points 64 --design designs/vdp_top.json \
+	  --simulator "$(CHECK_SIM)" $(foreach model,$(BENCH_64_MODELS),--model $(model)) \
+	  $(foreach run,$(BENCH_64_RUNS),--run $(run)) --work $(PROJECT_DIR)/build/bench64
 
 # Constraints and taps before routing: the placed partition, the synthesized top
 early-partition:
