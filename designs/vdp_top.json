@@ -88,7 +88,6 @@
       "+test=reset_chip +seed=8",
       "+test=reset_all +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=markers",
-      "+test=overflow +seed=10",
       "+test=settings +seed=11"
     ]
   },

@@ -111,3 +111,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains of each domain are stitched by location after global placement"
+
+# Settings written while gates are in flight, a thirteenth run beside the bench's twelve
+[[extra_bench]]
+top = "vdp_tb"
+files = ["tb/vdp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=settings_in_flight +seed=13"]
