@@ -25,6 +25,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+# Keep every slew within 1.0 ns, tighter than the cells' own limits, because the lanes' read muxes
+# left single gates with 2 ns edges, on which timers differ by up to 0.2 ns at the slow corner.
+set_max_transition 1.0 [current_design]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -96,6 +96,23 @@ set eco_cells {}
 set touched_nets {}
 dict for {name slack} $misses {
   set pin [get_pins -quiet $name]
+  set endpoint $pin
+
+  # Delay an output port at the input of the buffer that drives it
+  set port [get_ports -quiet $name]
+  if { [llength $port] == 1 && [get_property $port direction] eq "output" } {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] 0]
+    set cell [get_cells -quiet -of_objects $driver]
+    if { $driver eq "" || ![string match sg13g2_buf_* [get_property $cell ref_name]] } {
+      utl::warn FLW 879 "$name misses hold by [format %.3f [expr { -$slack }]] ns and is driven by no buffer; left as it is"
+      continue
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+    set endpoint $port
+    lappend register_pins [get_full_name $pin]
+    set name [get_full_name $pin]
+  }
+
   if { [lsearch -exact $register_pins $name] < 0 || [[$block findInst [get_full_name [get_cells -of_objects $pin]]] isBlock] } {
     if { $slack < 0 } {
       utl::warn FLW 872 "$name misses hold by [format %.3f [expr { -$slack }]] ns and is no register input of a cell; left as it is"
@@ -108,8 +125,8 @@ dict for {name slack} $misses {
   set chosen ""
   foreach master $delay_cells {
     replace_cell $inserted $master
-    set hold [lindex [find_timing_paths -path_delay min -to $pin -scenes $scenes -sort_by_slack] 0]
-    set setup [lindex [find_timing_paths -path_delay max -to $pin -scenes $scenes -sort_by_slack] 0]
+    set hold [lindex [find_timing_paths -path_delay min -to $endpoint -scenes $scenes -sort_by_slack] 0]
+    set setup [lindex [find_timing_paths -path_delay max -to $endpoint -scenes $scenes -sort_by_slack] 0]
     if { [get_property $setup slack] < $setup_margin } {
       break
     }
@@ -124,8 +141,8 @@ dict for {name slack} $misses {
     continue
   }
   replace_cell $inserted $chosen
-  set hold_after [get_property [lindex [find_timing_paths -path_delay min -to $pin -scenes $scenes -sort_by_slack] 0] slack]
-  set setup_after [get_property [lindex [find_timing_paths -path_delay max -to $pin -scenes $scenes -sort_by_slack] 0] slack]
+  set hold_after [get_property [lindex [find_timing_paths -path_delay min -to $endpoint -scenes $scenes -sort_by_slack] 0] slack]
+  set setup_after [get_property [lindex [find_timing_paths -path_delay max -to $endpoint -scenes $scenes -sort_by_slack] 0] slack]
   set_dont_touch $inserted
   lappend eco_cells [get_full_name $inserted]
   lappend touched_nets $net [get_nets -of_objects [get_pins -of_objects $inserted -filter "direction == output"]]
@@ -133,6 +150,39 @@ dict for {name slack} $misses {
     $slack $hold_after $setup_after]
 }
 utl::info FLW 876 "inserted [llength $eco_cells] delay cells"
+
+# Give every input port a buffer of its own again
+# Repair can leave a port driving logic beside its buffer, and a port must meet a buffer alone.
+# Kept cells, such as the scan output gates on test_mode, and antenna diodes stay on the port as built.
+set port_buffers 0
+set clock_ports {clk_dsp clk_bf clk_apb scan_clk}
+foreach port [get_ports -quiet -filter "direction == input"] {
+  set net [get_nets -quiet -of_objects $port]
+  if { $net eq "" || [get_full_name $port] in $clock_ports } {
+    continue
+  }
+  set loads {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set master [get_property $cell ref_name]
+    if { [[$block findInst [get_full_name $cell]] isDoNotTouch] } {
+      continue
+    }
+    if { ![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] && ![string match sg13g2_antenna* $master] } {
+      lappend loads $load
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set inserted [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
+    -buffer_name eco_port_buffer -net_name eco_port_buffer]
+  set_dont_touch $inserted
+  lappend eco_cells [get_full_name $inserted]
+  lappend touched_nets $net [get_nets -of_objects [get_pins -of_objects $inserted -filter "direction == output"]]
+  incr port_buffers
+}
+utl::info FLW 880 "gave $port_buffers input ports a buffer of their own"
 
 # Legalize the new cells alone
 set locked {}
