@@ -9,8 +9,8 @@ plan and in the Nushagak-VDP specification. A third table holds a fault that the
 in the specification's stop bounds and two in the handshake that replaced its rule, and a fourth
 the review of that handshake, H1 to H9. Each row names the run or check that covers it.
 
-Runs are named as the testbench calls them (``test=NAME``). All twelve runs pass on the RTL at
-32 points (``refresh_cycles`` 2,048). Layout figures are at the slow corner and come from the
+Runs are named as the testbench calls them (``test=NAME``). The sign-off's twelve runs and the
+settings-in-flight run pass on the RTL at 32 points (``refresh_cycles`` 2,048). Layout figures are at the slow corner and come from the
 routed layouts of both levels on the previous outline (partitions of 1,035.36 x 1,731.24 um),
 unless a row says otherwise.
 
@@ -84,9 +84,11 @@ First review
        markers past gate 127 are discarded and counted, ``GATE_SHIFT`` applies at an emission
        marker. A flagged entry clears its gate's history and gives no record. The write wait
        follows the sequencer's read position.
-     - markers run (``test=markers``, 702 records, ``MARKER_DROPS`` 5) and overflow run
-       (``test=overflow``, one overflow, every later record compared beat by beat). Both
-       pass.
+     - markers run (``test=markers``, 702 records, ``MARKER_DROPS`` 5) and the stop-edges run
+       (``test=stop_edges``, a stop past the limit, one overflow, every later record compared
+       beat by beat). Both pass. The overflow run (``test=overflow``, a 12 us stop) drives the
+       same case against the same records and stays in the testbench outside the sign-off's
+       twelve runs.
    * - R7
      - A clk_bf restart in the middle of a gate gave a record with full s+ history and
        truncated s-, and up to 31 queued gates were processed with no history and a 0/0
@@ -104,8 +106,12 @@ First review
      - A pending bit per held copy, set by each write and by the end of the destination's
        reset. Settings take effect at each partition's and lane's next gate start.
      - settings run (``test=settings``): the settings of the first emission are written inside
-       clk_dsp and clk_bf soft reset pulses, and every later change between emissions. Passes. A
-       setting changed while a gate is in flight is not tested.
+       clk_dsp and clk_bf soft reset pulses, and every later change between emissions. Passes.
+       settings-in-flight run (``test=settings_in_flight``): one setting written in mid-emission
+       in each of eight emissions, every record equal to the model's record with the old or the
+       new setting, one switch per partition and lane within the written emission, never back.
+       Passes at 32 and 64 points. The exact gate of the switch is not checked, because no port
+       shows a gate start.
    * - R9
      - The partition's stack filled 1,515 of 1,520 um, so strip 0 touched the north edge and
        the clock pin sat over it. The clock ran 390 um on Metal5 before it could turn down a
@@ -338,7 +344,7 @@ branch only once the shown beat had transferred and the FIFO read empty again (H
      - Stated: the bounds assume markers at least 4 samples apart, the shortest gate that
        ``GATE_SHIFT`` allows. Closer markers are outside the bounds, and a full FIFO drops and
        counts as the interface describes.
-     - overflow run (FIFO full, counted)
+     - stop-edges run (FIFO full past the limit, counted)
    * - H6
      - 60 stops of up to 0.9 us in 40,000 cycles put about 790 frozen cycles into an emission
        period, above the 576-cycle bound at 64 points.

@@ -974,8 +974,13 @@ model: none may be lost, repeated or wrong, and every drop must be whole and cou
 are the workload (``FIGURE refresh_cycles N``), backpressure within the duty of section Output
 rate and the spectrum_ready duty and an overload beyond it, each reset alone in mid-traffic at
 its length in section Minimum reset lengths with an access in the first cycle after it ends, all
-resets together from a random start, malformed markers and FIFO overflow, settings changed while
-streaming and written inside a soft reset pulse, and the stop-restart run. The stop-restart run
-stops clk_bf and clk_dsp 60 times each at random points within 40,000 cycles, with stops up to
-the bounds of section Stops and one clk_bf stop right after an emission's last sample. The
+resets together from a random start, malformed markers, settings changed while streaming and
+written inside a soft reset pulse, settings written while gates are in flight, the stop-restart
+run and the stop-edges run. The stop-restart run stops clk_bf and clk_dsp 60 times each at
+uniformly random points within 40,000 cycles, with no spacing rule, stops up to the bounds of
+section Stops and one clk_bf stop right after an emission's last sample. The stop-edges run
+makes clk_dsp stops of exactly 0.9 us back to back up to the per-emission bound, one stop past
+the exact limit (a counted FIFO overflow), and runs ``spectrum_ready`` at exactly the duty of
+section Output rate and the spectrum_ready duty and one cycle below it. A FIFO overflow from a
+12 us stop (``test=overflow``) stays in the testbench outside the sign-off's twelve runs. The
 results of the runs are in the Nushagak-VDP design review.
