@@ -166,6 +166,48 @@ foreach clock $clocks {
 
 puts "flat_timing: $::output_ports_skipped output port paths left to the levels' own sign-off"
 
+# Report recovery and removal by class of reset pin
+# In func each domain's synchronizer drives its own tree, and the clk_dsp one also the partitions'
+# rst_n; in shift the tester's rst_n reaches every pin through the bypass.
+proc reset_class { title from to } {
+  set worst {}
+  foreach min_max {max min} check {recovery removal} {
+    set paths [find_timing_paths -from $from -to $to -path_delay $min_max -group_path_count 1 -sort_by_slack]
+    set path [lindex [lsearch -all -inline -glob [lmap path $paths { list [$path check_role] $path }] "*$check*"] 0]
+    if { $path eq "" } {
+      lappend worst [format "%-8s %9s" $check -]
+    } else {
+      set end [lindex $path 1]
+      lappend worst [format "%-8s %9.3f" $check [get_property $end slack]]
+    }
+  }
+  puts [format "reset     %-34s %s" $title [join $worst "  "]]
+}
+set top_reset_pins {}
+set partition_reset_pins {}
+foreach pin [get_pins -hierarchical */RESET_B] {
+  if { [string match u_partition* [get_full_name $pin]] } {
+    lappend partition_reset_pins $pin
+  } else {
+    lappend top_reset_pins $pin
+  }
+}
+if { $mode eq "shift" } {
+  reset_class "rst_n, top registers" [get_ports rst_n] $top_reset_pins
+  reset_class "rst_n, partition registers" [get_ports rst_n] $partition_reset_pins
+} else {
+  foreach domain {dsp bf apb} {
+    set source [get_pins -quiet u_clock_reset.u_${domain}_reset.second*/Q]
+    if { [llength $source] == 1 } {
+      reset_class "clk_$domain synchronizer, top" $source $top_reset_pins
+    }
+  }
+  set source [get_pins -quiet u_clock_reset.u_dsp_reset.second*/Q]
+  if { [llength $source] == 1 } {
+    reset_class "clk_dsp synchronizer, partitions" $source $partition_reset_pins
+  }
+}
+
 # Measure the clock trees in the same session
 set tree_failures 0
 if { [setting FLAT_CLOCK_TREE 0] && $mode eq "func" } {
