@@ -896,30 +896,41 @@ trunk runs down the west margin to the logic band and the bank channels.
      - 0.5 ns
      - 2.7 ns
 
-Because the skew limit covers both levels and top flops may have at most 3.0 ns, the top's
-flops are scheduled just below 3.0 ns and the partitions' flops follow within 0.7 ns of them. The
-routed layouts on the previous outline (slow corner, 5% derates) split the insertion as follows:
+Insertion is measured at the slow corner on the sign-off's extraction, as the latest late arrival
+at any register of the level, with the 5% late derate. Skew is measured over both levels on each
+register's arrival midway between early and late, as the port budgets count it. SRAM clock pins
+may be early (section SRAM read) and count in neither. The project's clock-tree check reads
+both levels flat and gives these figures. The sign-off's own ``clock_latency_ns`` is the largest
+mean arrival over every clock and mode, which is scan_clk's in ``shift``.
+
+The partition's trunk is two ``sg13g2_buf_16`` down the west margin, and the top's trunk one
+``sg13g2_buf_16`` from the root to each branch point and one from there to each pin. Both
+trees are built with 0.2 ns of skew. The tree builder balances the top's registers against the
+partitions' latest registers, and each of the top's two clk_dsp branches (free-running and
+processing) is then scheduled to a mean late arrival of 2.6 ns on its own, by taking delay
+buffers from the head of its branch, so that the free-running port registers stay with the rest.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Segment
+   * - Segment (slow corner, late arrival)
      - Routed
    * - die pin through root mux, processing gate and top trunk to each partition's ``clk_dsp``
        pin
-     - 1.23 ns
-   * - partition pin to partition flops (hardened alone)
-     - 1.86 to 2.20 ns, tree skew 0.14 ns
-   * - partition flops
-     - about 3.1 to 3.4 ns
-   * - top flops, after scheduling
-     - 2.61 to 2.88 ns
+     - 1.17 ns
+   * - partition flops, latest
+     - 2.99 ns
+   * - top flops, latest
+     - 2.97 ns
+   * - skew over both levels, mid arrivals
+     - 0.28 ns
 
-These figures add up to a spread of about 0.8 ns over both levels, above the 0.7 ns limit. The
-flat check over both levels has not been run on a routed top yet, so the spread is an estimate.
-SRAM clock pins may be early (section SRAM read). In ``shift``, scan_clk uses the same trees
-behind the root muxes.
+The figures come from the flat clock-tree check of the release run (runs/014). In ``shift``,
+scan_clk uses the same trees behind the root muxes, and the clk_bf and clk_apb trees are
+delayed to match clk_dsp for hold. scan_clk therefore arrives as late as clk_dsp (3.18 ns by the
+sign-off's mean at the slow corner) and is held to the clk_dsp limits, not to the 2.7 ns of the
+functional clocks clk_bf and clk_apb.
 
 Test
 ====

@@ -122,6 +122,8 @@ module vdp_lane_tb;
     .spectrum_ready    (spectrum_ready),
     .pm_stop_req       (pm_stop_req),
     .pm_stop_ack       (pm_stop_ack),
+    // no gate FIFO or dealer in this bench, so the processing branch's input is always idle
+    .input_idle        (1'b1),
     .freeze            (freeze),
     .record_sent       (record_sent)
   );
