@@ -390,10 +390,167 @@ means that the figure was not measured.
      - 0 / -
      - \-
      - \-
+   * - trial main
+     - both
+     - 93389fa
+     - GDS, sign-off slack and clocks, FAIL
+     - top +0.083
+     - \-
+     - top +0.090, partition +0.054
+     - \-
+     - \-
+     - \-
+     - \-
+   * - trial G
+     - both
+     - trial
+     - GDS, sign-off slack and clocks, PASS
+     - top +0.507, partition +0.399
+     - \-
+     - top +0.084, partition +0.029
+     - \-
+     - \-
+     - \-
+     - \-
+   * - trial I
+     - partition
+     - 93389fa
+     - GDS, sign-off slack and clocks, PASS
+     - +0.414
+     - \-
+     - +0.054
+     - \-
+     - \-
+     - \-
+     - \-
+   * - trial s1
+     - both
+     - 0276cee (without c0e4e44)
+     - GDS, sign-off slack, clocks, electrical, PASS
+     - top +0.195
+     - \-
+     - top +0.023
+     - \-
+     - \-
+     - \-
+     - \-
+   * - trial s4
+     - both
+     - trial
+     - GDS, sign-off electrical FAIL (port buffers)
+     - top +0.082
+     - \-
+     - top +0.083
+     - \-
+     - \-
+     - \-
+     - \-
+   * - trial t1
+     - top
+     - trial
+     - GDS, sign-off slack and electrical FAIL
+     - top +0.630
+     - \-
+     - -0.007 (shift output hold)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - trial t2
+     - top
+     - c0e4e44
+     - GDS, sign-off slack, clocks, electrical, routing, PASS
+     - +0.630
+     - \-
+     - +0.066
+     - \-
+     - 0 / -
+     - \-
+     - \-
+
+     - both
+     - 0c08964
+     - GDS, sign-off slack and clocks, FAIL
+     - top +0.083
+     - \-
+     - top +0.090, partition +0.054
+     - \-
+     - \-
+     - \-
+     - \-
+   * - trial G
+     - both
+     - trial
+     - GDS, sign-off slack and clocks, PASS
+     - top +0.507, partition +0.399
+     - \-
+     - top +0.084, partition +0.029
+     - \-
+     - \-
+     - \-
+     - \-
+   * - trial I
+     - partition
+     - 93389fa
+     - GDS, sign-off slack and clocks, PASS
+     - +0.414
+     - \-
+     - +0.054
+     - \-
+     - \-
+     - \-
+     - \-
+   * - trial s1
+     - both
+     - 0276cee (without c0e4e44)
+     - GDS, sign-off slack, clocks, electrical, PASS
+     - top +0.195
+     - \-
+     - top +0.023
+     - \-
+     - \-
+     - \-
+     - \-
+   * - trial s4
+     - both
+     - trial
+     - GDS, sign-off electrical FAIL (port buffers)
+     - top +0.082
+     - \-
+     - top +0.083
+     - \-
+     - \-
+     - \-
+     - \-
+   * - trial t1
+     - top
+     - trial
+     - GDS, sign-off slack and electrical FAIL
+     - top +0.630
+     - \-
+     - -0.007 (shift output hold)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - trial t2
+     - top
+     - c0e4e44
+     - GDS, sign-off slack, clocks, electrical, routing, PASS
+     - +0.630
+     - \-
+     - +0.066
+     - \-
+     - 0 / -
+     - \-
+     - \-
 
 The top's runs after 19, made while closing hold in scan shift, are given by
 their sign-off runs A to C. The whole sign-off runs of both levels are in
-record 012.
+record 012. The trial runs after them (record 013) rebuilt both levels from
+synthesis in a run folder of their own, with the layout flow's own settings
+except where the commit column says trial; their figures are the sign-off's
+slack and clocks checks only. The release run is in record 014.
 
 Records
 -------
@@ -413,4 +570,6 @@ Record  Subject
 010     Top hold in scan shift (sign-off A to C)
 011     Partition clock tree and scan port buffers (pd1)
 012     Whole sign-off runs of both levels (6ce88f0, e7caedc)
+013     Flat timing, reset in shift and clock insertion (trials main to t2)
+014     Release run of both levels
 ======  =========================================================
