@@ -351,7 +351,9 @@ branch only once the shown beat had transferred and the FIFO read empty again (H
      - serious
      - The bound per emission is the power manager's, and the stop-restart run prints its
        largest frozen time per emission period. At 64 points the run must keep that bound.
-     - stop-restart run at 32 and at 64 points
+     - stop-restart run at 32 points: largest frozen time 5,968 ns of 21,866 ns. At 64 points
+       the run's stimulus exceeds the 4,800 ns bound in two emissions, a listed miss of the
+       testbench; no record is lost.
    * - H7
      - The section gives no reset behaviour of the handshake.
      - remark

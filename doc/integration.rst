@@ -408,6 +408,56 @@ budget against ``scan_clk`` as the others, so every reset pin is timed for recov
 against ``scan_clk``. The soft reset bits are masked in ``shift``, so scan data never resets the
 block.
 
+The recovery and removal slack of each class of reset pin, timed flat over both levels on each
+level's sign-off extraction, on the layouts of the release run (runs/014), is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 15 15 14 14
+
+   * - Reset pins
+     - Mode
+     - Recovery, slow
+     - Removal, slow
+     - Recovery, fast
+     - Removal, fast
+   * - clk_dsp synchronizer to the top's registers
+     - func
+     - +2.861 ns
+     - +0.869 ns
+     - +6.043 ns
+     - +0.264 ns
+   * - clk_dsp synchronizer to the partitions' registers (``rst_n`` of each partition)
+     - func
+     - +1.276 ns
+     - +2.686 ns
+     - +5.409 ns
+     - +0.922 ns
+   * - clk_bf synchronizer
+     - func
+     - +8.796 ns
+     - +1.628 ns
+     - +13.377 ns
+     - +0.580 ns
+   * - clk_apb synchronizer
+     - func
+     - +15.847 ns
+     - +0.853 ns
+     - +18.024 ns
+     - +0.294 ns
+   * - ``rst_n`` through the bypass to the top's registers
+     - shift
+     - +13.815 ns
+     - +0.990 ns
+     - +19.327 ns
+     - +0.367 ns
+   * - ``rst_n`` through the bypass to the partitions' registers
+     - shift
+     - +14.380 ns
+     - +3.844 ns
+     - +19.448 ns
+     - +1.411 ns
+
 Start-up and test sequences
 ===========================
 
@@ -538,23 +588,23 @@ chip:
      - Run
    * - partition
      - 2% (24 mV)
-     - 0.683 mV (0.057%)
-     - 0.818 mV (0.068%)
-     - ``signoff run signoff/vdp_partition.toml --only ir``
+     - 0.718 mV (0.060%)
+     - 0.825 mV (0.069%)
+     - release run, partition
    * - top
      - 1% (12 mV)
-     - 0.523 mV (0.044%)
-     - 0.555 mV (0.046%)
-     - ``signoff run signoff/vdp_top.toml --only ir``, with the partition's whole run
+     - 0.675 mV (0.056%)
+     - 0.736 mV (0.061%)
+     - release run, top, with the partition's run beside it
    * - sum
      - 3% (36 mV)
-     - 1.206 mV (0.101%)
-     - 1.373 mV (0.114%)
+     - 1.393 mV (0.116%)
+     - 1.561 mV (0.130%)
      -
 
-These figures come from the layouts of commit ``e7caedc`` (partition power 39.7 mW, block
-power 195 mW) and will be refreshed from the final sign-off run. The worst points of the two
-levels lie apart, the partition's at its east and west edges and the top's in the strip, so the
+These figures come from the release run of commit ``aa1e808`` (runs/014, partition power
+39.9 mW, block power 195.8 mW). The worst points of the two levels lie apart, the partition's at
+its east and west edges and the top's in the strip, so the
 sum overstates the drop at any one cell.
 
 Scan
