@@ -544,6 +544,17 @@ means that the figure was not measured.
      - 0 / -
      - \-
      - \-
+   * - release
+     - both
+     - aa1e808
+     - GDS, whole sign-off PASS at both levels, again with --release
+     - partition +0.414, top +0.630
+     - 0
+     - partition +0.054, top +0.066
+     - partition 0, top 1
+     - 0 / 0
+     - 555,636 (partition)
+     - 52.54%
 
 The top's runs after 19, made while closing hold in scan shift, are given by
 their sign-off runs A to C. The whole sign-off runs of both levels are in
