@@ -78,8 +78,8 @@ Checks of the views
 
 ``make handoff-checks`` runs the three checks below and fails if any fails. Each reads the
 views from ``HANDOFF_CHECK_DIR`` (default the hand-off folder), so you can run it on a copy in
-which one file is changed. The results below come from the layouts of commit ``e7caedc`` and are
-to be refreshed from the final run.
+which one file is changed. The results below come from the release run of commit ``aa1e808``
+(runs/014), where ``make signoff`` ran them on the final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -87,39 +87,40 @@ to be refreshed from the final run.
 
    * - Check
      - What it compares
-     - Result on ``e7caedc``
+     - Result on the release run
    * - ``handoff-check-sdc``
      - the worst slack and endpoint of every check into every clock, from every input and to
        every output, at each corner and in each mode, with the hand-off SDC alone in OpenSTA and
        with the project's SDC in OpenROAD. Any difference fails.
-     - all 4,677 figures equal at both levels. With the partition's ``rst_n`` input delay
-       changed from 4.167 to 4.0 ns, 6 figures differed and the check failed.
+     - all 4,677 figures equal at both levels (894, 942, 1,341 and 1,500 for the partition's
+       and the top's func and shift). With the partition's ``rst_n`` input delay changed from
+       4.167 to 4.0 ns, 6 figures differed and the check failed.
    * - ``handoff-check-abstract``
      - each LEF read back into the layout tool beside its final database, and each GDS
        against the outline
-     - the partition passes. The top fails on its Metal1 to TopMetal1 obstructions and three
-       TopMetal1 supply pins, which reach 0.22 um below the die (see below). With the
-       partition's ``clk_dsp`` pin moved by 0.48 um, the check failed on that pin.
+     - both levels pass: 160 pins with 1,390 shapes (partition) and 271 pins with 934 shapes
+       (top) equal to the layout, every obstruction and pin inside the outline. The GDS notes
+       the well and implant layers of the row-end cells 0.27 um beyond the west and east edges.
+       With the partition's ``clk_dsp`` pin moved by 0.48 um, the check failed on that pin.
    * - ``handoff-check-liberty``
      - for every port of the top and each of its clocks, the worst setup and hold slack through
        the top's Liberty against flat timing of both levels, with the ports at zero delay
-     - passes at the three corners (456 figures each). The view reads 0.36 ns below to 0.056 ns
-       above flat timing, inside the tolerance of -0.45 to +0.075 ns. With one setup arc of
-       ``bf_valid`` lowered by 0.5 ns, the check failed.
+     - passes at the three corners (456 figures each, within the tolerance of -0.45 to
+       +0.075 ns). With one setup arc of ``bf_valid`` lowered by 0.5 ns, the check failed.
 
 The Liberty tolerance has two sides. The view's input arcs hold part of the 5% late derate of
-the SDC that the views are written with, so they read up to 0.36 ns pessimistic at the slow
-corner, where the beamformer inputs need up to 7.6 ns of setup against ``clk_bf``. Its
-clock-to-output arcs read 13 to 56 ps shorter than flat timing, on arcs of 0.70 to 4.70 ns, which
-is the optimism you must allow when you time the chip with the view. The chain ends ``scan_out[15:0]`` are not compared, because ``test_mode`` holds them low
-inside the partitions where the view cannot see it, and neither are removal and hold from
-``rst_n`` and ``pm_stop_req``, which the views' SDC cuts.
+the SDC that the views are written with, so they read pessimistic, up to 0.262 ns at the slow
+corner on the beamformer inputs of the release run. Its clock-to-output arcs read up to 63 ps
+optimistic against flat timing (``apb_`` outputs, slow corner), which is the optimism you must
+allow when you time the chip with the view. The chain ends ``scan_out[15:0]`` are not compared,
+because ``test_mode`` holds them low inside the partitions where the view cannot see it, and
+neither are removal and hold from ``rst_n`` and ``pm_stop_req``, which the views' SDC cuts.
 
-The top's layout of ``e7caedc`` carries Metal1 rails in the rows of the plain channels between
+The top's layout of ``e7caedc`` carried Metal1 rails in the rows of the plain channels between
 the partitions, with Metal4 straps and off-pitch TopMetal1 straps joined to them, half a rail
-(0.22 um) below the south edge. The floorplan now leaves the channels without rows and keeps the
-strip's power grid out of them, so the final layout must pass this check. A floorplan of the top
-on the present scripts has no supply shape outside the die.
+(0.22 um) below the south edge, and its LEF failed this check. The floorplan now leaves the
+channels without rows and keeps the strip's power grid out of them, and the release run's top
+passes.
 
 Ports and pin sides
 ===================
@@ -148,7 +149,7 @@ root of the block's clock and reset trunks:
      - north
      - the control fabric's APB3 requester
    * - ``clk_dsp``
-     - north, x = 1,609.44 um (``e7caedc``)
+     - north, x = 1,609.44 um
      - 120 MHz from the chip PLL
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - north
@@ -161,7 +162,7 @@ Pins by edge
 ------------
 
 The positions are pin centres along the edge, from the west or south corner, in the layouts of
-``e7caedc``. ``make handoff-figures`` prints them again from the final run. The partition's pins
+the release run, as ``make handoff-figures`` prints them. The partition's pins
 face the top's strip and are reached only by the top's own wiring.
 
 .. list-table::
@@ -303,10 +304,10 @@ Clock latency at the ports
 
 The block's trees are built, so the hand-off SDC propagates every clock from its pin. The table
 gives the insertion from each clock pin, with the SDC's derates (early and late), in the layouts
-of ``e7caedc``. The reference register is the one that the port budgets count from. The
-partition's figures are from its own ``clk_dsp`` pin, and the top's trunk reaches the four
-partition pins between 1.177 and 1.361 ns at slow, 0.729 and 0.851 ns at typical and 0.467 and
-0.550 ns at fast.
+of the release run, on the hand-off SPEF of each corner. The reference register is the one that
+the port budgets count from. The partition's figures are from its own ``clk_dsp`` pin, and the
+top's trunk reaches the four partition pins between 1.094 and 1.263 ns at slow, 0.681 and
+0.796 ns at typical and 0.438 and 0.516 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -318,25 +319,27 @@ partition pins between 1.177 and 1.361 ns at slow, 0.729 and 0.851 ns at typical
      - Reference register (ns)
    * - top ``clk_dsp``
      - slow, typ, fast
-     - 2.494 to 3.198, 1.543 to 1.939, 0.995 to 1.227
-     - 2.598 to 2.976, 1.601 to 1.848, 1.030 to 1.198
+     - up to 2.999, 1.459 to 1.787, 0.942 to 1.153
+     - 2.486 to 2.828, 1.533 to 1.757, 0.984 to 1.133
    * - top ``clk_bf``
      - slow, typ, fast
-     - 1.182 to 1.562, 0.732 to 0.968, 0.473 to 0.629
-     - 1.213 to 1.519, 0.746 to 0.949, 0.479 to 0.617
+     - 1.138 to 1.553, 0.709 to 0.967, 0.462 to 0.635
+     - 1.179 to 1.496, 0.731 to 0.941, 0.472 to 0.616
    * - top ``clk_apb``
      - slow, typ, fast
-     - 0.707 to 0.902, 0.438 to 0.563, 0.286 to 0.371
-     - 0.714 to 0.886, 0.442 to 0.555, 0.289 to 0.368
+     - 0.661 to 0.857, 0.410 to 0.535, 0.262 to 0.347
+     - 0.667 to 0.847, 0.412 to 0.531, 0.264 to 0.345
    * - top ``scan_clk``
      - slow, typ, fast
-     - 2.550 to 3.688, 1.562 to 2.226, 1.022 to 1.409
-     - 2.973 to 3.373, 1.821 to 2.081, 1.171 to 1.346
+     - 2.357 to 3.503, 1.442 to 2.082, 0.946 to 1.341
+     - 2.876 to 3.242, 1.762 to 1.998, 1.145 to 1.302
    * - partition ``clk_dsp``
      - slow, typ, fast
-     - 1.433 to 2.127, 0.890 to 1.317, 0.592 to 0.866 (the first are the SRAM clock pins)
-     - 1.814 to 2.049, 1.119 to 1.271, 0.731 to 0.834
+     - 1.017 to 1.647, 0.638 to 1.027, 0.426 to 0.680 (the first are the SRAM clock pins)
+     - 1.409 to 1.592, 0.874 to 0.992, 0.574 to 0.654
 
+The top's clk_dsp figure at slow starts at the partitions' pins; its latest register reads
+2.999 ns on these SPEFs and 2.974 ns on the sign-off's extraction (the clock-tree check).
 The top's registers include only its own. Partition registers see the top's trunk delay to the
 partition pin added to the partition's own figure.
 
@@ -612,7 +615,7 @@ Scan
 
 Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` at 1. Each chain lies in one clock domain,
 and the scan outputs are 0 while ``test_mode`` is 0. The chains are stitched by location after
-placement, so their lengths come from the layout, here from ``e7caedc``. A full shift takes
+placement, so their lengths come from the layout, here from the release run. A full shift takes
 1,815 ``scan_clk`` cycles.
 
 .. list-table::
@@ -630,7 +633,7 @@ placement, so their lengths come from the layout, here from ``e7caedc``. A full 
    * - ``scan_in[19:16]``, ``scan_out[19:16]``
      - top clk_dsp
      - 4
-     - 1,814 or 1,815
+     - 1,815
    * - ``scan_in[20]``, ``scan_out[20]``
      - top clk_bf
      - 1
@@ -638,7 +641,7 @@ placement, so their lengths come from the layout, here from ``e7caedc``. A full 
    * - ``scan_in[21]``, ``scan_out[21]``
      - top clk_apb
      - 1
-     - 243, with the soft reset bits at positions 46, 73 and 75
+     - 243, with the soft reset bits at positions 8, 11 and 47
 
 What the block needs from the chip
 ==================================
