@@ -17,54 +17,59 @@ clk_dsp (120 MHz), clk_bf (60 MHz, forwarded by the beamformer), clk_apb (50 MHz
 
 ![Routed top level](doc/images/vdp_top_routed.png)
 
-The routed top of run 32 (commit `1cb63c4`, on the previous outline) with the four partitions merged, drawn from its GDS.
-The sixteen SRAMs stand in two strips in each partition, and the top's logic fills the strip along
-the north edge. `make pictures` draws the final levels from their DEFs, with the cells for the
-placement density, the SRAMs and the clock trunk of both levels, into this file and
-doc/images/vdp_partition_routed.png.
+The routed top of the release run (commit `aa1e808`) with the four partitions, drawn by
+`make pictures` from the final DEFs: cells show the placement density, the sixteen SRAMs stand in
+two strips in each partition, and the clock trunks of both levels are drawn in cyan. The
+partition alone is in [doc/images/vdp_partition_routed.png](doc/images/vdp_partition_routed.png).
 
 ## Status
 
-RTL freeze is declared at commit `f8fcbec`, the last change to `rtl/`. After it, an RTL change
-needs a reason from a report, a review or a failing test, named in its commit message.
-`FFT_POINTS` is 32, chosen from the first synthesis count (runs/001-first-synthesis.rst).
+RTL freeze was declared at commit `f8fcbec`. One change came after it, with a review finding as
+its reason: the clk_dsp stop handshake takes a request only while the processing branch's input
+is idle, so that the power manager needs no running-time rule between stops (commits `631d763`,
+`47fc1ac` and `c667c1d`, design review T1 to T3 and H1 to H9). `FFT_POINTS` is 32, chosen from the
+first synthesis count (runs/001-first-synthesis.rst).
 
-The block is **not signed off**. The partition's whole sign-off run of `e7caedc` ended in SIGNOFF
-PASS. The top's whole run of the same commit had passed 26 of its checks, slack 45 of 45 among
-them, and was still in DRC and LVS when this README was written; the earlier whole run of
-`6ce88f0` passed the top's DRC and LVS and missed only shift hold, which the flow change and the
-hold ECO stage since then close (runs/012). The top's record row is not written yet. The open
-items stand in `signoff/pending`.
+Both levels are **signed off**. The release run of commit `aa1e808` from a clean clone ended in
+SIGNOFF PASS at `vdp_partition` (29 checks) and at `vdp_top` (30 checks, DRC and LVS with the
+partitions merged among them), wrote both levels' rows of `runs/signoff.csv`, and the project's
+checks passed on the same layouts. `signoff/pending` is empty. `signoff run --release` then
+passed on both levels as well (30 checks each, their figures compared with the recorded rows),
+and the release is tagged `v1.0`. The commits after `aa1e808` change only documents, records,
+pictures and `runs/signoff.csv`.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, integration notes | written (doc/) |
-| Reference model, cases, testbench (12 runs), unit benches | all pass; mutants and coverage pass at both levels |
-| Both levels placed, routed, GDS, views for the top and the hand-off | built by make from a clean checkout |
-| Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, 29 checks, whole run of `e7caedc` |
-| Whole sign-off of `vdp_top` | run of `e7caedc`: 26 checks passed (all but DRC, LVS, levels and record, which had not finished); run of `6ce88f0`: DRC and LVS passed, slack failed on shift hold, since closed |
-| Project checks | scan shift (4 partition chains, 22 top chains), four-state reset, utilization and channels pass; flat timing and the clock-tree figures by late arrival are open (below) |
+| Reference model, cases, testbench (12 sign-off runs and an extra bench run), unit benches | all pass at 32 points; mutants and coverage pass at both levels; at 64 points two runs miss (below) |
+| Both levels placed, routed, GDS with the hold ECO, views for the top and the hand-off | built by `make signoff` from a clean checkout |
+| Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `aa1e808`; again with `--release` |
+| Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `aa1e808`; again with `--release` |
+| Project checks | scan shift (4 partition chains, 22 top chains), four-state reset, flat timing (func and shift, slow and fast), clock trees, utilization and channels, IR sources, stop-restart figures: all pass on the release run's layouts |
+| Hand-off views | `make handoff`, checked by `make handoff-checks` on the release run's layouts: the hand-off SDC alone gives the same worst paths as the project's SDC (4,677 figures), both abstracts equal their layouts inside their outlines, and the top's Liberty is within its tolerance of flat timing at three corners |
 
-Figures name their run. "Whole run" is the whole sign-off of commit `e7caedc` from a clean
-clone (`make top-gds partition-abstract`, then `signoff run` on each level); "run 6ce88f0" is the
-earlier whole run of that commit, whose project checks are quoted where the later run has none.
+Figures name their run. "Release run" is `make signoff SIGNOFF_FLAGS=--record` from a clean clone
+of commit `aa1e808` (runs/014-release-run.rst), which rebuilt both levels, signed off the
+partition and then the top, and ran the project's checks and the hand-off checks on the same
+layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func and shift | 0 ns or more | partition +0.327 ns, top +0.077 (func), +0.398 (shift) ns | whole run |
-| Hold, every corner, func and shift | 0 ns or more | partition +0.024 ns (fast), top +0.042 (func, fast), shift met (45 of 45 slack items) ns | whole run |
-| Recovery and removal at every reset pin, both corners | 0 ns or more | met at each level alone (sign-off slack); flat over both levels: func met, shift recovery -1.178 ns at a `u_partition3` reset pin | whole run; flat timing, run 6ce88f0 |
-| clk_dsp skew over both levels | 0.7 ns | 0.444 ns (slow, mid arrivals) | clock-tree check, top run 32 |
-| clk_dsp insertion, partition and top flops | 5.0 ns and 3.0 ns | 2.91 to 3.04 ns and 2.60 to 2.88 ns by mid arrival; the top's late derated arrival reads up to 3.06 ns | same |
-| clk_bf and clk_apb skew and insertion | 0.5 ns and 2.7 ns | 0.081 and 1.27 ns, 0.016 and 0.73 ns | same |
-| Stop-restart, 60 stops of clk_bf and of clk_dsp in 40,000 cycles | no beat lost, repeated or wrong | 60 and 60 stops in 37,279 cycles, 1,280 records, 0 lost, 0 repeated, 0 wrong, 0 FIFO overflows | testbench run test=stop_restart, whole run |
-| Refresh of all 128 gates | 4,096 cycles or less | 2,048 cycles | testbench run test=workload, whole run |
-| Partition utilization | 52% | 52.40% | utilization check, run 6ce88f0 |
-| Plain channels between partitions | 30 um or less | 29.76 um | channel check, run 6ce88f0 |
-| IR drop per rail | 2% partition, 1% top | partition 0.064%, top 0.054% (fed over every pin shape, no bump map) | whole run 6ce88f0 |
-| Outline | 2:1 | 4,155.84 x 2,077.92 um (8.64 mm2) | flow/outline.mk |
-| Size | 83,000 cells planned | 141,810 logic cells over both levels (28,189 per partition, 29,054 at the top) | whole run 6ce88f0 |
-| Power, workload | none | partition 39.7 mW, top 195.0 mW with the partitions | whole run 6ce88f0 |
+| Setup, slow corner, func and shift | 0 ns or more | partition +0.414 ns, top +0.630 ns (func); flat over both levels +0.161 ns | release run, sign-off and flat check |
+| Hold, every corner, func and shift | 0 ns or more | partition +0.054 ns, top +0.066 ns (fast); flat +0.013 ns | same |
+| Recovery and removal at every reset pin, slow and fast | 0 ns or more | flat over both levels, worst recovery +1.276 ns (partitions' `rst_n`, func, slow), worst removal +0.264 ns (clk_dsp tree, func, fast); in shift +13.815 and +0.367 ns | release run, flat check |
+| clk_dsp skew over both levels | 0.7 ns | 0.275 ns (slow, mid arrivals) | release run, clock-tree check |
+| clk_dsp insertion, partition and top flops | 5.0 ns and 3.0 ns | 2.994 ns and 2.974 ns (latest late, derated arrival, slow) | same |
+| clk_bf and clk_apb skew and insertion | 0.5 ns and 2.7 ns | 0.097 and 1.562 ns, 0.016 and 0.861 ns | same |
+| Stop-restart, 60 stops of clk_bf and of clk_dsp at random points in 40,000 cycles | no beat lost, repeated or wrong | 60 and 60 stops in 37,159 cycles, 1,280 records, 0 lost, 0 repeated, 0 wrong, 0 FIFO overflows; request to acknowledge at most 6 edges (74 with 0.9 us stops back to back, 90 allowed) | testbench runs stop_restart and stop_edges, release run |
+| Refresh of all 128 gates | 4,096 cycles or less | 2,048 cycles (4,096 at 64 points) | testbench run workload, release run; `make bench-64` |
+| Partition utilization | 52% | 52.54% | release run, utilization check |
+| Plain channels between partitions | 30 um or less | 29.76 um | release run, channel check |
+| IR drop per rail | 2% partition, 1% top, 3% together | partition 0.069% (0.825 mV), top 0.061% (0.736 mV), 0.130% together, fed where the chip feeds each level | release run |
+| Outline | 2:1 | 4,155.84 x 2,077.92 um (8.64 mm2) | flow/outline.mk, goal `die_area_um2` |
+| Size | 83,000 cells planned | 141,751 logic cells over both levels (28,189 per partition, 28,995 at the top) | release run |
+| Power, workload | none | partition 39.9 mW, top 195.8 mW with the partitions | release run |
+
 ## Documents
 
 | Document | Contents |
@@ -125,15 +130,34 @@ Its last line counts the steps that passed and failed.
 
 ## Known weaknesses
 
-- Flat timing over both levels misses shift recovery by 1.178 ns at a `u_partition3` reset pin
-  and func hold by 0.017 ns at a partition SRAM input (layout of `6ce88f0`), and was not run again
-  on the top's hold ECO.
-- The top's clk_dsp insertion meets 3.0 ns by mid arrival but reads 3.06 ns by the late, derated
-  arrival; the sign-off's own clock latency figure for the top's registers is 3.23 ns.
-- IR drop is computed with the supplies fed over every pin shape, not from a bump map, so it
-  shows little.
-- The top's own LEF obstruction reaches 0.22 um below the die, from its south-edge rails.
-- The design holds 141,810 logic cells against the planned 83,000 (runs/001 gives the reasons).
-- Not tested: a setting changed while a gate is in flight, resets at other than their fixed
-  lengths, the 0.8 us running time between stops and the `spectrum_ready` duty at their edges,
-  and 64 points in the top-level testbench.
+- At 64 points, outside CI (`make bench-64`), two runs miss. The stop-restart run exceeds its own
+  check of the frozen time per emission (5,229 ns against 4,800 ns), because its stimulus checks
+  the budget when it raises a request and the acknowledge can fall in the next emission; no
+  record is lost. The stop-edges run drops 6 records of partition 3 at the stated
+  `spectrum_ready` duty of 59 in 106 cycles, so the duty derived in the specification does not
+  hold at 64 points. Neither is resolved.
+- The settings-in-flight run accepts each record with either the old or the new setting and
+  checks one switch per partition and lane within the written emission. No port shows a gate
+  start, so the exact switching gate is not checked, and a log offset or scale taken at another
+  point of the partition's pipeline passes it.
+- The overflow run (a 12 us stop) is outside the sign-off's twelve runs; the stop-edges run
+  drives the same case against the same records with a 1.05 us stop.
+- The timers differ on slow edges: on one extraction of an earlier top, OpenSTA and the layout
+  tool read the slowest lane read path 0.23 ns worse than the sign-off's timer (runs/013). The
+  top's flow now bounds every slew to 1.0 ns, and on the release layouts the flat check passes
+  with +0.161 ns at the slow corner, but the difference between the timers on one path was not
+  measured again there.
+- The flat check leaves output ports to each level's sign-off, because a flat session counts the
+  port budgets from a mean arrival over both levels.
+- The IR figures assume a chip TopMetal2 grid of 10 um straps at 100 um per net, which the
+  integration notes state; the chip's real grid is not known. A top `ir` run without the
+  partition's run beside it leaves the partitions' power out without a note from the sign-off.
+- scan_clk arrives as late as clk_dsp in shift (about 3.2 ns by the sign-off's mean) and is held
+  to the clk_dsp limits, not to the 2.7 ns of clk_bf and clk_apb.
+- The design holds about 142,000 logic cells against the planned 83,000 (runs/001 gives the
+  reasons).
+- The GDS of each level has the well and implant layers of its row-end cells 0.27 um beyond its
+  west and east edges; the LEF abstracts, and every metal shape, stay inside the outline.
+- The top's latest clk_dsp register arrives 2.974 ns late on the sign-off's extraction and
+  2.999 ns on the hand-off SPEF, against 3.0 ns: met, with little margin.
+- Not tested: resets at other than their fixed lengths.
