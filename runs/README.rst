@@ -583,4 +583,5 @@ Record  Subject
 012     Whole sign-off runs of both levels (6ce88f0, e7caedc)
 013     Flat timing, reset in shift and clock insertion (trials main to t2)
 014     Release run of both levels
+015     IR feed points, the top's abstract and the stop handshake
 ======  =========================================================
