@@ -130,7 +130,7 @@ handoff-check-sdc: handoff
 	exit $$status
 
 # Read each LEF view back into the layout tool beside its layout and compare pins and obstructions,
-# then hold the wiring layers of each GDS to the outline
+# then hold every layer of each GDS to the outline
 handoff-check-abstract: handoff
 	status=0
 	for level in $(HANDOFF_CHECK_LEVELS); do
@@ -139,7 +139,7 @@ handoff-check-abstract: handoff
 	    timeout 1800 $(LAYOUT_TOOL) -exit -no_init $(PROJECT_DIR)/scripts/check_abstract.tcl 2>&1 | grep "^check_abstract" \
 	    || status=1
 	  OUTLINE_LEVEL=$$level OUTLINE_GDS=$(HANDOFF_CHECK_DIR)/$$level/$$level.gds OUTLINE_LEF=$(HANDOFF_CHECK_DIR)/$$level/$$level.lef \
-	    OUTLINE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    OUTLINE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	    timeout 1800 klayout -zz -r $(PROJECT_DIR)/scripts/check_gds_outline.py || status=1
 	done
 	exit $$status

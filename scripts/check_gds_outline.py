@@ -2,12 +2,13 @@
 
 import os
 import re
+import xml.etree.ElementTree as ElementTree
 
 import pya
 
 gds = os.environ["OUTLINE_GDS"]
 lef = os.environ["OUTLINE_LEF"]
-layer_map = os.environ["OUTLINE_MAP"]
+layer_file = os.environ["OUTLINE_LAYERS"]
 level = os.environ["OUTLINE_LEVEL"]
 print(f"check_gds_outline: {gds} against the outline in {lef}", flush=True)
 
@@ -18,15 +19,14 @@ if not size:
     raise SystemExit(f"check_gds_outline: cannot run: no SIZE in {lef}")
 width, height = float(size.group(1)), float(size.group(2))
 
-# Find the GDS layers of the metals and cuts, which the level above routes against
-wiring = set()
-with open(layer_map) as handle:
-    for line in handle:
-        fields = line.split()
-        if len(fields) == 4 and re.match(r"^(Metal\d|TopMetal\d|Via\d|TopVia\d|Cont)$", fields[0]):
-            wiring.add(int(fields[2]))
-if not wiring:
-    raise SystemExit(f"check_gds_outline: cannot run: no metal layers in {layer_map}")
+# Name the layers from the kit's layer properties
+names = {}
+for entry in ElementTree.parse(layer_file).getroot().iter("properties"):
+    name, source = entry.findtext("name"), entry.findtext("source")
+    if name and source and re.match(r"^\d+/\d+", source):
+        names[source.split("@")[0].strip()] = name
+if not names:
+    raise SystemExit(f"check_gds_outline: cannot run: no layer names in {layer_file}")
 
 layout = pya.Layout()
 layout.read(gds)
@@ -34,27 +34,28 @@ top = layout.cell(level)
 if top is None:
     raise SystemExit(f"check_gds_outline: FAIL {gds} has no cell {level}")
 
-# Check each layer's extent, and report the overhang of the others
+# Hold every layer to the outline, wells and implants as well as wiring
 failures = []
 tolerance = 0.0005
+layers = 0
 for index in layout.layer_indexes():
     box = top.dbbox_per_layer(index)
     if box.empty():
         continue
+    layers += 1
     info = layout.get_info(index)
-    past = [box.left < -tolerance, box.bottom < -tolerance, box.right > width + tolerance, box.top > height + tolerance]
-    if not any(past):
-        continue
-    text = f"layer {info.layer}/{info.datatype} reaches ({box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f})"
-    if info.layer in wiring:
-        failures.append(text)
-    else:
-        print(f"check_gds_outline: note: {text}, a well or implant of the row-end cells", flush=True)
+    number = f"{info.layer}/{info.datatype}"
+    past = {"west": -box.left, "south": -box.bottom, "east": box.right - width, "north": box.top - height}
+    beyond = [f"{distance:.3f} um past the {edge} edge" for edge, distance in past.items() if distance > tolerance]
+    if beyond:
+        failures.append(f"layer {names.get(number, 'unnamed')} {number} reaches "
+                        f"({box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}), " + ", ".join(beyond))
 
-print(f"check_gds_outline: outline {width:.3f} x {height:.3f} um, cell extent {top.dbbox()}", flush=True)
+print(f"check_gds_outline: outline {width:.3f} x {height:.3f} um, {layers} layers, cell extent {top.dbbox()}",
+      flush=True)
 for text in failures:
-    print(f"check_gds_outline: {text} outside the outline", flush=True)
+    print(f"check_gds_outline: {text}", flush=True)
 if failures:
-    print(f"check_gds_outline: FAIL {level}: {len(failures)} wiring layers reach outside the outline", flush=True)
+    print(f"check_gds_outline: FAIL {level}: {len(failures)} layers reach outside the outline", flush=True)
     raise SystemExit(1)
 print(f"check_gds_outline: PASS {level}", flush=True)
