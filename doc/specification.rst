@@ -798,6 +798,14 @@ the ends, so that channels N and S keep their rows. Channels N and S are fenced 
 of banks 0 and 3, and the side margins are held to 10% cell density, because port wires and the
 clock trunk run through them. The SRAMs block Metal1 to Metal4 over their area.
 
+The rows of both levels stop inside the outline. The kit's cells draw NWell and pSD up to 0.30 um
+past their sides and NWell up to 0.39 um past their top, so the core stands in from the die by
+that much, rounded inward to the 0.48 x 3.78 um site grid: one site from the west and east edges
+and at least one row from the south and north edges (``flow/common/rows.mk``). The SRAM strip on
+the south edge and the partitions at the top stand outside the core and are placed in the
+database. The power grid counts its strap offsets from the die, so the straps and supply pins keep
+their places.
+
 Partition utilization is standard-cell area (clock, repair and hold buffers and diodes included)
 over the row area left by the SRAMs and their halos. It must be 52% on the final layout.
 

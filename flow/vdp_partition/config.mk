@@ -26,8 +26,9 @@ export CORNERS ?= slow fast
 # Both levels take their outline from flow/outline.mk, derived from the placed cell areas, and
 # the floorplan derives every position from it.
 include $(PROJECT_DIR)/flow/outline.mk
+include $(PROJECT_DIR)/flow/common/rows.mk
 export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
-export CORE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
+export CORE_AREA := $(call core_area,$(PARTITION_WIDTH),$(PARTITION_HEIGHT))
 
 # Floorplan
 export MACRO_COUNT = 4

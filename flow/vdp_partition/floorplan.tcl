@@ -49,11 +49,14 @@ if { $band < 100.0 } {
 }
 
 # Place the strips
+# Strip 3 stands on the south edge, below the core that stops one row inside the die, and
+# place_macro refuses a macro outside the core, so the strips are placed in the database.
 for { set strip 0 } { $strip < 4 } { incr strip } {
   set name [lindex $srams $strip]
-  place_macro -macro_name $name -location [list $sram_x $strip_y($strip)] \
-    -orientation $orientation($strip) -exact
-  [$block findInst $name] setPlacementStatus FIRM
+  set inst [$block findInst $name]
+  $inst setOrient $orientation($strip)
+  $inst setLocation [expr { round($sram_x * $dbu) }] [expr { round($strip_y($strip) * $dbu) }]
+  $inst setPlacementStatus FIRM
   utl::info FLW 204 [format "strip %d: %s at (%.2f, %.2f) %s" \
     $strip $name $sram_x $strip_y($strip) $orientation($strip)]
 }

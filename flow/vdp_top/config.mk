@@ -23,8 +23,9 @@ export CORNERS ?= slow fast
 # Outline
 # The partitions and channels set the width of the 2:1 die, and the strip takes the rest of the height.
 include $(PROJECT_DIR)/flow/outline.mk
+include $(PROJECT_DIR)/flow/common/rows.mk
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
-export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA := $(call core_area,$(TOP_WIDTH),$(TOP_HEIGHT))
 
 # Floorplan
 export MACRO_COUNT = 4

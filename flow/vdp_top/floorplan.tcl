@@ -39,13 +39,18 @@ utl::info FLW 402 [format "die %.2f x %.2f um, partitions %.2f x %.2f um, strip 
   $die_width $die_height $partition_width $partition_height [expr { $die_height - $partition_height }]]
 
 # Place the partitions in a row along the south edge
+# The row fills the die from the west edge to the east edge, past the core that stops one site
+# inside the die, and place_macro refuses a macro outside the core, so the partitions are placed
+# in the database.
 set row_width [expr { 4 * $partition_width + 3 * $channel }]
 set first_x [snap [expr { ($die_width - $row_width) / 2.0 }] $site_width]
 set index 0
 foreach name $partitions {
   set x($index) [expr { $first_x + $index * ($partition_width + $channel) }]
-  place_macro -macro_name $name -location [list $x($index) 0.0] -orientation R0 -exact
-  [$block findInst $name] setPlacementStatus FIRM
+  set inst [$block findInst $name]
+  $inst setOrient R0
+  $inst setLocation [expr { round($x($index) * $dbu) }] 0
+  $inst setPlacementStatus FIRM
   utl::info FLW 403 [format "%s at (%.2f, 0.00) R0" $name $x($index)]
   incr index
 }

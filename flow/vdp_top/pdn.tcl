@@ -38,14 +38,21 @@ for { set offset $strap_width } { $offset < $strap_step + $strap_width } { set o
 utl::info FLW 901 [format "TopMetal1 straps at offset %.2f um, %.2f um clear of every partition edge" \
   $strap_offset $best_clearance]
 
+# Count strap offsets from the die's origin
+# pdngen counts them from the core, which stands in from the die, so the offsets, and the
+# clearance to the partitions' edges found above, are moved by the core's corner.
+set core [$block getCoreArea]
+set core_x [expr { double([$core xMin]) / $dbu }]
+set core_y [expr { double([$core yMin]) / $dbu }]
+
 # Build the strip grid and the TopMetal1 straps over the whole die
 # TopMetal1 is the block's supply pin layer; TopMetal2 belongs to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal4 -width 1.8 -pitch 50.4 -offset 12.0
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 30.24 -offset 6.0
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
-  -extend_to_boundary
+add_pdn_stripe -grid core -layer Metal4 -width 1.8 -pitch 50.4 -offset [expr { 12.0 - $core_x }]
+add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 30.24 -offset [expr { 6.0 - $core_y }]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+  -offset [expr { $strap_offset - $core_x }] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

@@ -156,8 +156,9 @@ Its last line counts the steps that passed and failed.
   to the clk_dsp limits, not to the 2.7 ns of clk_bf and clk_apb.
 - The design holds about 142,000 logic cells against the planned 83,000 (runs/001 gives the
   reasons).
-- The GDS of each level has the well and implant layers of its row-end cells 0.27 um beyond its
-  west and east edges; the LEF abstracts, and every metal shape, stay inside the outline.
+- The release GDS of each level has the NWell and pSD of its row-end cells up to 0.27 um beyond
+  its west and east edges. The rows now stop one site inside the outline and both levels' GDS pass
+  the outline check (runs/016-rows-inside-outline.rst), but that build is not signed off.
 - The top's latest clk_dsp register arrives 2.974 ns late on the sign-off's extraction and
   2.999 ns on the hand-off SPEF, against 3.0 ns: met, with little margin.
 - Not tested: resets at other than their fixed lengths.
