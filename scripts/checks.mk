@@ -125,3 +125,40 @@ ir-sources:
 
 check-ir-sources:
 	$(call ir_sources,--compare)
+
+# Setup slack of the top's clk_dsp endpoints in the sign-off's timer, OpenSTA and the layout tool
+# Both sessions read the sign-off's netlist, SPEF and constraints of the top (func, slow) with the
+# Liberty files of its session; timer_compare.py checks them against the sign-off's own.
+TIMERS_BUILD ?= $(PROJECT_DIR)/build
+TIMERS_DIR ?= $(TIMERS_BUILD)/checks/timers
+TIMERS_THREADS ?= 2
+TIMERS_SIGNOFF = $(TIMERS_BUILD)/signoff/vdp_top
+TIMERS_SCENE = $(TIMERS_SIGNOFF)/timing/func/slow_1p08V_125C
+TIMERS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TIMERS_ABSTRACT = $(TIMERS_BUILD)/flow/vdp_partition/main/results/ihp-sg13g2/vdp_partition/abstract
+TIMERS_LIBERTY = $(TIMERS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(TIMERS_SIGNOFF)/liberty$(TIMERS_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(TIMERS_ABSTRACT)/vdp_partition_slow.lib
+TIMERS_LEFS = $(TIMERS_PLATFORM)/lef/sg13g2_tech.lef $(TIMERS_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(TIMERS_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(TIMERS_ABSTRACT)/vdp_partition.lef
+TIMERS_ENV = TIMERS_NETLIST=$(TIMERS_SIGNOFF)/layout/final.v TIMERS_SPEF=$(TIMERS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+  TIMERS_SDC=$(TIMERS_SCENE)/effective.sdc TIMERS_SDC_CAPACITANCE=fF TIMERS_LIBERTY="$(TIMERS_LIBERTY)"
+
+.PHONY: check-timers
+check-timers:
+	mkdir -p $(TIMERS_DIR)
+	$(TIMERS_ENV) TIMERS_TIMER=opensta TIMERS_OUT=$(TIMERS_DIR)/opensta.tsv \
+	  timeout 3600 $(STA) -no_init -exit -threads $(TIMERS_THREADS) $(PROJECT_DIR)/scripts/timer_endpoints.tcl \
+	  > $(TIMERS_DIR)/opensta.log 2>&1 & opensta=$$!
+	$(TIMERS_ENV) TIMERS_TIMER=layout TIMERS_OUT=$(TIMERS_DIR)/layout.tsv TIMERS_LEFS="$(TIMERS_LEFS)" \
+	  timeout 3600 $(LAYOUT_TOOL) -no_init -exit -threads $(TIMERS_THREADS) $(PROJECT_DIR)/scripts/timer_endpoints.tcl \
+	  > $(TIMERS_DIR)/layout.log 2>&1 & layout=$$!
+	status=0
+	wait $$opensta || { echo "timer_endpoints: OpenSTA session failed, see $(TIMERS_DIR)/opensta.log"; status=1; }
+	wait $$layout || { echo "timer_endpoints: layout tool session failed, see $(TIMERS_DIR)/layout.log"; status=1; }
+	grep -h '^timer_endpoints' $(TIMERS_DIR)/opensta.log $(TIMERS_DIR)/layout.log
+	test $$status -eq 0
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/timer_compare.py --signoff $(TIMERS_SCENE) \
+	  --report-json $(TIMERS_SIGNOFF)/report.json --opensta $(TIMERS_DIR)/opensta.tsv --layout $(TIMERS_DIR)/layout.tsv \
+	  --liberty $(TIMERS_LIBERTY) --spef $(TIMERS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  --output $(TIMERS_DIR)/compare.rst | tee $(TIMERS_DIR)/compare.txt
