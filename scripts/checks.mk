@@ -132,6 +132,8 @@ check-ir-sources:
 TIMERS_BUILD ?= $(PROJECT_DIR)/build
 TIMERS_DIR ?= $(TIMERS_BUILD)/checks/timers
 TIMERS_THREADS ?= 2
+# The sign-off writes the constraints it held in ns and fF.
+TIMERS_SDC_CAPACITANCE ?= fF
 TIMERS_SIGNOFF = $(TIMERS_BUILD)/signoff/vdp_top
 TIMERS_SCENE = $(TIMERS_SIGNOFF)/timing/func/slow_1p08V_125C
 TIMERS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -142,7 +144,7 @@ TIMERS_LIBERTY = $(TIMERS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 TIMERS_LEFS = $(TIMERS_PLATFORM)/lef/sg13g2_tech.lef $(TIMERS_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(TIMERS_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(TIMERS_ABSTRACT)/vdp_partition.lef
 TIMERS_ENV = TIMERS_NETLIST=$(TIMERS_SIGNOFF)/layout/final.v TIMERS_SPEF=$(TIMERS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-  TIMERS_SDC=$(TIMERS_SCENE)/effective.sdc TIMERS_SDC_CAPACITANCE=fF TIMERS_LIBERTY="$(TIMERS_LIBERTY)"
+  TIMERS_SDC=$(TIMERS_SCENE)/effective.sdc TIMERS_SDC_CAPACITANCE=$(TIMERS_SDC_CAPACITANCE) TIMERS_LIBERTY="$(TIMERS_LIBERTY)"
 
 .PHONY: check-timers
 check-timers:
@@ -160,5 +162,5 @@ check-timers:
 	test $$status -eq 0
 	cd $(PROJECT_DIR) && $(PYTHON) scripts/timer_compare.py --signoff $(TIMERS_SCENE) \
 	  --report-json $(TIMERS_SIGNOFF)/report.json --opensta $(TIMERS_DIR)/opensta.tsv --layout $(TIMERS_DIR)/layout.tsv \
-	  --liberty $(TIMERS_LIBERTY) --spef $(TIMERS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  --liberty $(TIMERS_LIBERTY) --spef $(TIMERS_SIGNOFF)/parasitics/slow_1p08V_125C.spef --sdc-capacitance $(TIMERS_SDC_CAPACITANCE) \
 	  --output $(TIMERS_DIR)/compare.rst | tee $(TIMERS_DIR)/compare.txt

@@ -140,6 +140,7 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files that the two sessions read")
     parser.add_argument("--spef", required=True)
+    parser.add_argument("--sdc-capacitance", required=True, help="capacitance unit that the sessions read the SDC in")
     parser.add_argument("--clock", default="clk_dsp")
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--output", required=True, help="RST table to write")
@@ -147,7 +148,9 @@ def main():
 
     try:
         units = check_views(os.path.join(args.signoff, "sta.tcl"), args.report_json, args.liberty, args.spef)
-        progress(f"same Liberty and SPEF as the sign-off, its SDC written in ns and {units}")
+        if units != args.sdc_capacitance:
+            raise CompareError(f"the sign-off wrote its SDC in {units} and the sessions read it in {args.sdc_capacitance}")
+        progress(f"same Liberty and SPEF as the sign-off, its SDC written and read in ns and {units}")
         signoff = read_signoff(os.path.join(args.signoff, "sta.tsv"))
         opensta = read_timer(args.opensta, "OpenSTA endpoints")
         layout = read_timer(args.layout, "layout tool endpoints")
