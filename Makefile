@@ -56,7 +56,7 @@ endef
 .PHONY: partition-synth partition-floorplan partition-place partition-global-place partition-abstract partition-image
 .PHONY: partition-cts partition-global-route partition-route partition-final partition-gds partition-steps
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-eco top-gds top-abstract
-.PHONY: top-check-floorplan top-image outline
+.PHONY: top-check-floorplan top-image outline top-steps
 
 all: place
 
@@ -147,6 +147,10 @@ top-route: top-global-route
 
 top-final: top-route
 	$(call run_flow,vdp_top,$(TOP_NETLIST),do-finish,$(TOP_FLOW_VARS))
+
+# Rerun flow steps of the top on the standing results, from the stage that changed
+top-steps:
+	$(call run_flow,vdp_top,$(TOP_NETLIST),$(TOP_STEPS),$(TOP_FLOW_VARS))
 
 # Hold ECO on the routed top, as a flow variant of its own
 # It starts from a copy of the routed top, and the flow's final report and GDS merge then run on

@@ -73,3 +73,6 @@ utl::info FLW 603 "clock loads moved to [$previous getName]: [llength $loads]"
 # The tree builder then starts below the last trunk buffer and balances every branch, those
 # behind the clock gates included, from there.
 set_dont_touch [get_cells $trunk_cells]
+
+# Build the reset tree
+source $::env(COMMON_DIR)/reset_tree.tcl

@@ -62,6 +62,19 @@ export CLOCK_TRUNK_PITCH = 900
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
+# Reset tree from rst_n to every reset pin, built with the trunk
+# Every buffer drives at most eight pins, the Liberty fanout limit. A leaf spans at most 60 um and
+# the level above it 150 um, so that neither reaches across an SRAM.
+export RESET_TREE_SOURCE = rst_n
+export RESET_TREE_LEAF_CELL = sg13g2_buf_4
+export RESET_TREE_LEAF_FANOUT = 8
+export RESET_TREE_SPANS = 60 150 400
+export RESET_TREE_CELL = sg13g2_buf_16
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_REPEATER = sg13g2_buf_16
+export RESET_TREE_PITCH = 300
+export RESET_TREE_TRUNK_PITCH = 300
+export RESET_TREE_HALO = 6
 export SRAM_CLOCK_LEVELS = 2
 export SRAM_CLOCK_CELL = sg13g2_buf_16
 export POST_CTS_TCL = $(LEVEL_DIR)/sram_clocks.tcl

@@ -60,40 +60,29 @@ proc mean_arrival { names } {
   return [expr { $sum / max(1, [llength $names]) }]
 }
 
-# Buffers in a row below a net, each driving only the next
-# At the head, the net may also feed the partitions' trunk and the processing clock gate.
-proc delay_chain { net } {
-  set chain {}
-  set head 1
+# Buffers that every top register of a branch passes, past the partitions' trunk
+proc branch_stem { net } {
+  set stem {}
   while { 1 } {
     set loads {}
-    set others 0
     foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
       set inst [$iterm getInst]
-      if { [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } {
-        lappend loads $iterm
-      } else {
-        incr others
+      if { [$iterm isInputSignal] && ![$inst isDoNotTouch] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        lappend loads $inst
       }
     }
-    if { [llength $loads] != 1 || (!$head && $others > 0) } {
-      break
+    if { [llength $loads] != 1 } {
+      return $stem
     }
-    set inst [[lindex $loads 0] getInst]
-    set output [[$inst findITerm X] getNet]
-    lappend chain $inst
-    set net $output
-    set head 0
+    set inst [lindex $loads 0]
+    lappend stem $inst
+    set net [[$inst findITerm X] getNet]
   }
-  return $chain
 }
 
-# Take the second buffer out of a chain, so that the head keeps its load
+# Take the second buffer out of a branch's stem, so that the first keeps its load
 proc shorten_chain { net } {
-  set chain [delay_chain $net]
+  set chain [branch_stem $net]
   if { [llength $chain] < 3 } {
     return 0
   }
@@ -106,11 +95,31 @@ proc shorten_chain { net } {
   return 1
 }
 
+# Upsize the weakest buffer of a branch's stem and return it with its former cell
+# Once the stem is down to two buffers, the small ones that the tree builder chose may still be
+# faster in a larger size.
+proc upsize_stem { net } {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set weakest {}
+  foreach inst [branch_stem $net] {
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if { $index >= 0 && $index < [llength $sizes] - 1 && ($weakest eq {} || $index < [lindex $weakest 1]) } {
+      set weakest [list $inst $index]
+    }
+  }
+  if { $weakest eq {} } {
+    return {}
+  }
+  lassign $weakest inst index
+  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { $index + 1 }]]]
+  return [list $inst [lindex $sizes $index]]
+}
+
 # Schedule the top's clk_dsp registers ahead of the partitions
 # The tree builder balances them against the partitions' latest registers, which puts them past the
-# top's insertion limit. The skew limit over both levels lets them lead, so the delay chains at the
-# head of the free-running and the processing branch are shortened, a buffer at a time, until each
-# branch's registers arrive on schedule. Each branch is held to the schedule on its own, so that the
+# top's insertion limit. The skew limit over both levels lets them lead, so the buffers in a row
+# that every register of the free-running and the processing branch passes are taken out or upsized,
+# one at a time, until each branch's registers arrive on schedule. Each branch is held to the schedule on its own, so that the
 # free-running port registers of the output queue stay with the processing registers.
 set block [ord::get_db_block]
 set gate [$block findInst u_clock_reset.u_processing_gate.u_gate]
@@ -127,19 +136,35 @@ foreach pin [branch_clock_pins [[$mux findITerm X] getNet]] {
 }
 set branches [list free [[$mux findITerm X] getNet] $free_pins processing [[$gate findITerm GCLK] getNet] $processing_pins]
 set removed 0
+set upsized 0
 foreach { name head pins } $branches {
   set arrival [mean_arrival $pins]
   utl::info FLW 811 [format "%s clk_dsp branch: %d top registers arrive at %.3f ns on average, schedule %.3f ns" \
     $name [llength $pins] $arrival $::env(TOP_CLOCK_ARRIVAL)]
   while { $arrival > $::env(TOP_CLOCK_ARRIVAL) + 0.03 } {
-    if { ![shorten_chain $head] } {
-      utl::info FLW 813 "no delay buffer left at the head of the $name clk_dsp branch"
+    if { [shorten_chain $head] } {
+      incr removed
+      estimate_parasitics -placement
+      set arrival [mean_arrival $pins]
+      continue
+    }
+    set change [upsize_stem $head]
+    if { $change eq {} } {
+      utl::info FLW 813 "no delay buffer left to take out or upsize in the $name clk_dsp branch"
       break
     }
-    incr removed
     estimate_parasitics -placement
-    set arrival [mean_arrival $pins]
+    set upsized_arrival [mean_arrival $pins]
+    if { $upsized_arrival >= $arrival } {
+      lassign $change inst cell
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      utl::info FLW 816 "upsizing [$inst getName] does not take the $name clk_dsp branch earlier"
+      break
+    }
+    incr upsized
+    set arrival $upsized_arrival
   }
   utl::info FLW 814 [format "%s clk_dsp branch arrives at %.3f ns" $name $arrival]
 }
-utl::info FLW 815 "took out $removed delay buffers from the heads of the clk_dsp branches"
+utl::info FLW 815 "took out $removed delay buffers and upsized $upsized at the heads of the clk_dsp branches"

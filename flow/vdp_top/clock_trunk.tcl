@@ -132,3 +132,6 @@ utl::info FLW 806 "clock trunk of [llength $trunk_cells] $::env(CLOCK_TRUNK_CELL
 detailed_placement
 check_placement
 set_dont_touch [get_cells $trunk_cells]
+
+# Build the reset tree
+source $::env(COMMON_DIR)/reset_tree.tcl

@@ -59,14 +59,28 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
 # Mean late clk_dsp arrival at the top's registers of each branch at the slow corner. The
 # partitions' registers arrive about 1.2 ns after their pins (about 1.1 ns), and the top's latest
-# must arrive within 3.0 ns and within 0.7 ns of every partition register.
-export TOP_CLOCK_ARRIVAL = 2.6
+# must arrive within 3.0 ns and within 0.7 ns of every partition register. The latest derated
+# arrival lies about 0.35 ns after the mean, and a chip's own extraction may read 25 ps more, so the
+# mean is held 0.1 ns below the 2.6 ns that would just meet the limit.
+export TOP_CLOCK_ARRIVAL = 2.5
 export SCAN_CLOCK_CELL = sg13g2_buf_4
 export SCAN_CLOCK_DELAY_CELL = sg13g2_buf_2
 export CROSSING_DELAY_CELL = sg13g2_dlygate4sd3_1
 # Longest delay from the clk_dsp reset synchronizer through its tree. In shift, rst_n comes from the
 # tester 16 ns after scan_clk and passes the bypass to the same tree, which then has well over 6 ns.
 export RESET_TREE_DELAY = 6.0
+# clk_dsp reset tree from the synchronizer's output mux to the top's reset pins and the partitions'
+# rst_n, built with the trunk
+export RESET_TREE_SOURCE = u_partition0/rst_n
+export RESET_TREE_LEAF_CELL = sg13g2_buf_4
+export RESET_TREE_LEAF_FANOUT = 8
+export RESET_TREE_SPANS = 60 150 400
+export RESET_TREE_CELL = sg13g2_buf_16
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_REPEATER = sg13g2_buf_16
+export RESET_TREE_PITCH = 300
+export RESET_TREE_TRUNK_PITCH = 300
+export RESET_TREE_HALO = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_done.tcl
 export TIMING_SDC_FILE = $(SDC_FILE)
