@@ -33,16 +33,16 @@ require_file $sdc "SDC"
 puts "flat_timing: mode $mode, corner $corner"
 
 # Read the corner's libraries, one corner per session
-set libs [file join [setting PDK_ROOT] ihp-sg13g2 libs.ref]
+# These are the flow platform's views, which the layout flow and the sign-off read. The kit's own
+# standard-cell Liberty is a later revision and reads some paths 6% slower.
+set libs [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 lib]
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 switch $corner {
   slow {
-    set liberty [list $libs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                      $libs/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
+    set liberty [list $libs/sg13g2_stdcell_slow_1p08V_125C.lib $libs/${sram}_slow_1p08V_125C.lib]
   }
   fast {
-    set liberty [list $libs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                      $libs/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
+    set liberty [list $libs/sg13g2_stdcell_fast_1p32V_m40C.lib $libs/${sram}_fast_1p32V_m55C.lib]
   }
   default {
     puts "flat_timing: cannot run: corner $corner is neither slow nor fast"
@@ -205,6 +205,64 @@ if { $mode eq "shift" } {
   set source [get_pins -quiet u_clock_reset.u_dsp_reset.second*/Q]
   if { [llength $source] == 1 } {
     reset_class "clk_dsp synchronizer, partitions" $source $partition_reset_pins
+  }
+}
+
+# Report the delay through each reset tree, from its source to its farthest and nearest pin
+# Each recovery path from the synchronizer is measured between its first point at the tree's source
+# and its first point at the tree's end, so that other fan-in of a reset pin does not count. Late
+# paths give the farthest pin and early ones the nearest, so both derates apply.
+proc tree_delay { paths start finish } {
+  set delays {}
+  foreach path $paths {
+    set begin ""
+    set end ""
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if { $begin eq "" && [string match $start $name] } {
+        set begin [get_property $point arrival]
+      } elseif { $begin ne "" && $end eq "" && [string match $finish $name] } {
+        set end [get_property $point arrival]
+      }
+    }
+    if { $begin ne "" && $end ne "" } {
+      lappend delays [expr { $end - $begin }]
+    }
+  }
+  return $delays
+}
+proc reset_tree { title source pins start finish } {
+  set count [llength $pins]
+  set late [tree_delay [find_timing_paths -from $source -to $pins -path_delay max -group_path_count $count \
+    -endpoint_path_count 1] $start $finish]
+  set early [tree_delay [find_timing_paths -from $source -to $pins -path_delay min -group_path_count $count \
+    -endpoint_path_count 1] $start $finish]
+  if { $count == 0 || [llength $late] != $count || [llength $early] != $count } {
+    puts "flat_timing: cannot measure the reset tree $title ([llength $late] and [llength $early] of $count paths)"
+    incr ::failures
+    return
+  }
+  puts [format "tree      %-34s pins %5d  farthest %6.3f  nearest %6.3f" $title $count \
+    [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+}
+if { $mode eq "func" } {
+  set source [get_pins -quiet u_clock_reset.u_dsp_reset.second*/Q]
+  set source_name [get_full_name $source]
+  set tree_pins [dict create]
+  foreach pin [get_fanout -from $source -flat -endpoints_only] {
+    if { [get_property $pin lib_pin_name] ne "RESET_B" } {
+      continue
+    }
+    set name [get_full_name $pin]
+    set level [expr { [string match u_partition* $name] ? [lindex [split $name /] 0] : "top" }]
+    dict lappend tree_pins $level $pin
+  }
+  reset_tree "clk_dsp synchronizer, top" $source [dict get $tree_pins top] $source_name */RESET_B
+  foreach instance $partitions {
+    reset_tree "clk_dsp synchronizer, $instance pin" $source [dict get $tree_pins $instance] $source_name $instance/*
+  }
+  foreach instance $partitions {
+    reset_tree "$instance rst_n, its registers" $source [dict get $tree_pins $instance] $instance/* */RESET_B
   }
 }
 

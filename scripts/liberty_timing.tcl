@@ -29,13 +29,13 @@ require_file $top_netlist "top netlist"
 require_file $top_lib "top Liberty"
 puts "liberty_timing: $reading reading, corner $corner"
 
-# Read the kit's libraries of the corner
-set libs [file join [setting PDK_ROOT] ihp-sg13g2 libs.ref]
-set sram $libs/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+# Read the flow platform's libraries of the corner, which the sign-off reads
+set libs [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 lib]
+set sram $libs/RM_IHPSG13_1P_512x64_c2_bm_bist
 switch $corner {
-  slow { set kit [list $libs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] }
-  typ { set kit [list $libs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib] }
-  fast { set kit [list $libs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib] }
+  slow { set kit [list $libs/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] }
+  typ { set kit [list $libs/sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib] }
+  fast { set kit [list $libs/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib] }
   default {
     puts "liberty_timing: cannot run: unknown corner $corner"
     exit 2
