@@ -71,7 +71,7 @@
       "+test=reset_dsp +seed=5",
       "+test=reset_bf +seed=6",
       "+test=reset_apb +seed=7",
-      "+test=reset_chip +seed=8",
+      "+test=reset_chip +seed=8 +verilator+rand+reset+1",
       "+test=reset_all +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=markers",
       "+test=overflow +seed=10",

@@ -197,6 +197,7 @@ def case_settings():
         Settings(window=model.WINDOW_BLACKMAN, scale=0b000000, log_offset=64, kz=32767, kx=0x8000),
         Settings(gate_shift=4, window=model.WINDOW_HANN, scale=0b011011, log_offset=20, kz=1, kx=0xFFFF),
         DEFAULT_SETTINGS,
+        Settings(gate_shift=3),
         Settings(window=model.WINDOW_RECTANGULAR, scale=0b000100, log_offset=16, kz=0x8000, kx=32767),
     ]
     period = 3200

@@ -33,6 +33,14 @@ module vdp_tb;
   // a stop just past the exact limit of the gate FIFO's cover (909 ns)
   localparam real STOP_PAST_NS = 1050.0;
 
+  // stimulus words between a clk_apb reset's write and the next emission marker, so that the
+  // marker falls inside the 160 ns pulse
+  localparam int APB_RESET_LEAD_WORDS = 8;
+
+  // scan_clk cycles of idle inputs at the end of the test mode phase, well above the latency from
+  // a gate start to its record's last beat (about 150 cycles)
+  localparam int TEST_IDLE_CYCLES = 1000;
+
   // request this long before a gate entry is written, for an acknowledge just as it is written
   localparam real STOP_LEAD_NS = 20.0;
 
@@ -1217,6 +1225,11 @@ module vdp_tb;
       apb_transfer(1'b0, ADDRESS_RESET, '0, data, error, stall);
     while (data[2:0] != 3'b000 && stall == 0);
 
+    // The reset above came with scan_clk stopped, so a flop that it misses still holds its start
+    // value (all ones in the chip reset run). Idle long enough for a gate to reach the port.
+    repeat (TEST_IDLE_CYCLES)
+      @(posedge scan_clk);
+
     // back to func with every clock held low
     @(negedge scan_clk);
     scan_running = 1'b0;
@@ -2173,6 +2186,29 @@ module vdp_tb;
                      cut_emission, FIFO_ENTRIES));
   endtask
 
+  // Reset clk_apb so that the pulse holds the marker of an emission whose clk_dsp settings are the
+  // defaults. The front end must keep the GATE_SHIFT it holds until the defaults arrive, so the
+  // emission's records still use the value written for it.
+  task automatic apb_reset_at_marker(int emission);
+    logic [31:0] data;
+    bit error;
+    int stall;
+    int marker;
+    marker = marker_index[0][emission];
+    wait_settings_settled("before the clk_apb reset at a marker");
+    wait_stim_index(marker - APB_RESET_LEAD_WORDS);
+    apb_write(ADDRESS_RESET, 32'd4);
+    if (stim_index > marker)
+      fail($sformatf("marker of emission %0d passed before the clk_apb reset", emission));
+
+    // wait out the pulse, which must cover the marker
+    apb_transfer(1'b0, ADDRESS_ID, '0, data, error, stall);
+    if (stim_index <= marker)
+      fail($sformatf("marker of emission %0d still ahead after the clk_apb reset", emission));
+    note($sformatf("clk_apb reset across the marker of emission %0d, GATE_SHIFT %0d held", emission,
+                   settings_of(0, emission) >> 60));
+  endtask
+
   // settings per emission, the first ones written inside soft reset pulses
   task automatic run_settings();
     int pulse;
@@ -2215,6 +2251,8 @@ module vdp_tb;
       end
       if (stim_index >= marker_index[0][e] - 100)
         fail($sformatf("settings of emission %0d written too late for its marker", e));
+      if (next[63:60] != DEFAULT_SETTINGS[63:60] && next[59:0] == DEFAULT_SETTINGS[59:0])
+        apb_reset_at_marker(e);
     end
     drain(20000.0);
     final_checks();
