@@ -7,7 +7,8 @@ recomputing its budgets. Only faults that could be shown with a failing case wer
 review of the changed plan added six cases, S1 to S6. Every review finding has been fixed in the
 plan and in the Nushagak-VDP specification. A third table holds a fault that the testbench found
 in the specification's stop bounds and two in the handshake that replaced its rule, and a fourth
-the review of that handshake, H1 to H9. Each row names the run or check that covers it.
+the review of that handshake, H1 to H9. A fifth table answers the mutants that the release 1.0
+sign-off left alive, M1 to M12. Each row names the run or check that covers it.
 
 Runs are named as the testbench calls them (``test=NAME``). The sign-off's twelve runs and the
 settings-in-flight run pass on the RTL at 32 points (``refresh_cycles`` 2,048). Layout figures are at the slow corner and come from the
@@ -371,3 +372,127 @@ branch only once the shown beat had transferred and the FIFO read empty again (H
      - Each limit is now given once, in bold, with the rest as its derivation.
      - none needed
 
+Mutants left alive at release 1.0
+=================================
+
+The mutant check of the release 1.0 sign-off passed at both levels but left seven mutants alive in
+the partition's draw and five in the top's. The partition's mutants are run in the top testbench
+inside ``u_partition0``, so only the top ports can show them. Most of them are flops left out of
+reset. In ``func`` every partition reset lasts at least two clk_dsp edges, because the clk_dsp
+synchronizer releases after two edges and ``freeze`` is reset, so the processing clock runs
+through the reset. A pipeline flop whose inputs are reset therefore takes its reset value anyway.
+In test mode the synchronizers are bypassed and a reset can end without any edge, which the
+chip reset run now uses: it starts from all ones, resets with scan_clk stopped and then idles
+1,000 scan_clk cycles, so a flop that the reset misses keeps a one and has time to reach the
+port.
+
+Numbers are those of the mutant check (``mutants/mutants.csv``), P for the partition and T for
+the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 53
+
+   * - ID
+     - Mutant
+     - Status
+     - Test or reason
+   * - M1
+     - P7, ``out_real`` of stage 1's twiddle multiplier never reset
+     - equivalent
+     - A data register without a flag. In ``func`` it takes the rounded product of the reset
+       product registers, 0, on the edges inside the reset. In test mode its stale value moves
+       down the transform ahead of the first output of any gate, and the power stage raises
+       ``result_valid`` only from a gate's first output. The lane takes codes only with
+       ``result_valid``, so no port shows the value.
+   * - M2
+     - P13, ``window_a`` of the window weight never reset
+     - equivalent
+     - The window number on its way from the read tag to the weight. It is reset in ``func`` as
+       M1 is. In test mode the stale weight is used for at most three cycles after the reset,
+       and no gate can be read that early, because its entry must first be accepted and
+       committed.
+   * - M3
+     - P28, ``tag_request`` of the corner turn never reset (the cell is its enable bit)
+     - equivalent
+     - The enable bit only chooses between a bank register and zero for ``entry_data``, which
+       carries no first flag. The stale sample takes the path of M1 and is never marked valid.
+   * - M4
+     - P101, ``active`` stuck at 1 in ``!active`` of ``frame_next``
+     - not caught, latency only
+     - After the transform has drained, the next gate waits for the free-running 32-cycle frame
+       instead of starting at once, up to 31 cycles later. Records are unchanged, and gates that
+       follow each other start on frame boundaries in both designs. The specification gives no
+       latency at the ports (the 128 cycles of L in section Stop time per emission include this
+       wait), so no check written from it can see the delay.
+   * - M5
+     - P105, ``tag_macro`` of the corner turn never reset (the cell is its first bit)
+     - caught
+     - Chip reset run (``test=reset_chip``): the stale first flag starts a gate of 64 codes and a
+       ``result_done``, and a record leaves the port in test mode without input.
+   * - M6
+     - P107, ``head_bank == 2'd3`` stuck at 1 in bank 3's write request
+     - equivalent at 32 points
+     - Every write also writes bank 3 at its own address ``{slot[5:2], gate}``. There bank 3
+       holds slot 4m + 3, which is 61 to 63 emissions older than the write of slot 4m, 4m + 1 or
+       4m + 2 and outside the window of 32 emissions, and slot 4m + 3's own write replaces it
+       before it is read again. A read that meets the extra write wins, so no read is delayed.
+       At 64 points the window covers that slot and the records change (not run).
+   * - M7
+     - P108, ``start`` inverted as the condition of ``active_count``
+     - equivalent at 32 points
+     - While a gate is read, ``done_count`` runs one entry ahead (more after skipped empty
+       gates), so the partition accepts the write of emission n + 1 of gate i while gate i of
+       emission n is read. That write goes to slot (n + 1) mod 64, outside the window of
+       emissions n - 31 to n, so no read changes. The partition only takes one entry earlier,
+       which shows at the port only if the gate FIFO overflows because of the 31-gate limit, and
+       the mutant then overflows later, not sooner. At 64 points the slot is the oldest of the
+       window being read (not run).
+   * - M8
+     - T1, ``plan_gap`` of the dealer never reset
+     - proved equivalent
+     - It survived the release run, whose proof did not finish, and was proved by the mutant
+       check at the top in this run. ``plan_gap`` is loaded in the cycle
+       in which ``plan_valid`` rises and read only while it is high. The empty flag that it
+       drives reaches the dealer stage while no entry is offered, and the partition reads
+       ``sample_empty`` only with ``sample_valid``.
+   * - M9
+     - T2, ``tag_power`` of ``u_partition1``'s power stage never reset (the cell is its first
+       bit)
+     - equivalent
+     - Reset in ``func`` as M1 is. In test mode the stale first flag comes with
+       ``result_valid`` low, and the lane takes ``result_first`` only with ``result_valid``. The
+       log offset that the flag loads is the transform's reset setting, 32, which equals the
+       reset value of the offset it replaces.
+   * - M10
+     - T92, ``u_gate_fifo.u_restart_sync.stage`` never reset
+     - not caught, latency only
+     - On the edges inside a clk_dsp reset the stages take the restart request, which every
+       clk_bf reset (the chip reset included) sets. ``restart_seen`` then rises as the reset
+       ends instead of two edges later, and the dealer's flush and the restart acknowledge come
+       two clk_dsp cycles earlier. Only the time from a reset to the first marker that the front
+       end takes changes, and the specification leaves it open (a marker before the acknowledge
+       is ignored).
+   * - M11
+     - T95, ``capture`` stuck at 1 for the clk_bf settings copy
+     - caught
+     - Settings run (``test=settings``): the settings case has an emission that changes only
+       ``GATE_SHIFT`` (3), and a clk_apb reset is written 8 stimulus words before its marker,
+       so the marker falls inside the pulse. The front end must keep its held ``GATE_SHIFT``
+       until the defaults arrive. The mutant copies the register's reset value at once, and the
+       emission's records are wrong (252 errors).
+   * - M12
+     - T106, ``active`` of ``u_partition2``'s read sequencer never reset
+     - not caught, latency only
+     - A reset during a gate leaves ``active`` high with ``step`` at 0, so the sequencer runs a
+       64-cycle pass without reads (the gate's history is 0) after the reset. Records are
+       unchanged, but partition 2's restart flush, and with it the restart acknowledge after a
+       chip reset, comes up to 64 cycles later. A marker sent between the two acknowledge
+       times would be missed. The specification states no time from a reset to the first marker
+       taken, and its ``rst_n`` row in section Records around a reset does not yet say that a
+       marker before the restart acknowledge is ignored, so no check can place a marker there.
+
+M4, M10 and M12 change only latencies that the specification leaves free, and M6 and M7 show
+only at 64 points, which the sign-off does not run. A stated bound on the time from a reset to
+the first marker taken would let the chip reset run catch M12, by sending the first marker just
+after that bound.
