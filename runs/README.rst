@@ -584,4 +584,5 @@ Record  Subject
 013     Flat timing, reset in shift and clock insertion (trials main to t2)
 014     Release run of both levels
 015     IR feed points, the top's abstract and the stop handshake
+016     Mutants left alive by the release sign-off
 ======  =========================================================

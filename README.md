@@ -35,8 +35,9 @@ SIGNOFF PASS at `vdp_partition` (29 checks) and at `vdp_top` (30 checks, DRC and
 partitions merged among them), wrote both levels' rows of `runs/signoff.csv`, and the project's
 checks passed on the same layouts. `signoff/pending` is empty. `signoff run --release` then
 passed on both levels as well (30 checks each, their figures compared with the recorded rows),
-and the release is tagged `v1.0`. The commits after `aa1e808` change only documents, records,
-pictures and `runs/signoff.csv`.
+and the release is tagged `v1.0`. The commits after `aa1e808` change documents, records,
+pictures and `runs/signoff.csv`, and the testbench and the settings case, which now catch two
+mutants that the release run left alive (runs/016-mutants-after-release.rst). The RTL is unchanged.
 
 | Item | State |
 |---|---|
@@ -161,3 +162,7 @@ Its last line counts the steps that passed and failed.
 - The top's latest clk_dsp register arrives 2.974 ns late on the sign-off's extraction and
   2.999 ns on the hand-off SPEF, against 3.0 ns: met, with little margin.
 - Not tested: resets at other than their fixed lengths.
+- Nine mutants stay alive (partition 7, 13, 28, 101, 107, 108; top 2, 92, 106). Six are
+  equivalent at the ports at 32 points, and three change only latencies that the specification
+  leaves free; the design review gives the argument for each (M1 to M12). The specification does
+  not state when the first marker after a chip reset is taken.
