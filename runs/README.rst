@@ -585,4 +585,5 @@ Record  Subject
 014     Release run of both levels
 015     IR feed points, the top's abstract and the stop handshake
 016     Rows inside the outline
+017     Mutants left alive by the release sign-off
 ======  =========================================================
