@@ -143,7 +143,7 @@ proc reset_add_buffer { cell name x y } {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_out"]
   [$inst findITerm X] connect $net
   lassign [reset_legal_point $x $y] x y
   set width [expr { double([$master getWidth]) / $dbu }]

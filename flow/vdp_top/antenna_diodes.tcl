@@ -14,7 +14,10 @@ set edge_diodes 0
 
 proc place_diode { block master name net x y } {
   set diode [odb::dbInst_create $block $master $name]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
 }
