@@ -105,12 +105,13 @@ which one file is changed. The results below come from the release run of commit
    * - ``handoff-check-liberty``
      - for every port of the top and each of its clocks, the worst setup and hold slack through
        the top's Liberty against flat timing of both levels, with the ports at zero delay
-     - passes at the three corners (456 figures each, within the tolerance of -0.45 to
+     - passes at the three corners (456 figures each, within the tolerance of -0.52 to
        +0.075 ns). With one setup arc of ``bf_valid`` lowered by 0.5 ns, the check failed.
 
 The Liberty tolerance has two sides. The view's input arcs hold part of the 5% late derate of
-the SDC that the views are written with, so they read pessimistic, up to 0.262 ns at the slow
-corner on the beamformer inputs of the release run. Its clock-to-output arcs read up to 63 ps
+the SDC that the views are written with, so they read pessimistic, up to 0.50 ns at the slow
+corner on the beamformer inputs, whose setup arcs reach 9.5 ns. Flat timing and the views read the
+same Liberty revision, the flow platform's. Its clock-to-output arcs read up to 63 ps
 optimistic against flat timing (``apb_`` outputs, slow corner), which is the optimism you must
 allow when you time the chip with the view. The chain ends ``scan_out[15:0]`` are not compared,
 because ``test_mode`` holds them low inside the partitions where the view cannot see it, and

@@ -343,6 +343,48 @@ A domain whose clock is stopped when its raw reset ends stays in reset until the
 The soft reset bits and their pulse counter are in clk_apb logic that only ``rst_n`` resets,
 through a synchronizer of its own, so a clk_apb soft reset runs to its full length.
 
+Reset distribution
+------------------
+
+The clk_dsp reset is the block's widest net: one synchronizer in the strip releases 694 top
+registers and the four partitions' ``rst_n``, and each ``rst_n`` releases 3,882 registers within
+the same cycle. Both levels build it as a tree placed by script before the clock tree, from where
+the reset pins lie (``flow/common/reset_tree.tcl``):
+
+* Leaves of ``sg13g2_buf_4`` drive at most eight reset pins, the Liberty fanout limit, within
+  60 um.
+* Two levels of ``sg13g2_buf_16`` gather at most eight leaves within 150 um and eight of those
+  within 400 um. No group encloses part of a macro, so no wire runs across or around an SRAM or a
+  partition.
+* A trunk of ``sg13g2_buf_16`` a 300 um pitch apart runs from the source along the longer side of
+  the loads (down the partition's west margin, along the top's strip), and each subtree hangs on
+  the nearest trunk buffer, through a buffer beside it where the fanout limit requires. Edges over
+  300 um get repeaters.
+
+The tree replaces the buffers that placement put on the reset, and repair may not change it. Its
+delay is therefore fixed by the design, not by hold repair. The nearest pin still lies four
+buffers behind the source, which is the removal margin built into the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Reset path
+     - Farthest pin, slow
+     - Nearest pin, fast
+   * - synchronizer to the top's reset pins
+     - 2.31 ns
+     - 0.43 ns
+   * - synchronizer to a partition's ``rst_n``
+     - 0.93 to 1.71 ns
+     - 0.33 to 0.65 ns
+   * - a partition's ``rst_n`` to its reset pins
+     - 1.82 to 1.86 ns
+     - 0.23 to 0.24 ns
+
+The figures are the flat check's, measured along the recovery and removal paths with the 5%
+derates (runs/018).
+
 No port accepts a transfer while the logic behind it is in reset. ``apb_pready`` is low while
 clk_apb is in reset, and a pending access completes in the first cycle after the reset ends.
 ``sample_ready`` is low while a partition is in reset. The front end writes nothing while
@@ -915,8 +957,12 @@ The partition's trunk is two ``sg13g2_buf_16`` down the west margin, and the top
 ``sg13g2_buf_16`` from the root to each branch point and one from there to each pin. Both
 trees are built with 0.2 ns of skew. The tree builder balances the top's registers against the
 partitions' latest registers, and each of the top's two clk_dsp branches (free-running and
-processing) is then scheduled to a mean late arrival of 2.6 ns on its own, by taking delay
-buffers from the head of its branch, so that the free-running port registers stay with the rest.
+processing) is then scheduled to a mean late arrival of 2.5 ns on its own, so that the
+free-running port registers stay with the rest. The schedule takes buffers out of the stem that
+every register of the branch passes, below its fork from the partitions' trunk, and upsizes the
+weakest one when none is left to take out. The latest top register lies about 0.25 ns after the
+mean, with the late derate, and a chip team's own extraction may read a few tens of picoseconds
+more, so 2.5 ns keeps it well inside 3.0 ns.
 
 .. list-table::
    :header-rows: 1

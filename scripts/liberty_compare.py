@@ -8,10 +8,11 @@ import sys
 # The view may read a port's slack higher than flat timing by at most OPTIMISTIC_NS: its
 # clock-to-output arcs of 0.70 to 4.70 ns came out 13 to 56 ps shorter than flat timing, as the
 # layout tool characterised them. It may read lower by at most PESSIMISTIC_NS: its input arcs hold
-# part of the 5% late derate of the SDC that the views are written with, up to 0.36 ns at slow on
-# the beamformer inputs, which need up to 7.6 ns of setup.
+# the 5% late derate of the SDC that the views are written with, up to 0.50 ns at slow on the
+# beamformer inputs, whose setup arcs reach 9.5 ns. Flat timing reads the same Liberty revision as
+# the views.
 OPTIMISTIC_NS = 0.075
-PESSIMISTIC_NS = 0.45
+PESSIMISTIC_NS = 0.52
 
 PORT_GROUPS = ("bf_", "apb_", "spectrum_", "pm_", "scan_")
 
