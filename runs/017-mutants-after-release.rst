@@ -52,3 +52,28 @@ latencies that the specification leaves free (design review M1 to M12). The spec
 acknowledge is ignored, and no time from a reset to the first marker taken is stated, so no run
 can catch top 106. Neither 64-point claim (M6, M7) was run, and ``make ci`` was not run as a
 whole, because its top step uses 8 threads.
+
+Latencies behind partition 101, top 92 and top 106
+--------------------------------------------------
+
+The design's restart and gate-start times were traced in the RTL simulation of the workload and
+chip reset runs (no sign-off run, no change to the testbench or the design). After each chip
+reset the restart acknowledge rose exactly 8 clk_dsp cycles after the clk_dsp reset ended, and
+the front end could take markers 136 to 147 ns after ``rst_n`` rose.
+
+::
+
+   rst_n rise 95704.900 ns, clk_dsp reset end +2 cycles, restart_seen +4, acknowledge +10
+   restart request falls 95840.844 ns, gate FIFO clear ends 95840.844 ns (same clk_bf edge)
+   power-up: restart request falls 155.142 ns, gate FIFO clear ends 171.810 ns (one edge later)
+
+The front end is blocked until both end, so top 92, whose acknowledge comes two clk_dsp cycles
+earlier, leaves the first marker taken where it was at these phases. It is now listed as
+probably equivalent, with the margin at every phase still to be derived. Top 106 delays the
+acknowledge by up to 64 cycles and stays open until the specification states the time to the
+first marker taken and the chip reset run sends a marker at it. Partition 101 stays open too.
+Every one of the 34 gate 0 starts of partition 0 in the workload run began with the sequencer
+drained, so a stated bound from a gate's closing to its record would catch it in that run.
+
+Not done: no specification text, no testbench check and no sign-off run (mutants, lock, design,
+bench, coverage) for these three. The mutant check results above are unchanged.

@@ -164,6 +164,7 @@ Its last line counts the steps that passed and failed.
   2.999 ns on the hand-off SPEF, against 3.0 ns: met, with little margin.
 - Not tested: resets at other than their fixed lengths.
 - Nine mutants stay alive (partition 7, 13, 28, 101, 107, 108; top 2, 92, 106). Six are
-  equivalent at the ports at 32 points, and three change only latencies that the specification
-  leaves free; the design review gives the argument for each (M1 to M12). The specification does
-  not state when the first marker after a chip reset is taken.
+  equivalent at the ports at 32 points, top 92 appears hidden behind the gate FIFO's clear, and
+  partition 101 and top 106 change only latencies that the specification does not yet state (the
+  time from a gate's closing to its record, and from a chip reset to the first marker taken).
+  The design review gives the argument for each (M1 to M12).
