@@ -184,7 +184,9 @@ The beamformer has no backpressure, and the block takes a sample in every clk_bf
 ``bf_emission`` starts the next gate with the sample it marks. A ``bf_gate`` in the same cycle as
 ``bf_emission`` is part of the emission marker. A gate holds 2\ :sup:`GATE_SHIFT` samples and
 closes early at the next marker. Samples after a gate has closed and before the next marker are
-ignored, as is everything before the first emission marker after a reset or restart. A gate
+ignored, as is everything before the first emission marker after a reset or restart. After a
+chip reset, the first emission marker taken is one on the tenth clk_bf edge after ``rst_n`` rises
+or later (the Nushagak-VDP specification, section First marker after a chip reset). A gate
 marker that would start gate 128 is ignored and counted in ``MARKER_DROPS``. Its sample counts
 toward gate 127 if that gate is still open. An emission must be at least 128 x 2\ :sup:`GATE_SHIFT`
 samples long to carry all its gates.
@@ -205,6 +207,14 @@ is free, so a checker must match records by the header's gate and refresh count.
 ``spectrum_ready`` high in enough cycles, as given in the specification's section Output rate
 and the spectrum_ready duty, no record is dropped. Below that, records are dropped whole and
 counted in ``RECORD_DROPS``.
+
+A gate that closes after the header beat of its partition's previous record (gates with the same
+gate mod 4) finds the partition drained. Its header beat then transfers no later than the 145th
+clk_dsp edge after the clk_bf edge that closes the gate, or, if a record of another partition holds
+the port, in the cycle after that record's last beat. The bound holds while ``spectrum_ready`` is
+high, with no stop under way and no reset in the last 80 clk_dsp cycles, and when no gate before
+it in the stream was left out. The Nushagak-VDP specification, section Record latency, gives
+the steps.
 
 Power-manager stop
 ------------------

@@ -183,6 +183,51 @@ between successive records of one partition while its input queue is not empty. 
 the read time of 32 gates, 2,048 cycles at 32 points (32 x 64) and 4,096 at 64, which is the
 limit. There is no margin, so the sequencer must never leave an idle cycle between gates.
 
+Record latency
+--------------
+
+A gate that finds its partition drained starts at once, and its record then leaves a fixed time
+after the gate closes. Counted in clk_dsp edges after the clk_bf edge that closes the gate, with
+``spectrum_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step
+     - Edges
+     - Total
+   * - Write pointer through the three synchronizer stages, the dealer, the partition's input
+       queue and the corner-turn write, to the sequencer's start
+     - 10
+     - 10
+   * - First read to ``result_first`` at the lane
+     - 51
+     - 61
+   * - The gate's 2N reads (section Output rate and the spectrum_ready duty counts from here)
+     - 64
+     - 125
+   * - ``result_done`` after the last code (d)
+     - 12
+     - 137
+   * - Lane, queue, FIFO and output register to the header beat
+     - 8
+     - 145
+
+The 10 and 51 edges are counted in the RTL simulation, and the other steps follow from the
+design. The sequencer counts a partition as drained once its transform has been idle for
+2N + 16 cycles (80 at 32 points). Before that, and while it reads a gate, the next gate starts only
+on the sequencer's frame of N cycles, so that gates follow each other with no idle cycle
+(section Throughput), and the record comes up to N - 1 cycles later. A record that is ready while
+another partition's record holds the port follows its last beat in the next cycle. The dealer
+fills the gates that a short emission or an overflow left out before it reads the next entry,
+which delays the gates behind the gap as well.
+
+A gate that closes after the header beat of its partition's previous record always finds the
+partition drained, because that beat leaves 135 edges after its gate's start, 71 after the last
+read, and the new gate needs 10 more to start. The interface gives the resulting bound at the
+port.
+
 Arithmetic
 ==========
 
@@ -454,6 +499,51 @@ A checker of the output port must accept exactly the following after each reset.
 An APB access in the first cycle after any reset completes normally. An access made while
 clk_apb is in reset waits with ``apb_pready`` low and completes in the first cycle after the
 reset ends.
+
+First marker after a chip reset
+-------------------------------
+
+After ``rst_n`` rises, the front end takes no marker until both its restart request and the gate
+FIFO's clear have ended. Counted in edges after ``rst_n`` rises:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Event
+     - Edge
+   * - clk_dsp reset ends
+     - clk_dsp 2
+   * - Restart acknowledge rises, after the dealer's 8-cycle flush
+     - clk_dsp 10
+   * - Restart request falls (three synchronizer stages and the request register)
+     - clk_bf 4 after the acknowledge
+   * - First marker free of the restart
+     - clk_bf 5 after the acknowledge
+   * - clk_bf reset ends
+     - clk_bf 2
+   * - Clear request seen in clk_bf, then acknowledged
+     - clk_bf 4, 5
+   * - Clear request falls in clk_dsp (two synchronizer stages and the request register)
+     - clk_dsp 3 after clk_bf 5
+   * - Clear acknowledge falls in clk_bf
+     - clk_bf 3 after that
+   * - First marker free of the clear
+     - clk_bf 4 after the clear request falls
+
+Each count starts at the first edge strictly after the event before it. The later of the two free
+edges takes the first marker. The restart acknowledge rises 75 to 83.3 ns after ``rst_n``, so the
+restart is free on clk_bf 9 or 10, depending on the phase. The clear request falls two to three
+clk_dsp periods after clk_bf 5, which is after clk_bf 6 unless the two edges fall within the 1 ps
+by which a clk_bf period exceeds two clk_dsp periods, so the clear is free on clk_bf 10. The
+first marker taken is therefore the one on the tenth clk_bf edge after ``rst_n`` rises (150.0 to
+166.7 ns at the nominal periods). An emission marker on an earlier edge is ignored, and the
+records then start at the next marker.
+
+These counts hold where every synchronizer takes a change on the first edge after it, as in the
+RTL simulation. In silicon a synchronizer can take it one edge later. The clear's path has three
+such crossings into clk_bf and one into clk_dsp, so a beamformer that must not lose its first
+emission sends it no earlier than 225 ns after ``rst_n`` rises.
 
 Crossings
 ---------
