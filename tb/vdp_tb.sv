@@ -33,6 +33,16 @@ module vdp_tb;
   // a stop just past the exact limit of the gate FIFO's cover (909 ns)
   localparam real STOP_PAST_NS = 1050.0;
 
+  // Edges from the rise of rst_n to the first emission marker taken. The restart acknowledge rises on
+  // the tenth clk_dsp edge, and the front end takes markers from the fifth clk_bf edge after it. The
+  // gate FIFO's clear is acknowledged on the fifth clk_bf edge and released on the third clk_dsp edge
+  // after that, and lets markers through from the fourth clk_bf edge after the release.
+  localparam int RESTART_ACKNOWLEDGE_DSP_EDGES = 10;
+  localparam int RESTART_MARKER_BF_EDGES = 5;
+  localparam int CLEAR_ACKNOWLEDGE_BF_EDGES = 5;
+  localparam int CLEAR_RELEASE_DSP_EDGES = 3;
+  localparam int CLEAR_MARKER_BF_EDGES = 4;
+
   // stimulus words between a clk_apb reset's write and the next emission marker, so that the
   // marker falls inside the 160 ns pulse
   localparam int APB_RESET_LEAD_WORDS = 8;
@@ -85,6 +95,12 @@ module vdp_tb;
   localparam int SETTINGS_WORDS = 1024;
   localparam int MAX_SEGMENTS = 4;
   localparam int MAX_EMISSIONS = 64;
+
+  // Latency from the clk_bf edge that closes a gate to its header beat, in clk_dsp edges, when the
+  // partition is drained and the port free. A gate that closes after its partition's previous
+  // header beat finds the partition drained. The bench skips this many cycles after a reset.
+  localparam int RECORD_LATENCY_CYCLES = 145;
+  localparam int RESET_QUIET_CYCLES = 80;
 
   // refresh measurement lead, longer than any partition-to-port latency
   localparam longint REFRESH_LEAD_CYCLES = 512;
@@ -605,6 +621,12 @@ module vdp_tb;
   // partition's last read of a gate to its record on the port, so the partition had the next
   // gate queued when it finished the previous one.
   longint partition_last_out [4];
+  longint partition_last_first [4] = '{default: 0};
+  longint record_first_cycle = 0;
+  longint previous_record_end = 0;
+  longint latency_quiet_from = 0;
+  int latency_checked = 0;
+  int records_late = 0;
   int partition_last_id [4];
   longint refresh_sum = 0;
   int refresh_count = 0;
@@ -663,6 +685,43 @@ module vdp_tb;
     return 1'b1;
   endfunction
 
+  // Check the header beat against the latency bound when the gate found its partition drained and
+  // the port free. The arrival cycle is taken as the closing word is driven, one or two clk_dsp
+  // edges before the clk_bf edge that closes the gate, so the check allows one edge more.
+  function automatic void check_latency(int p, int id);
+    int key;
+    int previous;
+    longint arrival;
+    longint latency;
+    key = record_segment[id] * 65536 + record_emission(id) * 128 + record_gate(id);
+    if (!arrival_cycle.exists(key) || overflow_expected || cut_emission >= 0)
+      return;
+    arrival = arrival_cycle[key];
+    if (arrival < latency_quiet_from || arrival < partition_last_first[p])
+      return;
+
+    // a gate after a gap waits while the dealer fills the gates left out
+    if (record_gate(id) > 0)
+      previous = key - 1;
+    else if (record_emission(id) > 0)
+      previous = key - 128 + GATES - 1;
+    else
+      previous = key;
+    if (!arrival_cycle.exists(previous) || arrival_cycle[previous] < latency_quiet_from)
+      return;
+
+    latency = record_first_cycle - arrival;
+    latency_checked++;
+    if ($test$plusargs("trace_latency"))
+      note($sformatf("latency p %0d gate %0d emission %0d: %0d cycles, %0d after the port's last beat", p,
+                     record_gate(id), record_emission(id), latency, record_first_cycle - previous_record_end));
+    if (latency > RECORD_LATENCY_CYCLES + 1 && record_first_cycle != previous_record_end + 1) begin
+      fail($sformatf("record gate %0d refresh %0d left %0d clk_dsp cycles after its gate closed, more than %0d + 1",
+                     record_gate(id), record_emission(id), latency, RECORD_LATENCY_CYCLES));
+      records_late++;
+    end
+  endfunction
+
   // take the next record of a partition, measuring the refresh interval
   function automatic void accept_record(int p, int id);
     int segment;
@@ -688,6 +747,8 @@ module vdp_tb;
         end
       end
     end
+    check_latency(p, id);
+    partition_last_first[p] = record_first_cycle;
     partition_last_out[p] = dsp_cycle;
     partition_last_id[p] = id;
     records_received++;
@@ -861,9 +922,11 @@ module vdp_tb;
   bit monitor_enable = 1'b0;
   bit dsp_reset_window = 1'b0;
   bit dsp_in_reset = 1'b0;
+  bit soft_reset_running = 1'b0;
   bit held_valid = 1'b0;
   logic [65:0] held_beat = '0;
   longint beats_total = 0;
+  longint last_beat_cycle_before = 0;
 
   // spectrum port: handshake, framing and stop acknowledge
   always @(posedge clk_dsp) begin
@@ -886,10 +949,13 @@ module vdp_tb;
       // transfer
       if (spectrum_valid === 1'b1 && spectrum_ready) begin
         beats_total++;
+        last_beat_cycle_before = last_beat_cycle;
         last_beat_cycle = dsp_cycle;
         if ($isunknown({spectrum_first, spectrum_last, spectrum_data}))
           fail("unknown bits in a transferred beat");
         if (spectrum_first) begin
+          previous_record_end = last_beat_cycle_before;
+          record_first_cycle = dsp_cycle;
           if (open_beats.size() != 0) begin
             fail($sformatf("spectrum_first after %0d beats of a record without spectrum_last", open_beats.size()));
             open_beats.delete();
@@ -915,6 +981,14 @@ module vdp_tb;
       held_valid = (spectrum_valid === 1'b1) && !spectrum_ready;
       held_beat = {spectrum_first, spectrum_last, spectrum_data};
     end
+  end
+
+  // restart the latency check's quiet window during backpressure, stops and resets
+  always @(posedge clk_dsp) begin
+    if (!rst_n || dsp_in_reset || dsp_reset_window || soft_reset_running)
+      latency_quiet_from = dsp_cycle + RESET_QUIET_CYCLES;
+    else if (!spectrum_ready || pm_stop_req || pm_stop_ack || bf_stop_random || bf_stop_marked)
+      latency_quiet_from = dsp_cycle + 1;
   end
 
   // APB port: no ready while the chip reset is asserted
@@ -1109,6 +1183,7 @@ module vdp_tb;
 
     if (domains[0])
       dsp_reset_window = 1'b1;
+    soft_reset_running = 1'b1;
     apb_write(ADDRESS_RESET, {29'd0, domains});
     start_cycle = apb_cycle;
 
@@ -1156,6 +1231,7 @@ module vdp_tb;
     end
     inject_markers = markers_after;
     dsp_in_reset = 1'b0;
+    soft_reset_running = 1'b0;
     if (domains[0] && !entered)
       enter_dsp_reset(keep_old);
     pulse_cycles = int'(apb_cycle - start_cycle);
@@ -1239,6 +1315,56 @@ module vdp_tb;
     bf_stop_random = 1'b0;
     apb_enable = 1'b1;
     note("test_mode low again");
+  endtask
+
+  // wait for the first edge of a clock strictly after a time, as a flop on that clock sees a change made then
+  task automatic bf_edge_after(real time_ns);
+    do
+      @(posedge clk_bf);
+    while ($realtime <= time_ns);
+  endtask
+
+  task automatic dsp_edge_after(real time_ns);
+    do
+      @(posedge clk_dsp);
+    while ($realtime <= time_ns);
+  endtask
+
+  real first_marker_ns = 0.0;
+
+  // Send the first emission marker of a case on the first clk_bf edge that can take it after rst_n
+  // rises, the later of the restart's edge and the gate FIFO clear's edge.
+  task automatic send_first_marker(int segment);
+    real released_ns;
+    real restart_ns;
+    real clear_ns;
+
+    released_ns = $realtime;
+    fork
+      begin
+        repeat (RESTART_ACKNOWLEDGE_DSP_EDGES)
+          dsp_edge_after(released_ns);
+        bf_edge_after($realtime);
+        restart_ns = $realtime + (RESTART_MARKER_BF_EDGES - 1) * BF_PERIOD_NS;
+      end
+      begin
+        repeat (CLEAR_ACKNOWLEDGE_BF_EDGES)
+          bf_edge_after(released_ns);
+        repeat (CLEAR_RELEASE_DSP_EDGES)
+          dsp_edge_after($realtime);
+        bf_edge_after($realtime);
+        clear_ns = $realtime + (CLEAR_MARKER_BF_EDGES - 1) * BF_PERIOD_NS;
+      end
+    join
+    first_marker_ns = (restart_ns > clear_ns) ? restart_ns : clear_ns;
+
+    // load the marker word after the edge before that one
+    do
+      @(posedge clk_bf);
+    while ($realtime < first_marker_ns - 1.5 * BF_PERIOD_NS);
+    stim_index = marker_index[segment][0];
+    note($sformatf("first emission marker on the clk_bf edge at %0.3f ns, %0.3f ns after rst_n rose (restart %0.3f, clear %0.3f)",
+                   first_marker_ns, first_marker_ns - released_ns, restart_ns - released_ns, clear_ns - released_ns));
   endtask
 
   // leave the clk_dsp reset window once the domain has settled
@@ -1523,6 +1649,7 @@ module vdp_tb;
                    records_old_after_reset));
     note($sformatf("counters: RECORDS %0d, RECORD_DROPS %0d, MARKER_DROPS %0d, FIFO_OVERFLOWS %0d", records_sent,
                    record_drops, marker_drops, overflows));
+    note($sformatf("latency: %0d records from a drained partition checked, %0d late", latency_checked, records_late));
   endtask
 
   // pick a reset point inside an emission of the playing case
@@ -2022,10 +2149,11 @@ module vdp_tb;
             #(2.0);
             begin_segment(1, 1'b0);
             chip_reset(CHIP_RESET_NS);
+            play_segment(1);
+            send_first_marker(1);
           end
         join
         pulse = stall;
-        play_segment(1);
         close_dsp_reset_window();
         check_records_counter = 1'b0;
         overflows_start = 0;
