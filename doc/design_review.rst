@@ -419,14 +419,13 @@ the top.
        carries no first flag. The stale sample takes the path of M1 and is never marked valid.
    * - M4
      - P101, ``active`` stuck at 1 in ``!active`` of ``frame_next``
-     - open, latency only
+     - caught
      - After the transform has drained, the next gate waits for the free-running 32-cycle frame
-       instead of starting at once, up to 31 cycles later. Records are unchanged. The delay
-       reaches the port whenever partition 0 is idle at an emission's gate 0: in the workload
-       run every gate 0 of partition 0 (34 starts) begins with the sequencer drained. A bound on
-       the time from the clk_bf edge that closes such a gate to its record at the port, measured
-       from the gate-closing word that the testbench already times, would catch it. The
-       specification does not yet state that bound, and no run checks it.
+       instead of starting at once, up to 31 cycles later. Records are unchanged, but the
+       record latency from a drained partition that the interface now states (145 clk_dsp
+       edges after the gate's closing clk_bf edge) is exceeded. The testbench checks that bound
+       in every run with ``spectrum_ready`` high (workload run: 136 records checked, 59 late
+       in the mutant).
    * - M5
      - P105, ``tag_macro`` of the corner turn never reset (the cell is its first bit)
      - caught
@@ -468,17 +467,17 @@ the top.
        reset value of the offset it replaces.
    * - M10
      - T92, ``u_gate_fifo.u_restart_sync.stage`` never reset
-     - probably equivalent, not proved
+     - equivalent after a chip reset (derived), not proved
      - On the edges inside a clk_dsp reset the stages take the restart request, which every
        clk_bf reset (the chip reset included) sets. ``restart_seen`` then rises as the reset
        ends instead of two edges later, and the dealer's flush and the restart acknowledge come
        two clk_dsp cycles earlier. The front end, however, writes nothing until both the restart
-       request and the gate FIFO's clear handshake have ended, and after a chip reset the clear
-       ends on the same clk_bf edge as the restart request or one edge later (three chip resets
-       seen in the workload and chip reset runs). The earlier acknowledge is then hidden behind
-       the clear, and the first marker taken does not move. A clk_dsp reset without a clk_bf
-       reset sets no restart request, so the stages hold 0 either way. The clear's margin over
-       the restart at every clock phase is not yet derived.
+       request and the gate FIFO's clear handshake have ended. The specification (section First
+       marker after a chip reset) derives that the clear frees the front end on the tenth
+       clk_bf edge after ``rst_n`` rises and the restart on the ninth or tenth, at every phase
+       of the two clocks. An acknowledge two clk_dsp cycles earlier frees the restart no later,
+       so the first marker taken stays on the tenth edge. A clk_dsp reset without a clk_bf reset
+       sets no restart request, so the stages hold 0 either way.
    * - M11
      - T95, ``capture`` stuck at 1 for the clk_bf settings copy
      - caught
@@ -489,18 +488,16 @@ the top.
        emission's records are wrong (252 errors).
    * - M12
      - T106, ``active`` of ``u_partition2``'s read sequencer never reset
-     - open, latency only
+     - caught
      - A reset during a gate leaves ``active`` high with ``step`` at 0, so the sequencer runs a
        64-cycle pass without reads (the gate's history is 0) after the reset. Records are
        unchanged, but partition 2's restart flush, and with it the restart acknowledge after a
-       chip reset, comes up to 64 cycles later. In the design the acknowledge rises exactly 8
-       clk_dsp cycles after the clk_dsp reset ends, and the front end takes markers from about
-       0.14 us after ``rst_n`` rises (136 to 147 ns at the testbench's clock phases). The
-       mutant would miss a marker sent then. The specification does not yet state this time,
-       and no run places a marker there.
+       chip reset, comes up to 64 cycles later. The chip reset run (``test=reset_chip``) now
+       sends the restart case's first emission marker on the first clk_bf edge that takes
+       markers, the tenth after ``rst_n`` rises (152.6 ns in that run). The mutant ignores it
+       and starts the records at the next marker, so the case's records come out wrong (116
+       errors in the RTL simulation with the mutant).
 
-M4 and M12 change only latencies that the specification leaves free, M10 appears hidden at the
-ports behind the gate FIFO's clear, and M6 and M7 show only at 64 points, which the sign-off does
-not run. A stated time from a reset to the first marker taken would let the chip reset run catch
-M12, and a stated time from a gate's closing to its record would let any run with an idle
-partition catch M4.
+M10 is hidden at the ports behind the gate FIFO's clear, and M6 and M7 show only at 64 points,
+which the sign-off does not run.
+

@@ -77,3 +77,59 @@ drained, so a stated bound from a gate's closing to its record would catch it in
 
 Not done: no specification text, no testbench check and no sign-off run (mutants, lock, design,
 bench, coverage) for these three. The mutant check results above are unchanged.
+
+First marker and record latency stated and checked
+--------------------------------------------------
+
+The specification now states both times, and the testbench checks them at the chip ports only, as
+the mutant check runs the partition inside the top netlist.
+
+After a chip reset the front end takes no marker until the restart and the gate FIFO's clear have
+both ended. Counting edges from the rise of ``rst_n``, the restart frees it on the fifth clk_bf edge
+after the acknowledge (the tenth clk_dsp edge), which is clk_bf 9 or 10, and the clear frees it on
+clk_bf 10 at every phase, so the first marker taken is the one on the tenth clk_bf edge (150.0 to
+166.7 ns). The earlier figure of 136 to 147 ns was the fall of the restart request, one edge before
+the first edge that takes a marker. The chip reset run now counts both paths on the clock ports
+after the mid-traffic reset and loads the restart case's first emission marker so that it arrives on
+the later edge.
+
+::
+
+   [95.8 us] first emission marker on the clk_bf edge at 95857.509 ns, 152.609 ns after rst_n rose (restart 152.608, clear 152.609)
+
+A gate whose partition has drained starts at once, and its header beat then transfers on the 145th
+clk_dsp edge after the clk_bf edge that closes the gate (10 edges to the start, 135 to the header).
+A gate that closes after its partition's previous header beat always finds the partition drained.
+The testbench checks these records against 145 edges plus the one edge by which its arrival count
+can precede the closing edge, unless another record held the port in the cycle before. It skips
+records of gates that closed during backpressure, a stop or the 80 cycles after a reset, gates
+behind a gap, and the overflow run after its cut.
+
+=====================================  =====================  =====================
+Mutant check                           1c432ea                acc3094
+=====================================  =====================  =====================
+partition, all                         27 of 30 (90%)         27 of 30 (90%)
+partition, control                     17 of 20 (85%)         18 of 20 (90%)
+partition, time                        262 s                  309 s
+top, all                               29 of 30 (96.7%)       29 of 30 (96.7%)
+top, control                           18 of 20 (90%)         19 of 20 (95%)
+top, time                              645 s                  683 s
+=====================================  =====================  =====================
+
+Caught now: partition 101 (first by ``test=overflow,seed=10``), whose gates wait up to 31 cycles for
+the frame after the partition has drained, and top 106 by ``test=reset_chip``, whose restart
+acknowledge comes late enough that the marker on the tenth edge is ignored. In the RTL simulation
+with the mutants, partition 101 made 59 of the 136 checked records of the workload run late (up to
+171 cycles against at most 146), and top 106 gave 116 errors in the chip reset run. The design
+checked 136 records in the workload run and none was late.
+
+Both levels' mutant checks ran with ``--only mutants -j 4``. ``--only lock,design,bench,coverage``
+passed at the partition (design 14 of 14, bench 15 of 15 in 139 s, coverage 44 of 44) and at the top
+(design 14 of 14, bench 18 of 18 in 203 s, coverage 3 of 3), both on acc3094. ``lock`` was not
+applicable in the work tree, because it has no lock file to compare.
+
+Still alive: partition 7, 13, 28, 107 and 108, top 2 and 92. Top 92 is now argued equivalent after a
+chip reset from the derived edges (design review M10), not proved. Not run: ``make ci`` as a whole,
+the 64-point claims (M6, M7), and a first-marker check after the power-up reset or a clk_bf soft
+reset.
+

@@ -36,7 +36,7 @@ partitions merged among them), wrote both levels' rows of `runs/signoff.csv`, an
 checks passed on the same layouts. `signoff/pending` is empty. `signoff run --release` then
 passed on both levels as well (30 checks each, their figures compared with the recorded rows),
 and the release is tagged `v1.0`. The commits after `aa1e808` change documents, records,
-pictures and `runs/signoff.csv`, and the testbench and the settings case, which now catch two
+pictures and `runs/signoff.csv`, and the testbench and the settings case, which now catch four
 mutants that the release run left alive (runs/017-mutants-after-release.rst). The RTL is unchanged.
 
 | Item | State |
@@ -163,8 +163,7 @@ Its last line counts the steps that passed and failed.
 - The top's latest clk_dsp register arrives 2.974 ns late on the sign-off's extraction and
   2.999 ns on the hand-off SPEF, against 3.0 ns: met, with little margin.
 - Not tested: resets at other than their fixed lengths.
-- Nine mutants stay alive (partition 7, 13, 28, 101, 107, 108; top 2, 92, 106). Six are
-  equivalent at the ports at 32 points, top 92 appears hidden behind the gate FIFO's clear, and
-  partition 101 and top 106 change only latencies that the specification does not yet state (the
-  time from a gate's closing to its record, and from a chip reset to the first marker taken).
-  The design review gives the argument for each (M1 to M12).
+- Seven mutants stay alive (partition 7, 13, 28, 107, 108; top 2, 92). Six are equivalent at
+  the ports at 32 points, and top 92 is hidden behind the gate FIFO's clear after a chip reset,
+  by the edge counts of the specification's section First marker after a chip reset (derived,
+  not proved). The design review gives the argument for each (M1 to M12).
