@@ -475,7 +475,7 @@ the top.
        request and the gate FIFO's clear handshake have ended. The specification (section First
        marker after a chip reset) derives that the clear frees the front end on the tenth
        clk_bf edge after ``rst_n`` rises and the restart on the ninth or tenth, at every phase
-       of the two clocks. An acknowledge two clk_dsp cycles earlier frees the restart no later,
+       of the two clocks but a 1 ps window that the synchronizer decides. An acknowledge two clk_dsp cycles earlier frees the restart no later,
        so the first marker taken stays on the tenth edge. A clk_dsp reset without a clk_bf reset
        sets no restart request, so the stages hold 0 either way.
    * - M11
