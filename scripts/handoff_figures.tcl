@@ -1,12 +1,15 @@
 # Pin and clock figures of a hand-off level
 
 # Read a setting from the environment
-proc setting { name } {
-  if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
-    puts "handoff_figures: cannot run: $name is not set"
-    exit 2
+proc setting { name {default ""} } {
+  if { [info exists ::env($name)] && [string trim $::env($name)] ne "" } {
+    return [string trim $::env($name)]
   }
-  return [string trim $::env($name)]
+  if { $default ne "" } {
+    return $default
+  }
+  puts "handoff_figures: cannot run: $name is not set"
+  exit 2
 }
 
 set level [setting FIGURES_LEVEL]
