@@ -78,8 +78,8 @@ Checks of the views
 
 ``make handoff-checks`` runs the three checks below and fails if any fails. Each reads the
 views from ``HANDOFF_CHECK_DIR`` (default the hand-off folder), so you can run it on a copy in
-which one file is changed. The results below come from the release run of commit ``aa1e808``
-(runs/014), where ``make signoff`` ran them on the final layouts.
+which one file is changed. The results below come from the release run of 1.1, commit
+``3f5fe32`` (runs/020), where ``make signoff`` ran them on the final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -305,10 +305,10 @@ Clock latency at the ports
 
 The block's trees are built, so the hand-off SDC propagates every clock from its pin. The table
 gives the insertion from each clock pin, with the SDC's derates (early and late), in the layouts
-of the release run, on the hand-off SPEF of each corner. The reference register is the one that
+of the release run of 1.1 (``make handoff-figures``), on the hand-off SPEF of each corner. The reference register is the one that
 the port budgets count from. The partition's figures are from its own ``clk_dsp`` pin, and the
-top's trunk reaches the four partition pins between 1.094 and 1.263 ns at slow, 0.681 and
-0.796 ns at typical and 0.438 and 0.516 ns at fast.
+top's trunk reaches the four partition pins between 1.101 and 1.242 ns at slow, 0.689 and
+0.779 ns at typical and 0.446 and 0.503 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -320,27 +320,28 @@ top's trunk reaches the four partition pins between 1.094 and 1.263 ns at slow, 
      - Reference register (ns)
    * - top ``clk_dsp``
      - slow, typ, fast
-     - up to 2.999, 1.459 to 1.787, 0.942 to 1.153
-     - 2.486 to 2.828, 1.533 to 1.757, 0.984 to 1.133
+     - up to 2.646, 1.366 to 1.614, 0.876 to 1.033
+     - 2.277 to 2.527, 1.406 to 1.562, 0.905 to 1.003
    * - top ``clk_bf``
      - slow, typ, fast
-     - 1.138 to 1.553, 0.709 to 0.967, 0.462 to 0.635
-     - 1.179 to 1.496, 0.731 to 0.941, 0.472 to 0.616
+     - 1.291 to 1.542, 0.795 to 0.937, 0.510 to 0.599
+     - 1.343 to 1.488, 0.824 to 0.912, 0.531 to 0.588
    * - top ``clk_apb``
      - slow, typ, fast
-     - 0.661 to 0.857, 0.410 to 0.535, 0.262 to 0.347
-     - 0.667 to 0.847, 0.412 to 0.531, 0.264 to 0.345
+     - 0.780 to 0.897, 0.483 to 0.554, 0.308 to 0.350
+     - 0.789 to 0.886, 0.489 to 0.547, 0.311 to 0.347
    * - top ``scan_clk``
      - slow, typ, fast
-     - 2.357 to 3.503, 1.442 to 2.082, 0.946 to 1.341
-     - 2.876 to 3.242, 1.762 to 1.998, 1.145 to 1.302
+     - 2.384 to 3.374, 1.446 to 2.030, 0.921 to 1.288
+     - 2.874 to 3.187, 1.742 to 1.933, 1.107 to 1.227
    * - partition ``clk_dsp``
      - slow, typ, fast
-     - 1.017 to 1.647, 0.638 to 1.027, 0.426 to 0.680 (the first are the SRAM clock pins)
-     - 1.409 to 1.592, 0.874 to 0.992, 0.574 to 0.654
+     - 0.784 to 1.562, 0.493 to 0.966, 0.330 to 0.640 (the first are the SRAM clock pins)
+     - 1.323 to 1.462, 0.827 to 0.914, 0.549 to 0.606
 
 The top's clk_dsp figure at slow starts at the partitions' pins; its latest register reads
-2.999 ns on these SPEFs and 2.974 ns on the sign-off's extraction (the clock-tree check).
+2.646 ns on these SPEFs and 2.675 ns on the sign-off's extraction (the clock-tree check), against
+3.0 ns. Release 1.0 read 2.999 and 2.974 ns, the first with the kit's later Liberty revision.
 The top's registers include only its own. Partition registers see the top's trunk delay to the
 partition pin added to the partition's own figure.
 
@@ -413,7 +414,7 @@ against ``scan_clk``. The soft reset bits are masked in ``shift``, so scan data 
 block.
 
 The recovery and removal slack of each class of reset pin, timed flat over both levels on each
-level's sign-off extraction, on the layouts of the release run (runs/014), is:
+level's sign-off extraction, on the layouts of the release run of 1.1 (runs/020), is:
 
 .. list-table::
    :header-rows: 1
@@ -427,40 +428,40 @@ level's sign-off extraction, on the layouts of the release run (runs/014), is:
      - Removal, fast
    * - clk_dsp synchronizer to the top's registers
      - func
-     - +2.861 ns
-     - +0.869 ns
-     - +6.043 ns
-     - +0.264 ns
+     - +4.817 ns
+     - +1.440 ns
+     - +6.754 ns
+     - +0.524 ns
    * - clk_dsp synchronizer to the partitions' registers (``rst_n`` of each partition)
      - func
-     - +1.276 ns
-     - +2.686 ns
-     - +5.409 ns
-     - +0.922 ns
+     - +3.712 ns
+     - +1.516 ns
+     - +6.277 ns
+     - +0.496 ns
    * - clk_bf synchronizer
      - func
-     - +8.796 ns
-     - +1.628 ns
-     - +13.377 ns
-     - +0.580 ns
+     - +9.876 ns
+     - +1.291 ns
+     - +13.784 ns
+     - +0.454 ns
    * - clk_apb synchronizer
      - func
-     - +15.847 ns
-     - +0.853 ns
-     - +18.024 ns
-     - +0.294 ns
+     - +16.479 ns
+     - +0.867 ns
+     - +18.298 ns
+     - +0.302 ns
    * - ``rst_n`` through the bypass to the top's registers
      - shift
-     - +13.815 ns
-     - +0.990 ns
-     - +19.327 ns
-     - +0.367 ns
+     - +14.837 ns
+     - +0.644 ns
+     - +19.718 ns
+     - +0.274 ns
    * - ``rst_n`` through the bypass to the partitions' registers
      - shift
-     - +14.380 ns
-     - +3.844 ns
-     - +19.448 ns
-     - +1.411 ns
+     - +17.651 ns
+     - +1.922 ns
+     - +20.643 ns
+     - +0.707 ns
 
 Start-up and test sequences
 ===========================
@@ -592,22 +593,22 @@ chip:
      - Run
    * - partition
      - 2% (24 mV)
-     - 0.718 mV (0.060%)
-     - 0.825 mV (0.069%)
+     - 0.656 mV (0.055%)
+     - 0.915 mV (0.076%)
      - release run, partition
    * - top
      - 1% (12 mV)
-     - 0.675 mV (0.056%)
-     - 0.736 mV (0.061%)
+     - 0.572 mV (0.048%)
+     - 0.762 mV (0.064%)
      - release run, top, with the partition's run beside it
    * - sum
      - 3% (36 mV)
-     - 1.393 mV (0.116%)
-     - 1.561 mV (0.130%)
+     - 1.228 mV (0.102%)
+     - 1.677 mV (0.140%)
      -
 
-These figures come from the release run of commit ``aa1e808`` (runs/014, partition power
-39.9 mW, block power 195.8 mW). The worst points of the two levels lie apart, the partition's at
+These figures come from the release run of 1.1, commit ``3f5fe32`` (runs/020, partition power
+40.3 mW, block power 196.8 mW). The worst points of the two levels lie apart, the partition's at
 its east and west edges and the top's in the strip, so the
 sum overstates the drop at any one cell.
 

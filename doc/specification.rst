@@ -428,7 +428,7 @@ buffers behind the source, which is the removal margin built into the tree.
      - 0.23 to 0.24 ns
 
 The figures are the flat check's, measured along the recovery and removal paths with the 5%
-derates (runs/018).
+derates (runs/018, equal in the release run of 1.1, runs/020).
 
 No port accepts a transfer while the logic behind it is in reset. ``apb_pready`` is low while
 clk_apb is in reset, and a pending access completes in the first cycle after the reset ends.
@@ -1062,17 +1062,18 @@ more, so 2.5 ns keeps it well inside 3.0 ns.
      - Routed
    * - die pin through root mux, processing gate and top trunk to each partition's ``clk_dsp``
        pin
-     - 1.17 ns
+     - 1.23 to 1.24 ns
    * - partition flops, latest
-     - 2.99 ns
+     - 2.82 ns
    * - top flops, latest
-     - 2.97 ns
+     - 2.68 ns
    * - skew over both levels, mid arrivals
-     - 0.28 ns
+     - 0.32 ns
 
-The figures come from the flat clock-tree check of the release run (runs/014). In ``shift``,
+The figures come from the flat clock-tree check of the release run of 1.1 (runs/020), the trunk's
+from its hand-off figures. In ``shift``,
 scan_clk uses the same trees behind the root muxes, and the clk_bf and clk_apb trees are
-delayed to match clk_dsp for hold. scan_clk therefore arrives as late as clk_dsp (3.18 ns by the
+delayed to match clk_dsp for hold. scan_clk therefore arrives as late as clk_dsp (3.06 ns by the
 sign-off's mean at the slow corner) and is held to the clk_dsp limits, not to the 2.7 ns of the
 functional clocks clk_bf and clk_apb.
 

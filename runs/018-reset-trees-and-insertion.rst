@@ -110,8 +110,9 @@ the flat session and 7.227 ns in the sign-off on the same extraction. With the p
 the flat session reads the same +0.397 ns. The 1.0 figures above are re-read the same way: the
 top's latest arrival is 2.920 ns with the platform's views and was 2.974 ns with the kit's, and
 the gap of about 0.4 ns between the flat setup and the partition's sign-off in 1.0 (+0.161 against
-+0.559 ns) has the same cause. Every project timing script now reads the platform's views. The
-later kit revision is slower on some paths, which no check of this project judges.
++0.559 ns) has the same cause. Every project timing script now reads the platform's views. Synthesis
+still maps with the kit's revision, which decides nothing that is timed later. The later kit
+revision is slower on some paths, which no check of this project judges.
 
 What was not run
 ----------------

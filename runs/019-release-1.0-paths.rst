@@ -1,9 +1,9 @@
-Release 1.0: worst paths, timers and equivalence (draft)
-=========================================================
+Release 1.0: worst paths, timers and equivalence
+================================================
 
-This draft reads the release build of 1.0, which the release run of commit
+This record reads the release build of 1.0, which the release run of commit
 ``aa1e808`` made (runs/014), with three scripts that will be run again on the
-build of 1.1. It has no run number yet. Every figure below comes from that
+build of 1.1. Every figure below comes from that
 build's sign-off folders (``signoff/vdp_partition``, ``signoff/vdp_top``) and
 the flat check's logs (``checks/flat``), or from sessions run here on its files.
 
@@ -41,7 +41,7 @@ worst slack over every late check, and ``rst_n`` to
 worst setup path proper is +0.559 ns (``u_power_log.imag_low_square[0]`` to
 ``u_power_log.power[35]``).
 
-.. include:: release-1.0-worst-paths.inc
+.. include:: 019-release-1.0-worst-paths.inc
 
 Timers
 ------
@@ -64,7 +64,7 @@ SPEF against those of the sign-off's session by SHA-256, the sign-off's
 of each timer. The sign-off's slack of each endpoint comes from its ``sta.tsv``.
 Top, func, slow corner, slack in ns:
 
-.. include:: release-1.0-timers.inc
+.. include:: 019-release-1.0-timers.inc
 
 OpenSTA gives the sign-off's slack to 0.000001 ns at all 15,445 endpoints, so on
 one set of inputs the two timers compute the same delays. runs/013 read the

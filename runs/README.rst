@@ -467,83 +467,6 @@ means that the figure was not measured.
      - 0 / -
      - \-
      - \-
-
-     - both
-     - 0c08964
-     - GDS, sign-off slack and clocks, FAIL
-     - top +0.083
-     - \-
-     - top +0.090, partition +0.054
-     - \-
-     - \-
-     - \-
-     - \-
-   * - trial G
-     - both
-     - trial
-     - GDS, sign-off slack and clocks, PASS
-     - top +0.507, partition +0.399
-     - \-
-     - top +0.084, partition +0.029
-     - \-
-     - \-
-     - \-
-     - \-
-   * - trial I
-     - partition
-     - 93389fa
-     - GDS, sign-off slack and clocks, PASS
-     - +0.414
-     - \-
-     - +0.054
-     - \-
-     - \-
-     - \-
-     - \-
-   * - trial s1
-     - both
-     - 0276cee (without c0e4e44)
-     - GDS, sign-off slack, clocks, electrical, PASS
-     - top +0.195
-     - \-
-     - top +0.023
-     - \-
-     - \-
-     - \-
-     - \-
-   * - trial s4
-     - both
-     - trial
-     - GDS, sign-off electrical FAIL (port buffers)
-     - top +0.082
-     - \-
-     - top +0.083
-     - \-
-     - \-
-     - \-
-     - \-
-   * - trial t1
-     - top
-     - trial
-     - GDS, sign-off slack and electrical FAIL
-     - top +0.630
-     - \-
-     - -0.007 (shift output hold)
-     - \-
-     - \-
-     - \-
-     - \-
-   * - trial t2
-     - top
-     - c0e4e44
-     - GDS, sign-off slack, clocks, electrical, routing, PASS
-     - +0.630
-     - \-
-     - +0.066
-     - \-
-     - 0 / -
-     - \-
-     - \-
    * - release
      - both
      - aa1e808
@@ -555,13 +478,37 @@ means that the figure was not measured.
      - 0 / 0
      - 555,636 (partition)
      - 52.54%
+   * - trial 1.1
+     - both
+     - a23a18e
+     - GDS, whole sign-off: partition all but record (cell area 2.5% over 1.0's row), top all but
+       levels (the partition's verdict)
+     - partition +0.397, top +0.680
+     - 0
+     - partition +0.129, top +0.079
+     - \-
+     - 0 / 0
+     - 569,580 (partition)
+     - 53.94%
+   * - release 1.1
+     - both
+     - 3f5fe32
+     - GDS, whole sign-off PASS at both levels, again with --release
+     - partition +0.397, top +0.680
+     - 0
+     - partition +0.129, top +0.079
+     - \-
+     - 0 / 0
+     - 569,580 (partition)
+     - 53.94%
 
 The top's runs after 19, made while closing hold in scan shift, are given by
 their sign-off runs A to C. The whole sign-off runs of both levels are in
 record 012. The trial runs after them (record 013) rebuilt both levels from
 synthesis in a run folder of their own, with the layout flow's own settings
 except where the commit column says trial; their figures are the sign-off's
-slack and clocks checks only. The release run is in record 014.
+slack and clocks checks only. The release run of 1.0 is in record 014 and that of 1.1 in
+record 020; the trial of 1.1 was the same layouts, in record 018.
 
 Records
 -------
@@ -586,4 +533,7 @@ Record  Subject
 015     IR feed points, the top's abstract and the stop handshake
 016     Rows inside the outline
 017     Mutants left alive by the release sign-off
+018     Reset trees, the top's clock insertion and the Liberty revisions
+019     Release 1.0: worst paths, timers and equivalence
+020     Release 1.1
 ======  =========================================================

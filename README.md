@@ -17,7 +17,7 @@ clk_dsp (120 MHz), clk_bf (60 MHz, forwarded by the beamformer), clk_apb (50 MHz
 
 ![Routed top level](doc/images/vdp_top_routed.png)
 
-The routed top of the release run (commit `aa1e808`) with the four partitions, drawn by
+The routed top of the release run of 1.1 (commit `3f5fe32`) with the four partitions, drawn by
 `make pictures` from the final DEFs: cells show the placement density, the sixteen SRAMs stand in
 two strips in each partition, and the clock trunks of both levels are drawn in cyan. The
 partition alone is in [doc/images/vdp_partition_routed.png](doc/images/vdp_partition_routed.png).
@@ -30,46 +30,60 @@ is idle, so that the power manager needs no running-time rule between stops (com
 `47fc1ac` and `c667c1d`, design review T1 to T3 and H1 to H9). `FFT_POINTS` is 32, chosen from the
 first synthesis count (runs/001-first-synthesis.rst).
 
-Both levels are **signed off**. The release run of commit `aa1e808` from a clean clone ended in
-SIGNOFF PASS at `vdp_partition` (29 checks) and at `vdp_top` (30 checks, DRC and LVS with the
-partitions merged among them), wrote both levels' rows of `runs/signoff.csv`, and the project's
-checks passed on the same layouts. `signoff/pending` is empty. `signoff run --release` then
-passed on both levels as well (30 checks each, their figures compared with the recorded rows),
-and the release is tagged `v1.0`. The commits after `aa1e808` change documents, records,
-pictures and `runs/signoff.csv`, and the testbench and the settings case, which now catch four
-mutants that the release run left alive (runs/017-mutants-after-release.rst). The RTL is unchanged.
+Both levels are **signed off** in release 1.1, a layout revision of both levels with the RTL of
+1.0: every drawn layer now lies inside each level's outline, the clk_dsp reset is a tree built by
+script at both levels, and the top's clk_dsp registers arrive 0.3 ns inside their insertion limit
+(runs/016, runs/018). The release run of commit `3f5fe32` from a clean clone ended in SIGNOFF PASS
+at `vdp_partition` and at `vdp_top` (DRC and LVS with the partitions merged among them), wrote
+both levels' rows of `runs/signoff.csv`, and the project's checks and the hand-off checks passed
+on the same layouts. `signoff run --release` then passed on both levels (30 and 31 checks, their
+figures compared with the recorded rows). `signoff/pending` is empty. The commits after `3f5fe32`
+add the specification's first-marker time and record latency with their testbench checks, which
+catch two more mutants, and documents, records and pictures; the RTL and the layout scripts are
+unchanged (runs/020-release-1.1.rst).
+
+| Release | Code commit | Record | `vdp_partition` | `vdp_top` |
+|---|---|---|---|---|
+| 1.0 | `aa1e808` (tag `v1.0`) | runs/014, runs/019 | SIGNOFF PASS (29 checks); `--release` PASS (30) | SIGNOFF PASS (30); `--release` PASS (30) |
+| 1.1 | `3f5fe32` (tag `v1.1`) | runs/020 | SIGNOFF PASS (28 checks, `lock` not applicable in that run); `--release` PASS (30) | SIGNOFF PASS (29, `lock` not applicable); `--release` PASS (31) |
+
+Each release builds from its commit with `make signoff`. In the record runs of 1.1 the locked
+limits were not beside the clone, so `lock` did not run there; the `--release` runs, with the
+limits beside the clone, ran and passed it at both levels.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, integration notes | written (doc/) |
 | Reference model, cases, testbench (12 sign-off runs and an extra bench run), unit benches | all pass at 32 points; mutants and coverage pass at both levels; at 64 points two runs miss (below) |
 | Both levels placed, routed, GDS with the hold ECO, views for the top and the hand-off | built by `make signoff` from a clean checkout |
-| Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `aa1e808`; again with `--release` |
-| Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `aa1e808`; again with `--release` |
-| Project checks | scan shift (4 partition chains, 22 top chains), four-state reset, flat timing (func and shift, slow and fast), clock trees, utilization and channels, IR sources, stop-restart figures: all pass on the release run's layouts |
-| Hand-off views | `make handoff`, checked by `make handoff-checks` on the release run's layouts: the hand-off SDC alone gives the same worst paths as the project's SDC (4,677 figures), both abstracts equal their layouts inside their outlines, and the top's Liberty is within its tolerance of flat timing at three corners |
+| Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `3f5fe32`; again with `--release` |
+| Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `3f5fe32`; again with `--release` |
+| Project checks | scan shift (4 partition chains, 22 top chains), four-state reset, flat timing (func and shift, slow and fast) with the reset trees' delays, clock trees, utilization and channels, IR sources, stop-restart figures: all pass on the release run's layouts |
+| Hand-off views | `make handoff`, checked by `make handoff-checks` on the release run's layouts: the hand-off SDC alone gives the same worst paths as the project's SDC, both abstracts equal their layouts, both GDS lie inside their outlines, and the top's Liberty is within its tolerance of flat timing at three corners |
 
 Figures name their run. "Release run" is `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-of commit `aa1e808` (runs/014-release-run.rst), which rebuilt both levels, signed off the
+of commit `3f5fe32` (runs/020-release-1.1.rst), which rebuilt both levels, signed off the
 partition and then the top, and ran the project's checks and the hand-off checks on the same
-layouts.
+layouts. Slack is in ns and counts every late or early check of its kind.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func and shift | 0 ns or more | partition +0.414 ns, top +0.630 ns (func); flat over both levels +0.161 ns | release run, sign-off and flat check |
-| Hold, every corner, func and shift | 0 ns or more | partition +0.054 ns, top +0.066 ns (fast); flat +0.013 ns | same |
-| Recovery and removal at every reset pin, slow and fast | 0 ns or more | flat over both levels, worst recovery +1.276 ns (partitions' `rst_n`, func, slow), worst removal +0.264 ns (clk_dsp tree, func, fast); in shift +13.815 and +0.367 ns | release run, flat check |
-| clk_dsp skew over both levels | 0.7 ns | 0.275 ns (slow, mid arrivals) | release run, clock-tree check |
-| clk_dsp insertion, partition and top flops | 5.0 ns and 3.0 ns | 2.994 ns and 2.974 ns (latest late, derated arrival, slow) | same |
-| clk_bf and clk_apb skew and insertion | 0.5 ns and 2.7 ns | 0.097 and 1.562 ns, 0.016 and 0.861 ns | same |
+| Setup, slow corner, func and shift | 0 ns or more | partition +0.397 ns, top +0.680 ns (func); flat over both levels +0.397 ns | release run, sign-off and flat check |
+| Hold, every corner, func and shift | 0 ns or more | partition +0.129 ns, top +0.079 ns (fast); flat +0.079 ns | same |
+| Recovery and removal at every reset pin, slow and fast | 0 ns or more | flat over both levels, worst recovery +3.712 ns (partitions' `rst_n`, func, slow), worst removal +0.243 ns (clk_apb tree, func, fast), clk_dsp +0.496 ns; in shift +14.837 and +0.274 ns | release run, flat check |
+| clk_dsp reset, source to farthest pin | none | partition `rst_n` 1.86 ns, top synchronizer 2.31 ns (slow; 3.15 and 4.34 ns in 1.0) | release run, flat check |
+| clk_dsp skew over both levels | 0.7 ns | 0.321 ns (slow, mid arrivals) | release run, clock-tree check |
+| clk_dsp insertion, partition and top flops | 5.0 ns and 3.0 ns | 2.817 ns and 2.675 ns (latest late, derated arrival, slow); top 2.646 ns on the hand-off SPEF | same; `make handoff-figures` |
+| clk_bf and clk_apb skew and insertion | 0.5 ns and 2.7 ns | 0.104 and 1.557 ns, 0.023 and 0.915 ns | same |
 | Stop-restart, 60 stops of clk_bf and of clk_dsp at random points in 40,000 cycles | no beat lost, repeated or wrong | 60 and 60 stops in 37,159 cycles, 1,280 records, 0 lost, 0 repeated, 0 wrong, 0 FIFO overflows; request to acknowledge at most 6 edges (74 with 0.9 us stops back to back, 90 allowed) | testbench runs stop_restart and stop_edges, release run |
 | Refresh of all 128 gates | 4,096 cycles or less | 2,048 cycles (4,096 at 64 points) | testbench run workload, release run; `make bench-64` |
-| Partition utilization | 52% | 52.54% | release run, utilization check |
+| Partition utilization | 52% | 53.94% (the check allows 2 points) | release run, utilization check |
 | Plain channels between partitions | 30 um or less | 29.76 um | release run, channel check |
-| IR drop per rail | 2% partition, 1% top, 3% together | partition 0.069% (0.825 mV), top 0.061% (0.736 mV), 0.130% together, fed where the chip feeds each level | release run |
+| Every drawn layer inside the outline | at both levels | both GDS pass the outline check | release run, hand-off checks |
+| IR drop per rail | 2% partition, 1% top, 3% together | partition 0.076% (0.915 mV), top 0.064% (0.762 mV), 0.140% together, fed where the chip feeds each level | release run |
 | Outline | 2:1 | 4,155.84 x 2,077.92 um (8.64 mm2) | flow/outline.mk, goal `die_area_um2` |
 | Size | 83,000 cells planned | 141,751 logic cells over both levels (28,189 per partition, 28,995 at the top) | release run |
-| Power, workload | none | partition 39.9 mW, top 195.8 mW with the partitions | release run |
+| Power, workload | none | partition 40.3 mW, top 196.8 mW with the partitions | release run |
 
 ## Documents
 
@@ -136,34 +150,40 @@ Its last line counts the steps that passed and failed.
   the budget when it raises a request and the acknowledge can fall in the next emission; no
   record is lost. The stop-edges run drops 6 records of partition 3 at the stated
   `spectrum_ready` duty of 59 in 106 cycles, so the duty derived in the specification does not
-  hold at 64 points. Neither is resolved.
+  hold at 64 points. Neither is resolved, and neither was run again on 1.1.
 - The settings-in-flight run accepts each record with either the old or the new setting and
   checks one switch per partition and lane within the written emission. No port shows a gate
   start, so the exact switching gate is not checked, and a log offset or scale taken at another
   point of the partition's pipeline passes it.
 - The overflow run (a 12 us stop) is outside the sign-off's twelve runs; the stop-edges run
   drives the same case against the same records with a 1.05 us stop.
-- The timers differ on slow edges: on one extraction of an earlier top, OpenSTA and the layout
-  tool read the slowest lane read path 0.23 ns worse than the sign-off's timer (runs/013). The
-  top's flow now bounds every slew to 1.0 ns, and on the release layouts the flat check passes
-  with +0.161 ns at the slow corner, but the difference between the timers on one path was not
-  measured again there.
+- Seven mutants stay alive: partition 7, 13, 28, 107 and 108, top 2 and 92. The design review
+  (M1 to M12) argues each equivalent at the ports at 32 points (top 92 after a chip reset, from
+  the derived edges); none of these arguments is a proof, and 107 and 108 were not run at 64
+  points.
+- The sign-off's RTL check leaves register next states to 20,000 random cycles in 64 runs, not to
+  a proof: 588 of 12,844 compare points of the partition and 84 of 27,018 of the top. At the top
+  they are bits of `u_lane0.product` to `u_lane3.product`. At the partition they are bits of
+  `u_power_log` (`imag_cross`, `real_cross`, the `*_square` registers, `moment_high`,
+  `moment_low`, `moment_sum`, `power`), `u_ssb_window` (`imag_high`, `imag_low`, `real_high`,
+  `real_low`, `ssb_real`), the twiddle multipliers of transform stages 0 and 1 and
+  `u_window_weight` (`blackman_b`, `hamming_b`) (runs/020 lists them).
+- The kit carries a later standard-cell Liberty (revision 0.1.4) than the flow platform (0.1.3),
+  and reads some paths about 6% slower. The layout flow, the sign-off and every project timing
+  check read 0.1.3; synthesis maps with 0.1.4. No check judges the design on 0.1.4: there the flat
+  setup would be -0.030 ns (runs/018).
+- The reset trees are kept from repair, and the layout tool warned of coupling onto one long
+  reset net of a trial tree. The sign-off does not check crosstalk, and none was measured.
+- Partition utilization is 53.94% against its 52%, within the check's 2 points; the reset trees'
+  larger buffers took most of the rise from 52.54%.
 - The flat check leaves output ports to each level's sign-off, because a flat session counts the
   port budgets from a mean arrival over both levels.
 - The IR figures assume a chip TopMetal2 grid of 10 um straps at 100 um per net, which the
   integration notes state; the chip's real grid is not known. A top `ir` run without the
   partition's run beside it leaves the partitions' power out without a note from the sign-off.
-- scan_clk arrives as late as clk_dsp in shift (about 3.2 ns by the sign-off's mean) and is held
+- scan_clk arrives as late as clk_dsp in shift (about 3.1 ns by the sign-off's mean) and is held
   to the clk_dsp limits, not to the 2.7 ns of clk_bf and clk_apb.
 - The design holds about 142,000 logic cells against the planned 83,000 (runs/001 gives the
   reasons).
-- The release GDS of each level has the NWell and pSD of its row-end cells up to 0.27 um beyond
-  its west and east edges. The rows now stop one site inside the outline and both levels' GDS pass
-  the outline check (runs/016-rows-inside-outline.rst), but that build is not signed off.
-- The top's latest clk_dsp register arrives 2.974 ns late on the sign-off's extraction and
-  2.999 ns on the hand-off SPEF, against 3.0 ns: met, with little margin.
-- Not tested: resets at other than their fixed lengths.
-- Seven mutants stay alive (partition 7, 13, 28, 107, 108; top 2, 92). Six are equivalent at
-  the ports at 32 points, and top 92 is hidden behind the gate FIFO's clear after a chip reset,
-  by the edge counts of the specification's section First marker after a chip reset (derived,
-  not proved). The design review gives the argument for each (M1 to M12).
+- Not tested: resets at other than their fixed lengths, and the first marker after the power-up
+  reset and after a clk_bf soft reset.
