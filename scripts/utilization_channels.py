@@ -131,9 +131,8 @@ def check_partition(rows, components, blockages, cells, arguments, failures):
     utilization = 100.0 * cell_area / row_area
     progress(f"{len(macros)} macros, {len(blockages)} hard blockages, {skipped} fill, tap and decap cells left out")
     progress(f"standard cells {cell_area:.0f} um2 over free rows {row_area:.0f} um2: utilization {utilization:.2f}%")
-    if abs(utilization - arguments.target) > arguments.tolerance:
-        failures.append(f"utilization {utilization:.2f}% is off {arguments.target:.0f}% "
-                        f"by more than {arguments.tolerance:.1f} points")
+    if utilization > arguments.limit:
+        failures.append(f"utilization {utilization:.2f}% is above {arguments.limit:.1f}%")
 
 
 def check_channels(components, arguments, failures):
@@ -162,8 +161,7 @@ def main():
     parser.add_argument("--level", required=True, choices=["vdp_partition", "vdp_top"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--target", type=float, default=52.0, help="partition utilization, percent")
-    parser.add_argument("--tolerance", type=float, default=2.0, help="points either side of the target")
+    parser.add_argument("--limit", type=float, default=52.0, help="highest partition utilization, percent")
     parser.add_argument("--channel-limit", type=float, default=30.0, help="widest channel, um")
     arguments = parser.parse_args()
 
