@@ -68,7 +68,7 @@ proc output_pin_net { block inst pin } {
 set clock_flops [dict create]
 foreach inst [$block getInsts] {
   # Count resized copies too, since timing repair may size up a scan flop
-  if { ![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]] } {
+  if { ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] } {
     continue
   }
   set pin_name [string map {[ \\[ ] \\]} "[$inst getName]/CLK"]
