@@ -247,6 +247,9 @@ proc reset_connect { net from to iterm } {
 
 # Cluster the pins into local subtrees, one level for each span, and return their top buffers
 proc reset_build { points } {
+  if { [llength $::env(RESET_TREE_CELLS)] != [llength $::env(RESET_TREE_SPANS)] - 1 } {
+    utl::error FLW 708 "RESET_TREE_CELLS needs one cell for each span after the first"
+  }
   set limit $::env(RESET_TREE_LEAF_FANOUT)
   set cell $::env(RESET_TREE_LEAF_CELL)
   set level 0
@@ -267,7 +270,7 @@ proc reset_build { points } {
     utl::info FLW 705 "reset tree level $level: [llength $nodes] $cell"
     set points $nodes
     set limit $::env(RESET_TREE_FANOUT)
-    set cell $::env(RESET_TREE_CELL)
+    set cell [lindex $::env(RESET_TREE_CELLS) $level]
     incr level
   }
   return $points
@@ -276,7 +279,7 @@ proc reset_build { points } {
 # Start at the port with a buffer of its own
 if { $root_is_port } {
   lappend ::reset_new_nets $root_net
-  set inst [reset_add_buffer $::env(RESET_TREE_REPEATER) reset_tree_port {*}$root_position]
+  set inst [reset_add_buffer $::env(RESET_TREE_TRUNK_CELL) reset_tree_port {*}$root_position]
   [$inst findITerm A] connect $root_net
   set root_position [reset_center [$inst getBBox]]
   set root_net [[$inst findITerm X] getNet]
@@ -312,7 +315,7 @@ foreach { side end } [list -1 [tcl::mathfunc::min {*}$along] 1 [tcl::mathfunc::m
   for { set step 1 } { $step <= $count } { incr step } {
     set position $root_position
     lset position $axis [expr { $origin + $side * $step * $pitch }]
-    set inst [reset_add_buffer $::env(RESET_TREE_REPEATER) "reset_tree_trunk_[expr { $side * $step }]" {*}$position]
+    set inst [reset_add_buffer $::env(RESET_TREE_TRUNK_CELL) "reset_tree_trunk_[expr { $side * $step }]" {*}$position]
     [$inst findITerm A] connect $net
     set net [[$inst findITerm X] getNet]
     dict set taps [expr { $side * $step }] [list $net [reset_center [$inst getBBox]]]
@@ -339,7 +342,7 @@ dict for { step members } $branches {
     set groups [reset_split $members [expr { int(ceil([llength $members] / double($count))) }] inf]
     set index 0
     foreach group $groups {
-      set inst [reset_add_buffer $::env(RESET_TREE_REPEATER) "reset_tree_tap_${step}_$index" {*}$position]
+      set inst [reset_add_buffer $::env(RESET_TREE_TRUNK_CELL) "reset_tree_tap_${step}_$index" {*}$position]
       [$inst findITerm A] connect $net
       set group_net [[$inst findITerm X] getNet]
       set group_position [reset_center [$inst getBBox]]
