@@ -42,3 +42,9 @@ set_input_delay {*}$dsp -max 3.333 $test_inputs
 set_input_delay {*}$dsp -min 0.0 $test_inputs
 set_output_delay {*}$dsp -max 4.167 [get_ports {scan_out[*]}]
 set_output_delay {*}$dsp -min 0.0 [get_ports {scan_out[*]}]
+
+# Hold margin at the SRAM inputs
+# The flow's fast corner reads hold into the SRAMs' inputs about 0.07 ns better than the sign-off's
+# extraction at that corner, so repair works to a 0.10 ns larger hold uncertainty there than at the
+# registers.
+set_clock_uncertainty -hold 0.15 [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] -filter "name == A_CLK"]

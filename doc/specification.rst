@@ -396,15 +396,19 @@ registers and the four partitions' ``rst_n``, and each ``rst_n`` releases 3,882 
 the same cycle. Both levels build it as a tree placed by script before the clock tree, from where
 the reset pins lie (``flow/common/reset_tree.tcl``):
 
-* Leaves of ``sg13g2_buf_4`` drive at most eight reset pins, the Liberty fanout limit, within
+* Leaves of ``sg13g2_buf_2`` drive at most eight reset pins, the Liberty fanout limit, within
   60 um.
-* Two levels of ``sg13g2_buf_16`` gather at most eight leaves within 150 um and eight of those
-  within 400 um. No group encloses part of a macro, so no wire runs across or around an SRAM or a
-  partition.
+* A level of ``sg13g2_buf_4`` gathers at most eight leaves within 150 um, and a level of
+  ``sg13g2_buf_8`` eight of those within 400 um. No group encloses part of a macro, so no wire runs
+  across or around an SRAM or a partition.
 * A trunk of ``sg13g2_buf_16`` a 300 um pitch apart runs from the source along the longer side of
   the loads (down the partition's west margin, along the top's strip), and each subtree hangs on
-  the nearest trunk buffer, through a buffer beside it where the fanout limit requires. Edges over
-  300 um get repeaters.
+  the nearest trunk buffer, through a ``sg13g2_buf_16`` beside it where the fanout limit requires.
+  Edges over 300 um get ``sg13g2_buf_8`` repeaters.
+
+Each level is sized for its load, so that no output slew exceeds 0.1 ns at the slow corner. The
+recovery margin is set by the trunk and the repeaters on the longest branch, and the smaller
+levels below them leave it within 0.05 ns of a tree built of ``sg13g2_buf_16``.
 
 The tree replaces the buffers that placement put on the reset, and repair may not change it. Its
 delay is therefore fixed by the design, not by hold repair. The nearest pin still lies four
@@ -825,7 +829,7 @@ beside its pins (6.73 ns at its largest tabulated load). Its read therefore leav
      - -0.250
    * - clock-to-output, 6.60 ns with 5% derate
      - -6.930
-   * - setup of the bank register (``sg13g2_sdfrbp_1``)
+   * - setup of the bank register (scan flop)
      - -0.300
    * - wire from pin to register
      - -0.100
@@ -939,7 +943,8 @@ database. The power grid counts its strap offsets from the die, so the straps an
 their places.
 
 Partition utilization is standard-cell area (clock, repair and hold buffers and diodes included)
-over the row area left by the SRAMs and their halos. It must be 52% on the final layout.
+over the row area left by the SRAMs and their halos. It must be 52% on the final layout, and the
+utilization check fails above 52.0%.
 
 Outline from the utilization
 ----------------------------
@@ -1080,9 +1085,10 @@ functional clocks clk_bf and clk_apb.
 Test
 ====
 
-The design is full scan. After the floorplan every flop is replaced by ``sg13g2_sdfrbp_1``, and
-the chains are stitched by location after global placement. A chain never crosses a clock domain
-or a level and never ends on a synchronizer's first stage.
+The design is full scan. After the floorplan every flop is replaced by ``sg13g2_sdfrbpq_1``, or by
+``sg13g2_sdfrbp_1`` where its inverted output is used, and the chains are stitched by location
+after global placement. A chain never crosses a clock domain or a level and never ends on a
+synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1

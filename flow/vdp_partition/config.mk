@@ -42,6 +42,8 @@ export SRAM_HALO_END = 10
 export CLOCK_PIN_X = 40
 export SCAN_CHAIN_MAP = clk_dsp:0 clk_dsp:1 clk_dsp:2 clk_dsp:3
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export TIE_SHARE_FANOUT = 8
+export TIE_SHARE_SPAN = 40
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 export ROW_HALO_X = $(SRAM_HALO_END)
@@ -64,14 +66,17 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 # Reset tree from rst_n to every reset pin, built with the trunk
 # Every buffer drives at most eight pins, the Liberty fanout limit. A leaf spans at most 60 um and
-# the level above it 150 um, so that neither reaches across an SRAM.
+# the level above it 150 um, so that neither reaches across an SRAM. Each level is sized for its
+# load: the leaves and the two levels above them keep their output slew under 0.1 ns at the slow
+# corner, and recovery is set by the trunk and repeaters, which the smaller levels leave as it was.
 export RESET_TREE_SOURCE = rst_n
-export RESET_TREE_LEAF_CELL = sg13g2_buf_4
+export RESET_TREE_LEAF_CELL = sg13g2_buf_2
 export RESET_TREE_LEAF_FANOUT = 8
 export RESET_TREE_SPANS = 60 150 400
-export RESET_TREE_CELL = sg13g2_buf_16
+export RESET_TREE_CELLS = sg13g2_buf_4 sg13g2_buf_8
 export RESET_TREE_FANOUT = 8
-export RESET_TREE_REPEATER = sg13g2_buf_16
+export RESET_TREE_REPEATER = sg13g2_buf_8
+export RESET_TREE_TRUNK_CELL = sg13g2_buf_16
 export RESET_TREE_PITCH = 300
 export RESET_TREE_TRUNK_PITCH = 300
 export RESET_TREE_HALO = 6
@@ -86,6 +91,13 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/port_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_done.tcl
+# Cells above drive 1 with at least 1 ns of setup slack on the routed wires take the smallest drive
+# that keeps 0.5 ns of setup, the hold margin and 0.3 ns of slew, and their nets are routed again.
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/size_recovery.tcl
+export SIZE_RECOVERY_SLACK = 1.0
+export SIZE_RECOVERY_KEEP = 0.5
+export SIZE_RECOVERY_HOLD = $(HOLD_SLACK_MARGIN)
+export SIZE_RECOVERY_SLEW = 0.3
 
 # Fill
 # Decap cells break Metal1 spacing rules of the kit, so the rows get plain fill only.
@@ -94,6 +106,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Timing repair
 export SETUP_SLACK_MARGIN ?= 0.0
 export PLACE_SETUP_MARGIN ?= 0.0
-# The flow's fast corner reads hold into the SRAMs' data pins about 0.07 ns better than sign-off,
-# which extracts that corner with minimum RC, so repair keeps 0.15 ns.
-export HOLD_SLACK_MARGIN ?= 0.15
+# Repair keeps 0.08 ns of hold at the registers. The SRAM inputs get 0.10 ns more by the flow
+# constraints' uncertainty at their clock pins, since the flow's fast corner reads hold there about
+# 0.07 ns better than sign-off.
+export HOLD_SLACK_MARGIN ?= 0.08

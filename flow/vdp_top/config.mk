@@ -72,12 +72,13 @@ export RESET_TREE_DELAY = 6.0
 # clk_dsp reset tree from the synchronizer's output mux to the top's reset pins and the partitions'
 # rst_n, built with the trunk
 export RESET_TREE_SOURCE = u_partition0/rst_n
-export RESET_TREE_LEAF_CELL = sg13g2_buf_4
+export RESET_TREE_LEAF_CELL = sg13g2_buf_2
 export RESET_TREE_LEAF_FANOUT = 8
 export RESET_TREE_SPANS = 60 150 400
-export RESET_TREE_CELL = sg13g2_buf_16
+export RESET_TREE_CELLS = sg13g2_buf_4 sg13g2_buf_8
 export RESET_TREE_FANOUT = 8
-export RESET_TREE_REPEATER = sg13g2_buf_16
+export RESET_TREE_REPEATER = sg13g2_buf_8
+export RESET_TREE_TRUNK_CELL = sg13g2_buf_16
 export RESET_TREE_PITCH = 300
 export RESET_TREE_TRUNK_PITCH = 300
 export RESET_TREE_HALO = 6
@@ -91,6 +92,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antenna_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_done.tcl
+# The top gets no size recovery after routing. Its flow constraints hold test_mode low, so a resize
+# cannot be judged in scan shift, where scan_clk runs through the clock muxes. A trial gave back
+# 1,913 um2 and left 148 register inputs under the hold ECO's margin instead of 37.
 
 # Fill and GDS
 # Decap cells break Metal1 spacing rules of the kit, so the rows get plain fill only.
