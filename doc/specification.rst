@@ -406,9 +406,8 @@ the reset pins lie (``flow/common/reset_tree.tcl``):
   the nearest trunk buffer, through a ``sg13g2_buf_16`` beside it where the fanout limit requires.
   Edges over 300 um get ``sg13g2_buf_8`` repeaters.
 
-Each level is sized for its load, so that no output slew exceeds 0.1 ns at the slow corner. The
-recovery margin is set by the trunk and the repeaters on the longest branch, and the smaller
-levels below them leave it within 0.05 ns of a tree built of ``sg13g2_buf_16``.
+Each level is sized for its load rather than built of the largest buffer. The recovery margin is
+set mostly by the trunk and the repeaters on the longest branch.
 
 The tree replaces the buffers that placement put on the reset, and repair may not change it. Its
 delay is therefore fixed by the design, not by hold repair. The nearest pin still lies four

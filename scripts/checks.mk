@@ -10,7 +10,7 @@ STA ?= sta
 
 .PHONY: checks check-reset-x check-reset-x-netlist check-scan-partition check-scan-top
 .PHONY: check-flat-timing check-clock-tree check-utilization check-channels check-stop-restart
-.PHONY: ir-sources check-ir-sources
+.PHONY: ir-sources check-ir-sources check-flat-kit-liberty check-flat-kit-session
 
 checks: check-reset-x check-reset-x-netlist check-scan-partition check-scan-top check-flat-timing check-clock-tree \
   check-utilization check-channels check-stop-restart check-ir-sources
@@ -54,9 +54,10 @@ FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 FLAT_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
 FLAT_TOP_PARASITICS ?= $(SIGNOFF_OUT)/vdp_top/parasitics
 FLAT_PARTITION_PARASITICS ?= $(SIGNOFF_OUT)/vdp_partition/parasitics
+FLAT_STDCELL_DIR ?=
 define flat_session
 case $(2) in slow) extraction=slow_1p08V_125C ;; fast) extraction=fast_1p32V_m40C ;; *) echo "no extraction corner for $(2)"; exit 2 ;; esac
-FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCK_TREE=$(3) FLAT_PROJECT=$(PROJECT_DIR) \
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCK_TREE=$(3) FLAT_PROJECT=$(PROJECT_DIR) FLAT_STDCELL_DIR=$(FLAT_STDCELL_DIR) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$extraction.spef FLAT_PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/$$extraction.spef \
   timeout 3600 $(STA) -exit -threads $(NUM_CORES) $(PROJECT_DIR)/scripts/flat_timing.tcl \
@@ -72,6 +73,15 @@ check-flat-timing:
 	  done
 	done
 	exit $$status
+
+# Flat setup at the slow corner on the kit's later standard-cell Liberty, which no sign-off reads
+check-flat-kit-liberty:
+	mkdir -p $(CHECKS_DIR)/flat_kit
+	$(MAKE) --no-print-directory check-flat-kit-session CHECKS_DIR=$(CHECKS_DIR)/flat_kit FLAT_STDCELL_DIR=$(STDCELL_DIR)/lib
+
+check-flat-kit-session:
+	mkdir -p $(CHECKS_DIR)/flat
+	$(call flat_session,func,slow,0)
 
 # Clock skew and insertion over both levels, from the flat session
 check-clock-tree:

@@ -35,14 +35,16 @@ puts "flat_timing: mode $mode, corner $corner"
 # Read the corner's libraries, one corner per session
 # These are the flow platform's views, which the layout flow and the sign-off read. The kit's own
 # standard-cell Liberty is a later revision and reads some paths 6% slower.
+# FLAT_STDCELL_DIR names another folder of standard-cell views, such as the kit's, for a trial.
 set libs [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 lib]
+set cell_libs [setting FLAT_STDCELL_DIR $libs]
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 switch $corner {
   slow {
-    set liberty [list $libs/sg13g2_stdcell_slow_1p08V_125C.lib $libs/${sram}_slow_1p08V_125C.lib]
+    set liberty [list $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib $libs/${sram}_slow_1p08V_125C.lib]
   }
   fast {
-    set liberty [list $libs/sg13g2_stdcell_fast_1p32V_m40C.lib $libs/${sram}_fast_1p32V_m55C.lib]
+    set liberty [list $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib $libs/${sram}_fast_1p32V_m55C.lib]
   }
   default {
     puts "flat_timing: cannot run: corner $corner is neither slow nor fast"
