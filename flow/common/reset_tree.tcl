@@ -285,6 +285,19 @@ if { $root_is_port } {
   set root_net [[$inst findITerm X] getNet]
 }
 
+# Put the root cells in series after the source
+# A delay cell here moves every pin of the tree later alike, which buys removal margin out of a
+# recovery margin that the tree does not need.
+set root_index 0
+foreach cell $::env(RESET_TREE_ROOT_CELLS) {
+  lappend ::reset_new_nets $root_net
+  set inst [reset_add_buffer $cell reset_tree_root_$root_index {*}$root_position]
+  [$inst findITerm A] connect $root_net
+  set root_position [reset_center [$inst getBBox]]
+  set root_net [[$inst findITerm X] getNet]
+  incr root_index
+}
+
 # Cluster the registers' pins, and leave the partitions' pins on their own
 set nodes {}
 set registers {}

@@ -79,6 +79,10 @@ export RESET_TREE_CELLS = sg13g2_buf_4 sg13g2_buf_8
 export RESET_TREE_FANOUT = 8
 export RESET_TREE_REPEATER = sg13g2_buf_8
 export RESET_TREE_TRUNK_CELL = sg13g2_buf_16
+# A delay cell and a strong buffer after the synchronizer keep the fast removal margin of the
+# top's registers, which the smaller tree cells and faster scan flops had cut from 0.54 to 0.44 ns
+# at one register, while the slow recovery margin stays above 4 ns.
+export RESET_TREE_ROOT_CELLS = sg13g2_dlygate4sd3_1 sg13g2_buf_16
 export RESET_TREE_PITCH = 300
 export RESET_TREE_TRUNK_PITCH = 300
 export RESET_TREE_HALO = 6
