@@ -396,6 +396,8 @@ registers and the four partitions' ``rst_n``, and each ``rst_n`` releases 3,882 
 the same cycle. Both levels build it as a tree placed by script before the clock tree, from where
 the reset pins lie (``flow/common/reset_tree.tcl``):
 
+* At the top, the synchronizer drives the tree through ``sg13g2_dlygate4sd3_1`` and
+  ``sg13g2_buf_16`` in series, which delay every pin alike for removal margin.
 * Leaves of ``sg13g2_buf_2`` drive at most eight reset pins, the Liberty fanout limit, within
   60 um.
 * A level of ``sg13g2_buf_4`` gathers at most eight leaves within 150 um, and a level of
