@@ -501,6 +501,39 @@ means that the figure was not measured.
      - 0 / 0
      - 569,580 (partition)
      - 53.94%
+   * - trials base to h05
+     - partition
+     - trial
+     - global route (record 021)
+     - +0.001 to +0.089 ft
+     - 0
+     - -0.012 ft to +0.032
+     - \-
+     - \-
+     - 569,580 to 531,906 (partition)
+     - \-
+   * - trials c1 to c4
+     - both
+     - 56b4f0a to 5a24e57
+     - GDS, sign-off timing, electrical and parasitics PASS, flat check
+     - partition +0.301 to +0.323, top +0.270 to +0.379
+     - 0
+     - partition +0.088 to +0.105, top +0.040 to +0.082
+     - \-
+     - \-
+     - 530,803 to 530,966 (partition)
+     - 50.27% to 50.29%
+   * - release 1.2
+     - both
+     - aeeb461 (code 5a24e57)
+     - GDS, whole sign-off PASS at both levels, again with --release
+     - partition +0.323, top +0.379
+     - 0
+     - partition +0.088, top +0.053
+     - \-
+     - 0 / 0
+     - 530,803 (partition)
+     - 50.27%
 
 The top's runs after 19, made while closing hold in scan shift, are given by
 their sign-off runs A to C. The whole sign-off runs of both levels are in
@@ -508,7 +541,8 @@ record 012. The trial runs after them (record 013) rebuilt both levels from
 synthesis in a run folder of their own, with the layout flow's own settings
 except where the commit column says trial; their figures are the sign-off's
 slack and clocks checks only. The release run of 1.0 is in record 014 and that of 1.1 in
-record 020; the trial of 1.1 was the same layouts, in record 018.
+record 020; the trial of 1.1 was the same layouts, in record 018. The trials of 1.2 and its
+release run are in record 021.
 
 Records
 -------
@@ -536,4 +570,5 @@ Record  Subject
 018     Reset trees, the top's clock insertion and the Liberty revisions
 019     Release 1.0: worst paths, timers and equivalence
 020     Release 1.1
+021     Release 1.2: area recovery
 ======  =========================================================
