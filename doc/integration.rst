@@ -78,8 +78,8 @@ Checks of the views
 
 ``make handoff-checks`` runs the three checks below and fails if any fails. Each reads the
 views from ``HANDOFF_CHECK_DIR`` (default the hand-off folder), so you can run it on a copy in
-which one file is changed. The results below come from the release run of 1.1, commit
-``3f5fe32`` (runs/020), where ``make signoff`` ran them on the final layouts.
+which one file is changed. The results below come from the release run of 1.2, commit
+``aeeb461`` (runs/021), where ``make signoff`` ran them on the final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +98,11 @@ which one file is changed. The results below come from the release run of 1.1, c
    * - ``handoff-check-abstract``
      - each LEF read back into the layout tool beside its final database, and each GDS
        against the outline
-     - both levels pass: 160 pins with 1,390 shapes (partition) and 271 pins with 934 shapes
-       (top) equal to the layout, every obstruction and pin inside the outline. The GDS notes
-       the well and implant layers of the row-end cells 0.27 um beyond the west and east edges.
-       With the partition's ``clk_dsp`` pin moved by 0.48 um, the check failed on that pin.
+     - both levels pass: 160 pins with 494 shapes (partition) and 271 pins with 686 shapes
+       (top) equal to the layout, every obstruction and pin inside the outline. Each GDS ends
+       at its outline on every layer (32 in the partition, 36 at the top), wells and implants
+       included. With the partition's ``clk_dsp`` pin moved by 0.48 um, the check failed on that
+       pin.
    * - ``handoff-check-liberty``
      - for every port of the top and each of its clocks, the worst setup and hold slack through
        the top's Liberty against flat timing of both levels, with the ports at zero delay
@@ -110,9 +111,9 @@ which one file is changed. The results below come from the release run of 1.1, c
 
 The Liberty tolerance has two sides. The view's input arcs hold part of the 5% late derate of
 the SDC that the views are written with, so they read pessimistic, up to 0.50 ns at the slow
-corner on the beamformer inputs, whose setup arcs reach 9.5 ns. Flat timing and the views read the
-same Liberty revision, the flow platform's. Its clock-to-output arcs read up to 63 ps
-optimistic against flat timing (``apb_`` outputs, slow corner), which is the optimism you must
+corner on the beamformer inputs, whose setup arcs reach 8.7 ns. Flat timing and the views read the
+same Liberty revision, the flow platform's. Its clock-to-output arcs read up to 13 ps
+optimistic against flat timing (``spectrum_`` outputs, slow corner), which is the optimism you must
 allow when you time the chip with the view. The chain ends ``scan_out[15:0]`` are not compared,
 because ``test_mode`` holds them low inside the partitions where the view cannot see it, and
 neither are removal and hold from ``rst_n`` and ``pm_stop_req``, which the views' SDC cuts.
@@ -305,10 +306,11 @@ Clock latency at the ports
 
 The block's trees are built, so the hand-off SDC propagates every clock from its pin. The table
 gives the insertion from each clock pin, with the SDC's derates (early and late), in the layouts
-of the release run of 1.1 (``make handoff-figures``), on the hand-off SPEF of each corner. The reference register is the one that
-the port budgets count from. The partition's figures are from its own ``clk_dsp`` pin, and the
-top's trunk reaches the four partition pins between 1.101 and 1.242 ns at slow, 0.689 and
-0.779 ns at typical and 0.446 and 0.503 ns at fast.
+of the release run of 1.2, commit ``aeeb461`` (runs/021, ``make handoff-figures``), on the
+hand-off SPEF of each corner. The reference register is the one that the port budgets count from.
+The partition's figures are from its own ``clk_dsp`` pin, and the top's trunk reaches the four
+partition pins between 1.128 and 1.271 ns at slow, 0.706 and 0.797 ns at typical and 0.457 and
+0.515 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -320,27 +322,27 @@ top's trunk reaches the four partition pins between 1.101 and 1.242 ns at slow, 
      - Reference register (ns)
    * - top ``clk_dsp``
      - slow, typ, fast
-     - up to 2.646, 1.366 to 1.614, 0.876 to 1.033
-     - 2.277 to 2.527, 1.406 to 1.562, 0.905 to 1.003
+     - up to 2.615, 1.411 to 1.625, 0.899 to 1.044
+     - 2.333 to 2.587, 1.448 to 1.606, 0.931 to 1.032
    * - top ``clk_bf``
      - slow, typ, fast
-     - 1.291 to 1.542, 0.795 to 0.937, 0.510 to 0.599
-     - 1.343 to 1.488, 0.824 to 0.912, 0.531 to 0.588
+     - 1.254 to 1.459, 0.774 to 0.899, 0.494 to 0.576
+     - 1.290 to 1.433, 0.794 to 0.881, 0.508 to 0.563
    * - top ``clk_apb``
      - slow, typ, fast
-     - 0.780 to 0.897, 0.483 to 0.554, 0.308 to 0.350
-     - 0.789 to 0.886, 0.489 to 0.547, 0.311 to 0.347
+     - 0.848 to 0.960, 0.521 to 0.589, 0.332 to 0.374
+     - 0.854 to 0.952, 0.524 to 0.584, 0.334 to 0.372
    * - top ``scan_clk``
      - slow, typ, fast
-     - 2.384 to 3.374, 1.446 to 2.030, 0.921 to 1.288
-     - 2.874 to 3.187, 1.742 to 1.933, 1.107 to 1.227
+     - 2.311 to 3.209, 1.409 to 1.970, 0.905 to 1.261
+     - 2.822 to 3.128, 1.739 to 1.928, 1.121 to 1.242
    * - partition ``clk_dsp``
      - slow, typ, fast
-     - 0.784 to 1.562, 0.493 to 0.966, 0.330 to 0.640 (the first are the SRAM clock pins)
-     - 1.323 to 1.462, 0.827 to 0.914, 0.549 to 0.606
+     - 0.904 to 1.553, 0.563 to 0.970, 0.376 to 0.654 (the first are the SRAM clock pins)
+     - 1.323 to 1.462, 0.823 to 0.910, 0.546 to 0.603
 
 The top's clk_dsp figure at slow starts at the partitions' pins; its latest register reads
-2.646 ns on these SPEFs and 2.675 ns on the sign-off's extraction (the clock-tree check), against
+2.615 ns on these SPEFs and 2.679 ns on the sign-off's extraction (the clock-tree check), against
 3.0 ns. Release 1.0 read 2.999 and 2.974 ns, the first with the kit's later Liberty revision.
 The top's registers include only its own. Partition registers see the top's trunk delay to the
 partition pin added to the partition's own figure.
@@ -360,7 +362,7 @@ block is built at 64 points). The specification derives these bounds (section St
 frame-store controller must keep taking beats until the acknowledge comes, because the beat
 shown completes first.
 
-The testbench runs of the release commit gave these figures on RTL:
+The testbench runs of the release run of 1.2 gave these figures on RTL:
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +416,8 @@ against ``scan_clk``. The soft reset bits are masked in ``shift``, so scan data 
 block.
 
 The recovery and removal slack of each class of reset pin, timed flat over both levels on each
-level's sign-off extraction, on the layouts of the release run of 1.1 (runs/020), is:
+level's sign-off extraction, on the layouts of the release run of 1.2, commit ``aeeb461``
+(runs/021), is:
 
 .. list-table::
    :header-rows: 1
@@ -428,40 +431,40 @@ level's sign-off extraction, on the layouts of the release run of 1.1 (runs/020)
      - Removal, fast
    * - clk_dsp synchronizer to the top's registers
      - func
-     - +4.817 ns
-     - +1.440 ns
-     - +6.754 ns
-     - +0.524 ns
+     - +4.760 ns
+     - +1.703 ns
+     - +6.692 ns
+     - +0.643 ns
    * - clk_dsp synchronizer to the partitions' registers (``rst_n`` of each partition)
      - func
-     - +3.712 ns
-     - +1.516 ns
-     - +6.277 ns
-     - +0.496 ns
+     - +3.338 ns
+     - +1.786 ns
+     - +6.105 ns
+     - +0.690 ns
    * - clk_bf synchronizer
      - func
-     - +9.876 ns
-     - +1.291 ns
-     - +13.784 ns
-     - +0.454 ns
+     - +8.512 ns
+     - +1.598 ns
+     - +13.172 ns
+     - +0.586 ns
    * - clk_apb synchronizer
      - func
-     - +16.479 ns
-     - +0.867 ns
-     - +18.298 ns
-     - +0.302 ns
+     - +15.702 ns
+     - +0.811 ns
+     - +17.944 ns
+     - +0.292 ns
    * - ``rst_n`` through the bypass to the top's registers
      - shift
-     - +14.837 ns
-     - +0.644 ns
-     - +19.718 ns
-     - +0.274 ns
+     - +13.184 ns
+     - +1.336 ns
+     - +18.957 ns
+     - +0.531 ns
    * - ``rst_n`` through the bypass to the partitions' registers
      - shift
-     - +17.651 ns
-     - +1.922 ns
-     - +20.643 ns
-     - +0.707 ns
+     - +16.422 ns
+     - +3.036 ns
+     - +20.140 ns
+     - +1.221 ns
 
 Start-up and test sequences
 ===========================
@@ -544,14 +547,14 @@ Each level has a grid of its own. VDD and VSS straps alternate at half the pitch
      - vertical
      - 4.0 um
      - 60 um
-     - the whole outline, 71 straps per net, which are the block's supply pins
+     - the whole outline, 69 VDD and 70 VSS straps, which are the block's supply pins
 
 The partition's Metal5 straps also join the SRAMs' Metal4 supply pins. The top's TopMetal1
 straps stand with VSS at x = 7.84 um and VDD at x = 37.84 um plus multiples of 60 um, an offset
-that keeps every strap clear of the partitions' edges, and one more strap of each net runs in the
-channels between partitions. Every TopMetal1 strap drops through TopVia1 onto each Metal5 strap
-of its net that it crosses. Each partition gets 17 of these stacks on every Metal5 strap, 952 per
-net. The four partitions get the same number of stacks, at a different phase of the 60 um pitch.
+that keeps every strap clear of the partitions' edges. Every TopMetal1 strap drops through
+TopVia1 onto each Metal5 strap of its net that it crosses. Each partition gets 17 of these stacks
+on every Metal5 strap, 952 per net. The four partitions get the same number of stacks, at a
+different phase of the 60 um pitch.
 
 Chip grid
 ---------
@@ -560,7 +563,7 @@ The IR figures below assume a chip grid of horizontal TopMetal2 straps, 10 um wi
 100 um per net. VDD straps are centred 25 um above the block's south edge and every 100 um
 above that, and each VSS strap lies 50 um above a VDD strap. TopVia2 joins every TopMetal2
 strap to each TopMetal1 strap of its net that it crosses. Over the block this gives 21 VDD
-straps with 1,483 connections and 20 VSS straps with 1,417 connections. If your grid is coarser
+straps with 1,449 connections and 20 VSS straps with 1,400 connections. If your grid is coarser
 or has another offset, give its width, pitch and offset to ``make ir-sources``
 (``IR_CHIP_WIDTH``, ``IR_CHIP_PITCH`` and ``IR_CHIP_OFFSET``) and run the top's IR check again.
 
@@ -573,9 +576,10 @@ adds to it. The sign-off's IR check feeds each level only where the level above 
 chip:
 
 * The partition is fed at the TopVia1 stacks that the top places over ``u_partition1``, in the
-  partition's own coordinates. The check was run with the stacks of each of the four instances,
-  and ``u_partition1`` gave the highest drop (VSS 0.791, 0.818, 0.798 and 0.818 mV, VDD 0.668,
-  0.683, 0.682 and 0.676 mV for ``u_partition0`` to ``u_partition3``).
+  partition's own coordinates. On the layouts of ``e7caedc`` the check was run with the stacks of
+  each of the four instances, and ``u_partition1`` gave the highest drop (VSS 0.791, 0.818, 0.798
+  and 0.818 mV, VDD 0.668, 0.683, 0.682 and 0.676 mV for ``u_partition0`` to ``u_partition3``).
+  Later runs use the stacks over ``u_partition1`` only.
 * The top level is fed at the TopVia2 connections of the chip grid above, and each partition
   draws the power of its own sign-off run.
 
@@ -593,24 +597,24 @@ chip:
      - Run
    * - partition
      - 2% (24 mV)
-     - 0.656 mV (0.055%)
-     - 0.915 mV (0.076%)
+     - 0.896 mV (0.075%)
+     - 0.654 mV (0.055%)
      - release run, partition
    * - top
      - 1% (12 mV)
-     - 0.572 mV (0.048%)
-     - 0.762 mV (0.064%)
+     - 0.579 mV (0.048%)
+     - 0.730 mV (0.061%)
      - release run, top, with the partition's run beside it
    * - sum
      - 3% (36 mV)
-     - 1.228 mV (0.102%)
-     - 1.677 mV (0.140%)
+     - 1.475 mV (0.123%)
+     - 1.384 mV (0.115%)
      -
 
-These figures come from the release run of 1.1, commit ``3f5fe32`` (runs/020, partition power
-40.3 mW, block power 196.8 mW). The worst points of the two levels lie apart, the partition's at
-its east and west edges and the top's in the strip, so the
-sum overstates the drop at any one cell.
+These figures come from the release run of 1.2, commit ``aeeb461`` (runs/021, partition power
+36.3 mW, block power 180.1 mW). The worst points of the two levels lie apart, the partition's
+near its west edge (x = 65 and 100 um) and the top's in the strip, so the sum overstates the drop
+at any one cell.
 
 Scan
 ====
@@ -643,7 +647,7 @@ placement, so their lengths come from the layout, here from the release run. A f
    * - ``scan_in[21]``, ``scan_out[21]``
      - top clk_apb
      - 1
-     - 243, with the soft reset bits at positions 8, 11 and 47
+     - 243, with the soft reset bits at positions 7, 13 and 15
 
 What the block needs from the chip
 ==================================

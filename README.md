@@ -84,7 +84,7 @@ layouts. Slack is in ns and counts every late or early check of its kind.
 | Partition utilization | 52% | 50.27% (the check fails above 52.0%, with no allowance) | release run, utilization check |
 | Plain channels between partitions | 30 um or less | 29.76 um | release run, channel check |
 | Every drawn layer inside the outline | at both levels | both GDS pass the outline check | release run, hand-off checks |
-| IR drop per rail | 2% partition, 1% top, 3% together | partition 0.075% (0.896 mV), top 0.061% (0.730 mV), 0.136% together, fed where the chip feeds each level | release run |
+| IR drop per rail | 2% partition, 1% top, 3% together | partition 0.075% (0.896 mV, VDD), top 0.061% (0.730 mV, VSS), 0.123% together on VDD, fed where the chip feeds each level | release run |
 | Outline | 2:1 | 4,155.84 x 2,077.92 um (8.64 mm2) | flow/outline.mk, goal `die_area_um2` |
 | Size | 83,000 cells planned | 140,430 logic cells over both levels (27,866 per partition, 28,966 at the top) | release run |
 | Standard-cell area | none | partition 530,803 um2, top 895,033 um2 (1.1: 569,580 and 949,483) | release run, `make area-report` |
