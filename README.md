@@ -200,5 +200,8 @@ Its last line counts the steps that passed and failed.
   to the clk_dsp limits, not to the 2.7 ns of clk_bf and clk_apb.
 - The design holds about 140,000 logic cells against the planned 83,000 (runs/001 gives the
   reasons).
+- The build takes `PDK_ROOT` and `FLOW_HOME` from the environment. The Makefile's defaults do not
+  reach the partition's unit bench script or the flow's own make, and with neither set five of
+  the twelve CI steps fail.
 - Not tested: resets at other than their fixed lengths, and the first marker after the power-up
   reset and after a clk_bf soft reset.
