@@ -5,8 +5,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-FLOW_HOME ?= /opt/orfs/flow
-PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 4
 RUN ?= main
 BUILD_DIR ?= $(PROJECT_DIR)/build/flow

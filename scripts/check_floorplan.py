@@ -22,6 +22,10 @@ def progress(text):
 
 # Flow settings
 
+# Kit and flow folders when the environment gives none, as in the Makefile
+KIT_DEFAULTS = {"PDK_ROOT": "/opt/pdk", "FLOW_HOME": "/opt/orfs/flow"}
+
+
 def read_config(path):
     settings = {}
     pattern = re.compile(r"^(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*(\?=|:=|=)\s*(.*)$")
@@ -53,7 +57,7 @@ def read_config(path):
             key = match.group(1)
             if key in settings:
                 return expand(settings[key], depth + 1)
-            return os.environ.get(key, match.group(0))
+            return os.environ.get(key, KIT_DEFAULTS.get(key, match.group(0)))
         return re.sub(r"\$\(([A-Za-z_0-9]+)\)", replace, text)
 
     return {name: expand(value) for name, value in settings.items()}

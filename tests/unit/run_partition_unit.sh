@@ -5,7 +5,7 @@ set -eu
 points=${1:-64}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${2:-$root/build/partition_rtl/unit$points}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
 
 # Set the transform length in a copy of the package
