@@ -12,6 +12,7 @@ RUN ?= main
 BUILD_DIR ?= $(PROJECT_DIR)/build/flow
 PYTHON ?= python3
 
+include $(PROJECT_DIR)/flow/common/liberty.mk
 include $(PROJECT_DIR)/tools/tools.mk
 
 # Sources

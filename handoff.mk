@@ -10,7 +10,7 @@ STA_TOOL ?= sta
 OPENROAD_TOOL ?= openroad
 HANDOFF_SCRIPTS = $(PROJECT_DIR)/scripts/handoff_timing.tcl $(PROJECT_DIR)/scripts/handoff_sdc.py
 TECH_LEF = $(STDCELL_DIR)/lef/sg13g2_tech.lef
-SRAM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LIB = $(SRAM_LIB_BASE)
 SRAM_LIBS = $(SRAM_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_typ_1p20V_25C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
 
 .PHONY: handoff handoff-checks handoff-check-sdc handoff-check-abstract handoff-check-liberty handoff-figures

@@ -1,16 +1,18 @@
 # Area and power breakdown of a finished build
 
-# Example: make area-report AREA_BUILD=/var/cache/nushagak/rel11_build AREA_OUT=build/area/rel11
+# Example: make area-report AREA_BUILD=../release-1.1/build AREA_OUT=build/area/rel11
 AREA_BUILD ?= $(PROJECT_DIR)/build
 AREA_OUT ?= $(PROJECT_DIR)/build/area
 AREA_STA_THREADS ?= 2
 STA ?= sta
 
 AREA_STAGES = 1_synth 2_floorplan 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 6_final
-AREA_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-AREA_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+# Cell areas are the same in both revisions of the standard-cell Liberty; a build of an earlier
+# release reads its own with AREA_STDCELL_LIB_DIR=$(PLATFORM_STDCELL_LIB_DIR).
+AREA_STDCELL_LIB_DIR ?= $(KIT_STDCELL_LIB_DIR)
+AREA_SRAM_LIB = $(SRAM_LIB_BASE)_slow_1p08V_125C.lib
 AREA_PARTITION_LIB = $(AREA_BUILD)/flow/vdp_partition/main/results/ihp-sg13g2/vdp_partition/abstract/vdp_partition_slow.lib
-AREA_LIBERTY_vdp_partition = $(AREA_PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(AREA_SRAM_LIB)
+AREA_LIBERTY_vdp_partition = $(AREA_STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(AREA_SRAM_LIB)
 AREA_LIBERTY_vdp_top = $(AREA_LIBERTY_vdp_partition) $(AREA_PARTITION_LIB)
 # The top's final layout is the ECO's database, one stage after base/6_final.
 AREA_FINAL_vdp_partition = base/6_final
@@ -82,3 +84,15 @@ cd $(PROJECT_DIR) && timeout 900 $(PYTHON) scripts/area_power.py --level $(1) --
   --output $(AREA_OUT)
 echo "area: $(1): classes and tables took $$((SECONDS - start)) s"
 endef
+
+# Standard-cell Liberty of the flow platform against the kit's, on the cells of the final layouts
+# Example: make liberty-revisions AREA_BUILD=../release-1.2/build LIBERTY_OUT=runs/022-liberty-revisions.rst \
+#   LIBERTY_LAYOUTS="the final layouts of the release run of aeeb461 (release 1.2)"
+LIBERTY_LAYOUTS ?= the final layouts of the build
+LIBERTY_OUT ?= $(AREA_OUT)/liberty-revisions.rst
+
+.PHONY: liberty-revisions
+
+liberty-revisions:
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/liberty_revisions.py --build $(AREA_BUILD) --layouts "$(LIBERTY_LAYOUTS)" \
+	  --old-dir $(PLATFORM_STDCELL_LIB_DIR) --new-dir $(KIT_STDCELL_LIB_DIR) --output $(LIBERTY_OUT)

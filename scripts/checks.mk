@@ -10,9 +10,10 @@ STA ?= sta
 
 .PHONY: checks check-reset-x check-reset-x-netlist check-scan-partition check-scan-top
 .PHONY: check-flat-timing check-clock-tree check-utilization check-channels check-stop-restart
-.PHONY: ir-sources check-ir-sources check-flat-kit-liberty check-flat-kit-session
+.PHONY: ir-sources check-ir-sources check-flat-platform-liberty
 
-checks: check-reset-x check-reset-x-netlist check-scan-partition check-scan-top check-flat-timing check-clock-tree \
+checks: check-reset-x check-reset-x-netlist check-scan-partition check-scan-top check-flat-timing \
+  check-flat-platform-liberty check-clock-tree \
   check-utilization check-channels check-stop-restart check-ir-sources
 
 # Four-state reset simulation, on RTL and on netlists
@@ -54,10 +55,10 @@ FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 FLAT_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
 FLAT_TOP_PARASITICS ?= $(SIGNOFF_OUT)/vdp_top/parasitics
 FLAT_PARTITION_PARASITICS ?= $(SIGNOFF_OUT)/vdp_partition/parasitics
-FLAT_STDCELL_DIR ?=
+FLAT_STDCELL_DIR ?= $(KIT_STDCELL_LIB_DIR)
 define flat_session
 case $(2) in slow) extraction=slow_1p08V_125C ;; fast) extraction=fast_1p32V_m40C ;; *) echo "no extraction corner for $(2)"; exit 2 ;; esac
-FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCK_TREE=$(3) FLAT_PROJECT=$(PROJECT_DIR) FLAT_STDCELL_DIR=$(FLAT_STDCELL_DIR) \
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCK_TREE=$(3) FLAT_PROJECT=$(PROJECT_DIR) FLAT_STDCELL_DIR=$(FLAT_STDCELL_DIR) FLAT_SRAM_LIB=$(SRAM_LIB_BASE) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$extraction.spef FLAT_PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/$$extraction.spef \
   timeout 3600 $(STA) -exit -threads $(NUM_CORES) $(PROJECT_DIR)/scripts/flat_timing.tcl \
@@ -74,14 +75,12 @@ check-flat-timing:
 	done
 	exit $$status
 
-# Flat setup at the slow corner on the kit's later standard-cell Liberty, which no sign-off reads
-check-flat-kit-liberty:
-	mkdir -p $(CHECKS_DIR)/flat_kit
-	$(MAKE) --no-print-directory check-flat-kit-session CHECKS_DIR=$(CHECKS_DIR)/flat_kit FLAT_STDCELL_DIR=$(STDCELL_DIR)/lib
-
-check-flat-kit-session:
-	mkdir -p $(CHECKS_DIR)/flat
-	$(call flat_session,func,slow,0)
+# Flat timing on the flow platform's standard-cell Liberty, revision 0.1.3, which chip integration
+# may still time with
+check-flat-platform-liberty:
+	mkdir -p $(CHECKS_DIR)/flat_platform
+	$(MAKE) --no-print-directory check-flat-timing CHECKS_DIR=$(CHECKS_DIR)/flat_platform \
+	  FLAT_STDCELL_DIR=$(PLATFORM_STDCELL_LIB_DIR)
 
 # Clock skew and insertion over both levels, from the flat session
 check-clock-tree:
@@ -148,7 +147,7 @@ TIMERS_SIGNOFF = $(TIMERS_BUILD)/signoff/vdp_top
 TIMERS_SCENE = $(TIMERS_SIGNOFF)/timing/func/slow_1p08V_125C
 TIMERS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TIMERS_ABSTRACT = $(TIMERS_BUILD)/flow/vdp_partition/main/results/ihp-sg13g2/vdp_partition/abstract
-TIMERS_LIBERTY = $(TIMERS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+TIMERS_LIBERTY = $(STDCELL_SLOW_LIB) \
   $(TIMERS_SIGNOFF)/liberty$(TIMERS_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(TIMERS_ABSTRACT)/vdp_partition_slow.lib
 TIMERS_LEFS = $(TIMERS_PLATFORM)/lef/sg13g2_tech.lef $(TIMERS_PLATFORM)/lef/sg13g2_stdcell.lef \

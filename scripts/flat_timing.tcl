@@ -33,18 +33,16 @@ require_file $sdc "SDC"
 puts "flat_timing: mode $mode, corner $corner"
 
 # Read the corner's libraries, one corner per session
-# These are the flow platform's views, which the layout flow and the sign-off read. The kit's own
-# standard-cell Liberty is a later revision and reads some paths 6% slower.
-# FLAT_STDCELL_DIR names another folder of standard-cell views, such as the kit's, for a trial.
-set libs [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 lib]
-set cell_libs [setting FLAT_STDCELL_DIR $libs]
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+# FLAT_STDCELL_DIR names the standard-cell views: the kit's, which every step reads, or the flow
+# platform's older revision, which chip integration may still time with.
+set cell_libs [setting FLAT_STDCELL_DIR]
+set sram [setting FLAT_SRAM_LIB]
 switch $corner {
   slow {
-    set liberty [list $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib $libs/${sram}_slow_1p08V_125C.lib]
+    set liberty [list $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib]
   }
   fast {
-    set liberty [list $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib $libs/${sram}_fast_1p32V_m55C.lib]
+    set liberty [list $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib]
   }
   default {
     puts "flat_timing: cannot run: corner $corner is neither slow nor fast"
@@ -55,6 +53,16 @@ foreach path $liberty {
   require_file $path "Liberty"
   read_liberty $path
 }
+
+# Name the standard cells' revision in the log
+set stream [open [lindex $liberty 0]]
+set header [read $stream 4000]
+close $stream
+if { ![regexp {revision\s*:\s*"\$Revision:\s*([0-9.]+)\s*\$"} $header -> revision] } {
+  puts "flat_timing: cannot run: no revision in [lindex $liberty 0]"
+  exit 2
+}
+puts "flat_timing: standard cells of revision $revision from $cell_libs"
 
 # Link the top with the partition netlist under each instance
 puts "flat_timing: reading $top_netlist and $partition_netlist"

@@ -47,7 +47,7 @@ if { $lefs ne "none" } {
 }
 
 # Read the libraries of the three corners
-set kit [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 lib]
+set kit [setting KIT_STDCELL_LIB_DIR]
 set cell_libs [list $kit/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $kit/sg13g2_stdcell_fast_1p32V_m40C.lib]
 define_corners {*}$corners

@@ -29,9 +29,9 @@ require_file $top_netlist "top netlist"
 require_file $top_lib "top Liberty"
 puts "liberty_timing: $reading reading, corner $corner"
 
-# Read the flow platform's libraries of the corner, which the sign-off reads
-set libs [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 lib]
-set sram $libs/RM_IHPSG13_1P_512x64_c2_bm_bist
+# Read the kit's libraries of the corner, which the sign-off reads
+set libs [setting KIT_STDCELL_LIB_DIR]
+set sram [setting SRAM_LIB_BASE]
 switch $corner {
   slow { set kit [list $libs/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] }
   typ { set kit [list $libs/sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib] }

@@ -10,6 +10,24 @@ synth = "build/flow/vdp_partition/$run/synth/vdp_partition.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
+# Corners
+# Every corner reads the kit's own standard-cell Liberty, revision 0.1.4, in place of the flow
+# platform's older copy.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # Modes
 [[mode]]
 name = "func"

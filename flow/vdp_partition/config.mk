@@ -22,6 +22,13 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export CORNERS ?= slow fast
 
+# Standard-cell views of the kit, ahead of the platform's older copy
+include $(PROJECT_DIR)/flow/common/liberty.mk
+export SLOW_LIB_FILES = $(STDCELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(STDCELL_FAST_LIB) $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(STDCELL_TYP_LIB) $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(TYP_LIB_FILES)
+
 # Outline
 # Both levels take their outline from flow/outline.mk, derived from the placed cell areas, and
 # the floorplan derives every position from it.

@@ -20,6 +20,13 @@ export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/vdp_partition_fast.lib
 export ADDITIONAL_TYP_LIBS = $(PARTITION_VIEWS)/vdp_partition_typ.lib
 export CORNERS ?= slow fast
 
+# Standard-cell views of the kit, ahead of the platform's older copy
+include $(PROJECT_DIR)/flow/common/liberty.mk
+export SLOW_LIB_FILES = $(STDCELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(STDCELL_FAST_LIB) $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(STDCELL_TYP_LIB) $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(TYP_LIB_FILES)
+
 # Outline
 # The partitions and channels set the width of the 2:1 die, and the strip takes the rest of the height.
 include $(PROJECT_DIR)/flow/outline.mk
