@@ -10,8 +10,7 @@ SYNTH_SCRIPT_FILE = $(PROJECT_DIR)/tools/synth.tcl
 SYNTH_STDCELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SYNTH_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # Synthesis maps with the standard-cell Liberty that the layout flow and sign-off time with
-SYNTH_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(SYNTH_SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SYNTH_SLOW_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_LIB_BASE)_slow_1p08V_125C.lib
 SYNTH_LEF_FILES = $(SYNTH_STDCELL_DIR)/lef/sg13g2_tech.lef \
                   $(SYNTH_STDCELL_DIR)/lef/sg13g2_stdcell.lef \
                   $(SYNTH_SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
