@@ -82,12 +82,15 @@ check-flat-platform-liberty:
 	$(MAKE) --no-print-directory check-flat-timing CHECKS_DIR=$(CHECKS_DIR)/flat_platform \
 	  FLAT_STDCELL_DIR=$(PLATFORM_STDCELL_LIB_DIR)
 
-# Clock skew and insertion over both levels, from the flat session
+# Clock skew and insertion over both levels, from the flat session: the functional clocks in func,
+# scan_clk in shift
 check-clock-tree:
 	mkdir -p $(CHECKS_DIR)/flat
 	status=0
-	for corner in slow fast; do
-	  $(call flat_session,func,$${corner},1) || status=1
+	for mode in func shift; do
+	  for corner in slow fast; do
+	    $(call flat_session,$${mode},$${corner},1) || status=1
+	  done
 	done
 	exit $$status
 

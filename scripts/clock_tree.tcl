@@ -1,10 +1,20 @@
 # Clock skew and insertion over both levels
 
-# Limits by clock: skew, insertion at partition registers, insertion at top registers
-set tree_limits {
-  clk_dsp {0.7 5.0 3.0}
-  clk_bf  {0.5 2.7 2.7}
-  clk_apb {0.5 2.7 2.7}
+# Limits by mode and clock: skew, insertion at partition registers, insertion at top registers
+# In shift, scan_clk reaches every register of both levels through the root muxes and is held to
+# the limits of every clock other than clk_dsp (specification, section Clock trees).
+# Every insertion keeps at least 50 ps under its limit, for a chip team's own extraction.
+set insertion_margin 0.05
+if { $mode eq "shift" } {
+  set tree_limits {
+    scan_clk {0.5 2.7 2.7}
+  }
+} else {
+  set tree_limits {
+    clk_dsp {0.7 5.0 3.0}
+    clk_bf  {0.5 2.7 2.7}
+    clk_apb {0.5 2.7 2.7}
+  }
 }
 
 # Collect the clock pin arrivals of every edge-triggered register, by level
@@ -48,16 +58,21 @@ foreach {clock limits} $tree_limits {
   # Check insertion at each level that the clock reaches
   foreach level {partition top} limit [list $partition_limit $top_limit] {
     if { [dict get $sinks $level] == 0 } {
-      if { $clock eq "clk_dsp" } {
+      if { $clock in {clk_dsp scan_clk} } {
         puts [format "%-8s %-9s %6d %9s %9s %9s %9.3f  %s" $clock $level 0 - - - $limit "no sinks, FAIL"]
         incr tree_failures
       }
       continue
     }
     set late [dict get $latest_late $level]
-    set verdict [expr { $late <= $limit ? "met" : "MISSED" }]
     if { $late > $limit } {
+      set verdict MISSED
       incr tree_failures
+    } elseif { $late > $limit - $insertion_margin } {
+      set verdict [format "met with less than %.0f ps to spare, FAIL" [expr { $insertion_margin * 1000 }]]
+      incr tree_failures
+    } else {
+      set verdict met
     }
     puts [format "%-8s %-9s %6d %9.3f %9.3f %9.3f %9.3f  insertion %s" $clock $level [dict get $sinks $level] \
             [dict get $earliest $level] [dict get $latest $level] $late $limit $verdict]

@@ -278,7 +278,7 @@ if { $mode eq "func" } {
 
 # Measure the clock trees in the same session
 set tree_failures 0
-if { [setting FLAT_CLOCK_TREE 0] && $mode eq "func" } {
+if { [setting FLAT_CLOCK_TREE 0] } {
   source [file join [file dirname [info script]] clock_tree.tcl]
 }
 
