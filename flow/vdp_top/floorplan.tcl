@@ -168,11 +168,12 @@ place_edge $block $west_ports Metal3 west $top_y $pin_step
 set east_ports [ports_matching $block {spectrum_ready spectrum_valid spectrum_first spectrum_last spectrum_data*}]
 place_edge $block $east_ports Metal3 east $top_y $pin_step
 
-# Place APB, clk_dsp and test ports on the north edge, clk_dsp above the clock trunk root
-# The scan outputs stand beside test_mode, which gates them through a short path.
+# Place APB, clock and test ports on the north edge, clk_dsp above the clock trunk root
+# scan_clk stands next to clk_dsp, since in shift it takes the same root mux and tree. The scan
+# outputs stand beside test_mode, which gates them through a short path.
 set north_step [expr { 10 * $site_width }]
-set before [ports_matching $block {rst_n pm_stop_req pm_stop_ack scan_clk scan_en scan_in* test_mode scan_out* \
-  clk_apb apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set before [ports_matching $block {rst_n pm_stop_req pm_stop_ack scan_en scan_in* test_mode scan_out* \
+  clk_apb apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_clk}]
 set after [ports_matching $block {apb_prdata* apb_pready apb_pslverr}]
 set start [snap [expr { $clock_root - ([llength $before] + 1) * $north_step }] $site_width]
 place_edge $block [concat $before clk_dsp $after] Metal2 north [expr { $start + $north_step }] $north_step

@@ -41,6 +41,17 @@ dict for {clock name} $muxes {
   }
 }
 
+# Give the clk_bf and clk_apb muxes their own branch from the port buffer
+# Their muxes stand in the strip's corners, far from the pin, and one buffer driving all three
+# wires gave a 0.54 ns edge and 0.9 ns from scan_clk to the clk_dsp mux output. The port buffer now
+# drives only the short wire to the clk_dsp mux and the two branch buffers beside it.
+lassign [[$block findInst $port_buffer_name] getLocation] buffer_x buffer_y
+foreach clock {clk_bf clk_apb} {
+  insert_buffer -load_pins [get_pins [dict get $scan_pins $clock]] -buffer_cell $::env(SCAN_CLOCK_BRANCH_CELL) \
+    -location [list [expr { double($buffer_x) / $dbu }] [expr { double($buffer_y) / $dbu }]] \
+    -buffer_name scan_branch_$clock -net_name scan_branch_$clock
+}
+
 # Measure each domain's tree behind its root mux
 # On the clk_dsp side only the registers that exchange data with the other domain count: the gate
 # FIFO's read side for clk_bf and the APB transfers for clk_apb, besides the reset flags. They stand
