@@ -182,6 +182,3 @@ utl::info FLW 207 [format "placed %d ports on the north edge at a %.2f um pitch"
 # Keep the partition's own wiring out of the pin strip
 source $::env(COMMON_DIR)/pin_strips.tcl
 block_pin_strips $block
-
-# Share tie cells along the SRAM edges
-source $::env(COMMON_DIR)/tie_share.tcl
