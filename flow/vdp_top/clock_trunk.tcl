@@ -80,8 +80,9 @@ move_to $gate [expr { $root_x + 2.0 }] [expr { $trunk_y + 4.0 }] $dbu
 
 # Build the trunk as a tree of equal branches
 # The root feeds a branch point between partitions 0 and 1 and another between partitions 2 and 3,
-# each of which feeds its two pins, so every pin lies the same number of buffers and the same wire
-# length from the gate.
+# each of which drives its two pins, so every pin lies the same number of buffers and the same wire
+# length from the gate. The branch buffer drives the pins' wires itself, since each partition's
+# trunk starts with a buffer at its pin and a tap buffer beside it would only add a stage.
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 set pitch $::env(CLOCK_TRUNK_PITCH)
 set trunk_cells {}
@@ -115,15 +116,15 @@ set root [add_buffer $block $trunk_master clock_trunk_root $branch_net $root_x $
 set west [add_chain $block $trunk_master clock_trunk_west $root $root_x $trunk_y $west_x $trunk_y $pitch $dbu]
 set east [add_chain $block $trunk_master clock_trunk_east $root $root_x $trunk_y $east_x $trunk_y $pitch $dbu]
 set branches [list $west $west $east $east]
-set branch_x [list $west_x $west_x $east_x $east_x]
+
 for { set index 0 } { $index < 4 } { incr index } {
-  lassign [lindex $pins $index] x y
-  set tap [add_chain $block $trunk_master clock_trunk_$index [lindex $branches $index] \
-    [lindex $branch_x $index] $trunk_y $x [expr { $trunk_y - 6.0 }] $pitch $dbu]
   set iterm [[lindex $partitions $index] findITerm clk_dsp]
   $iterm disconnect
-  $iterm connect $tap
+  $iterm connect [lindex $branches $index]
 }
+
+# Keep the tree builder from buffering the branch wires again
+set_dont_touch [get_nets [list [$west getName] [$east getName]]]
 utl::info FLW 806 "clock trunk of [llength $trunk_cells] $::env(CLOCK_TRUNK_CELL) cells to the partitions' clk_dsp pins"
 
 # Legalize the trunk, the gate and the mux, and keep the trunk as built

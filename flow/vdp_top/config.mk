@@ -69,7 +69,7 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
 # must arrive within 3.0 ns and within 0.7 ns of every partition register. The latest derated
 # arrival lies about 0.35 ns after the mean, and a chip's own extraction may read 25 ps more, so the
 # mean is held 0.1 ns below the 2.6 ns that would just meet the limit.
-export TOP_CLOCK_ARRIVAL = 2.5
+export TOP_CLOCK_ARRIVAL ?= 2.35
 export SCAN_CLOCK_CELL = sg13g2_buf_16
 export SCAN_CLOCK_BRANCH_CELL = sg13g2_buf_8
 export SCAN_CLOCK_DELAY_CELL = sg13g2_buf_2

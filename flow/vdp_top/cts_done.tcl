@@ -9,9 +9,9 @@ foreach scene [sta::scenes] {
   report_clock_skew -scenes $name -digits 3 >> $report
 }
 
-# Take the non-default rule off the last trunk wires
-# Each runs a few microns down to a partition's clock pin, where the global router's cell at the
-# partition's edge holds two tracks outside the partition, fewer than a double-spaced wire takes there.
+# Take the non-default rule off the trunk's branch wires
+# Each ends on two partitions' clock pins, where the global router's cell at the partition's edge
+# holds two tracks outside the partition, fewer than a double-spaced wire takes there.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "vdp_partition" } {
