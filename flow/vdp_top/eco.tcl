@@ -74,12 +74,25 @@ proc report_scenes { scenes title } {
 
 # Find the misses
 # Keep 0.1 ns of hold margin, because sign-off extracts the wires with another engine and read
-# up to 0.054 ns less hold slack than these scenes on the shift crossings.
-set hold_margin 0.1
+# up to 0.054 ns less hold slack than these scenes on the shift crossings. Reset pins keep 0.25 ns
+# of removal, the 0.2 ns floor that stands in for crosstalk on the long reset nets and the same
+# allowance for extraction.
+set ::hold_margin 0.1
+set ::removal_margin 0.25
+set hold_margin $::hold_margin
+set removal_margin $::removal_margin
 set setup_margin $::env(SETUP_SLACK_MARGIN)
+proc wanted_margin { name } {
+  return [expr { [string match */RESET_B $name] ? $::removal_margin : $::hold_margin }]
+}
 report_scenes $scenes before
-set misses [hold_misses $scenes $hold_margin]
-utl::info FLW 871 "[dict size $misses] register inputs have less than $hold_margin ns of hold slack"
+set misses {}
+dict for {name slack} [hold_misses $scenes $removal_margin] {
+  if { $slack < [wanted_margin $name] } {
+    dict set misses $name $slack
+  }
+}
+utl::info FLW 871 "[dict size $misses] register inputs have less than $hold_margin ns of hold or $removal_margin ns of removal slack"
 
 # Start the incremental global route
 # Only the nets whose pins change are routed again, and the cells that stand keep their places.
@@ -131,7 +144,7 @@ dict for {name slack} $misses {
       break
     }
     set chosen $master
-    if { [get_property $hold slack] >= $hold_margin } {
+    if { [get_property $hold slack] >= [wanted_margin $name] } {
       break
     }
   }
