@@ -64,11 +64,12 @@ export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export CLOCK_TRUNK_PITCH = 1100
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
-# Mean late clk_dsp arrival at the top's registers of each branch at the slow corner. The
-# partitions' registers arrive about 1.2 ns after their pins (about 1.1 ns), and the top's latest
-# must arrive within 3.0 ns and within 0.7 ns of every partition register. The latest derated
-# arrival lies about 0.35 ns after the mean, and a chip's own extraction may read 25 ps more, so the
-# mean is held 0.1 ns below the 2.6 ns that would just meet the limit.
+# Mean late clk_dsp arrival at the top's registers of each branch at the slow corner. In shift
+# scan_clk takes the same trees and must reach every register within 2.7 ns less 50 ps. The top's
+# latest derated arrival lies about 0.15 ns after the mean in func, and the clk_apb registers that
+# shift matches to their clk_dsp partners arrive up to 0.05 ns later still, so the mean is held at
+# 2.35 ns. The partitions' registers arrive at about 2.4 ns on average, well within the 0.5 ns of
+# skew that scan_clk allows.
 export TOP_CLOCK_ARRIVAL ?= 2.35
 export SCAN_CLOCK_CELL = sg13g2_buf_16
 export SCAN_CLOCK_BRANCH_CELL = sg13g2_buf_8
