@@ -8,7 +8,8 @@ review of the changed plan added six cases, S1 to S6. Every review finding has b
 plan and in the Nushagak-VDP specification. A third table holds a fault that the testbench found
 in the specification's stop bounds and two in the handshake that replaced its rule, and a fourth
 the review of that handshake, H1 to H9. A fifth table answers the mutants that the release 1.0
-sign-off left alive, M1 to M12. Each row names the run or check that covers it.
+sign-off left alive, M1 to M12, and a sixth the review of the release 1.3 clock schedule, C1 to C4.
+Each row names the run or check that covers it.
 
 Runs are named as the testbench calls them (``test=NAME``). The sign-off's twelve runs and the
 settings-in-flight run pass on the RTL at 32 points (``refresh_cycles`` 2,048). Layout figures are at the slow corner and come from the
@@ -501,3 +502,63 @@ the top.
 M10 is hidden at the ports behind the gate FIFO's clear, and M6 and M7 show only at 64 points,
 which the sign-off does not run.
 
+
+Review of the release 1.3 clock schedule
+========================================
+
+Release 1.3 holds scan_clk to 2.7 ns of insertion and 0.5 ns of skew over every register of both
+levels, with a new clock schedule: the scan port buffer drives only the clk_dsp mux and two branch
+buffers, the top's trunk has no tap buffer beside the partitions' pins, and the top's registers are
+scheduled to 2.35 ns. The changed section Clock trees of the specification was reviewed against the
+requirements and the rest of the specification alone, before the layouts were routed for the
+release. Every finding has been fixed in the specification. The figures that cover each row come
+from the release 1.3 record run (runs/023).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The insertion budget gave 2.4 ns as the partitions' mean and then added the late derate to
+       reach 2.6 ns, while its stages already summed to the latest late arrival. Read as a mid
+       mean, 2.4 ns put the partitions 0.17 ns from the top's 2.35 ns schedule, against the
+       stated 0.1 ns, and a port budget counted from the largest mean over both levels would lose
+       its 0.35 ns allowance for the output stage.
+     - inconsistency
+     - The budget now says that its stages sum to the latest late arrival, states that the 2.35 ns
+       schedule is the layout tool's estimate after the tree, and drops the 0.1 ns claim. It says
+       that each level's port budgets count from the mean arrival at that level's own registers,
+       so the top's output stage is measured against the top's mean alone.
+     - Clock-tree check (``make check-clock-tree``) for the arrivals; the top's sign-off slack
+       check for the port budgets.
+   * - C2
+     - The clk_apb chain was said to end up to 50 ps short, and the budget then put the clk_apb
+       registers up to 0.05 ns after the top's latest register.
+     - inconsistency
+     - The clk_apb registers arrive up to 50 ps early, and the budget bounds the top's scan_clk
+       insertion by the clk_dsp registers.
+     - Clock-tree check in ``shift``; clk_apb latest 2.54 ns in the specification's table.
+   * - C3
+     - The clk_bf chain rounds up to a whole buffer, which the budget never bounded. With a stage of
+       up to 0.28 ns on top of the clk_dsp partners, the clk_bf registers could reach 2.82 ns in
+       shift and widen the skew to 0.58 ns. The text also did not say which crossing the
+       rounding protects.
+     - error
+     - The rounding is bounded by the ``sg13g2_buf_2`` stage (at most 0.13 ns at the slow corner),
+       the crossing is named (the write pointer from clk_bf into the clk_dsp synchronizers), and the
+       table gives the clk_bf registers' latest arrival in shift. The clock-tree check measures
+       them with every other register, so a chain that pushes them past 2.65 ns or the skew past
+       0.5 ns fails it.
+     - Clock-tree check in ``shift``; clk_bf latest 2.29 ns in the specification's table.
+   * - C4
+     - The section put the clk_apb mux in a corner of the strip, while the floorplan puts the clock
+       and reset logic beside the clk_dsp pin and moves only the clk_bf mux to the corner.
+     - inconsistency
+     - The clk_apb branch is the short wire to the mux beside the root, and the clk_bf branch the
+       long wire to the north-west corner.
+     - Text only.

@@ -788,7 +788,12 @@ Timing budgets
 ==============
 
 Targets at the slow corner (1.08 V, 125 C) with OCV, hold also at the fast corner. Setup
-uncertainty is 3% of the period (0.25 ns on clk_dsp), hold uncertainty 50 ps.
+uncertainty is 3% of the period (0.25 ns on clk_dsp), hold uncertainty 50 ps. Every step times
+the standard cells with the kit's Liberty, revision 0.1.4. Revision 0.1.3, which the layout
+flow's platform still carries, has the same delay and constraint tables but a single pin
+capacitance where 0.1.4 gives a range, whose upper end is about 10% higher; chip integration that
+times with 0.1.3 reads slightly more setup slack and slightly less hold slack (run record Liberty
+revisions).
 
 .. list-table::
    :header-rows: 1
@@ -1019,11 +1024,23 @@ Clock trees
 ===========
 
 clk_dsp has one tree over both levels. The die pin feeds the root mux (``vdp_clock_mux``) in the
-strip above the trunk root (section Floorplan). Behind it, the free-running branch feeds the output queue, the stop
-handshake, the APB crossings' clk_dsp side and the reset synchronizer, and the processing clock
-gate feeds the dealer, the gate FIFO read side, the lanes and the four partitions' ``clk_dsp``
-pins. The top's trunk runs along the strip to each partition's clock pin. Inside the partition a
-trunk runs down the west margin to the logic band and the bank channels.
+strip above the trunk root (section Floorplan). Behind it, the free-running branch feeds the output
+queue, the stop handshake, the APB crossings' clk_dsp side and the reset synchronizer, and the
+processing clock gate feeds the dealer, the gate FIFO read side, the lanes and the four
+partitions' ``clk_dsp`` pins. The top's trunk runs along the strip to each partition's clock pin.
+Inside the partition a trunk runs down the west margin to the logic band and the bank channels.
+
+In ``shift``, scan_clk enters at its own pin beside clk_dsp's and takes every root mux, so it
+reaches every register of both levels through the functional trees. Its port buffer
+(``sg13g2_buf_16``) drives only the short wire to the clk_dsp mux and two branch buffers. One
+carries the long wire to the clk_bf mux beside the ``bf_`` pins in the strip's north-west corner,
+the other the short wire to the clk_apb mux beside the root. A chain of ``sg13g2_buf_2`` in front
+of each of these two muxes delays scan_clk in shift alone, so that the clk_bf and clk_apb registers
+arrive with the clk_dsp registers they exchange data with. The clk_bf chain is rounded up to the
+next buffer, at most 0.13 ns at the slow corner, because the gate FIFO's clk_dsp synchronizers
+arrive up to 0.1 ns after the mean of their partners and are the first to miss hold on the write
+pointer's way from clk_bf to clk_dsp. The clk_apb chain may end up to 50 ps short, so the clk_apb
+registers arrive up to 50 ps early.
 
 .. list-table::
    :header-rows: 1
@@ -1041,24 +1058,55 @@ trunk runs down the west margin to the logic band and the bank channels.
    * - clk_apb
      - 0.5 ns
      - 2.7 ns
+   * - scan_clk in ``shift``, every flop of both levels
+     - 0.5 ns
+     - 2.7 ns
 
 Insertion is measured at the slow corner on the sign-off's extraction, as the latest late arrival
 at any register of the level, with the 5% late derate. Skew is measured over both levels on each
 register's arrival midway between early and late, as the port budgets count it. SRAM clock pins
-may be early (section SRAM read) and count in neither. The project's clock-tree check reads
-both levels flat and gives these figures. The sign-off's own ``clock_latency_ns`` is the largest
-mean arrival over every clock and mode, which is scan_clk's in ``shift``.
+may be early (section SRAM read) and count in neither. Every insertion is kept at least 50 ps under
+its limit, since a chip team's own extraction may read a few tens of picoseconds more. The
+project's clock-tree check reads both levels flat, in ``func`` for the functional clocks and in
+``shift`` for scan_clk, and gives these figures. The sign-off's own ``clock_latency_ns`` is the
+largest mean arrival over every clock and mode.
 
-The partition's trunk is two ``sg13g2_buf_16`` down the west margin, and the top's trunk one
-``sg13g2_buf_16`` from the root to each branch point and one from there to each pin. Both
-trees are built with 0.2 ns of skew. The tree builder balances the top's registers against the
-partitions' latest registers, and each of the top's two clk_dsp branches (free-running and
-processing) is then scheduled to a mean late arrival of 2.5 ns on its own, so that the
-free-running port registers stay with the rest. The schedule takes buffers out of the stem that
-every register of the branch passes, below its fork from the partitions' trunk, and upsizes the
-weakest one when none is left to take out. The latest top register lies about 0.25 ns after the
-mean, with the late derate, and a chip team's own extraction may read a few tens of picoseconds
-more, so 2.5 ns keeps it well inside 3.0 ns.
+Insertion budget
+----------------
+
+The insertion follows from the number of cells between the pin and a register, since at the slow
+corner each stage of the trunk or tree takes 0.12 to 0.28 ns whatever its size, and wires add
+little beside them. The stages come from the floorplan:
+
+* The clock pins stand on the die's north edge above the trunk root, and the root mux and the
+  processing gate stand at the root, 360 um below them across the strip. Pin, port buffer, mux
+  and gate take about 0.63 ns.
+* The partitions' clock pins lie 1,046 um apart, so the outer pins are 1,570 um from the root. The
+  top's trunk is one ``sg13g2_buf_16`` at the root and one at each of two branch points between
+  partitions 0 and 1 and between 2 and 3. Each branch buffer drives its two pins' 523 um wires
+  itself, since each partition's trunk starts with a buffer at its pin. The two stages take
+  about 0.55 ns.
+* The partition's pin stands at its north-west corner. Its trunk is two ``sg13g2_buf_16``, the
+  first at the pin and the second 850 um below it, halfway down the partition's 1,697 um, where
+  the tree starts. With the wires to the pins they take about 0.35 ns.
+* The tree drives 3,882 registers and four SRAMs in leaves of at most 8 pins, the Liberty fanout
+  limit, so about 490 leaves need at least three levels above them, and the clock gates of the
+  transform add one more on their branches. The tree builder makes 7 to 8 levels of buffers and
+  inverters in about 1.05 ns.
+
+These stages add up to about 2.6 ns on the latest late path to a partition register, which leaves
+the 50 ps under 2.7 ns for scan_clk. The trunks are built by script before the tree with 0.2 ns of
+skew, and the tree builder balances the top's registers against the partitions' latest
+registers. Each of the top's two clk_dsp branches (free-running and processing) is then scheduled
+to a mean late arrival of 2.35 ns on its own, as the layout tool estimates it after the tree, so
+that the free-running port registers stay with the rest. The schedule takes buffers out of the
+stem that every register of the branch passes, below its fork from the partitions' trunk, and
+upsizes the weakest one when none is left to take out. Routed and extracted, the top's latest
+register lies about 0.15 ns after the mean. In shift the clk_bf registers, whose chain rounds up,
+and the clk_apb registers, whose chain may end short, both stay under the latest clk_dsp register
+of the top, so 2.35 ns keeps scan_clk under 2.65 ns at the top too. The port budgets of each level
+count from the mean arrival at that level's own registers (section Timing budgets), so the
+schedule moves the top's budgets with its registers.
 
 .. list-table::
    :header-rows: 1
@@ -1066,22 +1114,27 @@ more, so 2.5 ns keeps it well inside 3.0 ns.
 
    * - Segment (slow corner, late arrival)
      - Routed
-   * - die pin through root mux, processing gate and top trunk to each partition's ``clk_dsp``
-       pin
-     - 1.23 to 1.24 ns
-   * - partition flops, latest
-     - 2.82 ns
-   * - top flops, latest
-     - 2.68 ns
-   * - skew over both levels, mid arrivals
-     - 0.32 ns
+   * - scan_clk pin through port buffer, root mux and processing gate
+     - 0.63 ns
+   * - on through the top's trunk root and branch buffers
+     - 1.17 ns
+   * - on through the partition's trunk, where its tree starts
+     - 1.54 ns
+   * - scan_clk at partition flops, latest
+     - 2.59 ns
+   * - scan_clk at top flops, latest
+     - 2.54 ns
+   * - scan_clk skew over both levels, mid arrivals
+     - 0.36 ns
+   * - scan_clk at clk_bf and clk_apb flops, latest
+     - 2.29 ns and 2.54 ns
+   * - clk_dsp at partition flops and top flops, latest
+     - 2.55 ns and 2.50 ns
 
-The figures come from the flat clock-tree check of the release run of 1.1 (runs/020), the trunk's
-from its hand-off figures. In ``shift``,
-scan_clk uses the same trees behind the root muxes, and the clk_bf and clk_apb trees are
-delayed to match clk_dsp for hold. scan_clk therefore arrives as late as clk_dsp (3.06 ns by the
-sign-off's mean at the slow corner) and is held to the clk_dsp limits, not to the 2.7 ns of the
-functional clocks clk_bf and clk_apb.
+The figures come from the flat clock-tree check of the layouts that fixed this schedule, on the
+sign-off's extraction. The reset trees are built before the clock trees and do not depend on
+them (section Reset distribution); their recovery and removal margins are measured against the
+new trees in the run records.
 
 Test
 ====
