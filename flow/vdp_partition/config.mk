@@ -110,7 +110,10 @@ export SIZE_RECOVERY_SLEW = 0.3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Timing repair
-export SETUP_SLACK_MARGIN ?= 0.0
+# Repair keeps 0.15 ns of setup on the layout tool's estimate. With none, a weak repair buffer on the
+# long wire from sample_valid read 0.83 ns on the sign-off's extraction and left 0.037 ns of
+# setup there, where the sign-off must keep 0.1 ns.
+export SETUP_SLACK_MARGIN ?= 0.15
 export PLACE_SETUP_MARGIN ?= 0.0
 # Repair keeps 0.08 ns of hold at the registers. The SRAM inputs get 0.10 ns more by the flow
 # constraints' uncertainty at their clock pins, since the flow's fast corner reads hold there about
