@@ -1,6 +1,7 @@
 # Area and power breakdown of a finished build
 
-# Example: make area-report AREA_BUILD=../release-1.1/build AREA_OUT=build/area/rel11
+# Example: make area-report AREA_BUILD=../release-1.1/build AREA_OUT=build/area/rel11 \
+#   AREA_BUILD_NAME="a rebuild of 3f5fe32 (release 1.1)"
 AREA_BUILD ?= $(PROJECT_DIR)/build
 AREA_OUT ?= $(PROJECT_DIR)/build/area
 AREA_STA_THREADS ?= 2
@@ -78,7 +79,9 @@ if [ $$status -ne 0 ]; then echo "area: FAIL ($(1))"; exit 1; fi
 
 # Sort the cells into classes, units and power groups
 start=$$SECONDS
-cd $(PROJECT_DIR) && timeout 900 $(PYTHON) scripts/area_power.py --level $(1) --build $(AREA_BUILD) $$stage_args \
+test -n "$(AREA_BUILD_NAME)" || { echo "area: name the build with AREA_BUILD_NAME"; exit 1; }
+cd $(PROJECT_DIR) && timeout 900 $(PYTHON) scripts/area_power.py --level $(1) --build $(AREA_BUILD) \
+  --build-name "$(AREA_BUILD_NAME)" $$stage_args \
   --pins $$data/pins.tsv --slack $$data/slack.tsv --power $$signoff/power/instances.tsv \
   --report $$signoff/report.json $(AREA_EXTRA_$(1)) $(foreach path,$(AREA_LIBERTY_$(1)),--liberty $(path)) \
   --output $(AREA_OUT)
