@@ -398,6 +398,11 @@ the reset pins lie (``flow/common/reset_tree.tcl``):
 
 * At the top, the synchronizer drives the tree through ``sg13g2_dlygate4sd3_1`` and
   ``sg13g2_buf_16`` in series, which delay every pin alike for removal margin.
+* In each partition, a second ``sg13g2_buf_16`` follows the ``rst_n`` port's buffer, and the
+  branches beside the port hang on the first trunk buffer towards them rather than on the port's
+  buffers. The nearest reset pin then lies six buffers behind ``rst_n``, while the farthest gains
+  only one. A delay cell at the root would cost the recovery margin three times what it gives
+  removal, since its delay grows more from the fast corner to the slow one than a buffer's.
 * Leaves of ``sg13g2_buf_2`` drive at most eight reset pins, the Liberty fanout limit, within
   60 um.
 * A level of ``sg13g2_buf_4`` gathers at most eight leaves within 150 um, and a level of
@@ -412,8 +417,11 @@ Each level is sized for its load rather than built of the largest buffer. The re
 set mostly by the trunk and the repeaters on the longest branch.
 
 The tree replaces the buffers that placement put on the reset, and repair may not change it. Its
-delay is therefore fixed by the design, not by hold repair. The nearest pin still lies four
-buffers behind the source, which is the removal margin built into the tree.
+delay is therefore fixed by the design, not by hold repair. The nearest pin lies at least four
+buffers behind the source (six in the partitions), which is the removal margin built into the
+tree. The kit's Liberty 0.1.4 reads the early paths faster than 0.1.3, because the lower end of
+its pin capacitance range is lower, and with four buffers the partition's removal margin at the
+fast corner fell to 0.14 ns under the 0.2 ns that stands in for crosstalk on these long nets.
 
 .. list-table::
    :header-rows: 1

@@ -335,11 +335,24 @@ foreach { side end } [list -1 [tcl::mathfunc::min {*}$along] 1 [tcl::mathfunc::m
   }
 }
 utl::info FLW 707 "reset trunk of [expr { [dict size $taps] - 1 }] buffers along [expr { $axis == 0 ? "x" : "y" }]"
+# With RESET_TREE_SKIP_ROOT set, the branches beside the source hang on the first trunk buffer
+# towards them instead, so that the nearest pins lie one trunk stage further from the source for
+# removal margin while the farthest, which set recovery, stay as they were.
+set skip_root [expr { [info exists ::env(RESET_TREE_SKIP_ROOT)] && $::env(RESET_TREE_SKIP_ROOT) }]
 set branches [dict create]
 foreach node $nodes {
-  set step [expr { round(([lindex $node $axis] - $origin) / $pitch) }]
+  set offset [expr { ([lindex $node $axis] - $origin) / $pitch }]
+  set step [expr { round($offset) }]
   if { ![dict exists $taps $step] } {
     set step [expr { $step > 0 ? $step - 1 : $step + 1 }]
+  }
+  if { $skip_root && $step == 0 } {
+    set toward [expr { $offset >= 0 ? 1 : -1 }]
+    if { [dict exists $taps $toward] } {
+      set step $toward
+    } elseif { [dict exists $taps [expr { -$toward }]] } {
+      set step [expr { -$toward }]
+    }
   }
   dict lappend branches $step $node
 }

@@ -82,7 +82,12 @@ export RESET_TREE_CELLS = sg13g2_buf_4 sg13g2_buf_8
 export RESET_TREE_FANOUT = 8
 export RESET_TREE_REPEATER = sg13g2_buf_8
 export RESET_TREE_TRUNK_CELL = sg13g2_buf_16
-export RESET_TREE_ROOT_CELLS =
+# The branches beside the port hang on the first trunk buffer towards them, and a second buffer
+# follows the port's, so that the nearest reset pin lies two stages further from rst_n. On the
+# kit's 0.1.4 Liberty the partition's sign-off removal at the fast corner had fallen to 0.14 ns,
+# under the 0.2 ns floor; this gives 0.26 ns and leaves 1.35 ns of recovery at the slow corner.
+export RESET_TREE_ROOT_CELLS = sg13g2_buf_16
+export RESET_TREE_SKIP_ROOT = 1
 export RESET_TREE_PITCH = 300
 export RESET_TREE_TRUNK_PITCH = 300
 export RESET_TREE_HALO = 6
