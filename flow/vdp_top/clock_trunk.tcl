@@ -79,8 +79,9 @@ move_to $root_mux [expr { $root_x - $mux_width - 2.0 }] [expr { $trunk_y + 4.0 }
 move_to $gate [expr { $root_x + 2.0 }] [expr { $trunk_y + 4.0 }] $dbu
 
 # Build the trunk as a tree of equal branches
-# The root feeds a branch point between partitions 0 and 1 and another between partitions 2 and 3,
-# each of which drives its two pins, so every pin lies the same number of buffers and the same wire
+# Two root buffers side by side feed a branch point between partitions 0 and 1 and another between
+# partitions 2 and 3, one each, since a single root driving both 1 mm wires took 0.24 ns. Each
+# branch point drives its two pins, so every pin lies the same number of buffers and the same wire
 # length from the gate. The branch buffer drives the pins' wires itself, since each partition's
 # trunk starts with a buffer at its pin and a tap buffer beside it would only add a stage.
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
@@ -112,9 +113,10 @@ proc add_chain { block master name input x1 y1 x2 y2 pitch dbu } {
   return $net
 }
 
-set root [add_buffer $block $trunk_master clock_trunk_root $branch_net $root_x $trunk_y $dbu]
-set west [add_chain $block $trunk_master clock_trunk_west $root $root_x $trunk_y $west_x $trunk_y $pitch $dbu]
-set east [add_chain $block $trunk_master clock_trunk_east $root $root_x $trunk_y $east_x $trunk_y $pitch $dbu]
+set west_root [add_buffer $block $trunk_master clock_trunk_root_west $branch_net $root_x $trunk_y $dbu]
+set east_root [add_buffer $block $trunk_master clock_trunk_root_east $branch_net $root_x $trunk_y $dbu]
+set west [add_chain $block $trunk_master clock_trunk_west $west_root $root_x $trunk_y $west_x $trunk_y $pitch $dbu]
+set east [add_chain $block $trunk_master clock_trunk_east $east_root $root_x $trunk_y $east_x $trunk_y $pitch $dbu]
 set branches [list $west $west $east $east]
 
 for { set index 0 } { $index < 4 } { incr index } {

@@ -64,14 +64,12 @@ export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export CLOCK_TRUNK_PITCH = 1100
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
-# Mean late clk_dsp arrival at the top's registers of each branch at the slow corner. In shift
-# scan_clk takes the same trees and must reach every register within 2.7 ns less 50 ps. The top's
-# latest derated arrival lies about 0.15 ns after the mean in func, and the clk_apb registers that
-# shift matches to their clk_dsp partners arrive up to 0.05 ns later still, so the mean is held at
-# 2.35 ns. The partitions' registers arrive at about 2.4 ns on average, well within the 0.5 ns of
-# skew that scan_clk allows.
-export TOP_CLOCK_ARRIVAL ?= 2.35
-export SCAN_CLOCK_CELL = sg13g2_buf_16
+# Mean late clk_dsp arrival at the top's registers of each branch at the slow corner, as the layout
+# tool estimates it after the tree. In shift scan_clk takes the same trees and must reach every
+# register within 2.7 ns less 50 ps, and the top's latest derated arrival lies about 0.2 ns after
+# the mean once routed. The tree builder balances the top's registers against the partitions'
+# latest, about 2.35 ns on average, and the schedule takes them to 2.30 ns where it can.
+export TOP_CLOCK_ARRIVAL ?= 2.30
 export SCAN_CLOCK_BRANCH_CELL = sg13g2_buf_8
 export SCAN_CLOCK_DELAY_CELL = sg13g2_buf_2
 export CROSSING_DELAY_CELL = sg13g2_dlygate4sd3_1

@@ -8,14 +8,13 @@ proc pin_late { name } {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# Buffer scan_clk at its pin
-# Port buffering passes over inputs that the flow's constraints hold by case analysis.
+# Find scan_clk's pin
+# The pin drives the clk_dsp mux itself, as clk_dsp's pin does, and two branch buffers beside it.
 set scan_port [$block findBTerm scan_clk]
 set box [$scan_port getBBox]
 set port_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-set port_buffer [insert_buffer -net [[$scan_port getNet] getName] -buffer_cell $::env(SCAN_CLOCK_CELL) \
-  -location [list $port_x [expr { $die_top - 8.0 }]] -buffer_name scan_clk_port -net_name scan_clk_root]
-set port_buffer_name [get_full_name $port_buffer]
+set port_y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+set scan_net [$scan_port getNet]
 
 # Find each domain's root mux and its scan input
 set muxes [dict create clk_dsp u_clock_reset.u_dsp_mux.u_mux clk_bf u_clock_reset.u_bf_mux.u_mux \
@@ -28,11 +27,8 @@ dict for {clock name} $muxes {
   }
   foreach iterm [$mux getITerms] {
     if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-      set driver_net [$iterm getNet]
-      foreach source [$driver_net getITerms] {
-        if { [$source isOutputSignal] && [[$source getInst] getName] eq $port_buffer_name } {
-          dict set scan_pins $clock "$name/[[$iterm getMTerm] getName]"
-        }
+      if { [$iterm getNet] eq $scan_net } {
+        dict set scan_pins $clock "$name/[[$iterm getMTerm] getName]"
       }
     }
   }
@@ -41,11 +37,12 @@ dict for {clock name} $muxes {
   }
 }
 
-# Give the clk_bf and clk_apb muxes their own branch from the port buffer
-# Their muxes stand in the strip's corners, far from the pin, and one buffer driving all three
-# wires gave a 0.54 ns edge and 0.9 ns from scan_clk to the clk_dsp mux output. The port buffer now
-# drives only the short wire to the clk_dsp mux and the two branch buffers beside it.
-lassign [[$block findInst $port_buffer_name] getLocation] buffer_x buffer_y
+# Give the clk_bf and clk_apb muxes their own branch from the pin
+# Their wires are long, the clk_bf one to the strip's north-west corner. A weak buffer at the pin
+# that drove all three wires gave a 0.54 ns edge, and a strong one still cost scan_clk 45 ps
+# against clk_dsp at every register, so the pin now drives the clk_dsp mux as clk_dsp's does.
+set buffer_x [expr { round($port_x * $dbu) }]
+set buffer_y [expr { round(($port_y - 8.0) * $dbu) }]
 foreach clock {clk_bf clk_apb} {
   insert_buffer -load_pins [get_pins [dict get $scan_pins $clock]] -buffer_cell $::env(SCAN_CLOCK_BRANCH_CELL) \
     -location [list [expr { double($buffer_x) / $dbu }] [expr { double($buffer_y) / $dbu }]] \
@@ -79,6 +76,12 @@ set wanted [dict create]
 foreach clock {clk_bf clk_apb} {
   dict set tree $clock [expr { [top_register_arrival $clock] - [pin_late [dict get $muxes $clock]/X] }]
   set partner_tree [expr { [crossing_arrival clk_dsp [dict get $partners $clock]] - $dsp_root }]
+
+  # Aim clk_bf past its partners
+  # Routed and extracted, the clk_bf registers arrived up to 0.15 ns before the top's other registers,
+  # and with the partitions' latest they set scan_clk's skew over both levels at 0.50 ns. The gate
+  # FIFO's crossings keep their hold by the hold ECO, which times shift.
+  set partner_tree [expr { $partner_tree + [dict get {clk_bf 0.1 clk_apb 0.0} $clock] }]
   dict set wanted $clock [expr { $partner_tree - [dict get $tree $clock] }]
   utl::info FLW 833 [format "%s tree %.3f ns behind its mux, its clk_dsp partners %.3f ns" \
     $clock [dict get $tree $clock] $partner_tree]
