@@ -67,7 +67,11 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/detail_place_done.tcl
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export CLOCK_TRUNK_PITCH = 900
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
-export CTS_ARGS ?= -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16}
+# The tree may use inverters beside buffers. A skew bound of 0.1 ns brought its latest register
+# about 50 ps earlier but left the sign-off's setup at -0.117 ns on the sample_valid input, against
+# +0.364 ns with 0.2 ns, so the bound stays at 0.2 ns.
+PARTITION_CTS_MAX_SKEW ?= 0.2
+export CTS_ARGS ?= -sink_clustering_size 8 -max_skew $(PARTITION_CTS_MAX_SKEW) -no_gate_clones -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 # Reset tree from rst_n to every reset pin, built with the trunk
 # Every buffer drives at most eight pins, the Liberty fanout limit. A leaf spans at most 60 um and
