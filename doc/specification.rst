@@ -1039,16 +1039,18 @@ partitions' ``clk_dsp`` pins. The top's trunk runs along the strip to each parti
 Inside the partition a trunk runs down the west margin to the logic band and the bank channels.
 
 In ``shift``, scan_clk enters at its own pin beside clk_dsp's and takes every root mux, so it
-reaches every register of both levels through the functional trees. Its port buffer
-(``sg13g2_buf_16``) drives only the short wire to the clk_dsp mux and two branch buffers. One
-carries the long wire to the clk_bf mux beside the ``bf_`` pins in the strip's north-west corner,
-the other the short wire to the clk_apb mux beside the root. A chain of ``sg13g2_buf_2`` in front
-of each of these two muxes delays scan_clk in shift alone, so that the clk_bf and clk_apb registers
-arrive with the clk_dsp registers they exchange data with. The clk_bf chain is rounded up to the
-next buffer, at most 0.13 ns at the slow corner, because the gate FIFO's clk_dsp synchronizers
-arrive up to 0.1 ns after the mean of their partners and are the first to miss hold on the write
-pointer's way from clk_bf to clk_dsp. The clk_apb chain may end up to 50 ps short, so the clk_apb
-registers arrive up to 50 ps early.
+reaches every register of both levels through the functional trees. The pin drives the clk_dsp
+mux itself, as clk_dsp's pin does, and two ``sg13g2_buf_8`` branch buffers beside it. One carries
+the long wire to the clk_bf mux beside the ``bf_`` pins in the strip's north-west corner, the other
+the short wire to the clk_apb mux beside the root. A chain of ``sg13g2_buf_2`` in front of each of
+these two muxes delays scan_clk in shift alone, so that the clk_bf and clk_apb registers arrive
+with the clk_dsp registers they exchange data with. The clk_apb chain aims at the mean of its
+clk_dsp partners and may end up to 50 ps short. The clk_bf chain aims 0.1 ns past its partners and
+is rounded up to the next buffer (at most 0.13 ns at the slow corner), because its partners stand
+near the trunk root and arrive before the rest of the top, and because the gate FIFO's clk_dsp
+synchronizers, the first to miss hold on the write pointer's way from clk_bf to clk_dsp, arrive up
+to 0.1 ns after their partners' mean. Hold on the crossings in shift is then kept by the top's hold
+ECO, which times both modes.
 
 .. list-table::
    :header-rows: 1
@@ -1087,34 +1089,36 @@ corner each stage of the trunk or tree takes 0.12 to 0.28 ns whatever its size, 
 little beside them. The stages come from the floorplan:
 
 * The clock pins stand on the die's north edge above the trunk root, and the root mux and the
-  processing gate stand at the root, 360 um below them across the strip. Pin, port buffer, mux
-  and gate take about 0.63 ns.
+  processing gate stand at the root, 360 um below them across the strip. Pin wire, mux and gate
+  take about 0.55 ns.
 * The partitions' clock pins lie 1,046 um apart, so the outer pins are 1,570 um from the root. The
-  top's trunk is one ``sg13g2_buf_16`` at the root and one at each of two branch points between
-  partitions 0 and 1 and between 2 and 3. Each branch buffer drives its two pins' 523 um wires
-  itself, since each partition's trunk starts with a buffer at its pin. The two stages take
-  about 0.55 ns.
+  top's trunk is two ``sg13g2_buf_16`` side by side at the root, one for each half, and one at each
+  of two branch points between partitions 0 and 1 and between 2 and 3. Each branch buffer drives
+  its two pins' 523 um wires itself, since each partition's trunk starts with a buffer at its pin.
+  The two stages take about 0.6 ns.
 * The partition's pin stands at its north-west corner. Its trunk is two ``sg13g2_buf_16``, the
   first at the pin and the second 850 um below it, halfway down the partition's 1,697 um, where
   the tree starts. With the wires to the pins they take about 0.35 ns.
 * The tree drives 3,882 registers and four SRAMs in leaves of at most 8 pins, the Liberty fanout
   limit, so about 490 leaves need at least three levels above them, and the clock gates of the
   transform add one more on their branches. The tree builder makes 7 to 8 levels of buffers and
-  inverters in about 1.05 ns.
+  inverters in about 1.1 ns. A skew bound of 0.1 ns instead of 0.2 ns took its latest register
+  about 50 ps earlier but cost the partition 0.48 ns of setup on its ``sample_valid`` input.
 
 These stages add up to about 2.6 ns on the latest late path to a partition register, which leaves
 the 50 ps under 2.7 ns for scan_clk. The trunks are built by script before the tree with 0.2 ns of
 skew, and the tree builder balances the top's registers against the partitions' latest
 registers. Each of the top's two clk_dsp branches (free-running and processing) is then scheduled
-to a mean late arrival of 2.35 ns on its own, as the layout tool estimates it after the tree, so
+to a mean late arrival of 2.30 ns on its own, as the layout tool estimates it after the tree, so
 that the free-running port registers stay with the rest. The schedule takes buffers out of the
 stem that every register of the branch passes, below its fork from the partitions' trunk, and
-upsizes the weakest one when none is left to take out. Routed and extracted, the top's latest
-register lies about 0.15 ns after the mean. In shift the clk_bf registers, whose chain rounds up,
-and the clk_apb registers, whose chain may end short, both stay under the latest clk_dsp register
-of the top, so 2.35 ns keeps scan_clk under 2.65 ns at the top too. The port budgets of each level
-count from the mean arrival at that level's own registers (section Timing budgets), so the
-schedule moves the top's budgets with its registers.
+upsizes the weakest one when none is left to take out. Whole buffers come out, so the branches
+end at or below 2.30 ns. Routed and extracted, the top's latest register lies about 0.2 ns after
+the mean, so scan_clk stays under 2.65 ns at the top too. A schedule of 2.40 ns took fewer buffers
+out and left the top's latest scan_clk register 28 ps under the limit, and one of 2.30 ns with the
+clk_bf chain matched to its partners alone put the clk_bf registers 0.50 ns before the partitions'
+latest. The port budgets of each level count from the mean arrival at that level's own registers
+(section Timing budgets), so the schedule moves the top's budgets with its registers.
 
 .. list-table::
    :header-rows: 1
