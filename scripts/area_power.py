@@ -44,6 +44,7 @@ RULES = [
     ("clock_tree", None, r"clkbuf_.*", LATE_REPAIR_STAGES),
     ("clock_tree", None, r"clock_trunk_.*", ("4_1_cts",)),
     ("clock_tree", None, r"scan_clk_port\d*", ("4_1_cts",)),
+    ("clock_tree", None, r"scan_branch_clk_[a-z]+\d*", ("4_1_cts",)),
     ("clock_tree", None, r"scan_delay_clk_[a-z]+\d*", ("4_1_cts",)),
     ("reset_tree", None, r"reset_tree_.*", ("4_1_cts",)),
     ("scan_glue", None, r"scan_(in|out)_buffer_\d+|scan_out_gate_\d+", PLACEMENT_STAGES),
