@@ -534,6 +534,28 @@ means that the figure was not measured.
      - 0 / 0
      - 530,803 (partition)
      - 50.27%
+   * - trials a1 to a16, e1 to e7, eA to eF
+     - both
+     - f0abc9c to ffc1159, and trial
+     - clock tree (e1 to e7), else GDS, sign-off timing, electrical and parasitics, flat clock-tree check (record 023)
+     - partition -0.117 to +0.364, top +0.214 to +0.804
+     - 0
+     - partition +0.033 to +0.093, top +0.077 to +0.097
+     - \-
+     - \-
+     - 535,622 to 536,912 (partition)
+     - 50.73% to 50.85%
+   * - release 1.3
+     - both
+     - ffc1159
+     - GDS, whole sign-off PASS at both levels, again with --release
+     - partition +0.364, top +0.759
+     - 0
+     - partition +0.078, top +0.084
+     - \-
+     - 0 / 0
+     - 536,912 (partition)
+     - 50.85%
 
 The top's runs after 19, made while closing hold in scan shift, are given by
 their sign-off runs A to C. The whole sign-off runs of both levels are in
@@ -542,7 +564,8 @@ synthesis in a run folder of their own, with the layout flow's own settings
 except where the commit column says trial; their figures are the sign-off's
 slack and clocks checks only. The release run of 1.0 is in record 014 and that of 1.1 in
 record 020; the trial of 1.1 was the same layouts, in record 018. The trials of 1.2 and its
-release run are in record 021.
+release run are in record 021, and the trials of 1.3 on the kit's Liberty 0.1.4 and its release
+run in record 023.
 
 Records
 -------
@@ -571,4 +594,6 @@ Record  Subject
 019     Release 1.0: worst paths, timers and equivalence
 020     Release 1.1
 021     Release 1.2: area recovery
+022     Standard-cell Liberty 0.1.3 against 0.1.4 (generated)
+023     Release 1.3: the kit's Liberty and the scan clock
 ======  =========================================================
