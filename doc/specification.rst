@@ -431,17 +431,17 @@ fast corner fell to 0.14 ns under the 0.2 ns that stands in for crosstalk on the
      - Farthest pin, slow
      - Nearest pin, fast
    * - synchronizer to the top's reset pins
-     - 2.31 ns
-     - 0.43 ns
+     - 2.91 ns
+     - 0.60 ns
    * - synchronizer to a partition's ``rst_n``
-     - 0.93 to 1.71 ns
-     - 0.33 to 0.65 ns
+     - 1.58 to 2.25 ns
+     - 0.58 to 0.86 ns
    * - a partition's ``rst_n`` to its reset pins
-     - 1.82 to 1.86 ns
-     - 0.23 to 0.24 ns
+     - 2.09 ns
+     - 0.36 ns
 
 The figures are the flat check's, measured along the recovery and removal paths with the 5%
-derates (runs/018, equal in the release run of 1.1, runs/020).
+derates, on the release run of 1.3 (runs/023).
 
 No port accepts a transfer while the logic behind it is in reset. ``apb_pready`` is low while
 clk_apb is in reset, and a pending access completes in the first cycle after the reset ends.
@@ -1095,7 +1095,8 @@ little beside them. The stages come from the floorplan:
   top's trunk is two ``sg13g2_buf_16`` side by side at the root, one for each half, and one at each
   of two branch points between partitions 0 and 1 and between 2 and 3. Each branch buffer drives
   its two pins' 523 um wires itself, since each partition's trunk starts with a buffer at its pin.
-  The two stages take about 0.6 ns.
+  The two stages take about 0.6 ns. From the root mux to the branch buffers' outputs that is
+  0.79 ns, 21 ps less than with one root buffer.
 * The partition's pin stands at its north-west corner. Its trunk is two ``sg13g2_buf_16``, the
   first at the pin and the second 850 um below it, halfway down the partition's 1,697 um, where
   the tree starts. With the wires to the pins they take about 0.35 ns.
@@ -1126,27 +1127,27 @@ latest. The port budgets of each level count from the mean arrival at that level
 
    * - Segment (slow corner, late arrival)
      - Routed
-   * - scan_clk pin through port buffer, root mux and processing gate
-     - 0.63 ns
+   * - scan_clk pin through root mux and processing gate
+     - 0.56 ns
    * - on through the top's trunk root and branch buffers
-     - 1.17 ns
+     - 1.16 to 1.17 ns
    * - on through the partition's trunk, where its tree starts
-     - 1.54 ns
+     - 1.53 to 1.54 ns
    * - scan_clk at partition flops, latest
-     - 2.59 ns
+     - 2.64 ns
    * - scan_clk at top flops, latest
-     - 2.54 ns
+     - 2.50 ns
    * - scan_clk skew over both levels, mid arrivals
-     - 0.36 ns
+     - 0.45 ns
    * - scan_clk at clk_bf and clk_apb flops, latest
-     - 2.29 ns and 2.54 ns
+     - 2.23 ns and 2.39 ns
    * - clk_dsp at partition flops and top flops, latest
-     - 2.55 ns and 2.50 ns
+     - 2.61 ns and 2.46 ns
 
-The figures come from the flat clock-tree check of the layouts that fixed this schedule, on the
+The figures come from the flat clock-tree check of the release run of 1.3 (runs/023), on the
 sign-off's extraction. The reset trees are built before the clock trees and do not depend on
-them (section Reset distribution); their recovery and removal margins are measured against the
-new trees in the run records.
+them (section Reset distribution); their recovery and removal margins against the new trees are
+in the same record.
 
 Test
 ====
