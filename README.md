@@ -17,7 +17,7 @@ clk_dsp (120 MHz), clk_bf (60 MHz, forwarded by the beamformer), clk_apb (50 MHz
 
 ![Routed top level](doc/images/vdp_top_routed.png)
 
-The routed top of the release run of 1.2 (commit `aeeb461`) with the four partitions, drawn by
+The routed top of the release run of 1.3 (commit `ffc1159`) with the four partitions, drawn by
 `make pictures` from the final DEFs: cells show the placement density, the sixteen SRAMs stand in
 two strips in each partition, and the clock trunks of both levels are drawn in cyan. The
 partition alone is in [doc/images/vdp_partition_routed.png](doc/images/vdp_partition_routed.png).
@@ -30,65 +30,67 @@ is idle, so that the power manager needs no running-time rule between stops (com
 `47fc1ac` and `c667c1d`, design review T1 to T3 and H1 to H9). `FFT_POINTS` is 32, chosen from the
 first synthesis count (runs/001-first-synthesis.rst).
 
-Both levels are **signed off** in release 1.2, an area recovery of 1.1 with the same RTL, testbench,
-outline, channels, pins, power grid, floorplan and clock structure: the scan flops are the Q-only
-cell, the reset trees are sized to their load, hold repair works to a smaller margin, synthesis
-maps with the Liberty that the layout and the sign-off time with, and a scripted stage gives back
-size after routing. Partition utilization is 50.27% (1.1: 53.94%), and the utilization check
-fails above 52.0% with no allowance (runs/021-release-1.2.rst). The release run of commit
-`aeeb461` from a clean clone, with the locked files beside it, ended in SIGNOFF PASS at
+Both levels are **signed off** in release 1.3, which closes the block on the kit's own
+standard-cell Liberty (revision 0.1.4) in every step and brings scan_clk within the 2.7 ns of
+insertion and 0.5 ns of skew that every clock but clk_dsp must meet, with the RTL, testbench,
+outline, channels, pins and power grid of 1.2 (runs/023-release-1.3.rst). The release run of
+commit `ffc1159` from a clean clone, with the locked files beside it, ended in SIGNOFF PASS at
 `vdp_partition` and at `vdp_top` (`lock` passed at both; DRC and LVS with the partitions merged
-among them), wrote both levels' rows of `runs/signoff.csv`, and the project's checks and the
-hand-off checks passed on the same layouts. `signoff run --release` then passed on both levels
-(30 and 31 checks, their figures compared with the recorded rows). `signoff/pending` is empty.
-The commits after `aeeb461` add records, documents and pictures only.
+among them), wrote both levels' rows of `runs/signoff.csv`, and the project's checks (with the
+scan_clk limits and the flat check on the flow platform's Liberty 0.1.3) and the hand-off checks
+passed on the same layouts. `signoff run --release` then passed on both levels (30 and 31 checks,
+their figures compared with the recorded rows). `signoff/pending` is empty. The commits after
+`ffc1159` add records, documents, pictures and one class name of the area report only.
 
 | Release | Code commit | Record | `vdp_partition` | `vdp_top` |
 |---|---|---|---|---|
 | 1.0 | `aa1e808` | runs/014, runs/019 | SIGNOFF PASS (29 checks); `--release` PASS (30) | SIGNOFF PASS (30); `--release` PASS (30) |
 | 1.1 | `3f5fe32` | runs/020 | SIGNOFF PASS (28 checks, `lock` not applicable in that run); `--release` PASS (30) | SIGNOFF PASS (29, `lock` not applicable); `--release` PASS (31) |
 | 1.2 | `5a24e57`, release run of `aeeb461` | runs/021 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30) | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
+| 1.3 | `ffc1159` | runs/023 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30) | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 
 Each release builds from its commit with `make signoff`. In the record runs of 1.1 the locked
 limits were not beside the clone, so `lock` did not run there; the `--release` runs, with the
-limits beside the clone, ran and passed it at both levels. In 1.2 `lock` ran and passed in the
+limits beside the clone, ran and passed it at both levels. In 1.2 and 1.3 `lock` ran and passed in the
 record runs and in the `--release` runs. The commits between `5a24e57` and `aeeb461` change only
-the tools' notes and the specification's text.
+the tools' notes and the specification's text. Releases 1.0 to 1.2 time with the flow platform's
+Liberty 0.1.3 and 1.3 with the kit's 0.1.4.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, integration notes | written (doc/) |
 | Reference model, cases, testbench (12 sign-off runs and an extra bench run), unit benches | all pass at 32 points; mutants and coverage pass at both levels; at 64 points two runs miss (below) |
 | Both levels placed, routed, GDS with the hold ECO, views for the top and the hand-off | built by `make signoff` from a clean checkout |
-| Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `aeeb461`; again with `--release` |
-| Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `aeeb461`; again with `--release` |
-| Project checks | scan shift (4 partition chains, 22 top chains), four-state reset, flat timing (func and shift, slow and fast) with the reset trees' delays, clock trees, utilization and channels, IR sources, stop-restart figures: all pass on the release run's layouts |
+| Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `ffc1159`; again with `--release` |
+| Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `ffc1159`; again with `--release` |
+| Project checks | scan shift (4 partition chains, 22 top chains), four-state reset, flat timing (func and shift, slow and fast) on Liberty 0.1.4 and on 0.1.3 with the reset trees' delays, clock trees (scan_clk in shift too), utilization and channels, IR sources, stop-restart figures: all pass on the release run's layouts |
 | Hand-off views | `make handoff`, checked by `make handoff-checks` on the release run's layouts: the hand-off SDC alone gives the same worst paths as the project's SDC, both abstracts equal their layouts, both GDS lie inside their outlines, and the top's Liberty is within its tolerance of flat timing at three corners |
 
 Figures name their run. "Release run" is `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-of commit `aeeb461` (runs/021-release-1.2.rst), which rebuilt both levels, signed off the
+of commit `ffc1159` (runs/023-release-1.3.rst), which rebuilt both levels, signed off the
 partition and then the top, and ran the project's checks and the hand-off checks on the same
 layouts. Slack is in ns and counts every late or early check of its kind.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func and shift | 0 ns or more | partition +0.323 ns, top +0.379 ns (func; shift +18.439 and +12.428 ns); flat over both levels +0.323 ns (func), +12.320 ns (shift) | release run, sign-off and flat check |
-| Hold, every corner, func and shift | 0 ns or more | partition +0.088 ns, top +0.053 ns (fast); flat +0.053 ns | same |
-| Recovery and removal at every reset pin, slow and fast | 0 ns or more | flat over both levels, worst recovery +3.338 ns (partitions' `rst_n`, func, slow), worst removal +0.258 ns (clk_apb tree, func, fast), clk_dsp +0.643 ns; in shift +13.184 and +0.531 ns; level sign-off recovery at slow: partition +1.474 ns, top +4.757 ns | release run, flat check and sign-off |
-| clk_dsp reset, source to farthest pin | none | partition `rst_n` 2.00 ns, top synchronizer 2.51 ns (slow) | release run, flat check |
-| clk_dsp skew over both levels | 0.7 ns | 0.286 ns (slow, mid arrivals) | release run, clock-tree check |
-| clk_dsp insertion, partition and top flops | 5.0 ns and 3.0 ns | 2.835 ns and 2.679 ns (latest late, derated arrival, slow); top 2.615 ns on the hand-off SPEF | same; `make handoff-figures` |
-| clk_bf and clk_apb skew and insertion | 0.5 ns and 2.7 ns | 0.071 and 1.475 ns, 0.018 and 0.969 ns | same |
+| Setup, slow corner, func and shift | 0.1 ns or more (the release's floor) | partition +0.364 ns, top +0.759 ns (func; shift +18.448 and +13.158 ns); flat over both levels +0.364 ns (func), +13.043 ns (shift); flat on Liberty 0.1.3 +0.760 ns | release run, sign-off and flat checks |
+| Hold, every corner, func and shift | 0 ns or more | partition +0.078 ns, top +0.084 ns (fast); flat +0.078 ns (func and shift); flat on 0.1.3 +0.105 ns | same |
+| Recovery at slow and removal at fast, every reset pin class | 1.0 ns and 0.2 ns (floors for unmeasured crosstalk) | level sign-off recovery: partition +1.347 ns, top +4.245 ns; removal: partition +0.263 ns, top +0.252 ns; flat worst recovery +2.900 ns (partitions' `rst_n`, func), worst removal +0.255 ns (clk_apb, func), +0.318 ns in shift | release run, sign-off and flat check |
+| clk_dsp reset, source to farthest pin | none | partition `rst_n` 2.09 ns, top synchronizer 2.91 ns (slow) | release run, flat check |
+| clk_dsp skew over both levels | 0.7 ns | 0.303 ns (slow, mid arrivals) | release run, clock-tree check |
+| clk_dsp insertion, partition and top flops | 5.0 ns and 3.0 ns, 50 ps kept | 2.606 ns and 2.457 ns (latest late, derated arrival, slow) | same |
+| clk_bf and clk_apb skew and insertion | 0.5 ns and 2.7 ns, 50 ps kept | 0.064 and 1.514 ns, 0.023 and 0.857 ns | same |
+| scan_clk in shift, skew and insertion over both levels | 0.5 ns and 2.7 ns, 50 ps kept | 0.452 ns; partition flops 2.644 ns, top flops 2.495 ns (1.2: 0.828, 3.458 and 3.302 ns) | same |
 | Stop-restart, 60 stops of clk_bf and of clk_dsp at random points in 40,000 cycles | no beat lost, repeated or wrong | 60 and 60 stops in 37,159 cycles, 1,280 records, 0 lost, 0 repeated, 0 wrong, 0 FIFO overflows; request to acknowledge at most 6 edges (74 with 0.9 us stops back to back, 90 allowed) | testbench runs stop_restart and stop_edges, release run |
 | Refresh of all 128 gates | 4,096 cycles or less | 2,048 cycles (4,096 at 64 points) | testbench run workload, release run; `make bench-64` |
-| Partition utilization | 52% | 50.27% (the check fails above 52.0%, with no allowance) | release run, utilization check |
+| Partition utilization | 52% | 50.85% (the check fails above 52.0%, with no allowance) | release run, utilization check |
 | Plain channels between partitions | 30 um or less | 29.76 um | release run, channel check |
 | Every drawn layer inside the outline | at both levels | both GDS pass the outline check | release run, hand-off checks |
-| IR drop per rail | 2% partition, 1% top, 3% together | partition 0.075% (0.896 mV, VDD), top 0.061% (0.730 mV, VSS), 0.123% together on VDD, fed where the chip feeds each level | release run |
+| IR drop per rail | 2% partition, 1% top, 3% together | partition 0.066% (0.797 mV), top 0.058% (0.693 mV), fed where the chip feeds each level | release run |
 | Outline | 2:1 | 4,155.84 x 2,077.92 um (8.64 mm2) | flow/outline.mk, goal `die_area_um2` |
-| Size | 83,000 cells planned | 140,430 logic cells over both levels (27,866 per partition, 28,966 at the top) | release run |
-| Standard-cell area | none | partition 530,803 um2, top 895,033 um2 (1.1: 569,580 and 949,483) | release run, `make area-report` |
-| Power, workload | none | partition 36.3 mW, top 180.1 mW with the partitions (1.1: 40.3 and 196.8 mW) | release run |
+| Size | 83,000 cells planned | 141,751 logic cells over both levels (28,189 per partition, 28,995 at the top) | release run |
+| Standard-cell area | none | partition 536,912 um2, top 897,868 um2 (1.2: 530,803 and 895,033) | release run, `make area-report` |
+| Power, workload | none | partition 39.1 mW, top 191.7 mW with the partitions (1.2: 36.3 and 180.1 mW on 0.1.3; 37.0 and 183.1 mW on 0.1.4) | release run |
 
 ## Documents
 
@@ -130,7 +132,8 @@ Its last line counts the steps that passed and failed.
 | `make handoff-figures` | the pin sides, clock insertion and budget reference registers of the hand-off views, for doc/integration.rst |
 | `make pictures` | the pictures of the final top and partition in `doc/images/` |
 | `make area-report` | standard-cell area by class, unit and inserting step, area with setup slack to spare, and workload power by class, from a finished build with its sign-off runs (`AREA_BUILD`, `AREA_OUT`) |
-| `make check-flat-kit-liberty` | flat timing of the final layouts on the kit's later standard-cell Liberty, a trial that no sign-off reads (fails on 1.2, see below) |
+| `make check-flat-platform-liberty` | flat timing of the final layouts on the flow platform's standard-cell Liberty 0.1.3 (func and shift, slow and fast), part of `make checks` |
+| `make liberty-revisions` | the two standard-cell Liberty revisions compared on the cells of a finished build (runs/022) |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the committed files.
 
@@ -157,7 +160,7 @@ Its last line counts the steps that passed and failed.
   the budget when it raises a request and the acknowledge can fall in the next emission; no
   record is lost. The stop-edges run drops 6 records of partition 3 at the stated
   `spectrum_ready` duty of 59 in 106 cycles, so the duty derived in the specification does not
-  hold at 64 points. Neither is resolved, and neither was run again on 1.1 or 1.2.
+  hold at 64 points. Neither is resolved, and neither was run again on 1.1, 1.2 or 1.3.
 - The settings-in-flight run accepts each record with either the old or the new setting and
   checks one switch per partition and lane within the written emission. No port shows a gate
   start, so the exact switching gate is not checked, and a log offset or scale taken at another
@@ -175,33 +178,27 @@ Its last line counts the steps that passed and failed.
   `moment_low`, `moment_sum`, `power`), `u_ssb_window` (`imag_high`, `imag_low`, `real_high`,
   `real_low`, `ssb_real`), the twiddle multipliers of transform stages 0 and 1 and
   `u_window_weight` (`blackman_b`, `hamming_b`) (runs/020 lists them).
-- The kit carries a later standard-cell Liberty (revision 0.1.4) than the flow platform (0.1.3),
-  and reads some paths about 6% slower. Synthesis, the layout flow, the sign-off and every project
-  timing check read 0.1.3 (synthesis moved to it in 1.2). No check judges the design on 0.1.4:
-  there the flat setup of the release run is -0.122 ns (`make check-flat-kit-liberty`; 1.1:
-  -0.030 ns, runs/018).
+- The partition's scan_clk insertion keeps 56 ps under 2.7 ns, 6 ps more than the 50 ps asked for,
+  and trials of other layout settings spread by about 0.1 ns. The tree that reaches it may use
+  inverters beside buffers and costs 1.9 mW of clock power per partition (runs/023).
+- The clk_bf scan chain aims 0.1 ns past its clk_dsp partners from the routed trials, not from a
+  derivation, and the crossings it moves keep their hold in shift by the hold ECO alone.
 - The reset trees are kept from repair, and the layout tool warned of coupling onto one long
   reset net of a trial tree. The sign-off does not check crosstalk, and none was measured.
-- Tie sharing at the SRAMs (`flow/common/tie_share.tcl`) gives nothing on the final layout: the
-  layout tool's design repair gives each tied pin its own tie cell back, and the partition keeps
-  840 tie cells. The commit that added it states a saving of 5,000 um2 that the final layout does
-  not show (runs/021).
 - The hold buffers that remain were not weighed against useful skew or slower cells, and the top
   has no size recovery after routing (a trial left more registers under the hold ECO's margin);
   runs/021 gives the figures.
-- The partition's own sign-off recovery at the slow corner is +1.474 ns (1.1: +1.626 ns), above
-  the 1.0 ns kept for the unmeasured crosstalk on the reset nets but with less to spare.
+- The partition's own sign-off recovery at the slow corner is +1.347 ns (1.2: +1.474 ns), above
+  the 1.0 ns kept for the unmeasured crosstalk on the reset nets but with less to spare, since the
+  reset tree gave recovery for the removal that Liberty 0.1.4's faster early paths took away.
 - The flat check leaves output ports to each level's sign-off, because a flat session counts the
   port budgets from a mean arrival over both levels.
 - The IR figures assume a chip TopMetal2 grid of 10 um straps at 100 um per net, which the
   integration notes state; the chip's real grid is not known. A top `ir` run without the
   partition's run beside it leaves the partitions' power out without a note from the sign-off.
-- scan_clk arrives as late as clk_dsp in shift (about 3.1 ns by the sign-off's mean) and is held
-  to the clk_dsp limits, not to the 2.7 ns of clk_bf and clk_apb.
 - The design holds about 140,000 logic cells against the planned 83,000 (runs/001 gives the
   reasons).
-- The build takes `PDK_ROOT` and `FLOW_HOME` from the environment. The Makefile's defaults do not
-  reach the partition's unit bench script or the flow's own make, and with neither set five of
-  the twelve CI steps fail.
+- The worst paths of 1.0 and 1.1 (runs/019, runs/020) name folders of the machines that ran them,
+  since their builds are gone.
 - Not tested: resets at other than their fixed lengths, and the first marker after the power-up
   reset and after a clk_bf soft reset.
