@@ -172,7 +172,7 @@ Its last line counts the steps that passed and failed.
   the derived edges); none of these arguments is a proof, and 107 and 108 were not run at 64
   points.
 - The sign-off's RTL check leaves register next states to 20,000 random cycles in 64 runs, not to
-  a proof: 588 of 12,844 compare points of the partition and 84 of 27,018 of the top. At the top
+  a proof: 588 of 12,844 compare points of the partition and 83 of 27,018 of the top in 1.3. At the top
   they are bits of `u_lane0.product` to `u_lane3.product`. At the partition they are bits of
   `u_power_log` (`imag_cross`, `real_cross`, the `*_square` registers, `moment_high`,
   `moment_low`, `moment_sum`, `power`), `u_ssb_window` (`imag_high`, `imag_low`, `real_high`,
