@@ -40,7 +40,7 @@ flat, because the top's Liberty and SPEF hold the partitions only as macros.
    * - Liberty
      - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
      - ``flow/common/abstract_timing.tcl``, one session a corner on that corner's SPEF, from the
-       flow's SDC without driving cells
+       flow's SDC without driving cells. The first line names the standard-cell Liberty revision.
      - ``make handoff-check-liberty`` (``scripts/liberty_timing.tcl``,
        ``scripts/liberty_compare.py``): the top's view against flat timing of both levels
    * - netlist
@@ -56,7 +56,8 @@ flat, because the top's Liberty and SPEF hold the partitions only as macros.
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - ``make handoff``: OpenROAD reads ``constraints/LEVEL_MODE.sdc`` on the final netlist and
-       SPEF as sign-off does, and ``scripts/handoff_sdc.py`` cleans what it writes out
+       SPEF as sign-off does, and ``scripts/handoff_sdc.py`` cleans what it writes out. The
+       header names the standard-cell Liberty revision.
      - ``make handoff-check-sdc`` (``scripts/handoff_timing.tcl`` in OpenSTA,
        ``scripts/handoff_sdc.py compare``)
 
@@ -73,13 +74,37 @@ nets that carry one.
 The views use the kit's timing models of the SRAM. Figures that rest only on an abstract of a
 partition are marked as estimates where the block's documents give them.
 
+Standard-cell Liberty revision
+------------------------------
+
+The block is signed off with the kit's own standard-cell Liberty, revision 0.1.4
+(``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), at the slow, typical and fast corners.
+Synthesis, the layout, the sign-off, the project's checks and the hand-off views all read that
+revision. The first line of each hand-off Liberty view and the header of each hand-off SDC name
+it, and you should time the block with it.
+
+The flow platform of OpenROAD-flow-scripts carries an older copy, revision 0.1.3. Compared on the
+cells of the 1.2 layouts (runs/022), its delay tables agree with those of 0.1.4 within 0.23%, and
+its setup, hold, recovery and removal tables are equal. The two differ in the input pin
+capacitance. Revision 0.1.3 gives each pin a single value, while 0.1.4 gives a range, whose upper
+end a timer takes in setup analysis and whose lower end in hold analysis. Weighted by instance,
+the upper end lies 10% above the 0.1.3 value and the lower end 12% below it. If you time with
+0.1.3, you will therefore read more setup and more hold slack than the sign-off does, and the
+hand-off Liberty views keep arcs timed on 0.1.4 whatever revision your own cells use.
+``make checks`` also times both levels flat on 0.1.3. On the layouts of the release run of 1.3,
+commit ``ffc1159`` (runs/023), that check passes with a worst setup slack of +0.760 ns at the
+slow corner and a worst hold slack of +0.105 ns at the fast corner, against +0.364 and +0.078 ns
+on 0.1.4.
+
 Checks of the views
 -------------------
 
 ``make handoff-checks`` runs the three checks below and fails if any fails. Each reads the
 views from ``HANDOFF_CHECK_DIR`` (default the hand-off folder), so you can run it on a copy in
-which one file is changed. The results below come from the release run of 1.2, commit
-``aeeb461`` (runs/021), where ``make signoff`` ran them on the final layouts.
+which one file is changed. The results below come from the release run of 1.3, commit
+``ffc1159`` (runs/023), where ``make signoff`` ran them on the final layouts. The failures in the
+last column were shown on changed copies of the views of ``e7caedc`` when the checks were written,
+and were not repeated on the views of 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -110,11 +135,11 @@ which one file is changed. The results below come from the release run of 1.2, c
        +0.075 ns). With one setup arc of ``bf_valid`` lowered by 0.5 ns, the check failed.
 
 The Liberty tolerance has two sides. The view's input arcs hold part of the 5% late derate of
-the SDC that the views are written with, so they read pessimistic, up to 0.50 ns at the slow
-corner on the beamformer inputs, whose setup arcs reach 8.7 ns. Flat timing and the views read the
-same Liberty revision, the flow platform's. Its clock-to-output arcs read up to 13 ps
-optimistic against flat timing (``spectrum_`` outputs, slow corner), which is the optimism you must
-allow when you time the chip with the view. The chain ends ``scan_out[15:0]`` are not compared,
+the SDC that the views are written with, so they read pessimistic, up to 0.48 ns at the slow
+corner on the beamformer inputs, whose setup arcs reach 8.4 ns. Flat timing and the views read the
+same standard-cell Liberty, the kit's revision 0.1.4. The view's clock-to-output arcs read up to
+5 ps optimistic against flat timing (``spectrum_`` outputs, slow corner), which is the optimism
+you must allow when you time the chip with the view. The chain ends ``scan_out[15:0]`` are not compared,
 because ``test_mode`` holds them low inside the partitions where the view cannot see it, and
 neither are removal and hold from ``rst_n`` and ``pm_stop_req``, which the views' SDC cuts.
 
@@ -129,7 +154,7 @@ Ports and pin sides
 
 Every port, its clock and its meaning are listed in the Nushagak-VDP interface document. The
 pins sit on the sides that face their partners on the chip, and ``clk_dsp`` stands above the
-root of the block's clock and reset trunks:
+root of the block's clock and reset trunks, with ``scan_clk`` beside it:
 
 .. list-table::
    :header-rows: 1
@@ -144,12 +169,15 @@ root of the block's clock and reset trunks:
    * - ``rst_n``, ``pm_stop_req``, ``pm_stop_ack``
      - north
      - chip reset and the power manager
-   * - ``scan_clk``, ``scan_en``, ``scan_in``, ``test_mode``, ``scan_out``
+   * - ``scan_en``, ``scan_in``, ``test_mode``, ``scan_out``
      - north
      - the test controller
    * - ``clk_apb``, APB inputs
      - north
      - the control fabric's APB3 requester
+   * - ``scan_clk``
+     - north, x = 1,604.64 um
+     - 25 MHz from the test controller
    * - ``clk_dsp``
      - north, x = 1,609.44 um
      - 120 MHz from the chip PLL
@@ -164,7 +192,7 @@ Pins by edge
 ------------
 
 The positions are pin centres along the edge, from the west or south corner, in the layouts of
-the release run, as ``make handoff-figures`` prints them. The partition's pins
+the release run of 1.3, as ``make handoff-figures`` prints them. The partition's pins
 face the top's strip and are reached only by the top's own wiring.
 
 .. list-table::
@@ -182,9 +210,9 @@ face the top's strip and are reached only by the top's own wiring.
      - 133
      - 4.80
      - 1,139.04 to 1,772.64
-     - ``rst_n``, ``pm_stop_req``, ``pm_stop_ack``, ``scan_clk``, ``scan_en``, ``scan_in``,
-       ``test_mode``, ``scan_out``, ``clk_apb``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
-       ``apb_paddr``, ``apb_pwdata``, ``clk_dsp``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``rst_n``, ``pm_stop_req``, ``pm_stop_ack``, ``scan_en``, ``scan_in``, ``test_mode``,
+       ``scan_out``, ``clk_apb``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``, ``scan_clk``, ``clk_dsp``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
    * - top, west
      - Metal3
      - 68
@@ -297,20 +325,72 @@ Clocks
      - From the control fabric, asynchronous. Insertion inside the block at most 2.7 ns.
    * - ``scan_clk``
      - 40.0 ns
-     - Used only in ``shift``. It reaches every domain through the block's root muxes.
+     - Used only in ``shift``. It reaches every domain through the block's root muxes. Insertion
+       inside the block at most 2.7 ns.
 
 In functional operation ``test_mode`` and ``scan_en`` must be held at 0.
+
+Clock trees
+-----------
+
+clk_dsp has one tree over both levels. Its pin feeds the root mux in the top's strip, and behind
+the processing clock gate two root buffers side by side drive the two halves of the top's trunk
+to the four partitions' ``clk_dsp`` pins. The trunk puts no buffer at those pins, because each
+partition's own trunk starts with a buffer at its pin. The top's clk_dsp branches are scheduled to
+a mean late arrival of 2.30 ns, as the layout tool estimates it after the tree. In ``shift``, the ``scan_clk`` pin drives the
+clk_dsp root mux directly, as the ``clk_dsp`` pin does, and two branch buffers beside it carry
+scan_clk to the clk_bf and clk_apb root muxes. The Nushagak-VDP specification gives the stages in
+section Clock trees.
+
+The project's clock-tree check, part of ``make checks``, times both levels flat on the sign-off's
+extraction at the slow corner, in ``func`` for the functional clocks and in ``shift`` for
+scan_clk, and leaves the SRAM clock pins out. Insertion is the latest late arrival at a register,
+and skew is taken on each register's arrival midway between early and late. On the layouts of the
+release run of 1.3, commit ``ffc1159`` (runs/023), it reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 19 19 19 27
+
+   * - Clock
+     - Latest, partition flops
+     - Latest, top flops
+     - Skew, both levels
+     - Limits (insertion, skew)
+   * - ``clk_dsp``
+     - 2.606 ns
+     - 2.457 ns
+     - 0.303 ns
+     - 5.0 and 3.0 ns, 0.7 ns
+   * - ``clk_bf``
+     -
+     - 1.514 ns
+     - 0.064 ns
+     - 2.7 ns, 0.5 ns
+   * - ``clk_apb``
+     -
+     - 0.857 ns
+     - 0.023 ns
+     - 2.7 ns, 0.5 ns
+   * - ``scan_clk`` in ``shift``
+     - 2.644 ns
+     - 2.495 ns
+     - 0.452 ns
+     - 2.7 ns, 0.5 ns
+
+Every insertion is kept at least 50 ps under its limit, because your own extraction may read a few
+tens of picoseconds more. scan_clk at the partition flops comes closest, 56 ps under 2.7 ns.
 
 Clock latency at the ports
 --------------------------
 
 The block's trees are built, so the hand-off SDC propagates every clock from its pin. The table
 gives the insertion from each clock pin, with the SDC's derates (early and late), in the layouts
-of the release run of 1.2, commit ``aeeb461`` (runs/021, ``make handoff-figures``), on the
+of the release run of 1.3, commit ``ffc1159`` (runs/023, ``make handoff-figures``), on the
 hand-off SPEF of each corner. The reference register is the one that the port budgets count from.
 The partition's figures are from its own ``clk_dsp`` pin, and the top's trunk reaches the four
-partition pins between 1.128 and 1.271 ns at slow, 0.706 and 0.797 ns at typical and 0.457 and
-0.515 ns at fast.
+partition pins between 1.001 and 1.149 ns at slow, 0.625 and 0.722 ns at typical and 0.405 and
+0.471 ns at fast.
 
 .. list-table::
    :header-rows: 1
@@ -322,30 +402,29 @@ partition pins between 1.128 and 1.271 ns at slow, 0.706 and 0.797 ns at typical
      - Reference register (ns)
    * - top ``clk_dsp``
      - slow, typ, fast
-     - up to 2.615, 1.411 to 1.625, 0.899 to 1.044
-     - 2.333 to 2.587, 1.448 to 1.606, 0.931 to 1.032
+     - up to 2.384, 1.226 to 1.486, 0.789 to 0.974
+     - 2.053 to 2.322, 1.266 to 1.441, 0.816 to 0.933
    * - top ``clk_bf``
      - slow, typ, fast
-     - 1.254 to 1.459, 0.774 to 0.899, 0.494 to 0.576
-     - 1.290 to 1.433, 0.794 to 0.881, 0.508 to 0.563
+     - 1.248 to 1.501, 0.769 to 0.925, 0.494 to 0.593
+     - 1.289 to 1.466, 0.792 to 0.905, 0.506 to 0.581
    * - top ``clk_apb``
      - slow, typ, fast
-     - 0.848 to 0.960, 0.521 to 0.589, 0.332 to 0.374
-     - 0.854 to 0.952, 0.524 to 0.584, 0.334 to 0.372
+     - 0.689 to 0.832, 0.427 to 0.517, 0.280 to 0.340
+     - 0.699 to 0.815, 0.433 to 0.509, 0.283 to 0.336
    * - top ``scan_clk``
      - slow, typ, fast
-     - 2.311 to 3.209, 1.409 to 1.970, 0.905 to 1.261
-     - 2.822 to 3.128, 1.739 to 1.928, 1.121 to 1.242
+     - 1.852 to 2.405, 1.140 to 1.498, 0.748 to 0.988
+     - 2.042 to 2.313, 1.258 to 1.432, 0.818 to 0.936
    * - partition ``clk_dsp``
      - slow, typ, fast
-     - 0.904 to 1.553, 0.563 to 0.970, 0.376 to 0.654 (the first are the SRAM clock pins)
-     - 1.323 to 1.462, 0.823 to 0.910, 0.546 to 0.603
+     - 0.800 to 1.398, 0.499 to 0.873, 0.330 to 0.580 (the first are the SRAM clock pins)
+     - 1.133 to 1.283, 0.710 to 0.808, 0.474 to 0.543
 
-The top's clk_dsp figure at slow starts at the partitions' pins; its latest register reads
-2.615 ns on these SPEFs and 2.679 ns on the sign-off's extraction (the clock-tree check), against
-3.0 ns. Release 1.0 read 2.999 and 2.974 ns, the first with the kit's later Liberty revision.
-The top's registers include only its own. Partition registers see the top's trunk delay to the
-partition pin added to the partition's own figure.
+The top's clk_dsp figure at slow starts at the partitions' pins. Its latest register reads
+2.384 ns on these SPEFs and 2.457 ns on the sign-off's extraction (the clock-tree check), against
+3.0 ns. The top's registers include only its own. Partition registers see the top's trunk delay
+to the partition pin added to the partition's own figure.
 
 Power-manager stop
 ------------------
@@ -362,7 +441,9 @@ block is built at 64 points). The specification derives these bounds (section St
 frame-store controller must keep taking beats until the acknowledge comes, because the beat
 shown completes first.
 
-The testbench runs of the release run of 1.2 gave these figures on RTL:
+The testbench runs of the top's sign-off in the release run of 1.3, commit ``ffc1159`` (runs/023),
+gave these figures on RTL. The stop-restart run of ``make checks`` gave the same figures for its
+rows:
 
 .. list-table::
    :header-rows: 1
@@ -416,8 +497,8 @@ against ``scan_clk``. The soft reset bits are masked in ``shift``, so scan data 
 block.
 
 The recovery and removal slack of each class of reset pin, timed flat over both levels on each
-level's sign-off extraction, on the layouts of the release run of 1.2, commit ``aeeb461``
-(runs/021), is:
+level's sign-off extraction, on the layouts of the release run of 1.3, commit ``ffc1159``
+(runs/023, the flat check of ``make checks``), is:
 
 .. list-table::
    :header-rows: 1
@@ -431,40 +512,47 @@ level's sign-off extraction, on the layouts of the release run of 1.2, commit ``
      - Removal, fast
    * - clk_dsp synchronizer to the top's registers
      - func
-     - +4.760 ns
-     - +1.703 ns
-     - +6.692 ns
-     - +0.643 ns
+     - +4.245 ns
+     - +1.728 ns
+     - +6.441 ns
+     - +0.677 ns
    * - clk_dsp synchronizer to the partitions' registers (``rst_n`` of each partition)
      - func
-     - +3.338 ns
-     - +1.786 ns
-     - +6.105 ns
-     - +0.690 ns
+     - +2.900 ns
+     - +2.300 ns
+     - +5.850 ns
+     - +0.875 ns
    * - clk_bf synchronizer
      - func
-     - +8.512 ns
-     - +1.598 ns
-     - +13.172 ns
-     - +0.586 ns
+     - +8.601 ns
+     - +1.482 ns
+     - +13.264 ns
+     - +0.550 ns
    * - clk_apb synchronizer
      - func
-     - +15.702 ns
-     - +0.811 ns
-     - +17.944 ns
-     - +0.292 ns
+     - +15.864 ns
+     - +1.009 ns
+     - +18.041 ns
+     - +0.342 ns
    * - ``rst_n`` through the bypass to the top's registers
      - shift
-     - +13.184 ns
-     - +1.336 ns
-     - +18.957 ns
-     - +0.531 ns
+     - +13.672 ns
+     - +0.862 ns
+     - +19.276 ns
+     - +0.318 ns
    * - ``rst_n`` through the bypass to the partitions' registers
      - shift
-     - +16.422 ns
-     - +3.036 ns
-     - +20.140 ns
-     - +1.221 ns
+     - +16.761 ns
+     - +2.839 ns
+     - +20.231 ns
+     - +1.095 ns
+
+The classes start at the three domains' synchronizers and, in ``shift``, at ``rst_n``. The
+register file's soft reset timers are reset by the clk_apb power-on synchronizer, which is not a
+class of the table. The flat check's worst removal over every clk_apb reset pin lies there:
++0.255 ns at the fast corner in ``func``, at ``u_apb_registers.soft_count[1][0]``. Every reset
+pin keeps at least 1.0 ns of recovery at the slow corner and 0.2 ns of removal at the fast corner,
+which stand in for the crosstalk on the long reset nets that was not measured.
 
 Start-up and test sequences
 ===========================
@@ -597,24 +685,24 @@ chip:
      - Run
    * - partition
      - 2% (24 mV)
-     - 0.896 mV (0.075%)
-     - 0.654 mV (0.055%)
+     - 0.709 mV (0.059%)
+     - 0.797 mV (0.066%)
      - release run, partition
    * - top
      - 1% (12 mV)
-     - 0.579 mV (0.048%)
-     - 0.730 mV (0.061%)
+     - 0.693 mV (0.058%)
+     - 0.572 mV (0.048%)
      - release run, top, with the partition's run beside it
    * - sum
      - 3% (36 mV)
-     - 1.475 mV (0.123%)
-     - 1.384 mV (0.115%)
+     - 1.402 mV (0.117%)
+     - 1.369 mV (0.114%)
      -
 
-These figures come from the release run of 1.2, commit ``aeeb461`` (runs/021, partition power
-36.3 mW, block power 180.1 mW). The worst points of the two levels lie apart, the partition's
-near its west edge (x = 65 and 100 um) and the top's in the strip, so the sum overstates the drop
-at any one cell.
+These figures come from the release run of 1.3, commit ``ffc1159`` (runs/023, partition power
+39.1 mW, block power 191.7 mW). The worst points of the two levels lie apart, the partition's
+at x = 86 um (VDD) and x = 998 um (VSS) and the top's in the strip, so the sum overstates the
+drop at any one cell.
 
 Scan
 ====
@@ -647,7 +735,7 @@ placement, so their lengths come from the layout, here from the release run. A f
    * - ``scan_in[21]``, ``scan_out[21]``
      - top clk_apb
      - 1
-     - 243, with the soft reset bits at positions 7, 13 and 15
+     - 243, with the soft reset bits at positions 7, 8 and 15
 
 What the block needs from the chip
 ==================================
