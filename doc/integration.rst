@@ -498,7 +498,8 @@ block.
 
 The recovery and removal slack of each class of reset pin, timed flat over both levels on each
 level's sign-off extraction, on the layouts of the release run of 1.3, commit ``ffc1159``
-(runs/023, the flat check of ``make checks``), is:
+(runs/023, the flat check of ``make checks``, read from the repeat of that run that the record
+describes), is:
 
 .. list-table::
    :header-rows: 1
@@ -700,7 +701,7 @@ chip:
      -
 
 These figures come from the release run of 1.3, commit ``ffc1159`` (runs/023, partition power
-39.1 mW, block power 191.7 mW). The worst points of the two levels lie apart, the partition's
+39.1 mW, block power 191.7 mW), read from its repeat. The worst points of the two levels lie apart, the partition's
 at x = 86 um (VDD) and x = 998 um (VSS) and the top's in the strip, so the sum overstates the
 drop at any one cell.
 
@@ -735,7 +736,7 @@ placement, so their lengths come from the layout, here from the release run. A f
    * - ``scan_in[21]``, ``scan_out[21]``
      - top clk_apb
      - 1
-     - 243, with the soft reset bits at positions 7, 8 and 15
+     - 243, with the soft reset bits at positions 7, 8 and 15 (the repeat of the release run)
 
 What the block needs from the chip
 ==================================

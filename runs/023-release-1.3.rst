@@ -43,6 +43,15 @@ The record run (build, both sign-offs, the project's checks and the hand-off che
 
 ``runs/signoff.csv`` holds both levels' rows of the record run.
 
+Repeat. The same ``make signoff SIGNOFF_FLAGS=--record`` ran once more from a clean clone of
+``ffc1159`` with an empty ``build/`` and the locked files beside it, after the machine had been
+restarted (110 min of wall time, ``exit=0``, beside a CI run). Both levels ended in SIGNOFF PASS
+(29 and 30 checks, ``lock`` passed), the ``runs/signoff.csv`` that it wrote equals the committed
+one byte for byte, and ``make checks`` and ``make handoff-checks`` passed with the same figures:
+clock-tree check, flat slack of every clock, scan chains, IR drop and hand-off check counts. The
+integration notes' reset classes, IR figures and scan chain positions were read from this repeat,
+since the release run's build folder was gone; ``signoff run --release`` was not run again.
+
 1. One library revision
 -----------------------
 
