@@ -39,7 +39,9 @@ commit `ffc1159` from a clean clone, with the locked files beside it, ended in S
 among them), wrote both levels' rows of `runs/signoff.csv`, and the project's checks (with the
 scan_clk limits and the flat check on the flow platform's Liberty 0.1.3) and the hand-off checks
 passed on the same layouts. `signoff run --release` then passed on both levels (30 and 31 checks,
-their figures compared with the recorded rows). `signoff/pending` is empty. The commits after
+their figures compared with the recorded rows). A repeat of the release run from a clean clone
+of `ffc1159` wrote the same `runs/signoff.csv` and gave the same check figures (runs/023).
+`signoff/pending` is empty. The commits after
 `ffc1159` add records, documents, pictures and one class name of the area report only.
 
 | Release | Code commit | Record | `vdp_partition` | `vdp_top` |
@@ -191,6 +193,10 @@ Its last line counts the steps that passed and failed.
 - The partition's own sign-off recovery at the slow corner is +1.347 ns (1.2: +1.474 ns), above
   the 1.0 ns kept for the unmeasured crosstalk on the reset nets but with less to spare, since the
   reset tree gave recovery for the removal that Liberty 0.1.4's faster early paths took away.
+- The flat check's table of reset classes starts at the three synchronizers and `rst_n`, and has
+  no class for the clk_apb power-on synchronizer, which resets the soft reset timers. Its worst
+  removal (+0.255 ns at fast, `u_apb_registers.soft_count[1][0]`) shows only in the check's
+  per-clock line, which covers every reset pin.
 - The flat check leaves output ports to each level's sign-off, because a flat session counts the
   port budgets from a mean arrival over both levels.
 - The IR figures assume a chip TopMetal2 grid of 10 um straps at 100 um per net, which the
