@@ -241,6 +241,7 @@ FLAT_TOP_SPEF = $(TOP_FINAL_RESULTS)/6_final.spef
 CHANNELS_DEF = $(TOP_FINAL_RESULTS)/6_final.def
 include $(PROJECT_DIR)/scripts/checks.mk
 include $(PROJECT_DIR)/scripts/area.mk
+include $(PROJECT_DIR)/scripts/activity.mk
 include $(PROJECT_DIR)/ci.mk
 include $(PROJECT_DIR)/signoff.mk
 include $(PROJECT_DIR)/handoff.mk
