@@ -1149,6 +1149,259 @@ sign-off's extraction. The reset trees are built before the clock trees and do n
 them (section Reset distribution); their recovery and removal margins against the new trees are
 in the same record.
 
+Clock gating
+============
+
+Registers that hold a value for many cycles take their clock through a ``vdp_clock_gate``, which
+is opened only in the cycles in which they load. The plan starts from the register activity of the
+workload run (``test=workload``) on the 1.3 RTL. ``make register-activity`` elaborates the RTL,
+groups the flops by clock net and load condition, counts in that run how often each group's load
+condition is false and how often no bit of it changes, and writes the tables of runs/024. A group
+is the set of flops that share one clock net and one load condition. Flops loaded in every cycle
+are listed one register at a time.
+
+At the 1.3 sign-off the partition took 39.1 mW in the workload at the typical corner, 20.4 mW of it
+in its 3,882 registers and 8.8 mW in its clock tree. A register's clock pin takes about 4.9 uW
+whether it loads or not, so a register that is gated off saves most of that, and the leaf of the
+clock tree that drives it saves its share too.
+
+Gates
+-----
+
+Every group of 16 or more flops that takes no new value in at least a quarter of the workload's
+clk_dsp cycles has a gate below, or a reason in the next table. The closed share is the share of
+cycles in which the 1.3 registers behind the gate took no new value, weighted by flops. It bounds
+the share in which the gate can be closed. The estimate is that share of the registers' 1.3
+internal power and of a leaf share of the clock tree (half the level's clock-tree power divided by
+its registers: 1.13 uW in the partition, 0.51 uW at the top). ``scripts/gating_estimate.py``
+computes it from the 1.3 sign-off's per-instance power.
+
+.. list-table:: Partition gates (clk_dsp)
+   :header-rows: 1
+   :widths: 30 8 36 10 10
+
+   * - Gate
+     - Flops
+     - Enable
+     - Closed
+     - Estimate
+   * - ``u_read_sequencer.u_history_gate``
+     - 224
+     - a committed entry or a flush
+     - 98.6%
+     - 1.19 mW
+   * - ``u_read_sequencer.u_start_gate``
+     - 68
+     - a gate start
+     - 98.6%
+     - 0.38 mW
+   * - ``u_corner_turn.g_entry[0..1].u_entry_gate``
+     - 2 x 76
+     - an accepted sample into that queue entry, outside a flush
+     - 98.6%
+     - 0.78 mW
+   * - ``u_corner_turn.u_write_data_gate``
+     - 64
+     - the cycle after the queue head can have changed
+     - 97.1%
+     - 0.33 mW
+   * - ``u_corner_turn.u_bank0..3.u_capture_gate``
+     - 4 x 64
+     - the cycle after the bank's macro was read
+     - 87.7%
+     - 1.24 mW
+   * - ``u_centroid_divider.u_divide_gate``
+     - 133
+     - a start or a division step
+     - 80.4%
+     - 0.65 mW
+   * - ``u_gate_tags.u_tags_gate``
+     - 80
+     - a tag push
+     - 98.6%
+     - 0.44 mW
+   * - ``u_result_gate``
+     - 53
+     - a centroid
+     - 98.7%
+     - 0.29 mW
+   * - Total, 12 gates
+     - 1,030
+     -
+     -
+     - 5.29 mW
+
+The six gates of the transform's feedback lines stay as they are. The partition is then expected at
+39.1 - 5.3 = 33.8 mW.
+
+.. list-table:: Top gates (clk_dsp)
+   :header-rows: 1
+   :widths: 30 8 36 10 10
+
+   * - Gate
+     - Flops
+     - Enable
+     - Closed
+     - Estimate
+   * - ``u_dealer.u_head_gate``
+     - 72
+     - a gate FIFO read
+     - 94.2%
+     - 0.32 mW
+   * - ``u_dealer_stage0..3.u_data_gate``
+     - 4 x 65
+     - a load into the empty stage
+     - 94.2%
+     - 1.17 mW
+   * - ``u_lane0..3.g_half[0..1].u_fields_gate``
+     - 8 x 96
+     - that half's settings at a gate start, its header at the centroids, its velocities
+     - 99.6%
+     - 3.94 mW
+   * - ``u_lane0..3.u_centroid_gate``
+     - 4 x 18
+     - the centroids
+     - 98.6%
+     - 0.34 mW
+   * - ``u_lane0..3.u_multiplier_gate``
+     - 4 x 49
+     - the centroids and the two velocity steps after them
+     - 98.1%
+     - 1.01 mW
+   * - ``u_lane0..3.u_address_gate``
+     - 4 x 42
+     - a beat read by the output queue
+     - 90.8%
+     - 0.85 mW
+   * - ``u_lane0..3.u_beat_gate``
+     - 4 x 64
+     - a valid beat in the address stage
+     - 84.5%
+     - 1.13 mW
+   * - ``u_record_counters.u_records_gate`` and ``u_drops_gate``
+     - 2 x 16
+     - a record sent, a record dropped
+     - 94.2%, 100%
+     - 0.16 mW
+   * - ``u_apb_registers.u_dsp_settings`` capture, ``u_dsp_status`` held copy
+     - 49, 32
+     - the transfer's capture, its start
+     - 100%, 97.0%
+     - 0.44 mW
+   * - Total, 32 gates
+     - 2,041
+     -
+     -
+     - 9.36 mW
+
+The top's own registers are then expected at 35.4 - 9.4 = 26.0 mW, and the top with its four
+partitions at 4 x 33.8 + 26.0 = 161.2 mW. The targets are 35.0 mW and 175.0 mW.
+
+.. list-table:: Groups left without a gate
+   :header-rows: 1
+   :widths: 34 8 10 48
+
+   * - Group
+     - Flops
+     - No new value
+     - Reason
+   * - Partition pipeline registers behind the window, the transform, the power and the log
+       (``u_ssb_window``, ``u_twiddle``, ``u_power_log``, 23 registers of 16 to 28 flops)
+     - 482
+     - 25.0 to 95.4%
+     - Each is a pipeline stage that carries a sample in 92.2% of the cycles (the valid tags of the
+       power stage are false in 7.8%). Their unchanged values are repeated data: slots outside a
+       gate's history read as zero, and the upper parts of small products stay zero. A gate would
+       have to compare the data a cycle ahead, at the cost of the logic it saves.
+   * - ``u_corner_turn.entry_data``
+     - 64
+     - 47.2%
+     - Loads in every cycle of a gate's two passes, a zero for a slot outside the history. The zeros
+       are samples that the transform needs.
+   * - ``u_output_queue`` output stage, skid word and capture (``spectrum_data``, ``skid_word``,
+       ``capture_word``)
+     - 204
+     - 47.5 to 50.0%
+     - Their load conditions are true in every cycle (0.0% false). Their enables are the only
+       loads of ``spectrum_ready``, which keeps 35% of the period (section spectrum_ready path).
+       A gate's enable would lose the insertion below the gate as well. They took 1.14 mW at the
+       1.3 sign-off.
+   * - clk_apb registers (``u_dsp_settings`` held copy, ``kx``, ``kz``, ``apb_prdata``, the two
+       status captures)
+     - 178
+     - 92.9 to 100%
+     - 0.38 mW in all at the 1.3 sign-off, at 50 MHz. A gate in the clk_apb tree would add a stage
+       to the tree that the scan_clk chain in front of the clk_apb mux balances against clk_dsp.
+   * - clk_bf registers (``u_bf_frontend.sum``, ``fifo_overflows``, ``marker_drops``,
+       ``u_bf_status`` held copy)
+     - 152
+     - 53.9 to 100%
+     - 0.44 mW in all at the 1.3 sign-off, at 60 MHz. Same reason as clk_apb, for the clk_bf chain.
+
+Clock tree
+----------
+
+A gate stands in the tree where a stage stood, so that its registers arrive with the rest. The
+layout places each gate by its group, like any cell. Before the tree is built, the clock trunk
+script moves every gate's clock pin from the trunk's end to a feed buffer (``sg13g2_buf_16``)
+beside the last trunk buffer, driven from the net in front of that buffer, at most eight gates to
+a feed buffer, grouped by height. A gate's clock thus arrives where the tree's first level arrives,
+and its subtree, which the tree builder builds from the gate, takes the place of the tree's lower
+levels. The tree builder balances the gated subtrees against the rest of the tree. The trunk's
+nets and the feed nets are kept as built.
+
+Hung from the tree's leaves instead, as the tree builder places them by default, the gates of the
+partition arrived at 0.9 to 1.2 ns and their registers at 1.6 to 1.8 ns (estimated after the
+tree, slow corner), and the tree builder delayed the rest of the tree to match, 0.23 ns past 1.3.
+
+The project's clock-tree check measures insertion through the gates, as it measures every
+register's clock pin. Every clock keeps 50 ps under its limits: clk_dsp 5.0 ns at partition flops,
+3.0 ns at top flops and 0.7 ns of skew; clk_bf and clk_apb 2.7 ns and 0.5 ns; scan_clk in
+``shift`` 2.7 ns and 0.5 ns.
+
+Enable budget
+-------------
+
+A gate's latch closes at the rising edge at its clock pin, which comes earlier than the edge at
+its registers by the insertion below the gate. The enable path therefore has the period, less that
+insertion, less the setup uncertainty and the gate's setup time:
+
+   budget = 8.333 ns - insertion below the gate - 0.25 ns - setup
+
+The deepest gate is the one with the most insertion between its clock pin and its latest register,
+at most 0.9 ns at the slow corner in the layouts of this plan. The gate's setup at the slow corner
+is 0.09 to 0.37 ns for enable slews up to 1.26 ns, so the deepest gate's enable has at least
+8.333 - 0.9 - 0.25 - 0.37 = 6.8 ns from the launching register's clock. Every enable comes from
+registers of the gate's own domain, through at most a few gates of decode. The sign-off's timing
+and the project's flat check time the enable's setup at the slow corner and its hold at the fast
+corner at every gate, and these gating checks count against the 0.1 ns setup floor like any other
+path.
+
+Scan, resets and stops
+----------------------
+
+Every gate has its test enable on ``scan_en`` through ``vdp_clock_gate``, so in ``shift`` every
+gate passes the clock. The ``shift`` constraints hold ``scan_en`` at 1 by case analysis and state
+this.
+
+A gated register with a reset has an asynchronous reset, so it reaches its reset state while its
+gate is closed. The lanes' field, centroid, multiplier, address and beat registers have no reset,
+as in 1.3; they are written before they are read. Every enable is a function of registers that
+the same reset clears, so it is valid in the first cycle after each reset ends. A clk_dsp stop
+freezes every register at the root mux and the processing gate, and the enables with them, so
+an enable is valid again in the first cycle after each restart.
+
+Assertions
+----------
+
+Each gated group carries an assertion, read by simulation only (synthesis leaves assertions out),
+that the group never takes a new value in a cycle in which its gate is closed. It has one of two
+forms. Where the group loads on a condition of its own RTL, the assertion states that the
+condition opens the gate (``load |-> enable``). Where the group loaded in every cycle in 1.3 (the
+bank capture registers and the write data), it states that every change of the value the group
+takes is followed by an open gate (``read |=> enable``). Each form is shown failing once on a
+narrowed enable in runs/024.
+
 Test
 ====
 
