@@ -6,6 +6,7 @@ module vdp_apb_registers (
   input  logic        apb_por_rst_n,
   input  logic        apb_dsp_in_reset,
   input  logic        apb_bf_in_reset,
+  input  logic        scan_en,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -208,9 +209,12 @@ module vdp_apb_registers (
 
   // settings to clk_dsp
   vdp_handshake_sync #(
-    .WIDTH       (49),
-    .RESET_VALUE (DSP_DEFAULTS)
+    .WIDTH            (49),
+    .RESET_VALUE      (DSP_DEFAULTS),
+    .SOURCE_GATE      (1'b1),
+    .DESTINATION_GATE (1'b1)
   ) u_dsp_settings (
+    .scan_en                   (scan_en),
     .source_clk                (apb_clk),
     .source_rst_n              (apb_rst_n),
     .source_peer_in_reset      (apb_dsp_in_reset),
@@ -228,6 +232,7 @@ module vdp_apb_registers (
     .WIDTH       (3),
     .RESET_VALUE (GATE_SHIFT_DEFAULT)
   ) u_bf_settings (
+    .scan_en                   (scan_en),
     .source_clk                (apb_clk),
     .source_rst_n              (apb_rst_n),
     .source_peer_in_reset      (apb_bf_in_reset),
@@ -242,8 +247,11 @@ module vdp_apb_registers (
 
   // status from clk_dsp, sent again as soon as each transfer ends
   vdp_handshake_sync #(
-    .WIDTH (32)
+    .WIDTH            (32),
+    .SOURCE_GATE      (1'b1),
+    .DESTINATION_GATE (1'b1)
   ) u_dsp_status (
+    .scan_en                   (scan_en),
     .source_clk                (dsp_clk),
     .source_rst_n              (dsp_rst_n),
     .source_peer_in_reset      (dsp_apb_in_reset),
@@ -258,8 +266,11 @@ module vdp_apb_registers (
 
   // status from clk_bf
   vdp_handshake_sync #(
-    .WIDTH (32)
+    .WIDTH            (32),
+    .SOURCE_GATE      (1'b1),
+    .DESTINATION_GATE (1'b1)
   ) u_bf_status (
+    .scan_en                   (scan_en),
     .source_clk                (bf_clk),
     .source_rst_n              (bf_rst_n),
     .source_peer_in_reset      (bf_apb_in_reset),

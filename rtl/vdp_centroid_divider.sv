@@ -3,6 +3,7 @@
 module vdp_centroid_divider (
   input  logic               clk_dsp,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic               start_sideband,
   input  logic [41:0]        power_sum,
@@ -28,7 +29,20 @@ module vdp_centroid_divider (
   assign moment_magnitude = moment_sum[47] ? 48'(-moment_sum) : 48'(moment_sum);
   assign difference = {1'b0, remainder} - {1'b0, divisor};
 
-  always_ff @(posedge clk_dsp or negedge rst_n) begin
+  // Clock the divider only from its start to its last step
+  logic divide_enable;
+  logic divide_clk;
+
+  assign divide_enable = start || busy;
+
+  vdp_clock_gate u_divide_gate (
+    .clk       (clk_dsp),
+    .enable    (divide_enable),
+    .scan_en   (scan_en),
+    .gated_clk (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder <= '0;
       divisor <= '0;
@@ -66,14 +80,18 @@ module vdp_centroid_divider (
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
-      done_sideband <= 1'b0;
-      zero <= 1'b0;
     end else begin
       done <= finish;
-      if (finish) begin
-        done_sideband <= sideband;
-        zero <= zero_sum;
-      end
+    end
+  end
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_sideband <= 1'b0;
+      zero <= 1'b0;
+    end else if (finish) begin
+      done_sideband <= sideband;
+      zero <= zero_sum;
     end
   end
 
@@ -81,7 +99,7 @@ module vdp_centroid_divider (
 
   assign final_quotient = {quotient[8:0], !difference[52]};
 
-  always_ff @(posedge clk_dsp or negedge rst_n) begin
+  always_ff @(posedge divide_clk or negedge rst_n) begin
     if (!rst_n) begin
       centroid <= '0;
     end else if (finish) begin
@@ -96,5 +114,8 @@ module vdp_centroid_divider (
       end
     end
   end
+
+  divide_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n) start || busy || finish |-> divide_enable)
+    else $error("vdp_centroid_divider: a step found its clock gate closed");
 
 endmodule

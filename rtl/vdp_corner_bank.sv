@@ -3,6 +3,7 @@
 module vdp_corner_bank (
   input  logic        clk_dsp,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        read_request,
   input  logic        write_request,
   input  logic [8:0]  read_address,
@@ -16,6 +17,7 @@ module vdp_corner_bank (
   logic        read_q;
   logic [8:0]  address_q;
   logic [63:0] macro_data;
+  logic        capture_q;
 
   // Register the request at the macro pins
   always_ff @(posedge clk_dsp or negedge rst_n) begin
@@ -42,13 +44,37 @@ module vdp_corner_bank (
     .read_data    (macro_data)
   );
 
-  // Capture read data straight from the pins, the macro leaves no time for logic
+  // Mark the cycle after each read, the only one in which the macro's output moves
   always_ff @(posedge clk_dsp or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_q <= 1'b0;
+    end else begin
+      capture_q <= read_q;
+    end
+  end
+
+  // Capture read data straight from the pins, the macro leaves no time for logic
+  logic capture_enable;
+  logic capture_clk;
+
+  assign capture_enable = capture_q;
+
+  vdp_clock_gate u_capture_gate (
+    .clk       (clk_dsp),
+    .enable    (capture_enable),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin
       read_data <= macro_data;
     end
   end
+
+  capture_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n) read_q |=> capture_enable)
+    else $error("vdp_corner_bank: read data arrived while the capture gate was closed");
 
 endmodule

@@ -5,6 +5,7 @@ module vdp_corner_turn
 (
   input  logic                clk_dsp,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                sample_valid,
   output logic                sample_ready,
@@ -96,8 +97,6 @@ module vdp_corner_turn
       queue_write_pointer <= 1'b0;
       queue_read_pointer <= 1'b0;
       queue_count <= '0;
-      queue[0] <= '0;
-      queue[1] <= '0;
       sample_ready <= 1'b0;
     end else if (flush_apply) begin
       write_count <= '0;
@@ -107,8 +106,6 @@ module vdp_corner_turn
       sample_ready <= 1'b0;
     end else begin
       if (accept) begin
-        queue[queue_write_pointer] <= '{empty: sample_empty, slot: write_count[10:5],
-                                        gate: write_count[4:0], data: sample_data};
         queue_write_pointer <= !queue_write_pointer;
       end
       if (pop) begin
@@ -120,10 +117,63 @@ module vdp_corner_turn
     end
   end
 
-  // Register the write data once for all four banks, it is only sampled with a write request
-  logic [63:0] write_data_q;
+  // Write each queue entry through its own clock gate
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = accept && !flush_apply && queue_write_pointer == 1'(entry);
+
+    vdp_clock_gate u_entry_gate (
+      .clk       (clk_dsp),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    queue_entry_t stored;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= '{empty: sample_empty, slot: write_count[10:5], gate: write_count[4:0], data: sample_data};
+      end
+    end
+
+    assign queue[entry] = stored;
+
+    entry_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n)
+                                  accept && !flush_apply && queue_write_pointer == 1'(entry) |-> entry_enable)
+      else $error("vdp_corner_turn: queue entry %0d written while its clock gate was closed", entry);
+  end
+
+  // Mark the cycles after the head entry can have changed
+  logic head_moved_q;
 
   always_ff @(posedge clk_dsp or negedge rst_n) begin
+    if (!rst_n) begin
+      head_moved_q <= 1'b0;
+    end else begin
+      head_moved_q <= accept || pop || flush_apply;
+    end
+  end
+
+  // Register the write data once for all four banks, it is only sampled with a write request
+  logic [63:0] write_data_q;
+  logic        write_data_enable;
+  logic        write_data_clk;
+
+  assign write_data_enable = head_moved_q;
+
+  vdp_clock_gate u_write_data_gate (
+    .clk       (clk_dsp),
+    .enable    (write_data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_data_q <= '0;
     end else begin
@@ -131,12 +181,16 @@ module vdp_corner_turn
     end
   end
 
+  write_data_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n) accept || pop || flush_apply |=> write_data_enable)
+    else $error("vdp_corner_turn: the head entry changed while the write data gate was closed");
+
   // Route the read or the waiting write to each bank
   logic [63:0] bank_data [4];
 
   vdp_corner_bank u_bank0 (
     .clk_dsp       (clk_dsp),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_request  (read_enable && read_bank == 2'd0),
     .write_request (head_write && head_bank == 2'd0),
     .read_address  (read_address),
@@ -148,6 +202,7 @@ module vdp_corner_turn
   vdp_corner_bank u_bank1 (
     .clk_dsp       (clk_dsp),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_request  (read_enable && read_bank == 2'd1),
     .write_request (head_write && head_bank == 2'd1),
     .read_address  (read_address),
@@ -159,6 +214,7 @@ module vdp_corner_turn
   vdp_corner_bank u_bank2 (
     .clk_dsp       (clk_dsp),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_request  (read_enable && read_bank == 2'd2),
     .write_request (head_write && head_bank == 2'd2),
     .read_address  (read_address),
@@ -170,6 +226,7 @@ module vdp_corner_turn
   vdp_corner_bank u_bank3 (
     .clk_dsp       (clk_dsp),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_request  (read_enable && read_bank == 2'd3),
     .write_request (head_write && head_bank == 2'd3),
     .read_address  (read_address),

@@ -5,6 +5,7 @@ module vdp_dealer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   fifo_valid,
   input  logic [ENTRY_WIDTH-1:0] fifo_entry,
@@ -136,17 +137,33 @@ module vdp_dealer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the head entry only on a FIFO read
+  logic head_enable;
+  logic head_clk;
+
+  assign head_enable = fifo_read;
+
+  vdp_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_enable),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_first <= 1'b0;
       head_gate <= '0;
       head_data <= '0;
-    end else if (fifo_read) begin
+    end else begin
       head_first <= fifo_entry[ENTRY_WIDTH-1];
       head_gate <= fifo_entry[ENTRY_WIDTH-2 -: GATE_WIDTH];
       head_data <= fifo_entry[63:0];
     end
   end
+
+  head_gated: assert property (@(posedge clk) disable iff (!rst_n) fifo_read |-> head_enable)
+    else $error("vdp_dealer: a FIFO read found the head clock gate closed");
 
   // gate position, stage occupancy and the restart flush
   always_ff @(posedge clk or negedge rst_n) begin

@@ -3,6 +3,7 @@
 module vdp_dealer_stage (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        load,
   input  logic        load_empty,
@@ -32,17 +33,31 @@ module vdp_dealer_stage (
     end
   end
 
-  // Follow the dealer's bus while no entry is offered, so the long load wire
-  // only reaches the valid flag
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Take the dealer's bus only with a load into the free stage
+  logic data_enable;
+  logic data_clk;
+
+  assign data_enable = load && !sample_valid;
+
+  vdp_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_data <= '0;
       sample_empty <= 1'b0;
-    end else if (!sample_valid) begin
+    end else begin
       sample_data <= load_data;
       sample_empty <= load_empty;
     end
   end
+
+  data_gated: assert property (@(posedge clk) disable iff (!rst_n) load && !sample_valid |-> data_enable)
+    else $error("vdp_dealer_stage: a load found the data clock gate closed");
 
   // Return the acceptance and the flush state registered, so that neither long
   // wire to the dealer shares a cycle with the other

@@ -3,6 +3,7 @@
 module vdp_gate_tags (
   input  logic        clk_dsp,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [19:0] push_tag,
   input  logic        pop,
@@ -19,15 +20,11 @@ module vdp_gate_tags (
   // Keep the tags of the gates between their first read and their centroids
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        tags[i] <= '0;
-      end
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
     end else begin
       if (push) begin
-        tags[write_pointer] <= push_tag;
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
@@ -37,7 +34,33 @@ module vdp_gate_tags (
     end
   end
 
+  // Write the tag entries through one clock gate, opened by each push
+  logic tags_enable;
+  logic tags_clk;
+
+  assign tags_enable = push;
+
+  vdp_clock_gate u_tags_gate (
+    .clk       (clk_dsp),
+    .enable    (tags_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tags_clk)
+  );
+
+  always_ff @(posedge tags_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        tags[i] <= '0;
+      end
+    end else begin
+      tags[write_pointer] <= push_tag;
+    end
+  end
+
   assign head_tag = tags[read_pointer];
+
+  tags_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n) push |-> tags_enable)
+    else $error("vdp_gate_tags: a push found the tag clock gate closed");
 
   assert property (@(posedge clk_dsp) disable iff (!rst_n) push && !pop |-> count != 3'(DEPTH))
     else $error("vdp_gate_tags: more than %0d gates in flight", DEPTH);

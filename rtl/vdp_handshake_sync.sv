@@ -2,8 +2,11 @@
 
 module vdp_handshake_sync #(
   parameter int WIDTH = 8,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit SOURCE_GATE = 1'b0,
+  parameter bit DESTINATION_GATE = 1'b0
 ) (
+  input  logic             scan_en,
   input  logic             source_clk,
   input  logic             source_rst_n,
   input  logic             source_peer_in_reset,
@@ -69,7 +72,27 @@ module vdp_handshake_sync #(
   assign source_pending = pending | request;
 
   // capture the held copy at the start of a transfer
-  always_ff @(posedge source_clk or negedge source_rst_n) begin
+  logic held_clk;
+
+  if (SOURCE_GATE) begin : g_held_gate
+    logic held_enable;
+
+    assign held_enable = start;
+
+    vdp_clock_gate u_held_gate (
+      .clk       (source_clk),
+      .enable    (held_enable),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk)
+    );
+
+    held_gated: assert property (@(posedge source_clk) disable iff (!source_rst_n) start |-> held_enable)
+      else $error("vdp_handshake_sync: a transfer start found the held copy's clock gate closed");
+  end else begin : g_held_clock
+    assign held_clk = source_clk;
+  end
+
+  always_ff @(posedge held_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
       held <= RESET_VALUE;
     end else if (start) begin
@@ -107,7 +130,27 @@ module vdp_handshake_sync #(
 
   // Capture in every cycle of the request, so the last capture is always of
   // settled data even when a reset of the source cut an earlier request short
-  always_ff @(posedge destination_clk or negedge destination_rst_n) begin
+  logic capture_clk;
+
+  if (DESTINATION_GATE) begin : g_capture_gate
+    logic capture_enable;
+
+    assign capture_enable = capture;
+
+    vdp_clock_gate u_capture_gate (
+      .clk       (destination_clk),
+      .enable    (capture_enable),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    capture_gated: assert property (@(posedge destination_clk) disable iff (!destination_rst_n) capture |-> capture_enable)
+      else $error("vdp_handshake_sync: a capture found the destination's clock gate closed");
+  end else begin : g_capture_clock
+    assign capture_clk = destination_clk;
+  end
+
+  always_ff @(posedge capture_clk or negedge destination_rst_n) begin
     if (!destination_rst_n) begin
       destination_data <= RESET_VALUE;
     end else if (capture) begin

@@ -189,20 +189,6 @@ module vdp_lane
   logic [15:0]          half_vz [2];
   logic [15:0]          half_vx [2];
 
-  always_ff @(posedge clk_dsp) begin
-    for (int half = 0; half < 2; half++) begin
-      if (start_taken && start_half == half[0]) begin
-        half_kz[half] <= setting_kz;
-        half_kx[half] <= setting_kx;
-      end
-      if (done_taken && done_half == half[0]) begin
-        half_gate[half] <= in_gate;
-        half_emission[half] <= in_emission;
-        half_history[half] <= in_history;
-        half_zero[half] <= in_zero;
-      end
-    end
-  end
 
   // Centroid sum and difference
   logic signed [SUM_WIDTH-1:0] sum_now;
@@ -213,13 +199,26 @@ module vdp_lane
 
   assign sum_now = SUM_WIDTH'(in_centroid_plus) + SUM_WIDTH'(in_centroid_minus);
 
-  always_ff @(posedge clk_dsp) begin
-    if (done_taken) begin
-      centroid_sum <= sum_now;
-      centroid_difference <= SUM_WIDTH'(in_centroid_plus) - SUM_WIDTH'(in_centroid_minus);
-      velocity_half <= done_half;
-    end
+  logic centroid_enable;
+  logic centroid_clk;
+
+  assign centroid_enable = done_taken;
+
+  vdp_clock_gate u_centroid_gate (
+    .clk       (clk_dsp),
+    .enable    (centroid_enable),
+    .scan_en   (scan_en),
+    .gated_clk (centroid_clk)
+  );
+
+  always_ff @(posedge centroid_clk) begin
+    centroid_sum <= sum_now;
+    centroid_difference <= SUM_WIDTH'(in_centroid_plus) - SUM_WIDTH'(in_centroid_minus);
+    velocity_half <= done_half;
   end
+
+  centroid_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n) done_taken |-> centroid_enable)
+    else $error("vdp_lane: centroids found their clock gate closed");
 
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,13 +228,6 @@ module vdp_lane
     end
   end
 
-  // Round the centroids to whole bins
-  always_ff @(posedge clk_dsp) begin
-    if (velocity_step[0]) begin
-      half_z[velocity_half] <= FFT_BITS'(((SUM_WIDTH + 1)'(centroid_sum) + (SUM_WIDTH + 1)'(16)) >>> 5);
-      half_x[velocity_half] <= FFT_BITS'(((SUM_WIDTH + 1)'(centroid_difference) + (SUM_WIDTH + 1)'(16)) >>> 5);
-    end
-  end
 
   // Share one multiplier between vz and vx, with registered operands
   // The record is offered as soon as its centroids arrive. Its header leaves the lane four cycles
@@ -247,7 +239,20 @@ module vdp_lane
   logic signed [PRODUCT_WIDTH-6:0] product_scaled;
   logic [15:0]                     velocity;
 
-  always_ff @(posedge clk_dsp) begin
+  // Clock the operands and the product only while a record's velocities are formed
+  logic multiplier_enable;
+  logic multiplier_clk;
+
+  assign multiplier_enable = done_taken || velocity_step[0] || velocity_step[1];
+
+  vdp_clock_gate u_multiplier_gate (
+    .clk       (clk_dsp),
+    .enable    (multiplier_enable),
+    .scan_en   (scan_en),
+    .gated_clk (multiplier_clk)
+  );
+
+  always_ff @(posedge multiplier_clk) begin
     if (done_taken) begin
       multiplier_k <= half_kz[done_half];
       multiplier_centroid <= sum_now;
@@ -257,6 +262,10 @@ module vdp_lane
     end
     product <= multiplier_k * multiplier_centroid;
   end
+
+  multiplier_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n)
+                                     done_taken || velocity_step[0] || velocity_step[1] |-> multiplier_enable)
+    else $error("vdp_lane: a velocity step found the multiplier clock gate closed");
 
   // Saturate the scaled product to 16 bits
   assign product_scaled = (PRODUCT_WIDTH - 5)'(product >>> 5);
@@ -271,13 +280,74 @@ module vdp_lane
     end
   end
 
-  always_ff @(posedge clk_dsp) begin
-    if (velocity_step[1]) begin
-      half_vz[velocity_half] <= velocity;
+  // Write each half's settings, header fields, rounded centroids and velocities through its own clock gate
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic settings_load;
+    logic header_load;
+    logic velocity_load;
+    logic fields_enable;
+    logic fields_clk;
+
+    assign settings_load = start_taken && start_half == 1'(half);
+    assign header_load = done_taken && done_half == 1'(half);
+    assign velocity_load = velocity_step != 3'b000 && velocity_half == 1'(half);
+    assign fields_enable = settings_load || header_load || velocity_load;
+
+    vdp_clock_gate u_fields_gate (
+      .clk       (clk_dsp),
+      .enable    (fields_enable),
+      .scan_en   (scan_en),
+      .gated_clk (fields_clk)
+    );
+
+    logic signed [15:0]  kz;
+    logic signed [15:0]  kx;
+    logic [4:0]          gate;
+    logic [7:0]          emission;
+    logic [6:0]          history;
+    logic [1:0]          zero;
+    logic [FFT_BITS-1:0] z;
+    logic [FFT_BITS-1:0] x;
+    logic [15:0]         vz;
+    logic [15:0]         vx;
+
+    always_ff @(posedge fields_clk) begin
+      if (settings_load) begin
+        kz <= setting_kz;
+        kx <= setting_kx;
+      end
+      if (header_load) begin
+        gate <= in_gate;
+        emission <= in_emission;
+        history <= in_history;
+        zero <= in_zero;
+      end
+      if (velocity_load && velocity_step[0]) begin
+        z <= FFT_BITS'(((SUM_WIDTH + 1)'(centroid_sum) + (SUM_WIDTH + 1)'(16)) >>> 5);
+        x <= FFT_BITS'(((SUM_WIDTH + 1)'(centroid_difference) + (SUM_WIDTH + 1)'(16)) >>> 5);
+      end
+      if (velocity_load && velocity_step[1]) begin
+        vz <= velocity;
+      end
+      if (velocity_load && velocity_step[2]) begin
+        vx <= velocity;
+      end
     end
-    if (velocity_step[2]) begin
-      half_vx[velocity_half] <= velocity;
-    end
+
+    assign half_kz[half] = kz;
+    assign half_kx[half] = kx;
+    assign half_gate[half] = gate;
+    assign half_emission[half] = emission;
+    assign half_history[half] = history;
+    assign half_zero[half] = zero;
+    assign half_z[half] = z;
+    assign half_x[half] = x;
+    assign half_vz[half] = vz;
+    assign half_vx[half] = vx;
+
+    fields_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n)
+                                   settings_load || header_load || velocity_load |-> fields_enable)
+      else $error("vdp_lane: a field of half %0d changed while its clock gate was closed", half);
   end
 
   // Complete records in gate order
@@ -376,7 +446,20 @@ module vdp_lane
     end
   end
 
-  always_ff @(posedge clk_dsp) begin
+  // Clock the address stage only for a beat that is read
+  logic address_enable;
+  logic address_clk;
+
+  assign address_enable = record_read;
+
+  vdp_clock_gate u_address_gate (
+    .clk       (clk_dsp),
+    .enable    (address_enable),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     address_header <= header_beat;
     address_last <= last_beat;
     address_half <= header_beat ? full_half[0] : read_half;
@@ -470,8 +553,27 @@ module vdp_lane
     end
   end
 
-  always_ff @(posedge clk_dsp) begin
+  // Clock the beat register only for a valid beat
+  logic beat_enable;
+  logic beat_clk;
+
+  assign beat_enable = address_valid;
+
+  vdp_clock_gate u_beat_gate (
+    .clk       (clk_dsp),
+    .enable    (beat_enable),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_data <= address_header ? header : average;
   end
+
+  address_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n) record_read |-> address_enable)
+    else $error("vdp_lane: a beat read found the address clock gate closed");
+
+  beat_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n) address_valid |-> beat_enable)
+    else $error("vdp_lane: a beat found the beat clock gate closed");
 
 endmodule

@@ -151,11 +151,25 @@ module vdp_output_queue
     end
   end
 
-  always_ff @(posedge clk_dsp) begin
-    if (run) begin
-      capture_word <= lane_word;
-    end
+  // Clock the captured word only with a beat from a lane
+  logic capture_enable;
+  logic capture_clk;
+
+  assign capture_enable = run && lane_beat_valid != 4'b0000;
+
+  vdp_clock_gate u_capture_gate (
+    .clk       (clk_dsp),
+    .enable    (capture_enable),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_word <= lane_word;
   end
+
+  capture_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n) run && lane_beat_valid != 4'b0000 |-> capture_enable)
+    else $error("vdp_output_queue: a lane beat found the capture clock gate closed");
 
   // FIFO pointers
   logic                    fifo_write;

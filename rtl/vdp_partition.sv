@@ -69,6 +69,7 @@ module vdp_partition
   vdp_read_sequencer u_read_sequencer (
     .clk_dsp           (clk_dsp),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .commit_valid      (commit_valid),
     .commit_gate       (commit_gate),
     .commit_empty      (commit_empty),
@@ -96,6 +97,7 @@ module vdp_partition
   vdp_corner_turn u_corner_turn (
     .clk_dsp       (clk_dsp),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .sample_valid  (sample_valid),
     .sample_ready  (sample_ready),
     .sample_data   (sample_data),
@@ -203,6 +205,7 @@ module vdp_partition
   vdp_centroid_divider u_centroid_divider (
     .clk_dsp        (clk_dsp),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (sums_done),
     .start_sideband (sums_sideband),
     .power_sum      (power_sum),
@@ -224,6 +227,7 @@ module vdp_partition
   vdp_gate_tags u_gate_tags (
     .clk_dsp  (clk_dsp),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .push     (gate_start),
     .push_tag ({gate_number, gate_emission, gate_history}),
     .pop      (gate_done),
@@ -232,9 +236,29 @@ module vdp_partition
 
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
+      result_done <= 1'b0;
+    end else begin
+      result_done <= gate_done;
+    end
+  end
+
+  // Clock the centroid and result registers only with a centroid
+  logic result_enable;
+  logic result_clk;
+
+  assign result_enable = centroid_done;
+
+  vdp_clock_gate u_result_gate (
+    .clk       (clk_dsp),
+    .enable    (result_enable),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       centroid_plus_q <= '0;
       zero_plus_q <= 1'b0;
-      result_done <= 1'b0;
       result_gate <= '0;
       result_emission <= '0;
       result_history <= '0;
@@ -242,7 +266,6 @@ module vdp_partition
       result_centroid_minus <= '0;
       result_zero <= '0;
     end else begin
-      result_done <= gate_done;
       if (centroid_done && !centroid_sideband) begin
         centroid_plus_q <= centroid;
         zero_plus_q <= centroid_zero;
@@ -255,5 +278,8 @@ module vdp_partition
       end
     end
   end
+
+  result_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n) centroid_done |-> result_enable)
+    else $error("vdp_partition: a centroid found the result clock gate closed");
 
 endmodule

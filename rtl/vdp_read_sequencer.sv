@@ -5,6 +5,7 @@ module vdp_read_sequencer
 (
   input  logic                clk_dsp,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                commit_valid,
   input  logic [4:0]          commit_gate,
@@ -85,23 +86,14 @@ module vdp_read_sequencer
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
       start_count <= '0;
-      active_count <= '0;
       commit_count <= '0;
       active <= 1'b0;
       step <= '0;
-      current_gate <= '0;
-      current_slot <= '0;
-      current_history <= '0;
-      current_window <= '0;
       frame <= '0;
       idle_cycles <= '0;
       flush_request <= 1'b0;
       flush_done <= 1'b0;
       gate_start <= 1'b0;
-      gate_number <= '0;
-      gate_emission <= '0;
-      gate_history <= '0;
-      gate_config <= {9'd32, 6'b101010};
     end else begin
       flush_request <= sample_flush;
       flush_done <= flush_request && (flush_done || flush_apply);
@@ -129,15 +121,6 @@ module vdp_read_sequencer
       if (start) begin
         active <= 1'b1;
         step <= '0;
-        active_count <= start_count;
-        current_gate <= head_gate;
-        current_slot <= start_count[10:5];
-        current_history <= head_history;
-        current_window <= config_window;
-        gate_number <= head_gate;
-        gate_emission <= start_count[12:5];
-        gate_history <= head_history;
-        gate_config <= {config_log_offset, config_scale};
       end else if (gate_end) begin
         active <= 1'b0;
       end else if (active) begin
@@ -146,8 +129,60 @@ module vdp_read_sequencer
     end
   end
 
+  // Take the gate's number, slot, history and settings at its start
+  logic start_enable;
+  logic start_clk;
+
+  assign start_enable = start;
+
+  vdp_clock_gate u_start_gate (
+    .clk       (clk_dsp),
+    .enable    (start_enable),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_count <= '0;
+      current_gate <= '0;
+      current_slot <= '0;
+      current_history <= '0;
+      current_window <= '0;
+      gate_number <= '0;
+      gate_emission <= '0;
+      gate_history <= '0;
+      gate_config <= {9'd32, 6'b101010};
+    end else begin
+      active_count <= start_count;
+      current_gate <= head_gate;
+      current_slot <= start_count[10:5];
+      current_history <= head_history;
+      current_window <= config_window;
+      gate_number <= head_gate;
+      gate_emission <= start_count[12:5];
+      gate_history <= head_history;
+      gate_config <= {config_log_offset, config_scale};
+    end
+  end
+
+  start_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n) start |-> start_enable)
+    else $error("vdp_read_sequencer: a gate start found its clock gate closed");
+
   // Count valid emissions per gate, an empty entry clears the history
-  always_ff @(posedge clk_dsp or negedge rst_n) begin
+  logic history_enable;
+  logic history_clk;
+
+  assign history_enable = flush_apply || commit_valid;
+
+  vdp_clock_gate u_history_gate (
+    .clk       (clk_dsp),
+    .enable    (history_enable),
+    .scan_en   (scan_en),
+    .gated_clk (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int gate = 0; gate < LOCAL_GATES; gate++) begin
         history[gate] <= '0;
@@ -164,6 +199,9 @@ module vdp_read_sequencer
       end
     end
   end
+
+  history_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n) flush_apply || commit_valid |-> history_enable)
+    else $error("vdp_read_sequencer: a history count changed while its clock gate was closed");
 
   // Form the read of the next cycle, oldest emission of the window first
   logic                 next_active;

@@ -6,6 +6,7 @@ module vdp_record_counters
   input  logic                  processing_clk,
   input  logic                  dsp_clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [PARTITIONS-1:0] record_dropped,
   input  logic                  record_sent,
   output logic [15:0]           record_drops,
@@ -26,7 +27,20 @@ module vdp_record_counters
 
   assign drops_sum = {1'b0, record_drops} + 17'(dropped_now);
 
-  always_ff @(posedge processing_clk or negedge rst_n) begin
+  // Clock the drop count only with a drop
+  logic drops_enable;
+  logic drops_clk;
+
+  assign drops_enable = record_dropped != '0;
+
+  vdp_clock_gate u_drops_gate (
+    .clk       (processing_clk),
+    .enable    (drops_enable),
+    .scan_en   (scan_en),
+    .gated_clk (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_drops <= '0;
     end else if (drops_sum[16]) begin
@@ -36,13 +50,31 @@ module vdp_record_counters
     end
   end
 
-  // records sent, wrapping
-  always_ff @(posedge dsp_clk or negedge rst_n) begin
+  drops_gated: assert property (@(posedge processing_clk) disable iff (!rst_n) dropped_now != '0 |-> drops_enable)
+    else $error("vdp_record_counters: a drop found the drop count's clock gate closed");
+
+  // Count records sent, wrapping, on a clock opened by each record
+  logic records_enable;
+  logic records_clk;
+
+  assign records_enable = record_sent;
+
+  vdp_clock_gate u_records_gate (
+    .clk       (dsp_clk),
+    .enable    (records_enable),
+    .scan_en   (scan_en),
+    .gated_clk (records_clk)
+  );
+
+  always_ff @(posedge records_clk or negedge rst_n) begin
     if (!rst_n) begin
       records <= '0;
-    end else if (record_sent) begin
+    end else begin
       records <= records + 1'b1;
     end
   end
+
+  records_gated: assert property (@(posedge dsp_clk) disable iff (!rst_n) record_sent |-> records_enable)
+    else $error("vdp_record_counters: a record found the count clock gate closed");
 
 endmodule

@@ -193,6 +193,7 @@ module vdp_top
   vdp_dealer u_dealer (
     .clk                 (processing_clk),
     .rst_n               (dsp_rst_n),
+    .scan_en             (scan_en),
     .fifo_valid          (fifo_valid),
     .fifo_entry          (fifo_read_entry),
     .fifo_read           (fifo_read),
@@ -212,6 +213,7 @@ module vdp_top
   vdp_dealer_stage u_dealer_stage0 (
     .clk               (processing_clk),
     .rst_n             (dsp_rst_n),
+    .scan_en           (scan_en),
     .load              (stage_load[0]),
     .load_empty        (stage_empty[0]),
     .load_data         (stage_data),
@@ -288,6 +290,7 @@ module vdp_top
   vdp_dealer_stage u_dealer_stage1 (
     .clk               (processing_clk),
     .rst_n             (dsp_rst_n),
+    .scan_en           (scan_en),
     .load              (stage_load[1]),
     .load_empty        (stage_empty[1]),
     .load_data         (stage_data),
@@ -364,6 +367,7 @@ module vdp_top
   vdp_dealer_stage u_dealer_stage2 (
     .clk               (processing_clk),
     .rst_n             (dsp_rst_n),
+    .scan_en           (scan_en),
     .load              (stage_load[2]),
     .load_empty        (stage_empty[2]),
     .load_data         (stage_data),
@@ -440,6 +444,7 @@ module vdp_top
   vdp_dealer_stage u_dealer_stage3 (
     .clk               (processing_clk),
     .rst_n             (dsp_rst_n),
+    .scan_en           (scan_en),
     .load              (stage_load[3]),
     .load_empty        (stage_empty[3]),
     .load_data         (stage_data),
@@ -540,6 +545,7 @@ module vdp_top
     .processing_clk (processing_clk),
     .dsp_clk        (dsp_clk),
     .rst_n          (dsp_rst_n),
+    .scan_en        (scan_en),
     .record_dropped (record_dropped),
     .record_sent    (record_sent),
     .record_drops   (record_drops),
@@ -549,6 +555,7 @@ module vdp_top
   // register file
   vdp_apb_registers u_apb_registers (
     .apb_clk               (apb_clk),
+    .scan_en               (scan_en),
     .apb_rst_n             (apb_rst_n),
     .apb_por_rst_n         (apb_por_rst_n),
     .apb_dsp_in_reset      (apb_dsp_in_reset),

@@ -95,6 +95,7 @@ module vdp_apb_tb;
     .apb_clk               (apb_clk),
     .apb_rst_n             (apb_rst_n),
     .apb_por_rst_n         (apb_por_rst_n),
+    .scan_en               (1'b0),
     .apb_dsp_in_reset      (apb_dsp_in_reset),
     .apb_bf_in_reset       (apb_bf_in_reset),
     .apb_psel              (psel),

@@ -135,6 +135,7 @@ module vdp_input_tb;
   vdp_dealer u_dealer (
     .clk                 (processing_clk),
     .rst_n               (dsp_rst_n),
+    .scan_en             (1'b0),
     .fifo_valid          (fifo_valid),
     .fifo_entry          (fifo_read_entry),
     .fifo_read           (fifo_read),
@@ -153,6 +154,7 @@ module vdp_input_tb;
     vdp_dealer_stage u_stage (
       .clk               (processing_clk),
       .rst_n             (dsp_rst_n),
+      .scan_en           (1'b0),
       .load              (stage_load[p]),
       .load_empty        (stage_empty[p]),
       .load_data         (stage_data),
