@@ -51,7 +51,9 @@ set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 set loads [$root_net getITerms]
 set previous $root_net
 set trunk_cells {}
+set trunk_nets {}
 for { set stage 0 } { $stage < $stages } { incr stage } {
+  set gate_feed_source $previous
   set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_buffer_$stage"]
   set net [odb::dbNet_create $block "clock_trunk_$stage"]
   $net setSigType CLOCK
@@ -61,6 +63,7 @@ for { set stage 0 } { $stage < $stages } { incr stage } {
   $buffer setLocation [expr { int($trunk_x * $dbu) }] [expr { int($y * $dbu) }]
   $buffer setPlacementStatus PLACED
   lappend trunk_cells "clock_trunk_buffer_$stage"
+  lappend trunk_nets "clock_trunk_$stage"
   set previous $net
 }
 foreach iterm $loads {
@@ -69,10 +72,18 @@ foreach iterm $loads {
 }
 utl::info FLW 603 "clock loads moved to [$previous getName]: [llength $loads]"
 
+# Feed the clock gates from the net in front of the last trunk buffer
+set gate_feed_tree $previous
+if { $::env(GATE_FEED) } {
+  source $::env(COMMON_DIR)/gate_feed.tcl
+}
+
 # Keep the trunk as built
-# The tree builder then starts below the last trunk buffer and balances every branch, those
-# behind the clock gates included, from there.
+# The tree builder then starts below the last trunk buffer, and below each clock gate.
 set_dont_touch [get_cells $trunk_cells]
+if { $::env(GATE_FEED) } {
+  set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
+}
 
 # Build the reset tree
 source $::env(COMMON_DIR)/reset_tree.tcl

@@ -13,23 +13,35 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
+# Input net of the tree cell that drives a net, if that cell is of the given kind
+proc tree_input { net pattern } {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [[$driver getInst] isDoNotTouch]
+       || ![string match $pattern [[[$driver getInst] getMaster] getName]] } {
+    return NULL
+  }
+  set input [[$driver getInst] findITerm A]
+  if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+    return NULL
+  }
+  return [$input getNet]
+}
+
 foreach inst $srams {
   set clock_pin [$inst findITerm A_CLK]
   set net [$clock_pin getNet]
   set target $net
   for { set level 0 } { $level < $levels } { incr level } {
-    set driver [$target getFirstOutput]
-    # Climb through plain tree buffers only, never through an inverter or the trunk
-    if { $driver eq "NULL" || [[$driver getInst] isDoNotTouch]
-         || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
-      break
+    # Climb one buffer, or two inverters so that the clock keeps its polarity, never the trunk
+    set parent [tree_input $target sg13g2_buf_*]
+    if { $parent eq "NULL" } {
+      set middle [tree_input $target sg13g2_inv_*]
+      if { $middle eq "NULL" || [llength [$middle getITerms]] > $max_fanout } {
+        break
+      }
+      set parent [tree_input $middle sg13g2_inv_*]
     }
-    set input [[$driver getInst] findITerm A]
-    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
-      break
-    }
-    set parent [$input getNet]
-    if { [llength [$parent getITerms]] > $max_fanout } {
+    if { $parent eq "NULL" || [llength [$parent getITerms]] > $max_fanout } {
       break
     }
     set target $parent
