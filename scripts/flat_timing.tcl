@@ -176,6 +176,56 @@ foreach clock $clocks {
 
 puts "flat_timing: $::output_ports_skipped output port paths left to the levels' own sign-off"
 
+# Report the gating checks, the enable's setup and hold at every clock gate, by level
+# They are also among the setup and hold endpoints above. Setup counts at the slow corner and
+# hold at the fast one, and both are printed at each.
+proc gating_class { title pins } {
+  if { [llength $pins] == 0 } {
+    puts "flat_timing: FAIL no clock gate of the $title"
+    return 1
+  }
+  set result {}
+  set failed 0
+  foreach min_max {max min} check {setup hold} {
+    set paths [find_timing_paths -to $pins -path_delay $min_max -group_path_count [llength $pins] \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set timed [llength $paths]
+    if { $timed == 0 } {
+      lappend result [format "%-5s %9s %4d of %4d" $check EMPTY 0 [llength $pins]]
+      incr failed
+      continue
+    }
+    set worst [lindex $paths 0]
+    foreach path $paths {
+      if { [get_property $path slack] < [get_property $worst slack] } {
+        set worst $path
+      }
+    }
+    set slack [get_property $worst slack]
+    if { $slack < 0.0 } {
+      incr failed
+    }
+    lappend result [format "%-5s %9.3f %4d of %4d %s" $check $slack $timed [llength $pins] \
+                      [get_full_name [get_property $worst endpoint]]]
+  }
+  puts [format "gating    %-22s %s" $title [join $result "  "]]
+  return $failed
+}
+set top_gate_pins {}
+set partition_gate_pins {}
+foreach pin [get_pins -hierarchical */GATE] {
+  if { ![string match sg13g2_slgcp* [get_property [get_cells -of_objects $pin] ref_name]] } {
+    continue
+  }
+  if { [string match u_partition* [get_full_name $pin]] } {
+    lappend partition_gate_pins $pin
+  } else {
+    lappend top_gate_pins $pin
+  }
+}
+incr failures [gating_class "top gates" $top_gate_pins]
+incr failures [gating_class "partition gates" $partition_gate_pins]
+
 # Report recovery and removal by class of reset pin
 # In func each domain's synchronizer drives its own tree, and the clk_dsp one also the partitions'
 # rst_n; in shift the tester's rst_n reaches every pin through the bypass.
@@ -210,7 +260,18 @@ if { $mode eq "shift" } {
     set source [get_pins -quiet u_clock_reset.u_${domain}_reset.second*/Q]
     if { [llength $source] == 1 } {
       reset_class "clk_$domain synchronizer, top" $source $top_reset_pins
+    } else {
+      puts "flat_timing: FAIL no clk_$domain reset synchronizer"
+      incr failures
     }
+  }
+  # The power-on synchronizer clears the soft reset timers of clk_apb, which no soft reset touches
+  set source [get_pins -quiet u_clock_reset.u_apb_por_reset.second*/Q]
+  if { [llength $source] == 1 } {
+    reset_class "clk_apb power-on synchronizer" $source $top_reset_pins
+  } else {
+    puts "flat_timing: FAIL no clk_apb power-on synchronizer"
+    incr failures
   }
   set source [get_pins -quiet u_clock_reset.u_dsp_reset.second*/Q]
   if { [llength $source] == 1 } {
