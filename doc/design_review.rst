@@ -8,7 +8,8 @@ review of the changed plan added six cases, S1 to S6. Every review finding has b
 plan and in the Nushagak-VDP specification. A third table holds a fault that the testbench found
 in the specification's stop bounds and two in the handshake that replaced its rule, and a fourth
 the review of that handshake, H1 to H9. A fifth table answers the mutants that the release 1.0
-sign-off left alive, M1 to M12, and a sixth the review of the release 1.3 clock schedule, C1 to C4.
+sign-off left alive, M1 to M12, a sixth the review of the release 1.3 clock schedule, C1 to C4,
+and a seventh the review of the release 1.4 clock-gating plan, G1 to G11.
 Each row names the run or check that covers it.
 
 Runs are named as the testbench calls them (``test=NAME``). The sign-off's twelve runs and the
@@ -562,3 +563,101 @@ from the release 1.3 record run (runs/023).
      - The clk_apb branch is the short wire to the mux beside the root, and the clk_bf branch the
        long wire to the north-west corner.
      - Text only.
+
+Review of the release 1.4 clock-gating plan
+===========================================
+
+The plan of section Clock gating of the specification was reviewed against the requirements and
+the specification alone, before the RTL of the gates was committed. The findings below are answered
+in the specification. Where a row names a trial build, its figures come from runs/025, which also
+says what was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan moved every gate to the partition trunk's feed buffers, which would put the top's
+       free-running gates (the settings capture and the status copy of the APB crossings) behind the
+       processing gate, so a setting written during a held stop would be lost.
+     - error
+     - The feed buffers are the partition's alone. At the top every gate stays on the net of its
+       own branch, and the tree builder builds and balances its subtree there: the free-running
+       gates behind the root mux, the others behind the processing gate.
+     - The gate's clock pin is on its branch's net in the RTL (``dsp_clk`` or ``processing_clk``);
+       ``test=stop_restart`` and ``test=settings`` pass on the gated RTL.
+   * - G2
+     - The top's gated registers could end up to 0.2 ns past the mean of the 2.30 ns schedule and
+       over 2.65 ns in shift, or well before the partitions and outside 0.45 ns of skew.
+     - error
+     - The top's gates sit in the top's tree, which the schedule trims as before. The section gives
+       the routed figures of a trial build.
+     - Clock-tree check of trial g17: scan_clk at top flops 2.600 ns, at partition flops 2.581 ns,
+       skew 0.404 ns; clk_dsp 2.548 ns and 2.529 ns, skew 0.404 ns.
+   * - G3
+     - The enable budget subtracted only the insertion below the gate, but the enable is launched
+       by a register that can arrive as late as the latest register of the level.
+     - inconsistency
+     - The budget is the period less the latest launching register's arrival past the gate's own
+       clock arrival, less the uncertainty and the gate's setup, derived for each level.
+     - Flat check's gating lines (``make check-flat-timing``): worst gating setup at the slow corner
+       +1.451 ns (partition) and +1.898 ns (top) in trial g17.
+   * - G4
+     - The queue-entry and history enables decode ``sample_valid`` and ``sample_flush``, partition
+       inputs, so the input budget meets a latch that closes at the gate's earlier clock.
+     - omission
+     - The section states it and gives the measured slack; the inputs keep their budget of 40% of
+       the period outside.
+     - The partition's sign-off slack check (port budgets) and the flat gating line.
+   * - G5
+     - The gate FIFO's 16 x 72 clk_bf entries take no new value in 93.75% of the cycles and appear
+       in neither table.
+     - omission
+     - They were gated before 1.4 (``u_gate_fifo.g_row[*].u_row_gate``, 99.3% closed); the section
+       lists the gates that stand from earlier releases.
+     - runs/024 (1.3 table).
+   * - G6
+     - The output queue's eight FIFO entries are in neither table.
+     - omission
+     - Gated before 1.4 (``u_output_queue.g_entry[*].u_clock_gate``, 93.5% closed); listed with
+       the earlier gates.
+     - runs/024.
+   * - G7
+     - ``capture_word`` was left ungated for the ``spectrum_ready`` reason, which does not apply to
+       it.
+     - inconsistency
+     - Gated on a beat from a lane (``u_output_queue.u_capture_gate``).
+     - Bench runs on the gated RTL; assertion ``capture_gated``.
+   * - G8
+     - The clk_bf and clk_apb groups were left ungated for a reason the plan's own rule denies.
+     - inconsistency
+     - The four held copies and captures of the status and settings crossings are gated
+       (``SOURCE_GATE`` and ``DESTINATION_GATE``). The rest (``kx``, ``kz``, ``apb_prdata``,
+       ``u_bf_frontend.sum`` and its two counters) keep a reason with their 1.3 power.
+     - Clock-tree check, clk_bf and clk_apb rows; bench runs on the gated RTL.
+   * - G9
+     - The estimate takes the share of cycles with no new value, which bounds the closed share from
+       above, and leaves out the gates' and feed buffers' own power.
+     - inconsistency
+     - The section says that the estimate is an upper bound, and the record gives the measured
+       power of each gate's registers and of the gate.
+     - ``scripts/gating_estimate.py`` with ``--after``; runs/025.
+   * - G10
+     - The top table added up to 33 gates and 1,905 flops, not 32 and 2,041, and the 35.4 mW of
+       the top's own cells had no source.
+     - inconsistency
+     - Totals corrected, with the top's own 1.3 power named as the sign-off's top figure less four
+       partitions.
+     - Text only.
+   * - G11
+     - The plan gave no insertion, skew or reset figures after gating, with 10 ps of scan_clk
+       insertion to spare in 1.3, and the feed buffers load the trunk net in front of the last
+       trunk buffer.
+     - omission
+     - The section gives the trial build's figures, including the load the feed buffers add.
+     - Clock-tree check and flat check of trial g17 (runs/025); the release run is still open.

@@ -1283,19 +1283,41 @@ The six gates of the transform's feedback lines stay as they are. The partition 
      - a record sent, a record dropped
      - 94.2%, 100%
      - 0.16 mW
-   * - ``u_apb_registers.u_dsp_settings`` capture, ``u_dsp_status`` held copy
-     - 49, 32
+   * - ``u_output_queue.u_capture_gate``
+     - 66
+     - a beat from a lane
+     - 47.5%
+     - 0.19 mW
+   * - ``u_apb_registers.u_dsp_settings`` capture (clk_dsp) and held copy (clk_apb)
+     - 49, 49
      - the transfer's capture, its start
-     - 100%, 97.0%
-     - 0.44 mW
-   * - Total, 32 gates
-     - 2,041
+     - 100%, 100%
+     - 0.41 mW
+   * - ``u_apb_registers.u_dsp_status`` held copy (clk_dsp) and capture (clk_apb)
+     - 32, 32
+     - the transfer's start, its capture
+     - 97.0%, 92.9%
+     - 0.24 mW
+   * - ``u_apb_registers.u_bf_status`` held copy (clk_bf) and capture (clk_apb)
+     - 32, 32
+     - the transfer's start, its capture
+     - 100%, 100%
+     - 0.18 mW
+   * - Total, 38 gates
+     - 2,116
      -
      -
-     - 9.36 mW
+     - 9.94 mW
 
-The top's own registers are then expected at 35.4 - 9.4 = 26.0 mW, and the top with its four
-partitions at 4 x 33.8 + 26.0 = 161.2 mW. The targets are 35.0 mW and 175.0 mW.
+The top's own cells took 35.4 mW at the 1.3 sign-off (191.7 mW for the top less four partitions at
+39.1 mW). They are then expected at 35.4 - 9.9 = 25.5 mW, and the top with its four partitions at
+4 x 33.8 + 25.5 = 160.7 mW. The targets are 35.0 mW and 175.0 mW. Each estimate is an upper
+bound, since a gate also opens in some cycles in which its registers take the value they hold, and
+it leaves out the gates' and the feed buffers' own power.
+
+Gates from earlier releases stay as they are: the transform's six feedback-line gates in each
+partition, the gate FIFO's 16 entry gates (clk_bf, 99.3% closed), the output queue's eight entry
+gates (93.5% closed), the lanes' 512 storage gates and the processing gate.
 
 .. list-table:: Groups left without a gate
    :header-rows: 1
@@ -1318,44 +1340,50 @@ partitions at 4 x 33.8 + 26.0 = 161.2 mW. The targets are 35.0 mW and 175.0 mW.
      - 47.2%
      - Loads in every cycle of a gate's two passes, a zero for a slot outside the history. The zeros
        are samples that the transform needs.
-   * - ``u_output_queue`` output stage, skid word and capture (``spectrum_data``, ``skid_word``,
-       ``capture_word``)
-     - 204
-     - 47.5 to 50.0%
+   * - ``u_output_queue`` output stage and skid word (``spectrum_data``, ``skid_word``)
+     - 133
+     - 50.0%
      - Their load conditions are true in every cycle (0.0% false). Their enables are the only
        loads of ``spectrum_ready``, which keeps 35% of the period (section spectrum_ready path).
-       A gate's enable would lose the insertion below the gate as well. They took 1.14 mW at the
+       A gate's enable would lose the insertion below the gate as well. They took 0.72 mW at the
        1.3 sign-off.
-   * - clk_apb registers (``u_dsp_settings`` held copy, ``kx``, ``kz``, ``apb_prdata``, the two
-       status captures)
-     - 178
-     - 92.9 to 100%
-     - 0.38 mW in all at the 1.3 sign-off, at 50 MHz. A gate in the clk_apb tree would add a stage
-       to the tree that the scan_clk chain in front of the clk_apb mux balances against clk_dsp.
-   * - clk_bf registers (``u_bf_frontend.sum``, ``fifo_overflows``, ``marker_drops``,
-       ``u_bf_status`` held copy)
-     - 152
+   * - clk_apb registers ``kx``, ``kz`` and ``apb_prdata``
+     - 65
+     - 99.9 to 100%
+     - 0.14 mW in all at the 1.3 sign-off, at 50 MHz, so at most 0.14 mW to save, spread over
+       three groups with separate write decodes.
+   * - clk_bf registers ``u_bf_frontend.sum``, ``fifo_overflows`` and ``marker_drops``
+     - 120
      - 53.9 to 100%
-     - 0.44 mW in all at the 1.3 sign-off, at 60 MHz. Same reason as clk_apb, for the clk_bf chain.
+     - 0.36 mW in all at the 1.3 sign-off, at 60 MHz. The sum loads in 46% of the cycles, so a
+       gate saves at most 0.15 mW there, and the counters 0.08 mW.
 
 Clock tree
 ----------
 
 A gate stands in the tree where a stage stood, so that its registers arrive with the rest. The
-layout places each gate by its group, like any cell. Before the tree is built, the clock trunk
-script moves every gate's clock pin from the trunk's end to a feed buffer (``sg13g2_buf_16``)
+layout places each gate by its group, like any cell. In the partition, before the tree is built,
+the clock trunk script moves every gate's clock pin from the trunk's end to a feed buffer (``sg13g2_buf_16``)
 beside the last trunk buffer, driven from the net in front of that buffer, at most eight gates to
 a feed buffer, grouped by height. A gate's clock thus arrives where the tree's first level arrives,
 and its subtree, which the tree builder builds from the gate, takes the place of the tree's lower
 levels. The tree builder balances the gated subtrees against the rest of the tree. The trunk's
-nets and the feed nets are kept as built.
+nets and the feed nets are kept as built. At the top every gate stays on the net of its own branch,
+the free-running one behind the root mux or the processing one behind the processing gate, and the
+tree builder places and balances it there under the top's schedule, as it did the storage gates of
+earlier releases.
 
 Hung from the tree's leaves instead, as the tree builder places them by default, the gates of the
 partition arrived at 0.9 to 1.2 ns and their registers at 1.6 to 1.8 ns (estimated after the
 tree, slow corner), and the tree builder delayed the rest of the tree to match, 0.23 ns past 1.3.
 
 The project's clock-tree check measures insertion through the gates, as it measures every
-register's clock pin. Every clock keeps 50 ps under its limits: clk_dsp 5.0 ns at partition flops,
+register's clock pin. In a trial build of both levels with the gates (trial g17 in runs/025), the
+partition's gates arrived at 0.53 to 0.73 ns and their registers at 1.37 to 1.58 ns as the layout
+tool estimates them after the tree, against 1.55 ns for the latest register of 1.3. Routed and
+extracted, scan_clk reached 2.581 ns at partition flops and 2.600 ns at top flops with 0.404 ns of
+skew, and clk_dsp 2.529 ns and 2.548 ns with 0.404 ns of skew. The feed buffers load the net in
+front of the last trunk buffer, and these figures include that load. Every clock keeps 50 ps under its limits: clk_dsp 5.0 ns at partition flops,
 3.0 ns at top flops and 0.7 ns of skew; clk_bf and clk_apb 2.7 ns and 0.5 ns; scan_clk in
 ``shift`` 2.7 ns and 0.5 ns.
 
@@ -1363,16 +1391,23 @@ Enable budget
 -------------
 
 A gate's latch closes at the rising edge at its clock pin, which comes earlier than the edge at
-its registers by the insertion below the gate. The enable path therefore has the period, less that
-insertion, less the setup uncertainty and the gate's setup time:
+its registers by the insertion below the gate. The enable is launched by a register of the same
+tree, which can arrive as late as the latest register of the level. The enable path therefore has
+the period, less the latest launching arrival past the gate's own clock arrival, less the setup
+uncertainty and the gate's setup time:
 
-   budget = 8.333 ns - insertion below the gate - 0.25 ns - setup
+   budget = 8.333 ns - (latest register - gate clock pin) - 0.25 ns - setup
 
-The deepest gate is the one with the most insertion between its clock pin and its latest register,
-at most 0.9 ns at the slow corner in the layouts of this plan. The gate's setup at the slow corner
-is 0.09 to 0.37 ns for enable slews up to 1.26 ns, so the deepest gate's enable has at least
-8.333 - 0.9 - 0.25 - 0.37 = 6.8 ns from the launching register's clock. Every enable comes from
-registers of the gate's own domain, through at most a few gates of decode. The sign-off's timing
+In the partition the gates' clock pins arrive at 0.53 ns at the earliest and the latest register at
+1.58 ns (trial g17, estimated after the tree, slow corner), a difference of 1.05 ns, which the
+5% late derate takes to 1.10 ns. The gate's setup at the slow corner is 0.09 to 0.37 ns for enable
+slews up to 1.26 ns, so the deepest gate's enable has at least 8.333 - 1.10 - 0.25 - 0.37 = 6.6 ns.
+At the top the gates sit lower in the tree, and up to 1.4 ns before the latest register, which
+leaves 6.3 ns. Every enable comes from registers of the gate's own domain through a few gates of
+decode, except that the partition's queue-entry and history enables also decode the inputs
+``sample_valid`` and ``sample_flush``, which keep their port budget of 40% of the period outside.
+The flat check measured the worst gating setup at +1.451 ns in the partitions and +1.898 ns at the
+top, and the worst gating hold at +0.415 ns and +0.336 ns at the fast corner (trial g17). The sign-off's timing
 and the project's flat check time the enable's setup at the slow corner and its hold at the fast
 corner at every gate, and these gating checks count against the 0.1 ns setup floor like any other
 path.
@@ -1400,7 +1435,7 @@ forms. Where the group loads on a condition of its own RTL, the assertion states
 condition opens the gate (``load |-> enable``). Where the group loaded in every cycle in 1.3 (the
 bank capture registers and the write data), it states that every change of the value the group
 takes is followed by an open gate (``read |=> enable``). Each form is shown failing once on a
-narrowed enable in runs/024.
+narrowed enable in runs/025.
 
 Test
 ====

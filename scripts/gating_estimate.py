@@ -36,6 +36,13 @@ PLAN = [
     ("vdp_top", "u_apb_registers.u_dsp_settings.g_capture_gate.u_capture_gate",
      ["u_apb_registers.u_dsp_settings.destination_data[*"]),
     ("vdp_top", "u_apb_registers.u_dsp_status.g_held_gate.u_held_gate", ["u_apb_registers.u_dsp_status.held[*"]),
+    ("vdp_top", "u_apb_registers.u_dsp_settings.g_held_gate.u_held_gate", ["u_apb_registers.u_dsp_settings.held[*"]),
+    ("vdp_top", "u_apb_registers.u_dsp_status.g_capture_gate.u_capture_gate",
+     ["u_apb_registers.u_dsp_status.destination_data[*"]),
+    ("vdp_top", "u_apb_registers.u_bf_status.g_held_gate.u_held_gate", ["u_apb_registers.u_bf_status.held[*"]),
+    ("vdp_top", "u_apb_registers.u_bf_status.g_capture_gate.u_capture_gate",
+     ["u_apb_registers.u_bf_status.destination_data[*"]),
+    ("vdp_top", "u_output_queue.u_capture_gate", ["u_output_queue.capture_word[*"]),
 ]
 for stage in range(4):
     PLAN.append(("vdp_top", f"u_dealer_stage{stage}.u_data_gate",
