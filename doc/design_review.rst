@@ -597,8 +597,9 @@ says what was not run.
      - error
      - The top's gates sit in the top's tree, which the schedule trims as before. The section gives
        the routed figures of a trial build.
-     - Clock-tree check of trial g17: scan_clk at top flops 2.600 ns, at partition flops 2.581 ns,
-       skew 0.404 ns; clk_dsp 2.548 ns and 2.529 ns, skew 0.404 ns.
+     - Clock-tree check of trial g22: scan_clk at top flops 2.470 ns, at partition flops 2.697 ns,
+       skew 0.477 ns, so the 50 ps margin is open at the partition; clk_dsp 2.439 ns and 2.666 ns,
+       skew 0.392 ns.
    * - G3
      - The enable budget subtracted only the insertion below the gate, but the enable is launched
        by a register that can arrive as late as the latest register of the level.
@@ -660,4 +661,5 @@ says what was not run.
        trunk buffer.
      - omission
      - The section gives the trial build's figures, including the load the feed buffers add.
-     - Clock-tree check and flat check of trial g17 (runs/025); the release run is still open.
+     - Clock-tree check and flat check of trials g17 and g22 (runs/025); the margin at the
+       partition and the release run are still open.

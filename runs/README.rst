@@ -557,6 +557,18 @@ means that the figure was not measured.
      - 536,912 (partition)
      - 50.85%
 
+   * - trials g1 to g22
+     - both
+     - 8d07dd9 to a7530ef, and trial
+     - partition clock tree (g1 to g16), else GDS, sign-off timing, clocks, parasitics and power, flat clock-tree check (record 025)
+     - partition +0.089 to +0.371, top +0.518 to +0.886
+     - 0
+     - partition -0.049 to +0.066, top +0.075 to +0.091
+     - \-
+     - \-
+     - \-
+     - \-
+
 The top's runs after 19, made while closing hold in scan shift, are given by
 their sign-off runs A to C. The whole sign-off runs of both levels are in
 record 012. The trial runs after them (record 013) rebuilt both levels from
@@ -596,4 +608,6 @@ Record  Subject
 021     Release 1.2: area recovery
 022     Standard-cell Liberty 0.1.3 against 0.1.4 (generated)
 023     Release 1.3: the kit's Liberty and the scan clock
+024     Register activity of the workload run, release 1.3 (generated)
+025     Release 1.4 in progress: clock gating trials
 ======  =========================================================

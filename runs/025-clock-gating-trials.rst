@@ -1,0 +1,251 @@
+Release 1.4 in progress: clock gating trials
+============================================
+
+Release 1.4 gates register groups by their load conditions (specification, section Clock gating).
+This record holds the runs that decided the RTL and the partition's clock tree. It is not the
+release record: no ``make signoff`` from a clean clone of the gated design has run yet, and the
+design is not signed off at 1.4.
+
+Every trial below was built from the working tree in ``build/flow/<level>/<trial>`` with
+``make ... RUN=<trial>``, and its sign-off items ran with ``signoff run ... --only`` into a folder
+of its own. Trials g1 to g16 carry the gated partition RTL of commit ``8d07dd9`` (g3 also an
+earlier state of the top's gates). Trials g17 and g18 differ from the commits only as the rows
+say, and g19 is the content of ``e359ddc`` built in the working folder, not from a clean clone.
+
+Register activity and estimate
+------------------------------
+
+``make register-activity`` on a clean clone of ``ffc1159`` (release 1.3) wrote runs/024 in 43 s
+(elaboration 11 s, workload run 32 s, BENCH PASS). On the gated RTL the same target passed too,
+and every gated group's gated edges equal its root edges less the edges with the gate's enable
+false. The tool fails when the run does not end in BENCH PASS (a run with ``+test=no_such_test``
+ended ``cannot finish: the workload run ended with exit code 0 and BENCH FAIL``) and when a
+group's count line is missing.
+
+``scripts/gating_estimate.py`` gives 5.29 mW for the partition's 12 gates and 9.94 mW for the
+top's 38, from the 1.3 sign-off's per-instance power of a rebuild of ``ffc1159`` (partition
+39.096 mW and top 35.354 mW, both equal to the 1.3 record). Given the activity table as
+reStructuredText instead of its TSV it stopped with ``gating_estimate: FAIL: 'level'``.
+
+Assertions on a narrowed enable
+-------------------------------
+
+Each of the two kinds of assertion was run once on a copy of the gated RTL with a load condition
+dropped from one gate's enable, through ``signoff run signoff/vdp_partition.toml --only bench``.
+Every one of the twelve runs failed on the assertion, and the first lines of the workload run
+were::
+
+   result_enable = centroid_done && centroid_sideband      (the centroid of s+ dropped)
+   [4342000] %Error: vdp_partition.sv:283: Assertion failed in vdp_tb.dut.u_partition0.result_gated:
+   vdp_partition: a centroid found the result clock gate closed
+
+   capture_enable = capture_q && address_q[0]              (reads at odd addresses dropped)
+   [3842000] %Error: vdp_corner_bank.sv:78: Assertion failed in
+   vdp_tb.dut.u_partition0.u_corner_turn.u_bank0.capture_gated: vdp_corner_bank: read data
+   arrived while the capture gate was closed
+
+With the enables as committed, the partition's and the top's bench (15 and 18 items) and the
+unit benches pass.
+
+The partition's clock tree
+--------------------------
+
+The first layout with the twelve new gates (g1) met the power target at once, 33.197 mW at the
+sign-off's power check against 39.096 mW in 1.3, but its tree was 0.23 ns later than 1.3's. The
+layout tool hangs a gate from a leaf of its tree, at 0.9 to 1.2 ns, and builds the gate's subtree
+below it, so gated registers arrived at 1.6 to 1.8 ns, and the tool then delayed every other
+register to match. Flat, with the top of that time (g3), scan_clk reached 2.941 ns at partition
+flops, 2.750 ns at top flops and 0.669 ns of skew, all over their limits.
+
+The figures in the table are the layout tool's estimate after the tree at the slow corner, as
+``report_clock_latency`` and the arrival at each gate's registers give them.
+
+========  ================================================================  ============  =============
+Trial     Partition tree                                                    Gate pins     Latest reg.
+========  ================================================================  ============  =============
+1.3       six transform gates, hung by the tool                             0.68, 0.89    1.549 ns
+g1        18 gates hung by the tool from its leaves                         0.91 to 1.23  1.780 ns
+g2        as g1, buffers only (no inverters)                                -             1.851 ns
+g4        as g1, gate copies allowed                                        as g1         1.780 ns
+g5        feed buffer and branch buffers from the trunk, gated nets listed  0.79 to 1.00  2.057 ns
+g6, g7    as g1 and g5 with 250 um between tree cells                       -             2.548, 2.363
+g8, g9    as g5 and g1, no tree waits for another                           as g5, g1     2.057, 1.780
+g10       as g5, the tool builds every net                                  0.98 to 1.17  1.756 ns
+g12       three feed buffers, eight gates each, no branch level             0.69 to 0.83  1.805 ns
+g13       as g12, gated nets listed                                         0.51 to 0.75  1.750 ns
+g16       as g12, the trunk's nets kept as built                            0.53 to 0.73  1.575 ns
+========  ================================================================  ============  =============
+
+In g5 and g13 the gated nets were built as separate trees, and a gate whose registers spread
+along the north edge (the queue entries, 76 flops each) got a chain of six buffers below it. In g12
+the tool re-buffered the net in front of the last trunk buffer, since the feed buffers had given
+it four loads, and one of its tree branches took 0.44 ns in a single stage. g16 keeps the trunk's
+nets as built: the gates arrive with the tree's first level, every gated group ends at 1.37 to
+1.58 ns, and the latest register is 26 ps later than 1.3's. Longer distances between tree cells
+(g6, g7) and gate copies (g4, no copy was made) did not help, and the buffer-only tree of g2 was
+71 ps later than g1, so the partition keeps its inverters.
+
+Both levels (g17)
+-----------------
+
+g17 built both levels with g16's tree and the top's first 33 gates. The flat clock-tree check
+(``make check-clock-tree``) on each level's sign-off extraction::
+
+   clk_dsp  partition  15548     1.989     2.373     2.529     5.000  insertion met
+   clk_dsp  top         7260     2.189     2.393     2.548     3.000  insertion met
+   clk_dsp  both       22808     1.989     2.393         -     0.700  skew 0.404 met
+   clk_bf   top         1373     1.354     1.468     1.584     2.700  insertion met
+   clk_apb  top          243     0.955     0.987     1.057     2.700  insertion met
+   scan_clk partition  15548     2.037     2.420     2.581     2.700  insertion met
+   scan_clk top         8876     2.115     2.441     2.600     2.700  insertion met
+   scan_clk both       24424     2.037     2.441         -     0.500  skew 0.404 met
+
+These figures are too early, because the feed nets had no parasitics (first fault below), so the
+gated registers came without the feed wires' delay. Two faults showed at the partition's
+sign-off:
+
+* The feed nets had no parasitics in the sign-off's extraction (``3 of 35029 loaded nets have no
+  or partial parasitics``: ``clock_gate_feed_0`` to ``_2``), because each was named like its
+  buffer, as the reset nets were in 1.1. The gated clocks then came early in the sign-off's timing,
+  and hold into the SRAMs' data pins missed at the fast corner (-0.049 ns,
+  ``u_corner_turn.write_data_q[31]`` to ``u_bank1`` ``A_DIN[31]``). The buffers are now named
+  ``clock_gate_feed_buffer_N``.
+* Setup fell to +0.089 ns at the slow corner, on the read path from the SRAMs into the bank capture
+  registers, which now arrive about 0.15 ns earlier behind their gates. The SRAM clock schedule,
+  which climbs each SRAM's clock pin two levels up the tree, stopped at the first inverter and
+  moved nothing. It now climbs through pairs of inverters, which keep the clock's polarity.
+
+The flat check's new gating lines (slow corner, then fast)::
+
+   gating    top gates              setup     1.898  570 of  570 u_dealer_stage0.u_data_gate.u_gate/GATE
+   gating    partition gates        setup     1.451   72 of   72 u_partition0/u_read_sequencer.u_start_gate.u_gate/GATE
+   gating    top gates              hold      0.336  570 of  570 u_lane2.u_buffer...g_row[1].u_clock_gate.u_gate/GATE
+   gating    partition gates        hold      0.415   72 of   72 u_partition1/u_corner_turn.u_bank3.u_capture_gate.u_gate/GATE
+
+Partition after the two fixes (g18)
+-----------------------------------
+
+``signoff run signoff/vdp_partition.toml --only parasitics,slack,clocks,power`` on g18: PASS in
+all four. Power 31.634 mW (target 35.0 mW; 1.3: 39.096 mW), setup +0.263 ns, hold +0.057 ns, all
+42 slack items and 10 clock items met. The SRAM clocks climbed two inverter pairs.
+
+g19 is the content of ``e359ddc`` (the top's 38 gates), built in the working folder. Its partition
+equals g18 (the same figures), and the top's sign-off items ``parasitics``, ``slack`` and
+``clocks`` passed (setup +0.529 ns, hold +0.091 ns). Its flat clock-tree check, now with the feed
+nets extracted, missed in ``shift``::
+
+   clk_dsp  partition  15548     2.221     2.489     2.647     5.000  insertion met
+   clk_dsp  top         7260     2.195     2.499     2.676     3.000  insertion met
+   clk_dsp  both       22808     2.195     2.499         -     0.700  skew 0.304 met
+   scan_clk partition  15548     2.248     2.517     2.678     2.700  insertion met with less than 50 ps to spare, FAIL
+   scan_clk top         8876     2.135     2.527     2.707     2.700  insertion MISSED
+   scan_clk both       24424     2.135     2.527         -     0.500  skew 0.392 met
+
+The SRAM clock schedule of g18 had climbed two pairs of inverters, and the layout tool's estimate of
+the partition's latest register moved from 1.575 ns (g16, g17) to 1.678 ns, since the SRAMs' clock
+pins loaded a net high in the tree. The top's tree follows the partition's latency in its view, so
+its registers came later too. With one pair (g21, ``SRAM_CLOCK_LEVELS = 1``) the estimate is
+1.575 ns again and the SRAMs still clock 0.47 ns before the rest of the partition; with none (g20)
+it is 1.575 ns as well. The committed setting is one pair.
+
+Partition with one pair of inverters (g21)
+------------------------------------------
+
+g21 is g18 with the SRAM clocks climbing one pair of inverters (``SRAM_CLOCK_LEVELS = 1``, the
+committed setting). ``signoff run signoff/vdp_partition.toml --only parasitics,slack,clocks,power``
+passed in all four: power 31.687 mW, setup +0.317 ns (func, slow), hold +0.052 ns (fast),
+recovery +1.375 ns (slow), removal +0.244 ns (fast).
+
+Each gate's saving, measured as the 1.3 power of its registers less their g21 power and the gate's
+own, against the plan's estimate (``scripts/gating_estimate.py --after``). The measured column
+leaves out the clock tree, whose leaves behind the gates stop too: the partition as a whole fell by
+7.41 mW, from 39.096 to 31.687 mW.
+
+   =========================================  =====  ==========  ==============  =============  ==============  =========  =============
+   Gate                                       Flops  Closed (%)  Flops 1.3 (mW)  Estimate (mW)  Flops 1.4 (mW)  Gate (mW)  Measured (mW)
+   =========================================  =====  ==========  ==============  =============  ==============  =========  =============
+   ``u_read_sequencer.u_history_gate``        224    98.6        0.954           1.190          0.025           0.002      0.927        
+   ``u_read_sequencer.u_start_gate``          68     98.6        0.305           0.376          0.007           0.002      0.296        
+   ``u_corner_turn.g_entry[0].u_entry_gate``  76     98.6        0.308           0.389          0.006           0.002      0.300        
+   ``u_corner_turn.g_entry[1].u_entry_gate``  76     98.6        0.310           0.390          0.006           0.002      0.302        
+   ``u_corner_turn.u_write_data_gate``        64     97.1        0.265           0.326          0.019           0.002      0.245        
+   ``u_corner_turn.u_bank0.u_capture_gate``   64     86.6        0.324           0.307          0.106           0.003      0.214        
+   ``u_corner_turn.u_bank1.u_capture_gate``   64     87.3        0.284           0.308          0.068           0.003      0.212        
+   ``u_corner_turn.u_bank2.u_capture_gate``   64     88.0        0.291           0.318          0.068           0.003      0.220        
+   ``u_corner_turn.u_bank3.u_capture_gate``   64     88.7        0.311           0.311          0.092           0.003      0.217        
+   ``u_centroid_divider.u_divide_gate``       133    80.4        0.673           0.648          0.255           0.003      0.415        
+   ``u_gate_tags.u_tags_gate``                80     98.6        0.352           0.436          0.007           0.002      0.342        
+   ``u_result_gate``                          53     98.7        0.236           0.291          0.010           0.002      0.224        
+   Total                                                                         5.290                                     3.914        
+   =========================================  =====  ==========  ==============  =============  ==============  =========  =============
+
+The estimate is above the measured register saving everywhere, by 0.1 to 0.26 mW a gate, since it
+also counts a leaf share of the tree and takes the share of cycles with no new value as the closed
+share. The bank capture gates save less than estimated because a bank is read in a quarter of a
+gate's cycles, so its gate opens in about 22% of the cycles while a gate is processed.
+
+Both levels as committed (g22)
+------------------------------
+
+g22 is the content of ``a7530ef``, both levels built in the working folder. The partition equals
+g21. The top's ``signoff run ... --only parasitics,slack,clocks,power`` passed in all four: setup
++0.886 ns, hold +0.077 ns, and 23.667 mW for the top's own cells (1.3: 35.354 mW). The partitions'
+power was not beside that run, so the top with its four partitions comes to
+4 x 31.687 + 23.667 = 150.4 mW by hand (target 175.0 mW, plan 160.7 mW, 1.3 191.7 mW).
+
+The flat clock-tree check, slow corner::
+
+   clk_dsp  partition  15548     2.212     2.508     2.666     5.000  insertion met
+   clk_dsp  top         7260     2.117     2.288     2.439     3.000  insertion met
+   clk_dsp  both       22808     2.117     2.508         -     0.700  skew 0.392 met
+   clk_bf   top         1373     1.356     1.432     1.532     2.700  insertion met
+   clk_apb  top          243     1.096     1.135     1.211     2.700  insertion met
+   scan_clk partition  15548     2.240     2.536     2.697     2.700  insertion met with less than 50 ps to spare, FAIL
+   scan_clk top         8876     2.060     2.315     2.470     2.700  insertion met
+   scan_clk both       24424     2.060     2.536         -     0.500  skew 0.477 met
+
+scan_clk misses its 50 ps margin at partition flops (2.697 ns, 3 ps under the limit) and in skew
+(0.477 ns, 23 ps under it). The partition's latest registers are gated ones whose flops spread
+over the partition: on the partition's own extraction, from its clock pin, the result registers
+(driving ports along the north edge) at 1.473 ns, bank 1's capture registers at 1.453 ns, the start
+group and the divider at 1.42 ns, while their gates' clock pins arrive at 0.51 to 0.61 ns. The
+compact groups end at 1.25 to 1.38 ns. This is the open item of 1.4.
+
+Each top gate's saving, measured as for the partition (the lanes' 24 gates are left out of this
+excerpt; they save 6.19 mW of the total)::
+
+   ================================================================  =====  ==========  ==============  =============  ==============  =========  =============
+   Gate                                                              Flops  Closed (%)  Flops 1.3 (mW)  Estimate (mW)  Flops 1.4 (mW)  Gate (mW)  Measured (mW)
+   ================================================================  =====  ==========  ==============  =============  ==============  =========  =============
+   ``u_dealer.u_head_gate``                                          72     94.2        0.308           0.318          0.050           0.003      0.255        
+   ``u_record_counters.u_records_gate``                              16     94.2        0.069           0.072          0.005           0.003      0.061        
+   ``u_record_counters.u_drops_gate``                                16     100.0       0.082           0.091          0.000           0.002      0.080        
+   ``u_apb_registers.u_dsp_settings.g_capture_gate.u_capture_gate``  49     100.0       0.252           0.277          0.001           0.002      0.249        
+   ``u_apb_registers.u_dsp_status.g_held_gate.u_held_gate``          32     97.0        0.150           0.162          0.007           0.002      0.141        
+   ``u_apb_registers.u_dsp_settings.g_held_gate.u_held_gate``        49     100.0       0.105           0.130          0.000           0.001      0.104        
+   ``u_apb_registers.u_dsp_status.g_capture_gate.u_capture_gate``    32     92.9        0.063           0.074          0.032           0.002      0.029        
+   ``u_apb_registers.u_bf_status.g_held_gate.u_held_gate``           32     100.0       0.083           0.099          0.006           0.001      0.076        
+   ``u_apb_registers.u_bf_status.g_capture_gate.u_capture_gate``     32     100.0       0.069           0.085          0.035           0.002      0.032        
+   ``u_output_queue.u_capture_gate``                                 66     47.5        0.399           0.189          0.240           0.004      0.155        
+   ``u_dealer_stage0.u_data_gate``                                   65     94.2        0.289           0.294          0.025           0.002      0.261        
+   ``u_dealer_stage1.u_data_gate``                                   65     94.2        0.286           0.292          0.022           0.002      0.261        
+   ``u_dealer_stage2.u_data_gate``                                   65     94.2        0.289           0.296          0.024           0.002      0.263        
+   ``u_dealer_stage3.u_data_gate``                                   65     94.2        0.281           0.289          0.016           0.002      0.264        
+   Total                                                                                                9.941                                     8.425        
+   ================================================================  =====  ==========  ==============  =============  ==============  =========  =============
+
+Not run or not met
+------------------
+
+* scan_clk in ``shift`` keeps less than 50 ps under its limits at partition flops (2.697 ns) and
+  in skew (0.477 ns) in g22.
+* No ``make signoff`` of the gated design from a clean clone, so no SIGNOFF PASS at 1.4, no
+  ``signoff run --release``, and ``runs/signoff.csv`` is still 1.3's.
+* ``make checks`` and ``make handoff-checks`` have not run on a gated layout, apart from the
+  clock-tree check and the flat timing of g17.
+* The top's power was measured without the partitions' run beside it; its total is summed by hand.
+  The gated layouts' area, utilization, IR drop and scan chains have not been measured.
+* ``make bench-64`` has not run on the gated RTL.
+* Mutants and coverage ran in CI on the gated RTL (see the README's CI figure); the sign-off's RTL
+  check against final netlists (``rtl``) has not run on a gated layout.
+* Crosstalk on the reset nets is still unmeasured.

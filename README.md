@@ -24,6 +24,19 @@ partition alone is in [doc/images/vdp_partition_routed.png](doc/images/vdp_parti
 
 ## Status
 
+Release 1.4, which gates register groups by their load conditions to save power, is **in
+progress and not signed off**. The gating plan (specification, section Clock gating), its review
+(design review G1 to G11), the gated RTL (12 new gates in each partition, 38 at the top, each with
+an assertion) and the partition's clock tree with the gates fed from its trunk are committed. CI
+passes on the gated RTL (12 steps, mutants and coverage at both levels; see below for the commit).
+A trial build of both levels as committed (g22, commit `a7530ef`, in the working folder, runs/025)
+meets both power targets, 31.7 mW per partition against 35.0 mW and 150.4 mW for the top with its
+partitions against 175.0 mW, and its sign-off timing, clock and power items pass. It misses the
+50 ps margin on scan_clk in shift at partition flops (2.697 ns against 2.7 ns) and in skew
+(0.477 ns against 0.5 ns). No `make signoff` of the gated design has run. Until a release run of
+1.4 passes, the signed-off design is 1.3, and every figure in the tables below is 1.3's release
+run unless a row says otherwise.
+
 RTL freeze was declared at commit `f8fcbec`. One change came after it, with a review finding as
 its reason: the clk_dsp stop handshake takes a request only while the processing branch's input
 is idle, so that the power manager needs no running-time rule between stops (commits `631d763`,
@@ -92,7 +105,8 @@ layouts. Slack is in ns and counts every late or early check of its kind.
 | Outline | 2:1 | 4,155.84 x 2,077.92 um (8.64 mm2) | flow/outline.mk, goal `die_area_um2` |
 | Size | 83,000 cells planned | 141,751 logic cells over both levels (28,189 per partition, 28,995 at the top) | release run |
 | Standard-cell area | none | partition 536,912 um2, top 897,868 um2 (1.2: 530,803 and 895,033) | release run, `make area-report` |
-| Power, workload | none | partition 39.1 mW, top 191.7 mW with the partitions (1.2: 36.3 and 180.1 mW on 0.1.3; 37.0 and 183.1 mW on 0.1.4) | release run |
+| Power, workload, partition | 35.0 mW (release 1.4) | 39.1 mW (1.2: 36.3 mW on 0.1.3, 37.0 mW on 0.1.4); 1.4 trial g22, not signed off: 31.7 mW | release run; trial g22 (runs/025) |
+| Power, workload, top with the four partitions | 175.0 mW (release 1.4) | 191.7 mW (1.2: 180.1 mW on 0.1.3, 183.1 mW on 0.1.4); 1.4 trial g22, not signed off: 150.4 mW (the top's own 23.7 mW and four partitions, summed by hand) | release run; trial g22 |
 
 ## Documents
 
@@ -182,7 +196,16 @@ Its last line counts the steps that passed and failed.
   `u_window_weight` (`blackman_b`, `hamming_b`) (runs/020 lists them).
 - The partition's scan_clk insertion keeps 56 ps under 2.7 ns, 6 ps more than the 50 ps asked for,
   and trials of other layout settings spread by about 0.1 ns. The tree that reaches it may use
-  inverters beside buffers and costs 1.9 mW of clock power per partition (runs/023).
+  inverters beside buffers and costs 1.9 mW of clock power per partition (runs/023). With the 1.4
+  gates a buffer-only tree was 71 ps later than one with inverters (runs/025), so the inverters
+  stay.
+- Release 1.4 is open. In trial g22 scan_clk reaches 2.697 ns at partition flops with 0.477 ns of
+  skew, inside the limits but not 50 ps under them. The partition's latest registers are gated
+  groups whose flops spread over the partition (the result registers, a bank's capture
+  registers, the start group, the divider), 0.8 to 0.9 ns below gates that the feed buffers bring
+  in at 0.5 to 0.6 ns. `make checks`, `make handoff-checks`, `make bench-64`, the sign-off's RTL
+  check, DRC and LVS have not run on a gated layout, and the integration notes still give 1.3's
+  clock insertion at the partition's pins.
 - The clk_bf scan chain aims 0.1 ns past its clk_dsp partners from the routed trials, not from a
   derivation, and the crossings it moves keep their hold in shift by the hold ECO alone.
 - The reset trees are kept from repair, and the layout tool warned of coupling onto one long
@@ -193,10 +216,10 @@ Its last line counts the steps that passed and failed.
 - The partition's own sign-off recovery at the slow corner is +1.347 ns (1.2: +1.474 ns), above
   the 1.0 ns kept for the unmeasured crosstalk on the reset nets but with less to spare, since the
   reset tree gave recovery for the removal that Liberty 0.1.4's faster early paths took away.
-- The flat check's table of reset classes starts at the three synchronizers and `rst_n`, and has
-  no class for the clk_apb power-on synchronizer, which resets the soft reset timers. Its worst
-  removal (+0.255 ns at fast, `u_apb_registers.soft_count[1][0]`) shows only in the check's
-  per-clock line, which covers every reset pin.
+- The flat check's table of reset classes has a class for the clk_apb power-on synchronizer,
+  which resets the soft reset timers, since commit `e359ddc`; it has run on trial layouts only
+  (removal +0.296 ns at fast in trial g17). In the 1.3 release run its worst removal (+0.255 ns)
+  showed only in the per-clock line.
 - The flat check leaves output ports to each level's sign-off, because a flat session counts the
   port budgets from a mean arrival over both levels.
 - The IR figures assume a chip TopMetal2 grid of 10 um straps at 100 um per net, which the
