@@ -68,7 +68,7 @@ export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export CLOCK_TRUNK_PITCH = 900
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export GATE_FEED ?= 1
-export GATE_FEED_FANOUT = 8
+export GATE_FEED_FANOUT ?= 5
 export GATE_FEED_CELL = sg13g2_buf_16
 # The tree may use inverters beside buffers. A skew bound of 0.1 ns brought its latest register
 # about 50 ps earlier but left the sign-off's setup at -0.117 ns on the sample_valid input, against
