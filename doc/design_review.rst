@@ -597,9 +597,8 @@ says what was not run.
      - error
      - The top's gates sit in the top's tree, which the schedule trims as before. The section gives
        the routed figures of a trial build.
-     - Clock-tree check of trial g22: scan_clk at top flops 2.470 ns, at partition flops 2.697 ns,
-       skew 0.477 ns, so the 50 ps margin is open at the partition; clk_dsp 2.439 ns and 2.666 ns,
-       skew 0.392 ns.
+     - Clock-tree check of trial g25: scan_clk at top flops 2.471 ns, at partition flops 2.590 ns,
+       skew 0.334 ns; clk_dsp 2.421 ns and 2.539 ns, skew 0.301 ns (runs/025).
    * - G3
      - The enable budget subtracted only the insertion below the gate, but the enable is launched
        by a register that can arrive as late as the latest register of the level.
@@ -661,5 +660,5 @@ says what was not run.
        trunk buffer.
      - omission
      - The section gives the trial build's figures, including the load the feed buffers add.
-     - Clock-tree check and flat check of trials g17 and g22 (runs/025); the margin at the
-       partition and the release run are still open.
+     - Clock-tree check and flat check of trials g17, g22 and g25 (runs/025); the release run is
+       still open.

@@ -1378,15 +1378,14 @@ partition arrived at 0.9 to 1.2 ns and their registers at 1.6 to 1.8 ns (estimat
 tree, slow corner), and the tree builder delayed the rest of the tree to match, 0.23 ns past 1.3.
 
 The project's clock-tree check measures insertion through the gates, as it measures every
-register's clock pin. In a trial build of both levels as committed (trial g22 in runs/025), the
-partition's gates arrived at 0.53 to 0.73 ns and their registers at 1.37 to 1.58 ns as the layout
-tool estimates them after the tree, against 1.55 ns for the latest register of 1.3. Routed and
-extracted, with the load that the feed buffers add to the net in front of the last trunk buffer,
-clk_dsp reached 2.666 ns at partition flops and 2.439 ns at top flops with 0.392 ns of skew, and
-scan_clk 2.697 ns and 2.470 ns with 0.477 ns of skew. scan_clk thus keeps the limits but not
-the 50 ps under them at partition flops and in skew. The latest partition registers are those of
-gated groups that spread over the partition (the result registers, a bank's capture registers,
-the start group, the divider), whose subtrees take 0.8 to 0.9 ns below their gates; this is open. Every clock keeps 50 ps under its limits: clk_dsp 5.0 ns at partition flops,
+register's clock pin. With three feed buffers of six gates each (trial g22 in runs/025), routed and
+extracted, scan_clk reached 2.697 ns at partition flops with 0.477 ns of skew, inside the limits
+but not 50 ps under them: the latest registers were those of gated groups that spread over the
+partition (the result registers, a bank's capture registers, the start group, the divider), 0.8 to
+0.9 ns below their gates. With four feed buffers of at most five gates (trial g25), which is the
+committed setting, clk_dsp reached 2.539 ns at partition flops and 2.421 ns at top flops with
+0.301 ns of skew, and scan_clk 2.590 ns and 2.471 ns with 0.334 ns of skew. These figures include
+the load that the feed buffers add to the net in front of the last trunk buffer. Every clock keeps 50 ps under its limits: clk_dsp 5.0 ns at partition flops,
 3.0 ns at top flops and 0.7 ns of skew; clk_bf and clk_apb 2.7 ns and 0.5 ns; scan_clk in
 ``shift`` 2.7 ns and 0.5 ns.
 
@@ -1409,8 +1408,8 @@ At the top the gates sit lower in the tree, and up to 1.4 ns before the latest r
 leaves 6.3 ns. Every enable comes from registers of the gate's own domain through a few gates of
 decode, except that the partition's queue-entry and history enables also decode the inputs
 ``sample_valid`` and ``sample_flush``, which keep their port budget of 40% of the period outside.
-The flat check measured the worst gating setup at +1.451 ns in the partitions and +1.898 ns at the
-top, and the worst gating hold at +0.415 ns and +0.336 ns at the fast corner (trial g17). The sign-off's timing
+The flat check measured the worst gating setup at +1.683 ns in the partitions and +1.345 ns at the
+top, and the worst gating hold at +0.281 ns and +0.351 ns at the fast corner (trial g25). The sign-off's timing
 and the project's flat check time the enable's setup at the slow corner and its hold at the fast
 corner at every gate, and these gating checks count against the 0.1 ns setup floor like any other
 path.

@@ -209,7 +209,7 @@ scan_clk misses its 50 ps margin at partition flops (2.697 ns, 3 ps under the li
 over the partition: on the partition's own extraction, from its clock pin, the result registers
 (driving ports along the north edge) at 1.473 ns, bank 1's capture registers at 1.453 ns, the start
 group and the divider at 1.42 ns, while their gates' clock pins arrive at 0.51 to 0.61 ns. The
-compact groups end at 1.25 to 1.38 ns. This is the open item of 1.4.
+compact groups end at 1.25 to 1.38 ns.
 
 Each top gate's saving, measured as for the partition (the lanes' 24 gates are left out of this
 excerpt; they save 6.19 mW of the total)::
@@ -234,11 +234,59 @@ excerpt; they save 6.19 mW of the total)::
    Total                                                                                                9.941                                     8.425        
    ================================================================  =====  ==========  ==============  =============  ==============  =========  =============
 
+Four feed buffers (g25)
+-----------------------
+
+With three feed buffers each drives six gates over long wires. Partition trials with four feed
+buffers (g24, at most five gates each) and five (g23, at most four) took the latest register, on
+the flow's own extraction from the partition's clock pin, from 1.336 ns (g22) to 1.277 ns and
+1.289 ns. g25 builds both levels with four (``GATE_FEED_FANOUT = 5``, commit ``e268b73``), in the
+working folder. ``signoff run ... --only parasitics,slack,clocks,power`` passed at both levels:
+
+==========================  ==================  ==================
+Item                        vdp_partition       vdp_top
+==========================  ==================  ==================
+Setup, func, slow           +0.395 ns           +0.409 ns
+Hold, fast (func, shift)    +0.039 ns           +0.051 ns
+Recovery, slow              +1.352 ns           +4.161 ns
+Removal, fast               +0.295 ns           +0.252 ns
+Power, workload, typical    32.981 mW           23.811 mW (own cells)
+==========================  ==================  ==================
+
+The top with its four partitions comes to 4 x 32.981 + 23.811 = 155.7 mW, summed by hand. The
+partition's worst setup path is the one that review finding G4 named, from ``sample_valid`` to the
+queue entry gate's enable. The partition takes 1.3 mW more than in g21, and this was not traced.
+The measured register savings are 3.915 mW in the partition and 8.405 mW at the top (estimates
+5.290 and 9.941 mW).
+
+The flat clock-tree check, slow corner::
+
+   clk_dsp  partition  15548     2.140     2.373     2.539     5.000  insertion met
+   clk_dsp  top         7260     2.072     2.279     2.421     3.000  insertion met
+   clk_dsp  both       22808     2.072     2.373         -     0.700  skew 0.301 met
+   clk_bf   top         1373     1.336     1.408     1.500     2.700  insertion met
+   clk_apb  top          243     1.153     1.180     1.258     2.700  insertion met
+   scan_clk partition  15548     2.186     2.419     2.590     2.700  insertion met
+   scan_clk top         8876     2.085     2.325     2.471     2.700  insertion met
+   scan_clk both       24424     2.085     2.419         -     0.500  skew 0.334 met
+
+Every clock keeps at least 50 ps under its limits, scan_clk 60 ps at partition flops. The same
+flat sessions (func and shift, slow and fast) passed, with their worst figures::
+
+   clk_dsp   setup         0.409  u_dealer.head_data[17]$_DFF_PN0_/D (setup)
+   clk_dsp   hold          0.039  u_partition2/u_centroid_divider.done$_DFF_PN0_/SCD (hold)
+   gating    top gates              setup     1.345  575 of  575 u_dealer_stage0.u_data_gate.u_gate/GATE
+   gating    partition gates        setup     1.683   72 of   72 u_partition1/u_read_sequencer.u_start_gate.u_gate/GATE
+   gating    top gates              hold      0.351  575 of  575 (fast)
+   gating    partition gates        hold      0.281   72 of   72 (fast)
+   reset     clk_apb power-on synchronizer      recovery    17.859  removal      0.306 (fast)
+   worst removal over every class: +0.252 ns (clk_apb synchronizer, fast)
+
 Not run or not met
 ------------------
 
-* scan_clk in ``shift`` keeps less than 50 ps under its limits at partition flops (2.697 ns) and
-  in skew (0.477 ns) in g22.
+* scan_clk kept less than 50 ps under its limits in g22; g25 keeps 60 ps. Both are trials in the
+  working folder, not a release run.
 * No ``make signoff`` of the gated design from a clean clone, so no SIGNOFF PASS at 1.4, no
   ``signoff run --release``, and ``runs/signoff.csv`` is still 1.3's.
 * ``make checks`` and ``make handoff-checks`` have not run on a gated layout, apart from the

@@ -28,12 +28,14 @@ Release 1.4, which gates register groups by their load conditions to save power,
 progress and not signed off**. The gating plan (specification, section Clock gating), its review
 (design review G1 to G11), the gated RTL (12 new gates in each partition, 38 at the top, each with
 an assertion) and the partition's clock tree with the gates fed from its trunk are committed. CI
-passes on the gated RTL (12 steps, mutants and coverage at both levels; see below for the commit).
-A trial build of both levels as committed (g22, commit `a7530ef`, in the working folder, runs/025)
-meets both power targets, 31.7 mW per partition against 35.0 mW and 150.4 mW for the top with its
-partitions against 175.0 mW, and its sign-off timing, clock and power items pass. It misses the
-50 ps margin on scan_clk in shift at partition flops (2.697 ns against 2.7 ns) and in skew
-(0.477 ns against 0.5 ns). No `make signoff` of the gated design has run. Until a release run of
+(`.ci/run` from a clean clone under `env -i` with an empty HOME) passes on commit `a7530ef`: 12
+steps, with mutants and coverage at both levels, in 18 min beside trial builds.
+A trial build of both levels as committed (g25, commit `e268b73`, in the working folder, runs/025)
+meets both power targets, 33.0 mW per partition against 35.0 mW and 155.7 mW for the top with its
+partitions against 175.0 mW. Its sign-off timing, clock, parasitics and power items pass at both
+levels (setup +0.395 and +0.409 ns, hold +0.039 and +0.051 ns), and the flat clock-tree check
+keeps every clock at least 50 ps under its limits (scan_clk 2.590 ns at partition flops, 2.471 ns
+at top flops, skew 0.334 ns). No `make signoff` of the gated design has run. Until a release run of
 1.4 passes, the signed-off design is 1.3, and every figure in the tables below is 1.3's release
 run unless a row says otherwise.
 
@@ -105,8 +107,8 @@ layouts. Slack is in ns and counts every late or early check of its kind.
 | Outline | 2:1 | 4,155.84 x 2,077.92 um (8.64 mm2) | flow/outline.mk, goal `die_area_um2` |
 | Size | 83,000 cells planned | 141,751 logic cells over both levels (28,189 per partition, 28,995 at the top) | release run |
 | Standard-cell area | none | partition 536,912 um2, top 897,868 um2 (1.2: 530,803 and 895,033) | release run, `make area-report` |
-| Power, workload, partition | 35.0 mW (release 1.4) | 39.1 mW (1.2: 36.3 mW on 0.1.3, 37.0 mW on 0.1.4); 1.4 trial g22, not signed off: 31.7 mW | release run; trial g22 (runs/025) |
-| Power, workload, top with the four partitions | 175.0 mW (release 1.4) | 191.7 mW (1.2: 180.1 mW on 0.1.3, 183.1 mW on 0.1.4); 1.4 trial g22, not signed off: 150.4 mW (the top's own 23.7 mW and four partitions, summed by hand) | release run; trial g22 |
+| Power, workload, partition | 35.0 mW (release 1.4) | 39.1 mW (1.2: 36.3 mW on 0.1.3, 37.0 mW on 0.1.4); 1.4 trial g25, not signed off: 33.0 mW | release run; trial g25 (runs/025) |
+| Power, workload, top with the four partitions | 175.0 mW (release 1.4) | 191.7 mW (1.2: 180.1 mW on 0.1.3, 183.1 mW on 0.1.4); 1.4 trial g25, not signed off: 155.7 mW (the top's own 23.8 mW and four partitions, summed by hand) | release run; trial g25 |
 
 ## Documents
 
@@ -199,12 +201,13 @@ Its last line counts the steps that passed and failed.
   inverters beside buffers and costs 1.9 mW of clock power per partition (runs/023). With the 1.4
   gates a buffer-only tree was 71 ps later than one with inverters (runs/025), so the inverters
   stay.
-- Release 1.4 is open. In trial g22 scan_clk reaches 2.697 ns at partition flops with 0.477 ns of
-  skew, inside the limits but not 50 ps under them. The partition's latest registers are gated
-  groups whose flops spread over the partition (the result registers, a bank's capture
-  registers, the start group, the divider), 0.8 to 0.9 ns below gates that the feed buffers bring
-  in at 0.5 to 0.6 ns. `make checks`, `make handoff-checks`, `make bench-64`, the sign-off's RTL
-  check, DRC and LVS have not run on a gated layout, and the integration notes still give 1.3's
+- Release 1.4 is open: its figures come from trial layouts in the working folder (runs/025), not
+  from a release run. The partition's latest registers are gated groups whose flops spread over
+  the partition, 0.8 to 0.9 ns below their gates; with four feed buffers scan_clk keeps 60 ps
+  under its limit there, against 3 ps with three. The partition's 1.3 mW rise from trial g21 to
+  g25 was not traced. Of `make checks` only the flat timing and the clock-tree check have run on
+  gated layouts; the rest of it, `make handoff-checks`, `make bench-64`, the sign-off's RTL check,
+  DRC and LVS have not, and the integration notes still give 1.3's
   clock insertion at the partition's pins.
 - The clk_bf scan chain aims 0.1 ns past its clk_dsp partners from the routed trials, not from a
   derivation, and the crossings it moves keep their hold in shift by the hold ECO alone.
