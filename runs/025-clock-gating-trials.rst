@@ -282,6 +282,11 @@ flat sessions (func and shift, slow and fast) passed, with their worst figures::
    reset     clk_apb power-on synchronizer      recovery    17.859  removal      0.306 (fast)
    worst removal over every class: +0.252 ns (clk_apb synchronizer, fast)
 
+Other project checks on g25, each with ``RUN=g25``, passed: ``check-utilization`` (partition
+51.13%, 539,886 um2 of cells over 1,055,885 um2 of rows, against 50.85% in 1.3 and the 52.0%
+limit), ``check-channels`` (29.76 um), ``check-scan-partition`` (4 chains), ``check-scan-top``
+(22 chains) and ``check-reset-x-netlist``.
+
 Not run or not met
 ------------------
 
@@ -289,8 +294,8 @@ Not run or not met
   working folder, not a release run.
 * No ``make signoff`` of the gated design from a clean clone, so no SIGNOFF PASS at 1.4, no
   ``signoff run --release``, and ``runs/signoff.csv`` is still 1.3's.
-* ``make checks`` and ``make handoff-checks`` have not run on a gated layout, apart from the
-  clock-tree check and the flat timing of g17.
+* Of ``make checks``, the IR sources, the stop-restart figures, the flat check on Liberty 0.1.3 and
+  the RTL four-state reset have not run on a gated layout, nor has ``make handoff-checks``.
 * The top's power was measured without the partitions' run beside it; its total is summed by hand.
   The gated layouts' area, utilization, IR drop and scan chains have not been measured.
 * ``make bench-64`` has not run on the gated RTL.

@@ -205,9 +205,10 @@ Its last line counts the steps that passed and failed.
   from a release run. The partition's latest registers are gated groups whose flops spread over
   the partition, 0.8 to 0.9 ns below their gates; with four feed buffers scan_clk keeps 60 ps
   under its limit there, against 3 ps with three. The partition's 1.3 mW rise from trial g21 to
-  g25 was not traced. Of `make checks` only the flat timing and the clock-tree check have run on
-  gated layouts; the rest of it, `make handoff-checks`, `make bench-64`, the sign-off's RTL check,
-  DRC and LVS have not, and the integration notes still give 1.3's
+  g25 was not traced. Of `make checks`, the flat timing, clock trees, utilization (51.13%),
+  channels, scan shift and the netlists' four-state reset have passed on trial g25; the IR sources,
+  stop-restart figures, the flat check on Liberty 0.1.3, `make handoff-checks`, `make bench-64`,
+  the sign-off's RTL check, DRC and LVS have not run on a gated layout, and the integration notes still give 1.3's
   clock insertion at the partition's pins.
 - The clk_bf scan chain aims 0.1 ns past its clk_dsp partners from the routed trials, not from a
   derivation, and the crossings it moves keep their hold in shift by the hold ECO alone.
