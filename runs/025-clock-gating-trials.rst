@@ -287,6 +287,17 @@ Other project checks on g25, each with ``RUN=g25``, passed: ``check-utilization`
 limit), ``check-channels`` (29.76 um), ``check-scan-partition`` (4 chains), ``check-scan-top``
 (22 chains) and ``check-reset-x-netlist``.
 
+``make bench-64`` on the gated RTL (commit ``4f1cc30``) failed in both its runs, and on a clean
+clone of ``ffc1159`` (1.3) with exactly the same errors, so the gates change nothing there:
+
+* ``workload``: 34 errors, every one the testbench's record latency check, for example
+  ``record gate 0 refresh 0 left 242 clk_dsp cycles after its gate closed, more than 145 + 1``.
+  ``refresh_cycles`` is 4,096 and no record is lost or wrong. The check came with release 1.1, and
+  ``make bench-64`` had last run on 1.0, so this miss at 64 points was not known; it is not
+  resolved.
+* ``stop_restart``: 6 errors, the frozen time per emission (5,229 ns against 4,800 ns), the miss
+  listed since 1.0.
+
 Not run or not met
 ------------------
 
@@ -298,7 +309,7 @@ Not run or not met
   the RTL four-state reset have not run on a gated layout, nor has ``make handoff-checks``.
 * The top's power was measured without the partitions' run beside it; its total is summed by hand.
   The gated layouts' area, utilization, IR drop and scan chains have not been measured.
-* ``make bench-64`` has not run on the gated RTL.
+* ``make bench-64`` misses at 64 points, as 1.3 does (above).
 * Mutants and coverage ran in CI on the gated RTL (see the README's CI figure); the sign-off's RTL
   check against final netlists (``rtl``) has not run on a gated layout.
 * Crosstalk on the reset nets is still unmeasured.
