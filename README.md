@@ -76,7 +76,7 @@ Liberty 0.1.3 and 1.3 with the kit's 0.1.4.
 | Item | State |
 |---|---|
 | Specification, interface, review table, integration notes | written (doc/) |
-| Reference model, cases, testbench (12 sign-off runs and an extra bench run), unit benches | all pass at 32 points; mutants and coverage pass at both levels; at 64 points two runs miss (below) |
+| Reference model, cases, testbench (12 sign-off runs and an extra bench run), unit benches | all pass at 32 points; mutants and coverage pass at both levels; at 64 points the workload, stop-restart and stop-edges runs miss (below) |
 | Both levels placed, routed, GDS with the hold ECO, views for the top and the hand-off | built by `make signoff` from a clean checkout |
 | Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `ffc1159`; again with `--release` |
 | Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `ffc1159`; again with `--release` |
