@@ -28,8 +28,9 @@ Release 1.4, which gates register groups by their load conditions to save power,
 progress and not signed off**. The gating plan (specification, section Clock gating), its review
 (design review G1 to G11), the gated RTL (12 new gates in each partition, 38 at the top, each with
 an assertion) and the partition's clock tree with the gates fed from its trunk are committed. CI
-(`.ci/run` from a clean clone under `env -i` with an empty HOME) passes on commit `a7530ef`: 12
-steps, with mutants and coverage at both levels, in 18 min beside trial builds.
+(`.ci/run` from a clean clone under `env -i` with an empty HOME) passes on commits `a7530ef` and
+`e268b73`: 12 steps, with mutants and coverage at both levels, in 18 and 19 min beside trial builds;
+the commits after `e268b73` change documents and records only.
 A trial build of both levels as committed (g25, commit `e268b73`, in the working folder, runs/025)
 meets both power targets, 33.0 mW per partition against 35.0 mW and 155.7 mW for the top with its
 partitions against 175.0 mW. Its sign-off timing, clock, parasitics and power items pass at both
