@@ -23,12 +23,17 @@ TSV_ROLES = {
     "removal": ("min", ("removal",)),
 }
 
+# Every clock gate stands behind vdp_clock_gate, whose cell is u_gate; its enable pin is GATE.
+GATE_ENABLE = re.compile(r"(^|[./])u_gate/GATE$")
+
 # Reports give four decimals, the fact file six.
 TOLERANCE_NS = 0.00006
 
 PIN_LINE = re.compile(r"(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\(([^)]*)\)\s*$")
 TIME_LINE = re.compile(r"(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]?\s*(\S.*?)\s*$")
 EDGE_TEXT = re.compile(r"^clock (\S+) \((rise|fall) edge\)$")
+GATING_LINE = re.compile(r"^gating\s+(.+?)\s+setup\s+(-?\d+\.\d+)\s+\d+ of\s+\d+\s+(\S+)"
+                         r"\s+hold\s+(-?\d+\.\d+)\s+\d+ of\s+\d+\s+(\S+)\s*$")
 SLACK_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)\s*$")
 
 
@@ -150,9 +155,8 @@ def parse_report(path):
             check = "recovery"
         elif "removal check" in end_description:
             check = "removal"
-        elif "gating" in end_description:
-            check = "gating"
         else:
+            # A clock gate's enable (a clock gating check) counts as setup or hold, as in sta.tsv.
             check = "setup" if path_type == "max" else "hold"
         first_arrival = arrival_at[0]
         first_required = required_at[0]
@@ -185,15 +189,23 @@ def read_facts(path):
         raise BuildError(f"{path} does not end with its 'end' line")
     least = {}
     worst = {}
+    gating = {}
     for line in lines:
         words = line.split("\t")
         if words[0] == "slack":
             if len(words) < 7:
                 raise BuildError(f"{path}: cannot read '{line[:80]}'")
             key = (words[1], words[2])
-            slack = float(words[4])
+            try:
+                slack = float(words[4])
+            except ValueError:
+                raise BuildError(f"{path}: cannot read '{line[:80]}'")
             if key not in least or slack < least[key][0]:
                 least[key] = (slack, words[5], words[6])
+            # A clock gate's enable: setup on the late side, hold on the early side.
+            if GATE_ENABLE.search(words[5]) and words[2] in ("setup", "hold"):
+                if words[1] not in gating or slack < gating[words[1]][0]:
+                    gating[words[1]] = (slack, words[5], words[6])
         elif words[0] == "worst":
             worst[words[1]] = float(words[2])
     if set(worst) != {"max", "min"}:
@@ -202,7 +214,11 @@ def read_facts(path):
     for check, (side, roles) in TSV_ROLES.items():
         found = [least[(side, role)] for role in roles if (side, role) in least]
         by_class[check] = min(found) if found else None
-    return by_class, worst
+    # Every level has clock gates, so a fact file without both sides of their enables is cut short.
+    if set(gating) != {"max", "min"}:
+        raise BuildError(f"{path} has no {' or '.join(side for side in ('max', 'min') if side not in gating)} "
+                         f"check on a clock gate's enable (u_gate/GATE)")
+    return by_class, worst, gating
 
 
 def git(*arguments):
@@ -264,7 +280,7 @@ def timed_scenes(level_dir):
 def worst_paths(level_dir, mode, corner):
     folder = os.path.join(level_dir, "timing", mode, corner)
     paths = parse_report(os.path.join(folder, "setup.rpt")) + parse_report(os.path.join(folder, "hold.rpt"))
-    facts, worst = read_facts(os.path.join(folder, "sta.tsv"))
+    facts, worst, gating = read_facts(os.path.join(folder, "sta.tsv"))
     chosen = {}
     for check in CLASSES:
         candidates = [path for path in paths if path["check"] == check]
@@ -275,6 +291,14 @@ def worst_paths(level_dir, mode, corner):
             chosen[check] = None
             continue
         best = min(candidates, key=lambda path: path["slack"])
+        if fact is not None and best["slack"] > fact[0] + TOLERANCE_NS:
+            # The report holds the worst paths of each path group only, so a class's worst endpoint
+            # can sit in a group whose listed paths are all worse (a maximum delay from a port, say).
+            # The row then comes from the fact file alone, and says so.
+            chosen[check] = {"start": fact[2], "end": fact[1], "slack": fact[0], "from_facts": True,
+                             "launch": None, "launch_where": "not in the report", "capture": None,
+                             "capture_where": "not in the report", "excerpt": []}
+            continue
         if fact is None or abs(fact[0] - best["slack"]) > TOLERANCE_NS:
             raise BuildError(f"{folder}: worst {check} {best['slack']:+.4f} ns in the report, "
                              f"{'none' if fact is None else f'{fact[0]:+.6f} ns'} in the fact file")
@@ -284,7 +308,7 @@ def worst_paths(level_dir, mode, corner):
         read = [chosen[check]["slack"] for check in pair if chosen[check]]
         if not read or abs(min(read) - worst[side]) > TOLERANCE_NS:
             raise BuildError(f"{folder}: worst {side} slack {worst[side]:+.6f} ns is not among the report's paths")
-    return chosen
+    return chosen, gating
 
 
 def flat_worst(path):
@@ -292,6 +316,7 @@ def flat_worst(path):
     header = False
     verdict = None
     rows = []
+    gating = []
     for line in text.splitlines():
         if re.match(r"^clock\s+check\s+slack_ns\s+worst endpoint", line):
             header = True
@@ -311,8 +336,16 @@ def flat_worst(path):
         verdict_match = re.match(r"^flat_timing: (PASS|FAIL|INCOMPLETE)\b(.*)$", line)
         if verdict_match:
             verdict = verdict_match.group(1) + verdict_match.group(2)
+        gating_match = GATING_LINE.match(line)
+        if gating_match:
+            group, setup, setup_pin, hold, hold_pin = gating_match.groups()
+            gating.append((group, float(setup), setup_pin, float(hold), hold_pin))
+        elif line.startswith("gating "):
+            raise BuildError(f"{path}: cannot read '{line[:80]}'")
     if not header or not rows:
         raise BuildError(f"{path} has no table of worst endpoints")
+    if not gating:
+        raise BuildError(f"{path} has no line on the clock gates' enables")
     if verdict is None:
         raise BuildError(f"{path} has no verdict line (cut short?)")
     worst = {}
@@ -325,7 +358,7 @@ def flat_worst(path):
             worst[check] = min(found, key=lambda row: row[1])
         else:
             worst[check] = None
-    return worst, verdict
+    return worst, verdict, gating
 
 
 def literal(lines):
@@ -359,16 +392,19 @@ def fragment(build, command, commit, run):
            f"commit ``{commit}``.",
            "Each sign-off row is the worst path of its class in ``setup.rpt`` (setup, and recovery in path "
            "group asynchronous) or ``hold.rpt`` (hold and removal), and its slack equals the least slack "
-           "of that class in the sign-off's ``sta.tsv``. Setup and hold include output ports and "
+           "of that class in the sign-off's ``sta.tsv``; where those reports list no path to that endpoint, "
+           "the row comes from ``sta.tsv`` alone and says so. Setup and hold include output ports and "
            "maximum delay paths. Clock arrivals are the clock's arrival at the startpoint's and the "
            "endpoint's clock pin (at an input or output port, at the reference pin) less the time of its edge, "
-           "in ns.", ""]
+           "in ns. The gating rows are the least slack of the enables of every clock gate (``u_gate/GATE``) "
+           "in ``sta.tsv``, setup on the late side and hold on the early side; the setup and hold rows count "
+           "them too.", ""]
     for level in LEVELS:
         level_dir = os.path.join(build, "signoff", level)
         scenes = timed_scenes(level_dir)
         for mode, corner in scenes:
             progress(f"{level} {mode} {corner}")
-            chosen = worst_paths(level_dir, mode, corner)
+            chosen, gating = worst_paths(level_dir, mode, corner)
             out += [f".. rubric:: {level}, {mode}, {corner}", ""]
             rows = []
             for check in CLASSES:
@@ -379,11 +415,21 @@ def fragment(build, command, commit, run):
                 rows.append([check, f"{path['slack']:+.4f}", f"``{escape(path['start'])}``", f"``{escape(path['end'])}``",
                              arrival_text(path["launch"], path["launch_where"]),
                              arrival_text(path["capture"], path["capture_where"])])
+            for side, check in (("max", "gating setup"), ("min", "gating hold")):
+                slack, end, start = gating[side]
+                rows.append([check, f"{slack:+.4f}", f"``{escape(start)}``", f"``{escape(end)}``",
+                             "from ``sta.tsv``", "from ``sta.tsv``"])
             out += list_table(["Check", "Slack (ns)", "Startpoint", "Endpoint", "Launch clock (ns)", "Capture clock (ns)"],
                               rows, [8, 9, 30, 30, 9, 9])
             for check in CLASSES:
                 path = chosen[check]
                 if path is None:
+                    continue
+                if path.get("from_facts"):
+                    out.append(f"Worst {check}: ``setup.rpt`` and ``hold.rpt`` list no path to "
+                               f"``{escape(path['end'])}``, because they give each path group's worst paths "
+                               f"only; its slack, endpoint and startpoint come from ``sta.tsv``.")
+                    out.append("")
                     continue
                 out.append(f"Worst {check}, from ``timing/{mode}/{corner}/{'setup' if check in ('setup', 'recovery') else 'hold'}.rpt``:")
                 out.append("")
@@ -393,11 +439,12 @@ def fragment(build, command, commit, run):
         raise BuildError(f"no flat timing log in {build}/checks/flat")
     out += [".. rubric:: Flat timing over both levels", "",
             "The flat check's logs give the worst endpoint of each check for each clock, without "
-            "startpoint or clock arrivals. The worst of each class over every clock of the session:", ""]
+            "startpoint or clock arrivals. The worst of each class over every clock of the session, then "
+            "the worst enable of each group of clock gates (the clock column names the group):", ""]
     rows = []
     for log in logs:
         progress(f"flat {os.path.basename(log)}")
-        worst, verdict = flat_worst(log)
+        worst, verdict, gating = flat_worst(log)
         session = os.path.splitext(os.path.basename(log))[0].replace("_", ", ")
         for check in CLASSES:
             row = worst[check]
@@ -407,6 +454,9 @@ def fragment(build, command, commit, run):
                 rows.append([session, check, "EMPTY", row[2], escape(row[3])])
             else:
                 rows.append([session, check, f"{row[1]:+.3f}", row[2], f"``{escape(row[3])}``"])
+        for group, setup, setup_pin, hold, hold_pin in gating:
+            rows.append([session, "gating setup", f"{setup:+.3f}", escape(group), f"``{escape(setup_pin)}``"])
+            rows.append([session, "gating hold", f"{hold:+.3f}", escape(group), f"``{escape(hold_pin)}``"])
         rows.append([session, "verdict", "", "", escape(verdict.strip())])
     out += list_table(["Session", "Check", "Slack (ns)", "Clock", "Endpoint"], rows, [12, 8, 8, 8, 50])
     return "\n".join(out)
