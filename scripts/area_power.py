@@ -385,6 +385,8 @@ def run(arguments):
     pathless = [name for name in logic_names if path_unit(name, level) is None]
     cone_unit, cone_span, endpoint_count = cone_units(level, classes, final, arguments.pins, pathless)
     unit_table = {}
+    # Unit and kind of every logic cell, register and clock gate, for the power by unit
+    member_unit = {}
 
     def unit_entry(unit):
         return unit_table.setdefault(unit, {"logic_cells": 0, "logic_area": 0.0, "cone_cells": 0, "multi_unit": 0,
@@ -402,15 +404,20 @@ def run(arguments):
             entry = unit_entry(unit)
         entry["logic_cells"] += 1
         entry["logic_area"] += final[name][2]
+        member_unit[name] = (unit, "logic_mw")
     for name, cls in classes.items():
         if cls == "flops":
-            entry = unit_entry(register_unit(name, level))
+            unit = register_unit(name, level)
+            entry = unit_entry(unit)
             entry["flops"] += 1
             entry["flop_area"] += final[name][2]
+            member_unit[name] = (unit, "flop_mw")
         elif cls == "clock_gates":
-            entry = unit_entry(register_unit(name, level))
+            unit = register_unit(name, level)
+            entry = unit_entry(unit)
             entry["clock_gates"] += 1
             entry["clock_gate_area"] += final[name][2]
+            member_unit[name] = (unit, "clock_gate_mw")
 
     # Measure the resizing of logic since synthesis
     resizing = {"grown": [0, 0.0, 0.0], "shrunk": [0, 0.0, 0.0], "same area": [0, 0.0, 0.0]}
@@ -486,6 +493,9 @@ def run(arguments):
             raise CheckError(f"{arguments.power}:{number}: unparsed power {values}")
         if abs(sum(watts[:3]) - watts[3]) > 1e-9 + 1e-6 * abs(watts[3]):
             raise CheckError(f"{arguments.power}:{number}: {name} total {watts[3]} is not the sum of its parts")
+        if name in member_unit:
+            unit, kind = member_unit[name]
+            unit_entry(unit)[kind] = unit_entry(unit).get(kind, 0.0) + watts[3] * 1e3
         entry = by_class.setdefault(classes[name], [0] + [0.0] * 4)
         entry[0] += 1
         for index in range(4):
@@ -501,6 +511,9 @@ def run(arguments):
             for index, value in enumerate(by_class.get(cls, [0] + [0.0] * 4)):
                 values[index] += value
         groups.append((key, label, values))
+    for entry in unit_table.values():
+        for kind in ("logic_mw", "flop_mw", "clock_gate_mw"):
+            entry.setdefault(kind, 0.0)
     table_total = sum(values[4] for _, _, values in groups)
     if abs(table_total - total[3]) > arguments.tolerance_mw:
         raise CheckError(f"power groups add up to {table_total:.4f} mW, the instances to {total[3]:.4f} mW")
@@ -542,7 +555,8 @@ def run(arguments):
                       "masters": " ".join(sorted(entry[2])) if len(entry[2]) <= 4 else f"{len(entry[2])} masters",
                       "cells": entry[0], "area_um2": round(entry[1], 2)}
                      for (cls, pattern, stage), entry in sorted(rule_counts.items())],
-        "units": {unit: {key: round(value, 2) if isinstance(value, float) else value for key, value in entry.items()}
+        "units": {unit: {key: round(value, 4 if key.endswith("_mw") else 2) if isinstance(value, float) else value
+                         for key, value in entry.items()}
                   for unit, entry in sorted(unit_table.items())},
         "cone_endpoints": endpoint_count,
         "resizing": {kind: {"cells": values[0], "area_before_um2": round(values[1], 2),
@@ -738,6 +752,17 @@ def write_rst(path, result, groups, power_note):
                   rows + [["Total", "", "", "", "", f"{result['power_total_mw']:.3f}", "100.0"]]), ""]
     if power_note:
         out += [power_note, ""]
+    out += ["Workload power by unit", "----------------------", "",
+            "Logic cells, registers and clock gates are counted in the units given above; the clock and reset "
+            "trees, repair buffers and SRAMs are in the groups above only.", ""]
+    rows = []
+    for unit, entry in result["units"].items():
+        unit_total = entry["logic_mw"] + entry["flop_mw"] + entry["clock_gate_mw"]
+        rows.append([unit_label(unit), f"{entry['logic_mw']:.3f}", f"{entry['flop_mw']:.3f}",
+                     f"{entry['clock_gate_mw']:.3f}", f"{unit_total:.3f}"])
+    sums = [sum(entry[key] for entry in result["units"].values()) for key in ("logic_mw", "flop_mw", "clock_gate_mw")]
+    rows.append(["Total", f"{sums[0]:.3f}", f"{sums[1]:.3f}", f"{sums[2]:.3f}", f"{sum(sums):.3f}"])
+    out += [table(["Unit", "Logic (mW)", "Registers (mW)", "Clock gates (mW)", "Total (mW)"], rows), ""]
     with open(path, "w") as handle:
         handle.write("\n".join(out))
 
