@@ -1364,8 +1364,9 @@ Clock tree
 A gate stands in the tree where a stage stood, so that its registers arrive with the rest. The
 layout places each gate by its group, like any cell. In the partition, before the tree is built,
 the clock trunk script moves every gate's clock pin from the trunk's end to a feed buffer (``sg13g2_buf_16``)
-beside the last trunk buffer, driven from the net in front of that buffer, at most eight gates to
-a feed buffer, grouped by height. A gate's clock thus arrives where the tree's first level arrives,
+beside the last trunk buffer, driven from the net in front of that buffer, at most five gates to
+a feed buffer, grouped by height: the 18 gates (12 new, six of the transform) take four feed
+buffers of five, five, five and three. A gate's clock thus arrives where the tree's first level arrives,
 and its subtree, which the tree builder builds from the gate, takes the place of the tree's lower
 levels. The tree builder balances the gated subtrees against the rest of the tree. The trunk's
 nets and the feed nets are kept as built. At the top every gate stays on the net of its own branch,
@@ -1423,7 +1424,20 @@ this.
 
 A gated register with a reset has an asynchronous reset, so it reaches its reset state while its
 gate is closed. The lanes' field, centroid, multiplier, address and beat registers have no reset,
-as in 1.3; they are written before they are read. Every enable is a function of registers that
+as in 1.3; they are written before they are read.
+
+Every gate of this release in front of registers with an asynchronous reset also opens while that
+reset is asserted (its enable ends in ``|| !rst_n``, or the handshake's source or destination
+reset): 12 gates in each partition, and at the top the dealer's head gate, the four dealer stages'
+gates, the two record counters' gates and the six gates of the handshakes. In silicon the
+asynchronous reset alone clears those registers. A simulation that starts from arbitrary register
+values, as the sign-off's gate-level runs do, sees no falling edge where a reset synchronizer's
+output starts low, so a register behind a closed gate kept its start value through the whole
+reset: in the first build of these gates, the gate-level workload run from start state 2 read
+``0x0000cc44`` from ``RECORDS`` after the chip reset. With the gates open in reset, every
+simulation clocks the reset value in at the first edge of the reset, and outside reset each
+enable is its load condition alone. The gate FIFO's row gates, there since 1.0, keep their enables:
+their words are written before they are read. Every enable is a function of registers that
 the same reset clears, so it is valid in the first cycle after each reset ends. A clk_dsp stop
 freezes every register at the root mux and the processing gate, and the enables with them, so
 an enable is valid again in the first cycle after each restart.

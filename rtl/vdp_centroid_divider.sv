@@ -33,7 +33,8 @@ module vdp_centroid_divider (
   logic divide_enable;
   logic divide_clk;
 
-  assign divide_enable = start || busy;
+  // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+  assign divide_enable = start || busy || !rst_n;
 
   vdp_clock_gate u_divide_gate (
     .clk       (clk_dsp),

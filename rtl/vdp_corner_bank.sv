@@ -57,7 +57,8 @@ module vdp_corner_bank (
   logic capture_enable;
   logic capture_clk;
 
-  assign capture_enable = capture_q;
+  // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+  assign capture_enable = capture_q || !rst_n;
 
   vdp_clock_gate u_capture_gate (
     .clk       (clk_dsp),

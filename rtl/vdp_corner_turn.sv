@@ -122,7 +122,8 @@ module vdp_corner_turn
     logic entry_enable;
     logic entry_clk;
 
-    assign entry_enable = accept && !flush_apply && queue_write_pointer == 1'(entry);
+    // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+    assign entry_enable = (accept && !flush_apply && queue_write_pointer == 1'(entry)) || !rst_n;
 
     vdp_clock_gate u_entry_gate (
       .clk       (clk_dsp),
@@ -164,7 +165,8 @@ module vdp_corner_turn
   logic        write_data_enable;
   logic        write_data_clk;
 
-  assign write_data_enable = head_moved_q;
+  // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+  assign write_data_enable = head_moved_q || !rst_n;
 
   vdp_clock_gate u_write_data_gate (
     .clk       (clk_dsp),

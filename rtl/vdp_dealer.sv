@@ -141,7 +141,8 @@ module vdp_dealer
   logic head_enable;
   logic head_clk;
 
-  assign head_enable = fifo_read;
+  // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+  assign head_enable = fifo_read || !rst_n;
 
   vdp_clock_gate u_head_gate (
     .clk       (clk),

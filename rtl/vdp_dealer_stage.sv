@@ -37,7 +37,8 @@ module vdp_dealer_stage (
   logic data_enable;
   logic data_clk;
 
-  assign data_enable = load && !sample_valid;
+  // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+  assign data_enable = (load && !sample_valid) || !rst_n;
 
   vdp_clock_gate u_data_gate (
     .clk       (clk),

@@ -38,7 +38,8 @@ module vdp_gate_tags (
   logic tags_enable;
   logic tags_clk;
 
-  assign tags_enable = push;
+  // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+  assign tags_enable = push || !rst_n;
 
   vdp_clock_gate u_tags_gate (
     .clk       (clk_dsp),

@@ -77,7 +77,8 @@ module vdp_handshake_sync #(
   if (SOURCE_GATE) begin : g_held_gate
     logic held_enable;
 
-    assign held_enable = start;
+    // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+    assign held_enable = start || !source_rst_n;
 
     vdp_clock_gate u_held_gate (
       .clk       (source_clk),
@@ -135,7 +136,8 @@ module vdp_handshake_sync #(
   if (DESTINATION_GATE) begin : g_capture_gate
     logic capture_enable;
 
-    assign capture_enable = capture;
+    // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+    assign capture_enable = capture || !destination_rst_n;
 
     vdp_clock_gate u_capture_gate (
       .clk       (destination_clk),

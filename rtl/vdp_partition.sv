@@ -246,7 +246,8 @@ module vdp_partition
   logic result_enable;
   logic result_clk;
 
-  assign result_enable = centroid_done;
+  // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+  assign result_enable = centroid_done || !rst_n;
 
   vdp_clock_gate u_result_gate (
     .clk       (clk_dsp),

@@ -133,7 +133,8 @@ module vdp_read_sequencer
   logic start_enable;
   logic start_clk;
 
-  assign start_enable = start;
+  // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+  assign start_enable = start || !rst_n;
 
   vdp_clock_gate u_start_gate (
     .clk       (clk_dsp),
@@ -173,7 +174,8 @@ module vdp_read_sequencer
   logic history_enable;
   logic history_clk;
 
-  assign history_enable = flush_apply || commit_valid;
+  // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+  assign history_enable = flush_apply || commit_valid || !rst_n;
 
   vdp_clock_gate u_history_gate (
     .clk       (clk_dsp),

@@ -31,7 +31,8 @@ module vdp_record_counters
   logic drops_enable;
   logic drops_clk;
 
-  assign drops_enable = record_dropped != '0;
+  // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+  assign drops_enable = (record_dropped != '0) || !rst_n;
 
   vdp_clock_gate u_drops_gate (
     .clk       (processing_clk),
@@ -57,7 +58,8 @@ module vdp_record_counters
   logic records_enable;
   logic records_clk;
 
-  assign records_enable = record_sent;
+  // Open in reset too: a simulation whose reset never falls still clocks the reset value in
+  assign records_enable = record_sent || !rst_n;
 
   vdp_clock_gate u_records_gate (
     .clk       (dsp_clk),
