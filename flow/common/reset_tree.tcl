@@ -359,17 +359,35 @@ foreach node $nodes {
 
 # Hang the branches on the trunk
 # A trunk buffer that would drive more than the fanout limit with the next trunk buffer feeds its
-# branches through buffers beside it, each taking up to the limit.
+# branches through buffers beside it, each taking up to the limit. The split also parts groups whose
+# pins enclose a macro, so it can give more groups than the trunk buffer may drive beside the next
+# trunk buffer; those groups then hang on a second level of buffers beside it, up to the limit each.
 set limit $::env(RESET_TREE_FANOUT)
 dict for { step members } $branches {
   lassign [dict get $taps $step] net position
   if { [llength $members] > $limit - 2 } {
     set count [expr { int(ceil([llength $members] / double($limit))) }]
     set groups [reset_split $members [expr { int(ceil([llength $members] / double($count))) }] inf]
+    set drivers [list [list $net $position "reset_tree_tap_${step}"]]
+    if { [llength $groups] > $limit - 1 } {
+      set upper [expr { int(ceil([llength $groups] / double($limit))) }]
+      if { $upper > $limit - 1 } {
+        utl::error FLW 708 "reset trunk buffer $step would drive [llength $groups] branches, more than two levels of $limit"
+      }
+      set drivers {}
+      for { set index 0 } { $index < $upper } { incr index } {
+        set inst [reset_add_buffer $::env(RESET_TREE_TRUNK_CELL) "reset_tree_tap_${step}_upper_$index" {*}$position]
+        [$inst findITerm A] connect $net
+        lappend drivers [list [[$inst findITerm X] getNet] [reset_center [$inst getBBox]] "reset_tree_tap_${step}_${index}"]
+      }
+      utl::info FLW 709 "reset trunk buffer $step: [llength $groups] branches behind $upper buffers"
+    }
+    set per_driver [expr { int(ceil([llength $groups] / double([llength $drivers]))) }]
     set index 0
     foreach group $groups {
-      set inst [reset_add_buffer $::env(RESET_TREE_TRUNK_CELL) "reset_tree_tap_${step}_$index" {*}$position]
-      [$inst findITerm A] connect $net
+      lassign [lindex $drivers [expr { $index / $per_driver }]] driver_net driver_position prefix
+      set inst [reset_add_buffer $::env(RESET_TREE_TRUNK_CELL) "${prefix}_$index" {*}$driver_position]
+      [$inst findITerm A] connect $driver_net
       set group_net [[$inst findITerm X] getNet]
       set group_position [reset_center [$inst getBBox]]
       foreach node $group {
