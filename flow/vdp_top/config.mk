@@ -116,6 +116,10 @@ export ADDITIONAL_GDS = $(PARTITION_GDS)
 # Timing repair
 # Extraction took up to 0.3 ns from the flow's estimate on the gate FIFO's read mux into the dealer.
 export SETUP_SLACK_MARGIN ?= 0.15
+# Setup slack under which the ECO upsizes hold buffers, on its own extraction: the release floor of
+# 0.1 ns, the 0.07 ns by which sign-off's extraction read below the ECO's on the spectrum_ready
+# paths, and as much again for the rerouted nets
+export ECO_SETUP_MARGIN ?= 0.25
 export PLACE_SETUP_MARGIN ?= 0.0
 export HOLD_SLACK_MARGIN ?= 0.1
 

@@ -1,4 +1,4 @@
-# vdp_top hold ECO
+# vdp_top hold and setup ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_1_fill.sdc
@@ -67,8 +67,9 @@ proc report_scenes { scenes title } {
   foreach scene $scenes {
     set hold [lindex [find_timing_paths -path_delay min -scenes $scene -sort_by_slack] 0]
     set setup [lindex [find_timing_paths -path_delay max -scenes $scene -sort_by_slack] 0]
-    utl::info FLW 870 [format "%s %-10s hold %7.3f (%s) setup %7.3f" $title $scene \
-      [get_property $hold slack] [get_full_name [get_property $hold endpoint]] [get_property $setup slack]]
+    utl::info FLW 870 [format "%s %-10s hold %7.3f (%s) setup %7.3f (%s)" $title $scene \
+      [get_property $hold slack] [get_full_name [get_property $hold endpoint]] [get_property $setup slack] \
+      [get_full_name [get_property $setup endpoint]]]
   }
 }
 
@@ -196,6 +197,101 @@ foreach port [get_ports -quiet -filter "direction == input"] {
   incr port_buffers
 }
 utl::info FLW 880 "gave $port_buffers input ports a buffer of their own"
+
+# Upsize the flow's weak hold buffers on paths short of setup
+# The flow's hold repair at global route buffers shared nets by that stage's estimate, and a weak
+# hold buffer there can cost a path some tenths of a ns on the routed wires: in trial g26 an
+# sg13g2_buf_1 driving four loads took 0.43 ns on the spectrum_ready path, which then missed setup
+# at sign-off by 0.04 ns. Each endpoint under the ECO's setup margin in func at the slow corner gets
+# the hold buffers of its worst path upsized one step at a time, from the path's start: a step
+# stands only if it raises the endpoint's setup slack by 20 ps or more and every hold or removal
+# path through the buffer keeps its margin in every scene. The changed nets have lost their
+# extracted wires, so these scenes read a step too well: in that trial a step that read 9 ps
+# better lost 96 ps at sign-off, once routed and extracted again, while the steps on the
+# spectrum_ready path read 84 to 210 ps better and gained 0.36 ns there. Other cells keep their
+# sizes, since upsizing logic, repair and input buffers read better here and worse at sign-off.
+proc upsized_master { master } {
+  if { ![regexp {^(sg13g2_(buf|inv))_([0-9]+)$} $master -> family kind size] } {
+    return ""
+  }
+  set sizes {1 2 4 8 16}
+  set index [lsearch -exact $sizes $size]
+  if { $index < 0 || $index == [llength $sizes] - 1 } {
+    return ""
+  }
+  return "${family}_[lindex $sizes [expr { $index + 1 }]]"
+}
+set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+set eco_setup_gain 0.02
+set func_scenes [lmap corner $corners { string cat func_ $corner }]
+set upsized {}
+set setup_misses [find_timing_paths -path_delay max -scenes func_slow -slack_max $eco_setup_margin \
+  -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+utl::info FLW 881 "[llength $setup_misses] endpoints have less than $eco_setup_margin ns of setup slack in func at the slow corner"
+foreach miss $setup_misses {
+  set endpoint [get_property $miss endpoint]
+  set start_slack [get_property $miss slack]
+  while { 1 } {
+    set worst [lindex [find_timing_paths -path_delay max -to $endpoint -scenes $func_scenes -sort_by_slack] 0]
+    set slack [get_property $worst slack]
+    if { $slack >= $eco_setup_margin } {
+      break
+    }
+    set stepped 0
+    foreach point [get_property $worst points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if { $cell eq "" } {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      # Only the flow's hold buffers (holdN), which no clock or reset tree holds
+      if { $inst eq "NULL" || [$inst isDoNotTouch] || ![regexp {^hold[0-9]+$} [$inst getName]] } {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set bigger [upsized_master $master]
+      if { $bigger eq "" } {
+        continue
+      }
+      replace_cell $cell $bigger
+      set after [get_property [lindex [find_timing_paths -path_delay max -to $endpoint -scenes $func_scenes -sort_by_slack] 0] slack]
+      set hold_kept 1
+      foreach hold [find_timing_paths -path_delay min -through $pin -scenes $scenes -group_path_count 20 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        if { [get_property $hold slack] < [wanted_margin [get_full_name [get_property $hold endpoint]]] } {
+          set hold_kept 0
+          break
+        }
+      }
+      if { $after >= $slack + $eco_setup_gain && $hold_kept } {
+        set stepped 1
+        utl::info FLW 884 "[get_full_name $cell]: $master -> $bigger for [get_full_name $endpoint], setup [format %.3f $slack] -> [format %.3f $after]"
+        if { [lsearch -exact $upsized [get_full_name $cell]] < 0 } {
+          lappend upsized [get_full_name $cell]
+          lappend eco_cells [get_full_name $cell]
+          foreach cell_pin [get_pins -of_objects $cell] {
+            set net [get_nets -quiet -of_objects $cell_pin]
+            if { $net ne "" } {
+              lappend touched_nets $net
+            }
+          }
+        }
+        break
+      }
+      replace_cell $cell $master
+    }
+    if { !$stepped } {
+      break
+    }
+  }
+  set end_slack [get_property [lindex [find_timing_paths -path_delay max -to $endpoint -scenes $func_scenes -sort_by_slack] 0] slack]
+  utl::info FLW 882 [format "%s: setup %.3f -> %.3f" [get_full_name $endpoint] $start_slack $end_slack]
+}
+utl::info FLW 883 "upsized [llength $upsized] cells"
 
 # Legalize the new cells alone
 set locked {}
