@@ -3,12 +3,12 @@
 UNIT_DIR = $(PROJECT_DIR)/build/unit
 UNIT_VERILATOR = verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: ci unit unit-partition unit-input unit-apb unit-lane early-partition early-top bench-64
+.PHONY: ci unit unit-partition unit-input unit-apb unit-lane unit-reset-gates early-partition early-top bench-64
 
 ci:
 	bash $(PROJECT_DIR)/scripts/ci.sh
 
-unit: unit-partition unit-input unit-apb unit-lane
+unit: unit-partition unit-input unit-apb unit-lane unit-reset-gates
 
 unit-partition:
 	sh $(PROJECT_DIR)/tests/unit/run_partition_unit.sh 32 $(UNIT_DIR)/partition32
@@ -30,6 +30,21 @@ unit-input:
 
 unit-apb:
 	$(call run_unit_bench,apb,vdp_apb_tb)
+
+# Gated registers from random start values with the reset held from time zero, eight seeds
+RESET_GATES_SEEDS ?= 1 2 3 4 5 6 7 8
+unit-reset-gates:
+	mkdir -p $(UNIT_DIR)/reset_gates
+	cd $(PROJECT_DIR) && $(UNIT_VERILATOR) --x-initial unique --top-module vdp_reset_gates_tb \
+	  -Mdir $(UNIT_DIR)/reset_gates/obj -f tests/unit/vdp_reset_gates.f > $(UNIT_DIR)/reset_gates/build.log 2>&1
+	rm -f $(UNIT_DIR)/reset_gates/run.log
+	for seed in $(RESET_GATES_SEEDS); do \
+	  echo "seed $$seed" >> $(UNIT_DIR)/reset_gates/run.log; \
+	  $(UNIT_DIR)/reset_gates/obj/Vvdp_reset_gates_tb +verilator+rand+reset+2 +verilator+seed+$$seed >> $(UNIT_DIR)/reset_gates/run.log 2>&1; \
+	done
+	cat $(UNIT_DIR)/reset_gates/run.log
+	test $$(grep -c "^PASS: reset gates" $(UNIT_DIR)/reset_gates/run.log) -eq $(words $(RESET_GATES_SEEDS))
+	! grep -q -E "FAIL|Error|ERROR" $(UNIT_DIR)/reset_gates/run.log
 
 # Top-level testbench at 64 points, outside CI and the sign-off bench list
 # Runs listed in the design description take their plusargs from there.

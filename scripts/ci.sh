@@ -36,6 +36,7 @@ step unit_partition make unit-partition
 step unit_input make unit-input
 step unit_apb make unit-apb
 step unit_lane make unit-lane
+step unit_reset_gates make unit-reset-gates
 
 # Specification checks of both levels
 step signoff_partition signoff run signoff/vdp_partition.toml --only lock,design,bench,coverage -j 4 --out "$OUT/signoff_partition"
