@@ -180,6 +180,9 @@ def path_unit(name, level):
 
 def register_unit(name, level):
     unit = path_unit(name, level)
+    # The partition's result registers take their clock through a gate at the partition's level.
+    if level == "vdp_partition" and unit == "u_result_gate":
+        return "result"
     if unit:
         return unit
     if level == "vdp_partition":
