@@ -3,9 +3,11 @@
 // A register behind a clock gate with an asynchronous reset must hold its reset value at the end
 // of a reset that was asserted from time zero, so that no falling edge ever reached it, whatever
 // value it started with. The bench holds rst_n low from time zero, lets the clocks run with every
-// load condition false, and checks the record counters and both gated copies of a handshake. It
-// then releases the reset and checks that a record and a transfer still load. Run it with random
-// start values (Verilator's --x-initial unique, +verilator+rand+reset+2) and several seeds.
+// load condition false, and checks the record counters, both gated copies of a handshake and the
+// centroid divider, which must stay idle without a start. It then releases the reset and checks
+// that a record and a transfer still load, and that the divider gives no result without a start.
+// Run it with random start values (Verilator's --x-initial unique, +verilator+rand+reset+2) and
+// several seeds.
 
 `timescale 1ns / 1ps
 
@@ -25,6 +27,11 @@ module vdp_reset_gates_tb;
   logic [15:0] records;
   logic        source_pending;
   logic [15:0] destination_data;
+  logic        divider_done;
+  logic        divider_done_sideband;
+  logic signed [9:0] divider_centroid;
+  logic        divider_zero;
+  int          divider_results = 0;
 
   always #4.1665 dsp_clk = ~dsp_clk;
   always #10 apb_clk = ~apb_clk;
@@ -59,6 +66,27 @@ module vdp_reset_gates_tb;
     .destination_data          (destination_data)
   );
 
+  vdp_centroid_divider u_divider (
+    .clk_dsp        (dsp_clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .start          (1'b0),
+    .start_sideband (1'b0),
+    .power_sum      ('0),
+    .moment_sum     ('0),
+    .done           (divider_done),
+    .done_sideband  (divider_done_sideband),
+    .centroid       (divider_centroid),
+    .zero           (divider_zero)
+  );
+
+  // The divider never starts, so it must never finish once the reset has ended
+  always @(posedge dsp_clk) begin
+    if (rst_n && divider_done) begin
+      divider_results++;
+    end
+  end
+
   int errors = 0;
 
   task automatic expect16(input string what, input logic [15:0] value, input logic [15:0] wanted);
@@ -76,6 +104,8 @@ module vdp_reset_gates_tb;
     expect16("record_drops in reset", record_drops, 16'h0000);
     expect16("held copy in reset", u_handshake.held, RESET_VALUE);
     expect16("destination copy in reset", destination_data, RESET_VALUE);
+    expect16("divider busy in reset", 16'(u_divider.busy), 16'h0000);
+    expect16("divider centroid in reset", 16'(unsigned'(divider_centroid)), 16'h0000);
 
     // Released, a record still counts and a transfer still arrives
     @(negedge dsp_clk);
@@ -95,6 +125,7 @@ module vdp_reset_gates_tb;
     expect16("records after one record", records, 16'h0001);
     expect16("record_drops after one record", record_drops, 16'h0000);
     expect16("destination copy after a transfer", destination_data, 16'hbeef);
+    expect16("divider results without a start", 16'(divider_results), 16'h0000);
 
     if (errors == 0) begin
       $display("PASS: reset gates");
