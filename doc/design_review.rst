@@ -597,8 +597,9 @@ says what was not run.
      - error
      - The top's gates sit in the top's tree, which the schedule trims as before. The section gives
        the routed figures of a trial build.
-     - Clock-tree check of trial g25: scan_clk at top flops 2.471 ns, at partition flops 2.590 ns,
-       skew 0.334 ns; clk_dsp 2.421 ns and 2.539 ns, skew 0.301 ns (runs/025).
+     - Clock-tree check of the release run of 1.4: scan_clk at top flops 2.519 ns, at partition
+       flops 2.605 ns, skew 0.374 ns; clk_dsp 2.497 ns and 2.583 ns, skew 0.336 ns (runs/026;
+       trial g25 in runs/025).
    * - G3
      - The enable budget subtracted only the insertion below the gate, but the enable is launched
        by a register that can arrive as late as the latest register of the level.
@@ -606,14 +607,16 @@ says what was not run.
      - The budget is the period less the latest launching register's arrival past the gate's own
        clock arrival, less the uncertainty and the gate's setup, derived for each level.
      - Flat check's gating lines (``make check-flat-timing``): worst gating setup at the slow corner
-       +1.451 ns (partition) and +1.898 ns (top) in trial g17.
+       +2.123 ns (partition gates) and +1.391 ns (top gates) in the release run of 1.4 (runs/026;
+       trial g17 in runs/025).
    * - G4
      - The queue-entry and history enables decode ``sample_valid`` and ``sample_flush``, partition
        inputs, so the input budget meets a latch that closes at the gate's earlier clock.
      - omission
      - The section states it and gives the measured slack; the inputs keep their budget of 40% of
        the period outside.
-     - The partition's sign-off slack check (port budgets) and the flat gating line.
+     - The partition's sign-off slack check (port budgets) and the flat gating line; in the release
+       run of 1.4 the partition's worst gating setup is +0.523 ns, from ``rst_n`` (runs/026).
    * - G5
      - The gate FIFO's 16 x 72 clk_bf entries take no new value in 93.75% of the cycles and appear
        in neither table.
@@ -660,5 +663,5 @@ says what was not run.
        trunk buffer.
      - omission
      - The section gives the trial build's figures, including the load the feed buffers add.
-     - Clock-tree check and flat check of trials g17, g22 and g25 (runs/025); the release run is
-       still open.
+     - Clock-tree check and flat check of trials g17, g22 and g25 (runs/025) and of the release run
+       of 1.4 (runs/026).

@@ -91,9 +91,9 @@ end a timer takes in setup analysis and whose lower end in hold analysis. Weight
 the upper end lies 10% above the 0.1.3 value and the lower end 12% below it. If you time with
 0.1.3, you will therefore read more setup and more hold slack than the sign-off does, and the
 hand-off Liberty views keep arcs timed on 0.1.4 whatever revision your own cells use.
-``make checks`` also times both levels flat on 0.1.3. On the layouts of the release run of 1.3,
-commit ``ffc1159`` (runs/023), that check passes with a worst setup slack of +0.760 ns at the
-slow corner and a worst hold slack of +0.105 ns at the fast corner, against +0.364 and +0.078 ns
+``make checks`` also times both levels flat on 0.1.3. On the layouts of the release run of 1.4,
+commit ``e157605`` (runs/026), that check passes with a worst setup slack of +0.325 ns at the
+slow corner and a worst hold slack of +0.087 ns at the fast corner, against +0.122 and +0.058 ns
 on 0.1.4.
 
 Checks of the views
@@ -101,10 +101,10 @@ Checks of the views
 
 ``make handoff-checks`` runs the three checks below and fails if any fails. Each reads the
 views from ``HANDOFF_CHECK_DIR`` (default the hand-off folder), so you can run it on a copy in
-which one file is changed. The results below come from the release run of 1.3, commit
-``ffc1159`` (runs/023), where ``make signoff`` ran them on the final layouts. The failures in the
+which one file is changed. The results below come from the release run of 1.4, commit
+``e157605`` (runs/026), where ``make signoff`` ran them on the final layouts. The failures in the
 last column were shown on changed copies of the views of ``e7caedc`` when the checks were written,
-and were not repeated on the views of 1.3.
+and were not repeated on the views of 1.3 or 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ and were not repeated on the views of 1.3.
      - the worst slack and endpoint of every check into every clock, from every input and to
        every output, at each corner and in each mode, with the hand-off SDC alone in OpenSTA and
        with the project's SDC in OpenROAD. Any difference fails.
-     - all 4,677 figures equal at both levels (894, 942, 1,341 and 1,500 for the partition's
+     - all 4,689 figures equal at both levels (900, 948, 1,341 and 1,500 for the partition's
        and the top's func and shift). With the partition's ``rst_n`` input delay changed from
        4.167 to 4.0 ns, 6 figures differed and the check failed.
    * - ``handoff-check-abstract``
@@ -135,10 +135,10 @@ and were not repeated on the views of 1.3.
        +0.075 ns). With one setup arc of ``bf_valid`` lowered by 0.5 ns, the check failed.
 
 The Liberty tolerance has two sides. The view's input arcs hold part of the 5% late derate of
-the SDC that the views are written with, so they read pessimistic, up to 0.48 ns at the slow
-corner on the beamformer inputs, whose setup arcs reach 8.4 ns. Flat timing and the views read the
+the SDC that the views are written with, so they read pessimistic, up to 0.51 ns at the slow
+corner on the beamformer inputs in the views of 1.4. Flat timing and the views read the
 same standard-cell Liberty, the kit's revision 0.1.4. The view's clock-to-output arcs read up to
-5 ps optimistic against flat timing (``spectrum_`` outputs, slow corner), which is the optimism
+4 ps optimistic against flat timing (``spectrum_`` outputs, slow corner, views of 1.4), which is the optimism
 you must allow when you time the chip with the view. The chain ends ``scan_out[15:0]`` are not compared,
 because ``test_mode`` holds them low inside the partitions where the view cannot see it, and
 neither are removal and hold from ``rst_n`` and ``pm_stop_req``, which the views' SDC cuts.
@@ -192,7 +192,7 @@ Pins by edge
 ------------
 
 The positions are pin centres along the edge, from the west or south corner, in the layouts of
-the release run of 1.3, as ``make handoff-figures`` prints them. The partition's pins
+the release run of 1.4, as ``make handoff-figures`` prints them. The partition's pins
 face the top's strip and are reached only by the top's own wiring.
 
 .. list-table::
@@ -342,11 +342,22 @@ clk_dsp root mux directly, as the ``clk_dsp`` pin does, and two branch buffers b
 scan_clk to the clk_bf and clk_apb root muxes. The Nushagak-VDP specification gives the stages in
 section Clock trees.
 
+Since release 1.4, register groups that hold their value for many cycles take their clock through
+clock gates (``sg13g2_slgcp_1``): 18 in each partition and 38 more at the top than in 1.3. In the
+partition the gates hang from the trunk through four feed buffers beside its last trunk buffer, so
+that each gate stands where the tree's first level stands and its subtree takes the place of the
+lower levels. At the top the gates stand in the tree where the tree builder balanced them. Every
+gate passes the clock while ``scan_en`` is 1, and each gate in front of registers with an
+asynchronous reset also opens while that reset is asserted. The insertion figures below count the
+delay through the gates. The specification gives the gates, their enables and the enable budget in
+section Clock gating.
+
 The project's clock-tree check, part of ``make checks``, times both levels flat on the sign-off's
 extraction at the slow corner, in ``func`` for the functional clocks and in ``shift`` for
 scan_clk, and leaves the SRAM clock pins out. Insertion is the latest late arrival at a register,
-and skew is taken on each register's arrival midway between early and late. On the layouts of the
-release run of 1.3, commit ``ffc1159`` (runs/023), it reads:
+and skew is taken on each register's arrival midway between early and late. Insertion counts the
+delay through the clock gates. On the layouts of the release run of 1.4, commit ``e157605``
+(runs/026), it reads:
 
 .. list-table::
    :header-rows: 1
@@ -358,39 +369,41 @@ release run of 1.3, commit ``ffc1159`` (runs/023), it reads:
      - Skew, both levels
      - Limits (insertion, skew)
    * - ``clk_dsp``
-     - 2.606 ns
-     - 2.457 ns
-     - 0.303 ns
+     - 2.583 ns
+     - 2.497 ns
+     - 0.336 ns
      - 5.0 and 3.0 ns, 0.7 ns
    * - ``clk_bf``
      -
-     - 1.514 ns
-     - 0.064 ns
+     - 1.463 ns
+     - 0.067 ns
      - 2.7 ns, 0.5 ns
    * - ``clk_apb``
      -
-     - 0.857 ns
-     - 0.023 ns
+     - 1.214 ns
+     - 0.037 ns
      - 2.7 ns, 0.5 ns
    * - ``scan_clk`` in ``shift``
-     - 2.644 ns
-     - 2.495 ns
-     - 0.452 ns
+     - 2.605 ns
+     - 2.519 ns
+     - 0.374 ns
      - 2.7 ns, 0.5 ns
 
 Every insertion is kept at least 50 ps under its limit, because your own extraction may read a few
-tens of picoseconds more. scan_clk at the partition flops comes closest, 56 ps under 2.7 ns.
+tens of picoseconds more. scan_clk at the partition flops comes closest, 95 ps under 2.7 ns
+(1.3: 56 ps).
 
 Clock latency at the ports
 --------------------------
 
 The block's trees are built, so the hand-off SDC propagates every clock from its pin. The table
 gives the insertion from each clock pin, with the SDC's derates (early and late), in the layouts
-of the release run of 1.3, commit ``ffc1159`` (runs/023, ``make handoff-figures``), on the
+of the release run of 1.4, commit ``e157605`` (runs/026, ``make handoff-figures``), on the
 hand-off SPEF of each corner. The reference register is the one that the port budgets count from.
-The partition's figures are from its own ``clk_dsp`` pin, and the top's trunk reaches the four
-partition pins between 1.001 and 1.149 ns at slow, 0.625 and 0.722 ns at typical and 0.405 and
-0.471 ns at fast.
+The partition's figures are from its own ``clk_dsp`` pin and count the delay through its clock
+gates, and the top's trunk reaches the four partition pins between 0.936 and 1.076 ns at slow,
+0.588 and 0.682 ns at typical and 0.385 and 0.450 ns at fast (1.3: 1.001 to 1.149, 0.625 to
+0.722 and 0.405 to 0.471 ns).
 
 .. list-table::
    :header-rows: 1
@@ -402,28 +415,29 @@ partition pins between 1.001 and 1.149 ns at slow, 0.625 and 0.722 ns at typical
      - Reference register (ns)
    * - top ``clk_dsp``
      - slow, typ, fast
-     - up to 2.384, 1.226 to 1.486, 0.789 to 0.974
-     - 2.053 to 2.322, 1.266 to 1.441, 0.816 to 0.933
+     - up to 2.479, 1.201 to 1.457, 0.786 to 0.951
+     - 2.068 to 2.351, 1.280 to 1.464, 0.830 to 0.953
    * - top ``clk_bf``
      - slow, typ, fast
-     - 1.248 to 1.501, 0.769 to 0.925, 0.494 to 0.593
-     - 1.289 to 1.466, 0.792 to 0.905, 0.506 to 0.581
+     - 1.200 to 1.446, 0.738 to 0.890, 0.475 to 0.573
+     - 1.241 to 1.409, 0.762 to 0.871, 0.488 to 0.561
    * - top ``clk_apb``
      - slow, typ, fast
-     - 0.689 to 0.832, 0.427 to 0.517, 0.280 to 0.340
-     - 0.699 to 0.815, 0.433 to 0.509, 0.283 to 0.336
+     - 1.037 to 1.199, 0.636 to 0.733, 0.407 to 0.470
+     - 1.051 to 1.189, 0.641 to 0.728, 0.408 to 0.466
    * - top ``scan_clk``
      - slow, typ, fast
-     - 1.852 to 2.405, 1.140 to 1.498, 0.748 to 0.988
-     - 2.042 to 2.313, 1.258 to 1.432, 0.818 to 0.936
+     - up to 2.485, 1.184 to 1.461, 0.775 to 0.960
+     - 2.049 to 2.327, 1.265 to 1.446, 0.828 to 0.951
    * - partition ``clk_dsp``
      - slow, typ, fast
-     - 0.800 to 1.398, 0.499 to 0.873, 0.330 to 0.580 (the first are the SRAM clock pins)
-     - 1.133 to 1.283, 0.710 to 0.808, 0.474 to 0.543
+     - 0.832 to 1.405, 0.537 to 0.910, 0.371 to 0.623 (the first are the SRAM clock pins, the
+       last a gated queue entry)
+     - 1.038 to 1.220, 0.666 to 0.789, 0.454 to 0.545
 
-The top's clk_dsp figure at slow starts at the partitions' pins. Its latest register reads
-2.384 ns on these SPEFs and 2.457 ns on the sign-off's extraction (the clock-tree check), against
-3.0 ns. The top's registers include only its own. Partition registers see the top's trunk delay
+The top's clk_dsp and scan_clk figures at slow start at the partitions' pins. The top's latest
+clk_dsp register reads 2.479 ns on these SPEFs and 2.497 ns on the sign-off's extraction (the
+clock-tree check), against 3.0 ns. The top's registers include only its own. Partition registers see the top's trunk delay
 to the partition pin added to the partition's own figure.
 
 Power-manager stop
@@ -441,8 +455,8 @@ block is built at 64 points). The specification derives these bounds (section St
 frame-store controller must keep taking beats until the acknowledge comes, because the beat
 shown completes first.
 
-The testbench runs of the top's sign-off in the release run of 1.3, commit ``ffc1159`` (runs/023),
-gave these figures on RTL. The stop-restart run of ``make checks`` gave the same figures for its
+The testbench runs of the top's sign-off in the release run of 1.4, commit ``e157605`` (runs/026),
+gave these figures on RTL, the same as in 1.3. The stop-restart run of ``make checks`` gave the same figures for its
 rows:
 
 .. list-table::
@@ -497,9 +511,8 @@ against ``scan_clk``. The soft reset bits are masked in ``shift``, so scan data 
 block.
 
 The recovery and removal slack of each class of reset pin, timed flat over both levels on each
-level's sign-off extraction, on the layouts of the release run of 1.3, commit ``ffc1159``
-(runs/023, the flat check of ``make checks``, read from the repeat of that run that the record
-describes), is:
+level's sign-off extraction, on the layouts of the release run of 1.4, commit ``e157605``
+(runs/026, the flat check of ``make checks``), is:
 
 .. list-table::
    :header-rows: 1
@@ -513,40 +526,46 @@ describes), is:
      - Removal, fast
    * - clk_dsp synchronizer to the top's registers
      - func
-     - +4.245 ns
-     - +1.728 ns
-     - +6.441 ns
-     - +0.677 ns
+     - +4.707 ns
+     - +1.451 ns
+     - +6.666 ns
+     - +0.551 ns
    * - clk_dsp synchronizer to the partitions' registers (``rst_n`` of each partition)
      - func
-     - +2.900 ns
-     - +2.300 ns
-     - +5.850 ns
-     - +0.875 ns
+     - +3.262 ns
+     - +2.122 ns
+     - +6.058 ns
+     - +0.781 ns
    * - clk_bf synchronizer
      - func
-     - +8.601 ns
-     - +1.482 ns
-     - +13.264 ns
-     - +0.550 ns
+     - +7.713 ns
+     - +1.397 ns
+     - +12.865 ns
+     - +0.491 ns
    * - clk_apb synchronizer
      - func
-     - +15.864 ns
-     - +1.009 ns
-     - +18.041 ns
-     - +0.342 ns
+     - +16.062 ns
+     - +0.924 ns
+     - +18.102 ns
+     - +0.318 ns
+   * - clk_apb power-on synchronizer to the soft reset timers
+     - func
+     - +18.171 ns
+     - +0.968 ns
+     - +18.921 ns
+     - +0.341 ns
    * - ``rst_n`` through the bypass to the top's registers
      - shift
-     - +13.672 ns
-     - +0.862 ns
-     - +19.276 ns
-     - +0.318 ns
+     - +13.533 ns
+     - +0.713 ns
+     - +19.108 ns
+     - +0.312 ns
    * - ``rst_n`` through the bypass to the partitions' registers
      - shift
-     - +16.761 ns
-     - +2.839 ns
-     - +20.231 ns
-     - +1.095 ns
+     - +17.042 ns
+     - +2.738 ns
+     - +20.359 ns
+     - +1.055 ns
 
 The classes start at the three domains' synchronizers and, in ``shift``, at ``rst_n``. The
 register file's soft reset timers are reset by the clk_apb power-on synchronizer, which is not a
@@ -686,24 +705,24 @@ chip:
      - Run
    * - partition
      - 2% (24 mV)
-     - 0.709 mV (0.059%)
-     - 0.797 mV (0.066%)
+     - 0.688 mV (0.057%)
+     - 0.806 mV (0.067%)
      - release run, partition
    * - top
      - 1% (12 mV)
-     - 0.693 mV (0.058%)
-     - 0.572 mV (0.048%)
+     - 0.575 mV (0.048%)
+     - 0.610 mV (0.051%)
      - release run, top, with the partition's run beside it
    * - sum
      - 3% (36 mV)
-     - 1.402 mV (0.117%)
-     - 1.369 mV (0.114%)
+     - 1.263 mV (0.105%)
+     - 1.416 mV (0.118%)
      -
 
-These figures come from the release run of 1.3, commit ``ffc1159`` (runs/023, partition power
-39.1 mW, block power 191.7 mW), read from its repeat. The worst points of the two levels lie apart, the partition's
-at x = 86 um (VDD) and x = 998 um (VSS) and the top's in the strip, so the sum overstates the
-drop at any one cell.
+These figures come from the release run of 1.4, commit ``e157605`` (runs/026, partition power
+31.5 mW, block power 150.0 mW). The worst points of the two levels lie apart, the partition's
+at x = 832 um (VDD) and at a clock-gate feed buffer at x = 41 um (VSS) and the top's in the
+strip, so the sum overstates the drop at any one cell.
 
 Scan
 ====
@@ -724,7 +743,7 @@ placement, so their lengths come from the layout, here from the release run. A f
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - partition p, chain c on bit 4p + c (clk_dsp)
      - 16
-     - 970 or 971
+     - 971 or 972
    * - ``scan_in[19:16]``, ``scan_out[19:16]``
      - top clk_dsp
      - 4
@@ -736,7 +755,7 @@ placement, so their lengths come from the layout, here from the release run. A f
    * - ``scan_in[21]``, ``scan_out[21]``
      - top clk_apb
      - 1
-     - 243, with the soft reset bits at positions 7, 8 and 15 (the repeat of the release run)
+     - 243, with the soft reset bits at positions 75, 76 and 77
 
 What the block needs from the chip
 ==================================

@@ -1311,7 +1311,8 @@ The six gates of the transform's feedback lines stay as they are. The partition 
 
 The top's own cells took 35.4 mW at the 1.3 sign-off (191.7 mW for the top less four partitions at
 39.1 mW). They are then expected at 35.4 - 9.9 = 25.5 mW, and the top with its four partitions at
-4 x 33.8 + 25.5 = 160.7 mW. The targets are 35.0 mW and 175.0 mW. Each estimate is an upper
+4 x 33.8 + 25.5 = 160.7 mW. The targets are 35.0 mW and 175.0 mW. The release run of 1.4 measured
+31.5 mW per partition and 150.0 mW for the top with its partitions (runs/026). Each estimate is an upper
 bound, since a gate also opens in some cycles in which its registers take the value they hold, and
 it leaves out the gates' and the feed buffers' own power.
 
@@ -1383,9 +1384,10 @@ register's clock pin. With three feed buffers of six gates each (trial g22 in ru
 extracted, scan_clk reached 2.697 ns at partition flops with 0.477 ns of skew, inside the limits
 but not 50 ps under them: the latest registers were those of gated groups that spread over the
 partition (the result registers, a bank's capture registers, the start group, the divider), 0.8 to
-0.9 ns below their gates. With four feed buffers of at most five gates (trial g25), which is the
-committed setting, clk_dsp reached 2.539 ns at partition flops and 2.421 ns at top flops with
-0.301 ns of skew, and scan_clk 2.590 ns and 2.471 ns with 0.334 ns of skew. These figures include
+0.9 ns below their gates. With four feed buffers of at most five gates, which is the committed
+setting, the release run of 1.4 (runs/026) gives clk_dsp 2.583 ns at partition flops and 2.497 ns
+at top flops with 0.336 ns of skew, and scan_clk 2.605 ns and 2.519 ns with 0.374 ns of skew
+(trial g25: 2.539, 2.421 and 0.301 ns; 2.590, 2.471 and 0.334 ns). These figures include
 the load that the feed buffers add to the net in front of the last trunk buffer. Every clock keeps 50 ps under its limits: clk_dsp 5.0 ns at partition flops,
 3.0 ns at top flops and 0.7 ns of skew; clk_bf and clk_apb 2.7 ns and 0.5 ns; scan_clk in
 ``shift`` 2.7 ns and 0.5 ns.
@@ -1409,8 +1411,11 @@ At the top the gates sit lower in the tree, and up to 1.4 ns before the latest r
 leaves 6.3 ns. Every enable comes from registers of the gate's own domain through a few gates of
 decode, except that the partition's queue-entry and history enables also decode the inputs
 ``sample_valid`` and ``sample_flush``, which keep their port budget of 40% of the period outside.
-The flat check measured the worst gating setup at +1.683 ns in the partitions and +1.345 ns at the
-top, and the worst gating hold at +0.281 ns and +0.351 ns at the fast corner (trial g25). The sign-off's timing
+In the release run of 1.4 the flat check measured the worst gating setup at +2.123 ns in the
+partitions and +1.391 ns at the top, and the worst gating hold at +0.325 ns and +0.329 ns at the
+fast corner. The reset terms of the enables (section Scan, resets and stops below) bring the
+partition's ``rst_n`` to its gates; with its port budget of half the period outside, the
+partition's own sign-off reads that path at +0.523 ns, its worst gating setup. The sign-off's timing
 and the project's flat check time the enable's setup at the slow corner and its hold at the fast
 corner at every gate, and these gating checks count against the 0.1 ns setup floor like any other
 path.
@@ -1472,11 +1477,11 @@ synchronizer's first stage.
    * - 4 per partition, 16 in all
      - ``scan_in[15:0]``, ``scan_out[15:0]`` (chain 4p + c)
      - partition clk_dsp
-     - 970, 971, 970, 971
+     - 971, 972, 972, 972
    * - 4
      - ``scan_in[19:16]``, ``scan_out[19:16]``
      - top clk_dsp
-     - 1,814, 1,815, 1,814, 1,815
+     - 1,815, 1,815, 1,815, 1,815
    * - 1
      - ``scan_in[20]``, ``scan_out[20]``
      - top clk_bf
@@ -1491,8 +1496,8 @@ top's scan outputs are tied low in RTL and connected by the stitching step. Scan
 ANDed with ``test_mode``, so they are constant in ``func``. Clock gates are ``sg13g2_slgcp_1``
 behind ``vdp_clock_gate``, with their test enable on ``scan_en``. Synchronizers, clock muxes,
 clock gates and SRAMs are used only through their wrappers. The chain lengths are those of the
-stitched netlists at 32 points (3,882 flops per partition, 8,874 at the top), and the longest
-chain shifts in 1,815 scan_clk cycles (72.6 us).
+stitched netlists of the release run of 1.4 at 32 points (3,887 flops per partition, 8,876 at the
+top), and the longest chain shifts in 1,815 scan_clk cycles (72.6 us).
 
 Because each soft reset term is masked by ``test_mode``, shifting random values through the soft
 reset bits resets nothing in ``shift``. The scan shift simulation checks this by running every

@@ -1,10 +1,9 @@
-Release 1.4 in progress: clock gating trials
-============================================
+Release 1.4: clock gating trials
+==================================
 
 Release 1.4 gates register groups by their load conditions (specification, section Clock gating).
-This record holds the runs that decided the RTL and the partition's clock tree. It is not the
-release record: no ``make signoff`` from a clean clone of the gated design has run yet, and the
-design is not signed off at 1.4.
+This record holds the runs that decided the RTL and the partition's clock tree, and the first,
+failed release run. The release run of 1.4 and its figures are in record 026.
 
 Every trial below was built from the working tree in ``build/flow/<level>/<trial>`` with
 ``make ... RUN=<trial>``, and its sign-off items ran with ``signoff run ... --only`` into a folder
@@ -298,18 +297,66 @@ clone of ``ffc1159`` (1.3) with exactly the same errors, so the gates change not
 * ``stop_restart``: 6 errors, the frozen time per emission (5,229 ns against 4,800 ns), the miss
   listed since 1.0.
 
-Not run or not met
-------------------
+The first release run, and trial g26
+------------------------------------
 
-* scan_clk kept less than 50 ps under its limits in g22; g25 keeps 60 ps. Both are trials in the
-  working folder, not a release run.
-* No ``make signoff`` of the gated design from a clean clone, so no SIGNOFF PASS at 1.4, no
-  ``signoff run --release``, and ``runs/signoff.csv`` is still 1.3's.
-* Of ``make checks``, the IR sources, the stop-restart figures, the flat check on Liberty 0.1.3 and
-  the RTL four-state reset have not run on a gated layout, nor has ``make handoff-checks``.
-* The top's power was measured without the partitions' run beside it; its total is summed by hand.
-  The gated layouts' area, utilization, IR drop and scan chains have not been measured.
-* ``make bench-64`` misses at 64 points, as 1.3 does (above).
-* Mutants and coverage ran in CI on the gated RTL (see the README's CI figure); the sign-off's RTL
-  check against final netlists (``rtl``) has not run on a gated layout.
-* Crosstalk on the reset nets is still unmeasured.
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``509c80c`` (the content of g25)
+rebuilt both levels equal to g25 (the same final netlists) and ended the partition's sign-off in
+SIGNOFF FAIL on two checks that the trials had not run:
+
+* ``electrical``: ``reset_tree_trunk_-1/X 11 (at most 8)`` at every scene. The reset tree's split
+  parts groups whose pins enclose a macro, and gave that trunk buffer ten branch buffers beside the
+  next trunk buffer. The reset tree now hangs such branches on a second level of buffers.
+* ``gatesim``: 22 of 24 runs, every one from start state 2 (``+verilator+seed+2``), failed with
+  ``status counters are not zero after the chip reset`` and ``RECORDS written: register 030 reads
+  0000cc44, expected 00000000``. In those runs the top's RTL starts from random values, and the
+  clk_dsp reset synchronizer's output started low, so the record counter, behind its closed gate,
+  saw neither a falling reset edge nor a clock edge during the reset. Each 1.4 gate in front of
+  registers with an asynchronous reset now also opens while that reset is asserted (specification,
+  section Clock gating). A new unit bench (``make unit-reset-gates``) holds the reset from time
+  zero with random start values; it fails in all eight seeds with the reset terms taken off.
+
+That run was stopped during the top's DRC; the top's other 27 checks had passed by then, with
+``gatesim`` 24 of 24, ``lvs`` and ``mutants`` among them.
+
+Trial g26 built both levels with the two fixes in the working folder. Its sign-off items
+``electrical``, ``gatesim``, ``bench``, ``parasitics``, ``slack``, ``clocks`` and ``power`` passed
+at the partition (31.516 mW, setup +0.391 ns, hold +0.058 ns), but the top's ``slack`` failed::
+
+   fail setup/func/slow_1p08V_125C: -0.039511 ns (at least 0), spectrum_ready to
+   u_output_queue.spectrum_data[42]$_DFFE_PP_/D; 6 of 18657 endpoints miss
+
+The path ran through two hold buffers that the flow's hold repair had put on the spectrum_ready
+fan-out at global route, one of them an ``sg13g2_buf_1`` driving four loads (75 fF, 0.48 ns edge,
+0.43 ns). In g25 the same path had +0.853 ns. The top's ECO now upsizes the flow's hold buffers on
+paths short of setup (``ECO_SETUP_MARGIN`` 0.25 ns on its own extraction), a step at a time and only
+where every hold path through the buffer keeps its margin. Three variants were tried on the routed
+g26 top, each judged by the ECO's extraction after rerouting and then by the sign-off:
+
+==========================================================  =================  =====================
+ECO variant                                                 ECO, after route   Sign-off setup (slow)
+==========================================================  =================  =====================
+none (g26)                                                  +0.032 ns          -0.040 ns
+any buffer or inverter on the path, legalized               -0.072 ns          not run
+any buffer or inverter that fits in place                   -0.050 ns          not run
+hold buffers only, any gain (g26b)                          +0.011 ns          +0.119 ns
+hold buffers only, 20 ps or more a step (g26c, committed)   +0.032 ns          +0.119 ns
+==========================================================  =================  =====================
+
+Upsizing logic, repair and input buffers read better on the ECO's scenes, whose changed nets lose
+their extracted wires, and worse once rerouted. In g26b a hold buffer step that read 9 ps better
+took 0.096 ns from a clk_bf path at the sign-off; the committed rule takes only the spectrum_ready
+buffer (``hold23199``, ``sg13g2_buf_1`` to ``sg13g2_buf_8``), and the path reads +0.317 ns at the
+sign-off. g26c's top passed ``electrical``, ``parasitics``, ``slack`` (setup +0.119 ns on the
+clk_bf path from ``bf_data[18]`` to ``u_gate_fifo.g_row[3].word[27]``, which the ECO leaves as
+it was; hold +0.084 ns), ``clocks``, ``gatesim`` and ``power`` (23.935 mW for its own cells). The
+flat checks on g26b (the same partition, the top with the ECO of g26b) passed in all four
+sessions, with clk_dsp setup +0.369 ns, and the clock-tree check gave scan_clk 2.605 ns at partition
+flops, 2.519 ns at top flops and 0.374 ns of skew. The partition's utilization is 51.05%.
+
+Not run or not met in these trials
+----------------------------------
+
+The trials ran the sign-off items named above and the flat checks, not the whole sign-off. Record
+026 gives the release run of ``e157605``, with the whole sign-off of both levels, ``make checks``,
+``make handoff-checks`` and ``--release``, and what it did not check.

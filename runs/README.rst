@@ -557,17 +557,28 @@ means that the figure was not measured.
      - 536,912 (partition)
      - 50.85%
 
-   * - trials g1 to g22
+   * - trials g1 to g26
      - both
-     - 8d07dd9 to a7530ef, and trial
-     - partition clock tree (g1 to g16), else GDS, sign-off timing, clocks, parasitics and power, flat clock-tree check (record 025)
-     - partition +0.089 to +0.371, top +0.518 to +0.886
+     - 8d07dd9 to e157605, and trial
+     - partition clock tree (g1 to g16), else GDS, sign-off timing, clocks, parasitics and power, electrical and gate-level runs in g26, flat clock-tree check (record 025)
+     - partition +0.089 to +0.395, top -0.040 to +0.886
      - 0
-     - partition -0.049 to +0.066, top +0.075 to +0.091
+     - partition -0.049 to +0.066, top +0.051 to +0.091
      - \-
      - \-
+     - 539,027 to 539,886 (partition, g25 and g26)
+     - 51.05% to 51.13%
+   * - release 1.4
+     - both
+     - e157605
+     - GDS, whole sign-off PASS at both levels, again with --release
+     - partition +0.391, top +0.119
+     - 0
+     - partition +0.058, top +0.084
      - \-
-     - \-
+     - 0 / 0
+     - 539,027 (partition)
+     - 51.05%
 
 The top's runs after 19, made while closing hold in scan shift, are given by
 their sign-off runs A to C. The whole sign-off runs of both levels are in
@@ -576,8 +587,9 @@ synthesis in a run folder of their own, with the layout flow's own settings
 except where the commit column says trial; their figures are the sign-off's
 slack and clocks checks only. The release run of 1.0 is in record 014 and that of 1.1 in
 record 020; the trial of 1.1 was the same layouts, in record 018. The trials of 1.2 and its
-release run are in record 021, and the trials of 1.3 on the kit's Liberty 0.1.4 and its release
-run in record 023.
+release run are in record 021, the trials of 1.3 on the kit's Liberty 0.1.4 and its release
+run in record 023, and the clock-gating trials of 1.4 in record 025 and its release run in record
+026.
 
 Records
 -------
@@ -609,5 +621,6 @@ Record  Subject
 022     Standard-cell Liberty 0.1.3 against 0.1.4 (generated)
 023     Release 1.3: the kit's Liberty and the scan clock
 024     Register activity of the workload run, release 1.3 (generated)
-025     Release 1.4 in progress: clock gating trials
+025     Release 1.4: clock gating trials
+026     Release 1.4: clock gating (release run)
 ======  =========================================================
