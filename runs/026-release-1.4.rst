@@ -55,9 +55,9 @@ The specification's section Clock gating holds the register tables of both level
 gate or a reason with its 1.3 power), each gate's estimated saving from 1.3's per-instance power,
 where each gate stands in the tree, the enable budget of the deepest gate, scan, resets and stops.
 Record 024 is the generated activity table of 1.3 (``make register-activity`` on a clean clone of
-``ffc1159``). One reviewer, given only the requirements and the specification, reviewed the plan
-before the RTL changed; findings G1 to G11 are in the design review, each with the run that covers
-it.
+``ffc1159``). The plan was reviewed once against the requirements and the specification alone,
+before the RTL changed; findings G1 to G11 are in the design review, each with the run that
+covers it.
 
 2. RTL
 ------
