@@ -47,8 +47,9 @@ gating, design review G1 to G11). `FFT_POINTS` is 32, chosen from the first synt
 (runs/001-first-synthesis.rst).
 
 CI (`.ci/run` from a clean clone under `env -i` with only PATH and an empty HOME) passed
-13 of 13 steps on commit `47bb135`, with mutants and coverage at both levels, in 19 min beside
-the release run's checks; the commits after it change documents, records and pictures only.
+13 of 13 steps, with mutants and coverage at both levels, on commit `47bb135` in 19 min beside
+the release run's checks and on commit `1c6eaea` in 19 min; the commits after `47bb135` change
+documents, records and pictures only.
 
 | Release | Code commit | Record | `vdp_partition` | `vdp_top` |
 |---|---|---|---|---|
