@@ -9,7 +9,8 @@ plan and in the Nushagak-VDP specification. A third table holds a fault that the
 in the specification's stop bounds and two in the handshake that replaced its rule, and a fourth
 the review of that handshake, H1 to H9. A fifth table answers the mutants that the release 1.0
 sign-off left alive, M1 to M12, a sixth the review of the release 1.3 clock schedule, C1 to C4,
-and a seventh the review of the release 1.4 clock-gating plan, G1 to G11.
+a seventh the review of the release 1.4 clock-gating plan, G1 to G11, and an eighth the review of
+the release 1.5 signal-integrity plan, X1 to X14.
 Each row names the run or check that covers it.
 
 Runs are named as the testbench calls them (``test=NAME``). The sign-off's twelve runs and the
@@ -665,3 +666,112 @@ says what was not run.
      - The section gives the trial build's figures, including the load the feed buffers add.
      - Clock-tree check and flat check of trials g17, g22 and g25 (runs/025) and of the release run
        of 1.4 (runs/026).
+
+Review of the release 1.5 signal-integrity plan
+===============================================
+
+The first draft of section Signal integrity of the specification was reviewed against the
+requirements, the plan and the sections Resets and Clock trees, with the class query and the
+rule script beside it, before any layout change was committed. The findings below are answered
+in the section as it stands. "Crosstalk check" means ``make check-crosstalk`` in the release run
+of 1.5 (runs/028), which gives its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - With the late and early factors in the two extractions, common path pessimism removal
+       gives back the whole crosstalk spread of the shared clock path, which is right for hold and
+       removal (one edge) but optimistic for setup and recovery (two edges).
+     - fault
+     - Setup and recovery slacks under the bound lose the capture clock's largest crosstalk
+       spread at any register clock pin.
+     - Crosstalk check, setup and recovery rows.
+   * - X2
+     - Factors of 2 and 0 hold only for aggressors no faster than the victim; reset leaves on
+       ``sg13g2_buf_2`` and far ends of long trunks are slow victims, and an early factor of 0 is
+       optimistic against a faster neighbour switching the same way.
+     - fault
+     - Each coupling takes 3 and -1 where the aggressor's driver slew is below the victim's at the
+       corner timed; a node held at zero capacitance is reported.
+     - Crosstalk check, factor table and uncounted coupling.
+   * - X3
+     - Skew as latest late less earliest early arrival without derates measures a different
+       quantity from section Clock trees and counts the shared trunk's spread.
+     - fault
+     - Skew under the bound keeps the mid-arrival definition and moves the latest and earliest
+       registers by their own crosstalk increments.
+     - Crosstalk check, clock rows.
+   * - X4
+     - The 50 ps kept under each insertion limit for another team's extraction would count on top
+       of the worst-case factor.
+     - inconsistency
+     - Under the bound the limits are the requirements' own; the 50 ps stays on the nominal
+       figures.
+     - Crosstalk check and clock-tree check.
+   * - X5
+     - Recovery and removal, setup and hold were targeted at one corner each.
+     - omission
+     - Every target is checked at both corners.
+     - Crosstalk check.
+   * - X6
+     - "Removal at fast, early bound" does not say that the capture clock takes the late factor.
+     - inconsistency
+     - The section says which extraction each side of a check reads.
+     - Text only.
+   * - X7
+     - 20% of the supply is a slew measurement point, not a noise threshold, and the falling glitch
+       on a high ``RESET_B`` net is the dangerous one.
+     - inconsistency
+     - The threshold is stated as a chosen screen with its source; the bound covers both
+       polarities.
+     - Crosstalk check, glitch rows.
+   * - X8
+     - The holding-driver estimate with the driver's resistance alone can fall below the truth on a
+       long trunk, and Liberty gives no output resistance.
+     - fault
+     - The estimate takes the driver's resistance from its transition table plus the net's whole
+       wire resistance, the full-swing edge, and the smaller of the two bounds.
+     - Crosstalk check, glitch rows.
+   * - X9
+     - The extraction grounds coupling below its threshold, which then keeps a factor of 1.
+     - omission
+     - The extraction's coupling threshold is set and stated in the check.
+     - Crosstalk check.
+   * - X10
+     - Minimum width departs from the plan's wider rule, and "halves the coupling" is not what the
+       track grid gives.
+     - inconsistency
+     - The rule is twice the width and twice the spacing; the section gives the neighbour
+       distances on the grid.
+     - Release layouts; sign-off DRC at both levels.
+   * - X11
+     - "Met without it" for the leaf nets was not measured, and the trunk class also takes short
+       clock-gate output nets.
+     - overclaim
+     - The section says that the check decides it, and names what the class takes in.
+     - Crosstalk check, clock leaf rows.
+   * - X12
+     - The reset query takes ``test_mode`` through the bypass muxes without saying so, and its
+       forward walk added no net.
+     - inconsistency
+     - The section names ``test_mode``; the forward walk is removed.
+     - Class counts in the crosstalk check.
+   * - X13
+     - Hold on data nets with every net bounded is the usual crosstalk failure, yet only a figure.
+     - remark
+     - Kept as figures, as the requirements of this release ask; a negative one is listed open
+       with its nets.
+     - Crosstalk check, every-net rows.
+   * - X14
+     - The list of what the bound leaves out missed RC corners, coupling between the levels and
+       buffers added after the rule.
+     - omission
+     - Added to the list; the top's hold ECO adds no cell on a clock or reset net.
+     - Text only.

@@ -421,7 +421,8 @@ delay is therefore fixed by the design, not by hold repair. The nearest pin lies
 buffers behind the source (six in the partitions), which is the removal margin built into the
 tree. The kit's Liberty 0.1.4 reads the early paths faster than 0.1.3, because the lower end of
 its pin capacitance range is lower, and with four buffers the partition's removal margin at the
-fast corner fell to 0.14 ns under the 0.2 ns that stands in for crosstalk on these long nets.
+fast corner fell to 0.14 ns under the 0.2 ns floor, which stays on the nominal figures beside
+the crosstalk bound of section Signal integrity.
 
 .. list-table::
    :header-rows: 1
@@ -1457,6 +1458,201 @@ condition opens the gate (``load |-> enable``). Where the group loaded in every 
 bank capture registers and the write data), it states that every change of the value the group
 takes is followed by an open gate (``read |=> enable``). Each form is shown failing once on a
 narrowed enable in runs/025.
+
+
+Signal integrity
+================
+
+The clock and reset nets are the block's long, quiet and timing-critical nets: one clk_dsp reset
+reaches about 16,200 reset pins on both levels within one cycle, and the clock trees of both
+levels reach every register. Crosstalk on them is bounded as described here and measured on the
+sign-off's layouts by ``make check-crosstalk``, which is part of ``make checks``. Data nets get
+the same bound as figures.
+
+Net classes
+-----------
+
+Every class is found by a query on the layout database (``flow/common/net_classes.tcl``), never
+from a list of names, so it follows the netlist through every build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Class
+     - Nets
+   * - clock trunk
+     - Nets of the clock network above the leaf level. The network is traced forward from every
+       input port through buffers, inverters, delay cells, the muxes' data inputs and the clock
+       gates' clock inputs, and a port belongs to it when the trace reaches a register or SRAM
+       clock pin or a partition's clock pin. A trunk net drives at least one cell that passes the
+       clock on, or a partition's clock pin. The class takes in the scripted trunks, the tree
+       builder's upper levels and the short nets behind each clock gate.
+   * - clock leaf
+     - Nets of the same network that drive only register and SRAM clock pins.
+   * - reset trunk
+     - Nets on the way to the reset pins, above the leaf level. The trace runs back from every
+       asynchronous reset or set pin, and at the top from each partition's ``rst_n`` pin, through
+       any combinational cell to a register output or a port. It takes in ``rst_n``, the soft
+       reset bits, the raw reset logic, each synchronizer's output and the trunk and tap nets of
+       the reset trees, and ``test_mode`` through the select of the reset bypass muxes.
+   * - reset leaf
+     - Reset nets that drive only reset pins.
+
+A select or enable input ends the clock trace, so ``scan_en`` and the clock gates' enables are
+data nets. On the layouts of 1.4 the query finds 2,195 clock nets at the top and 710 in the
+partition, exactly the nets that the tree builder marks as clock nets.
+
+Routing rules
+-------------
+
+The clock and reset trunks are routed on the non-default rule ``CLOCK_RESET_TRUNK``: twice the
+minimum width (0.4 um) and twice the minimum spacing (0.42 um) on Metal2 to Metal5, and the
+default rule on TopMetal1. The rule is created and assigned by class before global routing
+(``flow/common/trunk_rules.tcl``), in place of the rule that the tree builder gives its own upper
+nets. On the 0.48 um and 0.42 um track grids a default neighbour then stands two tracks from a
+trunk's centre rather than one, 0.76 um or 0.64 um away rather than 0.28 um or 0.22 um, so the
+trunk's side coupling falls, and the width halves its wire resistance. Leaf nets keep the default
+rule: they are short and loaded mostly by pins, and ``make check-crosstalk`` shows whether the
+bound holds without it.
+
+A trunk wire blocks the track on either side of its own, so it takes three tracks where a
+default wire takes one. The rule's cost across the two crowded cuts, on the release layouts
+(``scripts/trunk_tracks.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 14 14 16
+
+   * - Cut
+     - Layer
+     - Trunk wires
+     - Tracks taken
+     - Tracks in the cut
+   * - partition west margin at y = 1,300 um
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+   * - top strip at the trunk root
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+
+Delay bound
+-----------
+
+Crosstalk is bounded, not simulated. The final database of each level is extracted with
+coupling capacitance from the flow platform's extraction rules, which hold one set of RC values,
+and is timed at the sign-off's slow and fast corners. Each coupling capacitance ``Cc`` of a
+bounded net is counted as a capacitance to ground of ``k * Cc``, with a late factor for late
+arrivals and an early one for early arrivals. The timer reads the late extraction for every
+late path and the early one for every early path, so a setup or recovery check sees slower
+data and launch clocks against a faster capture clock, and a hold or removal check the reverse.
+
+The factors follow from the charge that the victim's driver moves during its own edge. A quiet
+neighbour takes ``Cc * V`` through the coupling capacitance, as a capacitance to ground would. A
+neighbour that switches the other way during the victim's edge adds up to ``Cc * V``, and one
+that switches the same way takes up to all of it away, so the charge lies between that of
+``0 * Cc`` and ``2 * Cc``. That range holds while the aggressor's edge is no faster than the
+victim's, so that its swing spreads over the victim's edge. A faster aggressor puts its charge
+into part of the victim's edge and can move the 50% point further, up to a factor of 3 late and
+-1 early. Each coupling capacitance therefore takes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Aggressor's edge against the victim's
+     - Late factor
+     - Early factor
+   * - no faster (aggressor slew at least the victim's)
+     - 2
+     - 0
+   * - faster
+     - 3
+     - -1
+
+The slews are those of the driver outputs at the corner timed (slow for the late extraction,
+fast for the early one). An early factor of -1 lowers the node's capacitance to ground, and a
+node whose capacitance would fall below zero is held at zero; ``make check-crosstalk`` reports
+how much coupling that leaves uncounted.
+
+The bound leaves out:
+
+* timing windows, which could only make it smaller, since every aggressor is taken to switch
+  against every victim edge;
+* the change in the aggressors' own delay that the victims cause, which the same bound on every
+  net gives as figures;
+* RC corners, since the platform's rules hold one set of values;
+* coupling between the levels, between the top's wires over a partition and the partition's own,
+  which neither level's extraction sees;
+* inductance, which on these wire lengths (below 2 mm) and edges (above 20 ps) is small against
+  resistance;
+* coupling outside the block, on the wires that bring the clocks and the reset to its pins
+  (section Chip integration of the integration notes says what the chip must keep there).
+
+A hold or removal check compares one clock edge with itself, so the crosstalk on the clock path
+that launch and capture share cancels, and the timer's common path pessimism removal takes it
+out as usual. A setup or recovery check compares two edges, whose neighbours can switch
+differently, so that credit is not taken: the check subtracts from each slack the largest
+crosstalk spread of the capture clock at any register clock pin, the difference between the
+bound's late-minus-early arrival and the nominal one. This is pessimistic, since a pair of
+registers shares less than the whole path to either.
+
+Under the bound, insertion is the latest late arrival with the late factor and the 5% derate,
+against the limits of section Clock trees (the 50 ps kept under them applies to the nominal
+figures). Skew takes each register's arrival midway between early and late, as section Clock
+trees does, moved later by its own late crosstalk increment for the latest register and earlier
+by its early increment for the earliest, without taking out the part that the two share.
+
+Glitch bound
+------------
+
+A quiet clock or reset net gets a peak glitch bound by charge sharing, with no holding driver:
+``V * Cc / (Cc + Cg)``, where ``Cc`` is the net's whole coupling capacitance and ``Cg`` its
+capacitance to ground and its receivers' pin capacitance. The bound holds for a rising glitch on
+a low net and a falling one on a high net alike; the dangerous one is a falling glitch on a
+``RESET_B`` net, which would assert a reset. It is compared with 20% of the supply. That is a
+chosen screen, well inside the receivers' switching region: it is the lower slew threshold of
+the kit's standard-cell Liberty, which gives no noise immunity data. A net above it gets the
+bound with its holding driver, ``V * (R_drive + R_wire) * Cc / t``, from the driver's holding
+resistance (the slope of its Liberty transition table), the net's whole wire resistance and the
+fastest aggressor's full-swing edge ``t`` at the fast corner; the smaller of the two bounds
+counts, and a net still above the threshold is fixed.
+
+Targets
+-------
+
+Every target holds flat over both levels and at each level, at the sign-off's slow and fast
+corners, on the kit's Liberty 0.1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Limit
+   * - recovery and removal, bound on clock and reset nets
+     - 0 ns or more at every reset pin class, beside the nominal 1.0 ns and 0.2 ns
+   * - clock skew and insertion under the bound
+     - the limits of section Clock trees
+   * - setup and hold, bound on clock nets
+     - 0 ns or more on every path, in ``func`` and ``shift``
+   * - glitch on every clock and reset net
+     - under 20% of the supply
+   * - setup and hold, bound on every net
+     - figures; a negative one is listed with the nets that decide it
+
+Measurement
+-----------
+
+``make check-crosstalk`` extracts each level's final database with coupling capacitance, finds the
+classes, writes the late and early extractions, times each level alone and both levels flat in
+``func`` and ``shift``, and reports the targets above with the worst nets of each class and their
+aggressors. It fails when an extraction holds no coupling capacitance, a class has no nets, a
+line of an extraction or report cannot be read, or a target is missed.
 
 Test
 ====
