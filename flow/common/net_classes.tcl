@@ -134,8 +134,8 @@ proc net_classes_clock_leaf_sink { iterm } {
 # Walk every reset pin back to its sources
 # The walk passes any combinational cell and stops at a register's output or a port, so the
 # chip reset, the soft reset bits, the synchronizers' outputs and the raw reset logic are all
-# found. A second walk goes forward from those sources through buffers and inverters alone, to
-# take in the trees that end on a partition's rst_n port.
+# found. A partition's rst_n port counts as a reset pin at the top. The bypass muxes' select
+# brings test_mode into the class.
 proc net_classes_reset_nets { } {
   set block [ord::get_db_block]
   set result [dict create]
@@ -147,7 +147,6 @@ proc net_classes_reset_nets { } {
       }
     }
   }
-  set sources {}
   while { [llength $pending] > 0 } {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -167,39 +166,11 @@ proc net_classes_reset_nets { } {
     set inst [$driver getInst]
     set master [$inst getMaster]
     if { [$master isSequential] || [$master getType] eq "BLOCK" || [string match *_CLK [[$driver getMTerm] getName]] } {
-      lappend sources $net
       continue
     }
     foreach input [$inst getITerms] {
       if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
         lappend pending [$input getNet]
-      }
-    }
-  }
-  set pending $sources
-  set seen [dict create]
-  while { [llength $pending] > 0 } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if { [dict exists $seen [$net getId]] } {
-      continue
-    }
-    dict set seen [$net getId] 1
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      if { [net_classes_is_reset_pin $iterm] } {
-        dict set result [$net getId] $net
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
-        foreach out [[$iterm getInst] getITerms] {
-          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
-            lappend pending [$out getNet]
-          }
-        }
       }
     }
   }

@@ -107,7 +107,10 @@ export TIMING_SDC_FILE = $(SDC_FILE)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/port_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_start.tcl
+export ROUTE_DIODE_TCL = $(COMMON_DIR)/port_diodes.tcl
+export TRUNK_RULE_WIDTH ?= 0.4
+export TRUNK_RULE_SPACING ?= 0.42
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_done.tcl
 # Cells above drive 1 with at least 1 ns of setup slack on the routed wires take the smallest drive
 # that keeps 0.5 ns of setup, the hold margin and 0.3 ns of slew, and their nets are routed again.
@@ -131,3 +134,6 @@ export PLACE_SETUP_MARGIN ?= 0.0
 # constraints' uncertainty at their clock pins, since the flow's fast corner reads hold there about
 # 0.07 ns better than sign-off.
 export HOLD_SLACK_MARGIN ?= 0.08
+# Design repair keeps 10% of each pin's capacitance limit free. The trunks' routing rule
+# moved wires enough that a repair buffer sized on the global routes drove 322 fF against 300.
+export CAP_MARGIN ?= 10

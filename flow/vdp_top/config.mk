@@ -101,7 +101,10 @@ export TIMING_SDC_FILE = $(SDC_FILE)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antenna_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_start.tcl
+export ROUTE_DIODE_TCL = $(LEVEL_DIR)/antenna_diodes.tcl
+export TRUNK_RULE_WIDTH ?= 0.4
+export TRUNK_RULE_SPACING ?= 0.42
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_done.tcl
 # The top gets no size recovery after routing. Its flow constraints hold test_mode low, so a resize
 # cannot be judged in scan shift, where scan_clk runs through the clock muxes. A trial gave back
