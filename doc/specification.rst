@@ -102,6 +102,19 @@ marker.
 The front end writes only gates that it has seen. Gates that never arrived are restored by the
 dealer, so the front end needs no time to fill them in before the next emission starts.
 
+The front end takes the stream into registers on the falling edge of clk_bf and decodes it at the
+next rising edge, the edge that took it directly up to 1.4, so every count and entry above is
+unchanged. The beamformer may change the stream right at its rising edge (a minimum input delay
+of 0 ns at the pin), and the stream is valid from 7.5 ns after one rising edge until the next,
+so the falling edge at 8.33 ns lies inside that window at any clk_bf insertion below 7.5 ns. A
+rising-edge capture needs the whole clk_bf insertion as hold delay on each input path: on the
+layouts of 1.4 the flow's hold repair put 370 cells with 150 ns of delay at the slow corner into
+the inputs' fan-out, and the worst of them cost the top 0.64 ns of setup on the paths from
+``bf_data`` through the sum into the gate FIFO. A stopped clk_bf stops after its falling edge
+too, and the stream is held while it is stopped, so the word in the capture registers is the one
+at the pins when the clock returns. The falling-edge registers lead the clk_bf scan chain
+(section Test).
+
 Gate FIFO and dealer
 --------------------
 
@@ -1681,7 +1694,7 @@ synchronizer's first stage.
    * - 1
      - ``scan_in[20]``, ``scan_out[20]``
      - top clk_bf
-     - 1,373
+     - 1,440
    * - 1
      - ``scan_in[21]``, ``scan_out[21]``
      - top clk_apb
@@ -1691,9 +1704,12 @@ The partitions' scan ports are declared in their RTL and wired straight to the t
 top's scan outputs are tied low in RTL and connected by the stitching step. Scan outputs are
 ANDed with ``test_mode``, so they are constant in ``func``. Clock gates are ``sg13g2_slgcp_1``
 behind ``vdp_clock_gate``, with their test enable on ``scan_en``. Synchronizers, clock muxes,
-clock gates and SRAMs are used only through their wrappers. The chain lengths are those of the
-stitched netlists of the release run of 1.4 at 32 points (3,887 flops per partition, 8,876 at the
-top), and the longest chain shifts in 1,815 scan_clk cycles (72.6 us).
+clock gates and SRAMs are used only through their wrappers. The front end's 67 falling-edge
+capture registers lead the clk_bf chain: a falling-edge flop behind a rising-edge one would take
+the bit that its neighbour took half a cycle before. They take ``scan_in[20]`` on the falling edge
+of the cycle in which it is applied, so the chain still shifts one bit a cycle. The chain
+lengths are those of the stitched netlists of trial t3 of 1.5 at 32 points (3,887 flops per
+partition, 8,943 at the top), and the longest chain shifts in 1,815 scan_clk cycles (72.6 us).
 
 Because each soft reset term is masked by ``test_mode``, shifting random values through the soft
 reset bits resets nothing in ``shift``. The scan shift simulation checks this by running every

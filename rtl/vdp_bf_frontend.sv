@@ -43,6 +43,11 @@ module vdp_bf_frontend
   logic [SUM_WIDTH-1:0]  closing [4];
   logic [5:0]            last_count;
 
+  logic                  in_valid;
+  logic                  in_emission;
+  logic                  in_gate;
+  logic [63:0]           in_data;
+
   logic emission_start;
   logic gate_marker;
   logic gate_start;
@@ -52,6 +57,19 @@ module vdp_bf_frontend
   logic close_full;
   logic close;
   logic overflow;
+
+  // Take the stream on the falling edge of clk_bf
+  // The beamformer may change the stream right at its rising edge, so a rising-edge capture would
+  // need the whole clk_bf insertion as hold delay on every input. The falling edge lies inside the
+  // stream's valid window and needs none, and the rising edge after it uses the word as before.
+  // The registers have no reset: the front end ignores the stream until an emission marker after
+  // every reset, and a reset released on the rising edge would leave them half a cycle to recover.
+  always_ff @(negedge clk) begin
+    in_valid <= bf_valid;
+    in_emission <= bf_emission;
+    in_gate <= bf_gate;
+    in_data <= bf_data;
+  end
 
   // restart request after a clk_bf reset, cleared by the dealer's acknowledge
   vdp_sync #(
@@ -75,11 +93,11 @@ module vdp_bf_frontend
   assign blocked = restart_request | fifo_restart;
 
   // decode the stream
-  assign emission_start = bf_valid & bf_emission & ~blocked;
-  assign gate_marker = bf_valid & ~bf_emission & bf_gate & tracking & ~blocked;
+  assign emission_start = in_valid & in_emission & ~blocked;
+  assign gate_marker = in_valid & ~in_emission & in_gate & tracking & ~blocked;
   assign marker_drop = gate_marker & (gate == LAST_GATE);
   assign gate_start = gate_marker & ~marker_drop;
-  assign sample = bf_valid & gate_open & ~blocked & ~emission_start & ~gate_start;
+  assign sample = in_valid & gate_open & ~blocked & ~emission_start & ~gate_start;
 
   assign last_count = 6'((1 << shift) - 1);
   assign close_early = (emission_start | gate_start) & gate_open;
@@ -90,7 +108,7 @@ module vdp_bf_frontend
   // The edge that takes a gate's last sample also writes its entry, because
   // clk_bf may stop after any edge
   for (genvar component = 0; component < 4; component++) begin : g_component
-    assign total[component] = sum[component] + SUM_WIDTH'($signed(bf_data[16*component +: 16]));
+    assign total[component] = sum[component] + SUM_WIDTH'($signed(in_data[16*component +: 16]));
     assign closing[component] = close_early ? sum[component] : total[component];
     assign fifo_entry[16*component +: 16] = 16'($signed(closing[component]) >>> shift);
 
@@ -98,7 +116,7 @@ module vdp_bf_frontend
       if (!rst_n) begin
         sum[component] <= '0;
       end else if (emission_start | gate_start) begin
-        sum[component] <= SUM_WIDTH'($signed(bf_data[16*component +: 16]));
+        sum[component] <= SUM_WIDTH'($signed(in_data[16*component +: 16]));
       end else if (sample) begin
         sum[component] <= total[component];
       end

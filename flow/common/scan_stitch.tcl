@@ -118,6 +118,27 @@ dict for {clock indexes} $clock_chains {
     lappend ordered [lindex $item 2]
   }
 
+  # Put the falling-edge flops at the head of the order
+  # A falling-edge flop behind a rising-edge one would shift in the value that its neighbour took
+  # half a cycle before, and the chain would lose a bit. Ahead of them it shifts half a cycle early.
+  set falling [dict create]
+  foreach pin [all_registers -fall_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    dict set falling [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getId] 1
+  }
+  set falling_flops {}
+  set rising_flops {}
+  foreach inst $ordered {
+    if { [dict exists $falling [$inst getId]] } {
+      lappend falling_flops $inst
+    } else {
+      lappend rising_flops $inst
+    }
+  }
+  set ordered [concat $falling_flops $rising_flops]
+  if { [llength $falling_flops] > 0 } {
+    utl::info FLW 308 "[llength $falling_flops] falling-edge flops lead the chains of $clock"
+  }
+
   # Cut the order into chains of equal length
   set count [llength $ordered]
   set chains [llength $indexes]

@@ -40,12 +40,15 @@ module vdp_scan_shifter #(
     $display("scan_shift: %0d chains, longest %0d flops, %0d shift cycles, seed %0d", CHAINS, longest, cycles, seed);
 
     // Shift random bits in and compare each chain's output with its input one length earlier
+    // Each bit changes a quarter period after the falling edge, so that a falling-edge flop at
+    // the head of a chain never sees it change on its own edge.
     for (int cycle = 0; cycle < cycles && errors == 0; cycle++) begin
+      #(PERIOD / 4);
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = 1'($urandom);
         history[chain].push_back(scan_in[chain]);
       end
-      #(PERIOD / 2);
+      #(PERIOD / 4);
       scan_clock = 1'b1;
       #(PERIOD / 2);
       scan_clock = 1'b0;
