@@ -99,3 +99,12 @@ LIBERTY_OUT ?= $(AREA_OUT)/liberty-revisions.rst
 liberty-revisions:
 	cd $(PROJECT_DIR) && $(PYTHON) scripts/liberty_revisions.py --build $(AREA_BUILD) --layouts "$(LIBERTY_LAYOUTS)" \
 	  --old-dir $(PLATFORM_STDCELL_LIB_DIR) --new-dir $(KIT_STDCELL_LIB_DIR) --output $(LIBERTY_OUT)
+
+# Hold cells on the beamformer inputs' paths, at the slow corner of the sign-off's extraction
+HOLD_SDC ?= $(PROJECT_DIR)/constraints/vdp_top_func.sdc
+.PHONY: input-hold-report
+input-hold-report:
+	mkdir -p $(AREA_OUT)
+	HOLD_LIBERTY="$(AREA_LIBERTY_vdp_top)" HOLD_DB=$(AREA_BUILD)/flow/vdp_top/main/results/ihp-sg13g2/vdp_top/eco/6_final.odb \
+	  HOLD_SPEF=$(AREA_BUILD)/signoff/vdp_top/parasitics/slow_1p08V_125C.spef HOLD_SDC=$(HOLD_SDC) HOLD_PORTS='bf_*' \
+	  $(LAYOUT_TOOL) -exit $(PROJECT_DIR)/scripts/input_hold_cells.tcl 2>&1 | grep -v '^\[INFO' | tee $(AREA_OUT)/input_hold_cells.log
