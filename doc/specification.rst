@@ -1603,8 +1603,9 @@ The bound leaves out:
   which neither level's extraction sees;
 * inductance, which on these wire lengths (below 2 mm) and edges (above 20 ps) is small against
   resistance;
-* coupling outside the block, on the wires that bring the clocks and the reset to its pins
-  (section Chip integration of the integration notes says what the chip must keep there).
+* coupling outside the block, on the wires that bring the clocks and the reset to its pins; the
+  integration notes say what the chip must keep there (section What the block needs from the
+  chip).
 
 A hold or removal check compares one clock edge with itself, so the crosstalk on the clock path
 that launch and capture share cancels, and the timer's common path pessimism removal takes it
