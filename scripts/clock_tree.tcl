@@ -17,6 +17,11 @@ if { $mode eq "shift" } {
   }
 }
 
+# A level timed alone measures the clocks it has, at its own registers
+if { $timing_level ne "flat" } {
+  set tree_limits [dict filter $tree_limits script {clock limits} { llength [get_clocks -quiet $clock] }]
+}
+
 # Collect the clock pin arrivals of every edge-triggered register, by level
 # Skew takes each register's latency midway between its early and late arrival, as the port budgets
 # do, so that the derates do not widen it. Insertion takes the latest late, derated arrival, the
@@ -35,12 +40,16 @@ foreach {clock limits} $tree_limits {
     if { [get_property [get_lib_cells -of_objects $cell] is_memory] } {
       continue
     }
+    # A partition's view clocks its outputs like a register, but its pin is no register of the top
+    if { $timing_level eq "vdp_top" && [get_full_name $cell] in $partitions } {
+      continue
+    }
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if { ![string is double -strict $late] || ![string is double -strict $early] } {
       continue
     }
-    set level [expr { [string match u_partition* [get_full_name $pin]] ? "partition" : "top" }]
+    set level [register_level [get_full_name $pin]]
     set latency [expr { ($early + $late) / 2.0 }]
     dict incr sinks $level
     lappend middle $latency
@@ -57,6 +66,9 @@ foreach {clock limits} $tree_limits {
 
   # Check insertion at each level that the clock reaches
   foreach level {partition top} limit [list $partition_limit $top_limit] {
+    if { $level ni $levels } {
+      continue
+    }
     if { [dict get $sinks $level] == 0 } {
       if { $clock in {clk_dsp scan_clk} } {
         puts [format "%-8s %-9s %6d %9s %9s %9s %9.3f  %s" $clock $level 0 - - - $limit "no sinks, FAIL"]
@@ -93,4 +105,44 @@ foreach {clock limits} $tree_limits {
   }
   puts [format "%-8s %-9s %6d %9.3f %9.3f %9s %9.3f  skew %.3f %s" $clock both [llength $middle] $low $high \
           - $skew_limit $skew $verdict]
+}
+
+# Measure the skew under bounded wires (FLAT_BOUND_SKEW), with early and late parasitics read apart
+# The bound spans the latest late arrival and the earliest early arrival over the registers, each on
+# its own parasitics. Both are taken without the derates, which the bound replaces, so the derates
+# are removed here, after every other figure of the session.
+if { [setting FLAT_BOUND_SKEW 0] } {
+  unset_timing_derate
+  puts [format "%-8s %-9s %6s %9s %9s %9s %9s  %s" clock level sinks early_ns late_ns - limit_ns "bound skew"]
+  foreach {clock limits} $tree_limits {
+    set skew_limit [lindex $limits 0]
+    set late {}
+    set early {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if { [get_property [get_lib_cells -of_objects $cell] is_memory] || [get_full_name $cell] in $partitions } {
+        continue
+      }
+      set late_arrival [get_property $pin arrival_max_rise]
+      set early_arrival [get_property $pin arrival_min_rise]
+      if { [string is double -strict $late_arrival] && [string is double -strict $early_arrival] } {
+        lappend late $late_arrival
+        lappend early $early_arrival
+      }
+    }
+    if { [llength $late] == 0 } {
+      puts [format "%-8s %-9s %6d %9s %9s %9s %9.3f  %s" $clock all 0 - - - $skew_limit "no sinks, FAIL"]
+      incr tree_failures
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$early]
+    set high [tcl::mathfunc::max {*}$late]
+    set skew [expr { $high - $low }]
+    set verdict [expr { $skew <= $skew_limit ? "met" : "MISSED" }]
+    if { $skew > $skew_limit } {
+      incr tree_failures
+    }
+    puts [format "%-8s %-9s %6d %9.3f %9.3f %9s %9.3f  bound skew %.3f %s" $clock all [llength $late] $low $high \
+            - $skew_limit $skew $verdict]
+  }
 }
