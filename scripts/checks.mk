@@ -10,10 +10,10 @@ STA ?= sta
 
 .PHONY: checks check-reset-x check-reset-x-netlist check-scan-partition check-scan-top
 .PHONY: check-flat-timing check-clock-tree check-utilization check-channels check-stop-restart
-.PHONY: ir-sources check-ir-sources check-flat-platform-liberty
+.PHONY: ir-sources check-ir-sources check-flat-platform-liberty check-crosstalk check-crosstalk-bad-input
 
 checks: check-reset-x check-reset-x-netlist check-scan-partition check-scan-top check-flat-timing \
-  check-flat-platform-liberty check-clock-tree \
+  check-flat-platform-liberty check-clock-tree check-crosstalk \
   check-utilization check-channels check-stop-restart check-ir-sources
 
 # Four-state reset simulation, on RTL and on netlists
@@ -93,6 +93,45 @@ check-clock-tree:
 	  done
 	done
 	exit $$status
+
+# Crosstalk bound on the routed layouts of both levels
+# The layout tool extracts each level with its coupling and finds the clock and reset nets, and the
+# timer then reads each coupling of those nets as ground at twice its value for late paths and none
+# for early ones, flat and at each level, the top on the partition's timing views.
+CROSSTALK_PARTITION_ODB ?= $(PARTITION_RESULTS)/6_final.odb
+CROSSTALK_TOP_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
+CROSSTALK_PARTITION_SDC ?= $(PARTITION_RESULTS)/6_final.sdc
+CROSSTALK_TOP_SDC ?= $(TOP_FINAL_RESULTS)/6_final.sdc
+CROSSTALK_PARTITION_VIEWS ?= $(PARTITION_WORK)/results/ihp-sg13g2/vdp_partition/abstract
+CROSSTALK_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+CROSSTALK_CC_MODEL ?= 10
+# The flow's class query, or the check's own for comparison
+CROSSTALK_NET_CLASSES ?= $(PROJECT_DIR)/flow/common/net_classes.tcl
+define crosstalk_check
+cd $(PROJECT_DIR) && $(PYTHON) scripts/crosstalk_check.py --project $(PROJECT_DIR) --work $(1) \
+  --partition-odb $(CROSSTALK_PARTITION_ODB) --top-odb $(CROSSTALK_TOP_ODB) \
+  --partition-sdc $(CROSSTALK_PARTITION_SDC) --top-sdc $(CROSSTALK_TOP_SDC) \
+  --partition-views $(CROSSTALK_PARTITION_VIEWS) --stdcell-dir $(FLAT_STDCELL_DIR) --sram-lib $(SRAM_LIB_BASE) \
+  --rules $(CROSSTALK_RULES) --layout-tool $(LAYOUT_TOOL) --sta $(STA) \
+  --net-classes $(CROSSTALK_NET_CLASSES) --fallback-classes $(PROJECT_DIR)/scripts/crosstalk_classes.tcl \
+  --cores $(NUM_CORES) --cc-model $(2)
+endef
+
+check-crosstalk:
+	$(call crosstalk_check,$(CHECKS_DIR)/crosstalk,$(CROSSTALK_CC_MODEL))
+
+# The bound on hand-written parasitics, which must refuse what it cannot read, and the check on
+# parasitics extracted without coupling, which must fail for that reason
+check-crosstalk-bad-input:
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/crosstalk_spef_test.py
+	mkdir -p $(CHECKS_DIR)/crosstalk_bad_input
+	if ($(call crosstalk_check,$(CHECKS_DIR)/crosstalk_bad_input,0)) > $(CHECKS_DIR)/crosstalk_bad_input/check.log 2>&1; then
+	  echo "check-crosstalk-bad-input: the check passed on parasitics without coupling"
+	  exit 1
+	fi
+	grep -E "no coupling capacitance|check_crosstalk" $(CHECKS_DIR)/crosstalk_bad_input/check.log
+	grep -q "check_crosstalk: FAIL.*no coupling capacitance" $(CHECKS_DIR)/crosstalk_bad_input/check.log
+	echo "check-crosstalk-bad-input: PASS, the check failed on parasitics without coupling"
 
 # Partition utilization and the channels between partitions, from the final DEF of each level
 UTILIZATION_DEF ?= $(PARTITION_RESULTS)/6_final.def
