@@ -77,8 +77,12 @@ proc net_classes_clock_nets { } {
         }
       }
     }
+    # Walk back to the port from every reached net, past nets that another port's walk already
+    # took, so that a branch shared behind a root mux does not hide this port's own nets
+    set marked [dict create]
     foreach net $reached {
-      while { $net ne "" && ![dict exists $result [$net getId]] } {
+      while { $net ne "" && ![dict exists $marked [$net getId]] } {
+        dict set marked [$net getId] 1
         dict set result [$net getId] $net
         set net [expr { [dict exists $parents [$net getId]] ? [dict get $parents [$net getId]] : "" }]
       }
@@ -135,7 +139,7 @@ proc net_classes_clock_leaf_sink { iterm } {
 # The walk passes any combinational cell and stops at a register's output or a port, so the
 # chip reset, the soft reset bits, the synchronizers' outputs and the raw reset logic are all
 # found. A partition's rst_n port counts as a reset pin at the top. The bypass muxes' select
-# brings test_mode into the class.
+# brings test_mode into the class. A tie cell's net, on a register without a reset, is no reset net.
 proc net_classes_reset_nets { } {
   set block [ord::get_db_block]
   set result [dict create]
@@ -165,6 +169,10 @@ proc net_classes_reset_nets { } {
     }
     set inst [$driver getInst]
     set master [$inst getMaster]
+    if { [string match sg13g2_tie* [$master getName]] } {
+      dict unset result [$net getId]
+      continue
+    }
     if { [$master isSequential] || [$master getType] eq "BLOCK" || [string match *_CLK [[$driver getMTerm] getName]] } {
       continue
     }
