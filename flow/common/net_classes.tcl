@@ -220,7 +220,7 @@ proc net_classes_write { path } {
   }
   close $stream
   dict for {class nets} $classes {
-    utl::info FLW 880 "net class $class: [llength $nets] nets"
+    utl::info FLW 890 "net class $class: [llength $nets] nets"
   }
   return $classes
 }

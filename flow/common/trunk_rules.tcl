@@ -23,4 +23,4 @@ foreach class {clock_trunk reset_trunk} {
     incr assigned
   }
 }
-utl::info FLW 881 "non-default rule CLOCK_RESET_TRUNK on $assigned trunk nets"
+utl::info FLW 891 "non-default rule CLOCK_RESET_TRUNK on $assigned trunk nets"
