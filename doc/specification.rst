@@ -1564,33 +1564,24 @@ arrivals and an early one for early arrivals. The timer reads the late extractio
 late path and the early one for every early path, so a setup or recovery check sees slower
 data and launch clocks against a faster capture clock, and a hold or removal check the reverse.
 
-The factors follow from the charge that the victim's driver moves during its own edge. A quiet
-neighbour takes ``Cc * V`` through the coupling capacitance, as a capacitance to ground would. A
-neighbour that switches the other way during the victim's edge adds up to ``Cc * V``, and one
-that switches the same way takes up to all of it away, so the charge lies between that of
-``0 * Cc`` and ``2 * Cc``. That range holds while the aggressor's edge is no faster than the
-victim's, so that its swing spreads over the victim's edge. A faster aggressor puts its charge
-into part of the victim's edge and can move the 50% point further, up to a factor of 3 late and
--1 early. Each coupling capacitance therefore takes:
+The factors follow from the victim's own edge. While a victim switches over its full-swing edge
+time ``tv``, an aggressor whose full-swing edge takes ``ta`` moves by at most ``V * tv / ta``,
+and the coupling capacitance carries that charge on top of the victim's own. The same
+aggressor's movement just before the edge leaves the held victim displaced by at most as much
+again, because the victim's holding time constant is shorter than its edge. An aggressor
+switching the other way thus adds up to ``2 * tv / ta`` of the victim's own coupling charge,
+and one switching the same way takes as much away:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
+``k = 1 + min(2, 2 * tv / ta)`` late, ``k = 1 - min(2, 2 * tv / ta)`` early.
 
-   * - Aggressor's edge against the victim's
-     - Late factor
-     - Early factor
-   * - no faster (aggressor slew at least the victim's)
-     - 2
-     - 0
-   * - faster
-     - 3
-     - -1
-
-The slews are those of the driver outputs at the corner timed (slow for the late extraction,
-fast for the early one). An early factor of -1 lowers the node's capacitance to ground, and a
-node whose capacitance would fall below zero is held at zero; ``make check-crosstalk`` reports
-how much coupling that leaves uncounted.
+The limit of 2 gives the worst case of the literature, factors of 3 and -1, for an aggressor as
+fast as the victim or faster. ``tv`` is the victim's slowest pin slew and ``ta`` the aggressor's
+fastest, both at the corner being timed and taken to full swing, so a long net's far end sets its
+own factor. A coupling between two bounded nets is counted with each net's own factor on its own
+side, and a net that never switches is a quiet aggressor at factor 1. An early factor below zero
+lowers the node's capacitance to ground, and a node whose capacitance would fall below zero is
+held at zero; ``make check-crosstalk`` reports the coupling that this leaves uncounted and how much
+coupling of each class takes the limit.
 
 The bound leaves out:
 
@@ -1630,10 +1621,13 @@ capacitance to ground and its receivers' pin capacitance. The bound holds for a 
 a low net and a falling one on a high net alike; the dangerous one is a falling glitch on a
 ``RESET_B`` net, which would assert a reset. It is compared with 20% of the supply. That is a
 chosen screen, well inside the receivers' switching region: it is the lower slew threshold of
-the kit's standard-cell Liberty, which gives no noise immunity data. A net above it gets the
-bound with its holding driver, ``V * (R_drive + R_wire) * Cc / t``, from the driver's holding
-resistance (the slope of its Liberty transition table), the net's whole wire resistance and the
-fastest aggressor's full-swing edge ``t`` at the fast corner; the smaller of the two bounds
+the kit's standard-cell Liberty, which gives no noise immunity data. A net above it gets a closer
+estimate with its holding driver. Each aggressor ``i`` is a ramp of full-swing edge ``t_i`` at the
+fast corner, and the victim a single pole of time constant
+``tau = (R_drive + R_wire) * (Cc + Cg)``, from the driver's drive resistance in the Liberty and the
+net's whole wire resistance, which bounds the resistance to any of its nodes. Each aggressor then
+raises the victim by at most ``V * Cc_i / (Cc + Cg) * (tau / t_i) * (1 - exp(-t_i / tau))``, and
+the sum over all aggressors switching together bounds the glitch. The smaller of the two bounds
 counts, and a net still above the threshold is fixed.
 
 Targets
