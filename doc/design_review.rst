@@ -698,8 +698,9 @@ of 1.5 (runs/028), which gives its figures.
        ``sg13g2_buf_2`` and far ends of long trunks are slow victims, and an early factor of 0 is
        optimistic against a faster neighbour switching the same way.
      - fault
-     - Each coupling takes 3 and -1 where the aggressor's driver slew is below the victim's at the
-       corner timed; a node held at zero capacitance is reported.
+     - Each coupling takes its factor from the slews at the corner timed, 1 +/- min(2, 2 tv/ta),
+       which reaches 3 and -1 for an aggressor as fast as the victim or faster; a node held at zero
+       capacitance is reported.
      - Crosstalk check, factor table and uncounted coupling.
    * - X3
      - Skew as latest late less earliest early arrival without derates measures a different
