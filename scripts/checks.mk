@@ -95,9 +95,10 @@ check-clock-tree:
 	exit $$status
 
 # Crosstalk bound on the routed layouts of both levels
-# The layout tool extracts each level with its coupling and finds the clock and reset nets, and the
-# timer then reads each coupling of those nets as ground at twice its value for late paths and none
-# for early ones, flat and at each level, the top on the partition's timing views.
+# The layout tool extracts each level with its coupling and finds the clock and reset nets. Nominal
+# sessions give every net's slews, and the timer then reads each coupling of those nets as ground
+# at a late and an early factor from the slews of its two nets, at each corner, flat and at each
+# level, the top on the partition's timing views.
 CROSSTALK_PARTITION_ODB ?= $(PARTITION_RESULTS)/6_final.odb
 CROSSTALK_TOP_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
 CROSSTALK_PARTITION_SDC ?= $(PARTITION_RESULTS)/6_final.sdc
@@ -124,13 +125,13 @@ check-crosstalk:
 # parasitics extracted without coupling, which must fail for that reason
 check-crosstalk-bad-input:
 	cd $(PROJECT_DIR) && $(PYTHON) scripts/crosstalk_spef_test.py
-	mkdir -p $(CHECKS_DIR)/crosstalk_bad_input
-	if ($(call crosstalk_check,$(CHECKS_DIR)/crosstalk_bad_input,0)) > $(CHECKS_DIR)/crosstalk_bad_input/check.log 2>&1; then
+	mkdir -p $(CHECKS_DIR)
+	if ($(call crosstalk_check,$(CHECKS_DIR)/crosstalk_bad_input,0)) > $(CHECKS_DIR)/crosstalk_bad_input.log 2>&1; then
 	  echo "check-crosstalk-bad-input: the check passed on parasitics without coupling"
 	  exit 1
 	fi
-	grep -E "no coupling capacitance|check_crosstalk" $(CHECKS_DIR)/crosstalk_bad_input/check.log
-	grep -q "check_crosstalk: FAIL.*no coupling capacitance" $(CHECKS_DIR)/crosstalk_bad_input/check.log
+	grep -E "no coupling capacitance|check_crosstalk" $(CHECKS_DIR)/crosstalk_bad_input.log
+	grep -q "check_crosstalk: FAIL.*no coupling capacitance" $(CHECKS_DIR)/crosstalk_bad_input.log
 	echo "check-crosstalk-bad-input: PASS, the check failed on parasitics without coupling"
 
 # Partition utilization and the channels between partitions, from the final DEF of each level

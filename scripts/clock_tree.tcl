@@ -22,11 +22,59 @@ if { $timing_level ne "flat" } {
   set tree_limits [dict filter $tree_limits script {clock limits} { llength [get_clocks -quiet $clock] }]
 }
 
+# Transition at a register's clock pin that triggers it, from the cell's clock-to-output arc
+proc clock_pin_transition { pin } {
+  set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  set name [get_full_name $lib_cell]
+  if { ![info exists ::clock_pin_transitions($name)] } {
+    set ::clock_pin_transitions($name) rise
+    foreach arc_set [$lib_cell timing_arc_sets] {
+      if { [$arc_set role] eq "Reg Clk to Q" } {
+        set ::clock_pin_transitions($name) [[lindex [$arc_set timing_arcs] 0] from_edge_name]
+        break
+      }
+    }
+  }
+  return $::clock_pin_transitions($name)
+}
+
+# Early and late latency of every clock pin that one edge of a clock triggers
+# Each item is the pin, its kind (register, memory or block) and both latencies. A falling-edge
+# register's arrival counts from the clock's falling edge, which the timer puts at the waveform's
+# fall time, so that time is taken off.
+proc clock_pin_latencies { clock edge } {
+  set clock_object [get_clocks $clock]
+  set offset 0.0
+  if { $edge eq "fall" } {
+    set offset [sta::time_sta_ui [lindex [$clock_object waveform] 1]]
+  }
+  set result {}
+  foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property [get_lib_cells -of_objects $cell] is_memory] } {
+      set kind memory
+    } elseif { $::timing_level eq "vdp_top" && [get_full_name $cell] in $::partitions } {
+      set kind block
+    } else {
+      set kind register
+    }
+    set transition [expr { $edge eq "rise" ? "rise" : [clock_pin_transition $pin] }]
+    set late [get_property $pin arrival_max_$transition]
+    set early [get_property $pin arrival_min_$transition]
+    if { ![string is double -strict $late] || ![string is double -strict $early] } {
+      continue
+    }
+    lappend result [list $pin $kind [expr { $early - $offset }] [expr { $late - $offset }]]
+  }
+  return $result
+}
+
 # Collect the clock pin arrivals of every edge-triggered register, by level
 # Skew takes each register's latency midway between its early and late arrival, as the port budgets
 # do, so that the derates do not widen it. Insertion takes the latest late, derated arrival, the
-# strictest reading of the limit.
+# strictest reading of the limit. Registers on the falling edge count from that edge.
 # SRAMs are no sinks of the tree, since their clock pins may be scheduled early, so they are left out.
+# A partition's view clocks its outputs like a register, but its pin is no register of the top.
 puts [format "%-8s %-9s %6s %9s %9s %9s %9s  %s" clock level sinks least_ns most_ns late_ns limit_ns verdict]
 foreach {clock limits} $tree_limits {
   lassign $limits skew_limit partition_limit top_limit
@@ -35,32 +83,25 @@ foreach {clock limits} $tree_limits {
   set earliest [dict create partition {} top {}]
   set latest [dict create partition {} top {}]
   set latest_late [dict create partition {} top {}]
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if { [get_property [get_lib_cells -of_objects $cell] is_memory] } {
-      continue
-    }
-    # A partition's view clocks its outputs like a register, but its pin is no register of the top
-    if { $timing_level eq "vdp_top" && [get_full_name $cell] in $partitions } {
-      continue
-    }
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if { ![string is double -strict $late] || ![string is double -strict $early] } {
-      continue
-    }
-    set level [register_level [get_full_name $pin]]
-    set latency [expr { ($early + $late) / 2.0 }]
-    dict incr sinks $level
-    lappend middle $latency
-    if { [dict get $earliest $level] eq "" || $latency < [dict get $earliest $level] } {
-      dict set earliest $level $latency
-    }
-    if { [dict get $latest $level] eq "" || $latency > [dict get $latest $level] } {
-      dict set latest $level $latency
-    }
-    if { [dict get $latest_late $level] eq "" || $late > [dict get $latest_late $level] } {
-      dict set latest_late $level $late
+  foreach edge {rise fall} {
+    foreach item [clock_pin_latencies $clock $edge] {
+      lassign $item pin kind early late
+      if { $kind ne "register" } {
+        continue
+      }
+      set level [register_level [get_full_name $pin]]
+      set latency [expr { ($early + $late) / 2.0 }]
+      dict incr sinks $level
+      lappend middle $latency
+      if { [dict get $earliest $level] eq "" || $latency < [dict get $earliest $level] } {
+        dict set earliest $level $latency
+      }
+      if { [dict get $latest $level] eq "" || $latency > [dict get $latest $level] } {
+        dict set latest $level $latency
+      }
+      if { [dict get $latest_late $level] eq "" || $late > [dict get $latest_late $level] } {
+        dict set latest_late $level $late
+      }
     }
   }
 
@@ -107,42 +148,19 @@ foreach {clock limits} $tree_limits {
           - $skew_limit $skew $verdict]
 }
 
-# Measure the skew under bounded wires (FLAT_BOUND_SKEW), with early and late parasitics read apart
-# The bound spans the latest late arrival and the earliest early arrival over the registers, each on
-# its own parasitics. Both are taken without the derates, which the bound replaces, so the derates
-# are removed here, after every other figure of the session.
-if { [setting FLAT_BOUND_SKEW 0] } {
-  unset_timing_derate
-  puts [format "%-8s %-9s %6s %9s %9s %9s %9s  %s" clock level sinks early_ns late_ns - limit_ns "bound skew"]
+# Write the latency of every clock pin of the mode's clocks to FLAT_CLOCK_ARRIVALS
+if { [setting FLAT_CLOCK_ARRIVALS none] ne "none" } {
+  set stream [open [setting FLAT_CLOCK_ARRIVALS] w]
+  puts $stream [join {clock edge level kind pin early late} "\t"]
   foreach {clock limits} $tree_limits {
-    set skew_limit [lindex $limits 0]
-    set late {}
-    set early {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-      set cell [get_cells -of_objects $pin]
-      if { [get_property [get_lib_cells -of_objects $cell] is_memory] || [get_full_name $cell] in $partitions } {
-        continue
-      }
-      set late_arrival [get_property $pin arrival_max_rise]
-      set early_arrival [get_property $pin arrival_min_rise]
-      if { [string is double -strict $late_arrival] && [string is double -strict $early_arrival] } {
-        lappend late $late_arrival
-        lappend early $early_arrival
+    foreach edge {rise fall} {
+      foreach item [clock_pin_latencies $clock $edge] {
+        lassign $item pin kind early late
+        puts $stream [join [list $clock $edge [register_level [get_full_name $pin]] $kind [get_full_name $pin] \
+          [format %.6f $early] [format %.6f $late]] "\t"]
       }
     }
-    if { [llength $late] == 0 } {
-      puts [format "%-8s %-9s %6d %9s %9s %9s %9.3f  %s" $clock all 0 - - - $skew_limit "no sinks, FAIL"]
-      incr tree_failures
-      continue
-    }
-    set low [tcl::mathfunc::min {*}$early]
-    set high [tcl::mathfunc::max {*}$late]
-    set skew [expr { $high - $low }]
-    set verdict [expr { $skew <= $skew_limit ? "met" : "MISSED" }]
-    if { $skew > $skew_limit } {
-      incr tree_failures
-    }
-    puts [format "%-8s %-9s %6d %9.3f %9.3f %9s %9.3f  bound skew %.3f %s" $clock all [llength $late] $low $high \
-            - $skew_limit $skew $verdict]
   }
+  close $stream
+  puts "clock_tree: wrote [setting FLAT_CLOCK_ARRIVALS]"
 }

@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import json
+import math
 import os
 import re
 import subprocess
@@ -12,15 +13,18 @@ import time
 
 LEVELS = ('vdp_partition', 'vdp_top')
 CLASSES = ('clock_trunk', 'clock_leaf', 'reset_trunk', 'reset_leaf')
+SCOPES = ('flat', 'vdp_partition', 'vdp_top')
+PARTITIONS = ('u_partition0', 'u_partition1', 'u_partition2', 'u_partition3')
 BOUNDED = ','.join(CLASSES)
 MODES = ('func', 'shift')
 CORNERS = ('slow', 'fast')
 CLOCKS = {'func': ('clk_dsp', 'clk_bf', 'clk_apb'), 'shift': ('scan_clk',)}
 LEVEL_CLOCKS = {'vdp_partition': {'func': ('clk_dsp',), 'shift': ('scan_clk',)}}
 # Skew, insertion at partition registers, insertion at top registers, ns
+# Under the bound the limits are the requirements' own, without the 50 ps that the nominal
+# clock-tree check keeps under each insertion limit.
 TREE_LIMITS = {'clk_dsp': (0.7, 5.0, 3.0), 'clk_bf': (0.5, 2.7, 2.7), 'clk_apb': (0.5, 2.7, 2.7),
                'scan_clk': (0.5, 2.7, 2.7)}
-INSERTION_MARGIN = 0.05
 RECOVERY_FLOOR = 1.0
 REMOVAL_FLOOR = 0.2
 # Reset classes that each session must report
@@ -45,7 +49,7 @@ RESET_LINE = re.compile(r'^reset\s+(.+?)\s+recovery\s+(\S+)\s+removal\s+(\S+)\s*
 TREE_LINE = re.compile(r'^tree\s+(.+?)\s+pins\s+(\d+)\s+farthest\s+(\S+)\s+nearest\s+(\S+)\s*$')
 INSERTION_LINE = re.compile(r'^(clk_dsp|clk_bf|clk_apb|scan_clk)\s+(partition|top)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(.*)$')
 SKEW_LINE = re.compile(r'^(clk_dsp|clk_bf|clk_apb|scan_clk)\s+both\s+(\d+)\s+(\S+)\s+(\S+)\s+-\s+(\S+)\s+skew (\S+)')
-BOUND_SKEW_LINE = re.compile(r'^(clk_dsp|clk_bf|clk_apb|scan_clk)\s+all\s+(\d+)\s+(\S+)\s+(\S+)\s+-\s+(\S+)\s+bound skew (\S+)')
+BOUNDARY_LINE = re.compile(r'^crosstalk_nets: wrote .* (\d+) not found\)')
 VERDICT_LINE = re.compile(r'^flat_timing: (PASS|FAIL|INCOMPLETE)')
 UNANNOTATED_LINE = re.compile(r'^Found (\d+) unannotated drivers')
 START = time.monotonic()
@@ -104,7 +108,7 @@ def liberty_thresholds(path):
 def parse_session(log):
     # Figures of one timing session's log
     figures = {'checks': {}, 'gating': {}, 'reset': {}, 'tree': {}, 'insertion': {}, 'skew': {},
-               'bound_skew': {}, 'verdict': None, 'failures': [], 'unannotated': []}
+               'verdict': None, 'failures': [], 'unannotated': [], 'boundary_missing': 0}
     if not os.path.isfile(log):
         return figures
     with open(log) as stream:
@@ -139,11 +143,9 @@ def parse_session(log):
                 figures['skew'][match.group(1)] = {'sinks': int(match.group(2)), 'skew': number(match.group(6)),
                                                    'limit': number(match.group(5))}
                 continue
-            match = BOUND_SKEW_LINE.match(text)
+            match = BOUNDARY_LINE.match(text)
             if match:
-                figures['bound_skew'][match.group(1)] = {
-                    'sinks': int(match.group(2)), 'early': number(match.group(3)), 'late': number(match.group(4)),
-                    'limit': number(match.group(5)), 'skew': number(match.group(6))}
+                figures['boundary_missing'] = int(match.group(1))
                 continue
             match = VERDICT_LINE.match(text)
             if match:
@@ -174,12 +176,28 @@ def slew(value):
     return None if value in ('-', '') else float(value)
 
 
+def with_share(value, total):
+    return f'{value:9.1f} ({value / total if total else 0.0:5.1%})'
+
+
+def reset_clock(title, mode):
+    # The clock that captures a reset class: its synchronizer's, or scan_clk in shift
+    if mode == 'shift':
+        return 'scan_clk'
+    first = title.split()[0]
+    return first if first.startswith('clk_') else 'clk_dsp'
+
+
 class CrosstalkCheck:
     def __init__(self, arguments):
         self.arguments = arguments
         self.work = os.path.abspath(arguments.work)
         self.check = Check()
         self.sessions = {}
+        self.coupling = {}
+        self.slews = {}
+        self.net_data = {}
+        self.arrival_cache = {}
 
     # Prove that the timer reads late paths from one set of files and early ones from another
     def prove_min_max(self):
@@ -250,7 +268,7 @@ class CrosstalkCheck:
             if code != 0:
                 self.check.fail(f'extraction of {level} ended with {code}, see {log}')
                 return False
-            for suffix in ('.spef', '.v', '_classes.tsv'):
+            for suffix in ('.spef', '.v', '_classes.tsv', '_boundary.tsv'):
                 if not os.path.isfile(os.path.join(self.work, level + suffix)):
                     self.check.fail(f'extraction of {level} wrote no {level}{suffix}')
                     return False
@@ -323,73 +341,131 @@ class CrosstalkCheck:
                     ports.add(text.split()[0].replace('\\', ''))
         return ports
 
-    # Write the bounded parasitics of each level
-    def transform(self):
-        progress('writing the bounded parasitics of both levels')
-        commands = {}
-        for level in LEVELS:
-            commands[level] = [sys.executable, os.path.join(self.arguments.project, 'scripts', 'crosstalk_spef.py'),
-                               '--spef', os.path.join(self.work, f'{level}.spef'),
-                               '--classes', os.path.join(self.work, f'{level}_classes.tsv'),
-                               '--bound', f'class={BOUNDED}', '--bound', 'all=all',
-                               '--out', os.path.join(self.work, level),
-                               '--summary', os.path.join(self.work, f'{level}_coupling.json')]
-        with concurrent.futures.ThreadPoolExecutor(len(commands)) as pool:
-            futures = {level: pool.submit(run, command, os.path.join(self.work, f'transform_{level}.log'), None,
-                                          self.arguments.session_timeout)
-                       for level, command in commands.items()}
-        for level, future in futures.items():
-            log = os.path.join(self.work, f'transform_{level}.log')
-            with open(log) as stream:
-                for text in stream:
-                    if text.startswith('crosstalk_spef: FAIL'):
-                        self.check.fail(f'{level}: {text[len("crosstalk_spef: FAIL "):].strip()}')
-                    elif 'couplings of' in text:
-                        self.check.say(f'  {level}: {text[len("crosstalk_spef: "):].strip()}')
-            if future.result() != 0 and not self.check.reasons:
-                self.check.fail(f'bounding the parasitics of {level} ended with {future.result()}, see {log}')
-        return not self.check.reasons
+    # Run tasks on the cores, each once every task that it needs has succeeded
+    # A task is a command with its log, or a call in this process; a failed fatal task stops them all.
+    def schedule(self, tasks):
+        pending = {task['name']: task for task in tasks}
+        titles = {task['name']: task['title'] for task in tasks}
+        for task in tasks:
+            unknown = [need for need in task['needs'] if need not in pending]
+            if unknown:
+                raise ValueError(f'task {task["name"]} needs an unknown task {unknown[0]}')
+        running = {}
+        results = {}
+        stop = False
+        while pending or running:
+            for name, task in list(pending.items()):
+                failed = [need for need in task['needs'] if results.get(need) is False]
+                if failed or stop:
+                    results[name] = False
+                    del pending[name]
+                    if not stop:
+                        self.check.say(f'  {task["title"]}: not run, since {titles[failed[0]]} failed')
+            ready = sorted((task for task in pending.values() if all(results.get(need) for need in task['needs'])),
+                           key=lambda task: (task['priority'], task['name']))
+            for task in ready:
+                if 'call' in task:
+                    del pending[task['name']]
+                    try:
+                        results[task['name']] = bool(task['call']())
+                    except (OSError, ValueError) as error:
+                        self.check.fail(f'{task["title"]}: {error}')
+                        results[task['name']] = False
+                    continue
+                if len(running) >= self.arguments.cores:
+                    break
+                del pending[task['name']]
+                stream = open(task['log'], 'w')
+                process = subprocess.Popen(task['command'], stdout=stream, stderr=subprocess.STDOUT,
+                                           env=task.get('env'))
+                running[task['name']] = (task, process, stream, time.monotonic())
+            if not running:
+                if pending and not any(all(results.get(need) for need in task['needs']) for task in pending.values()):
+                    raise ValueError('tasks wait on each other: ' + ', '.join(sorted(pending)))
+                continue
+            time.sleep(0.5)
+            for name, (task, process, stream, started) in list(running.items()):
+                elapsed = time.monotonic() - started
+                code = process.poll()
+                if code is None and elapsed > self.arguments.session_timeout:
+                    process.kill()
+                    process.wait()
+                    code = 'timeout'
+                if code is None:
+                    continue
+                stream.close()
+                del running[name]
+                ok = task['finish'](code)
+                results[name] = ok
+                progress(f'  {task["title"]}: ended with {code} after {elapsed:.0f} s')
+                if not ok and task.get('fatal'):
+                    stop = True
+                    for _, process_other, stream_other, _ in running.values():
+                        process_other.kill()
+                        process_other.wait()
+                        stream_other.close()
+                    running.clear()
+                    break
+        return results
 
-    # Net lists for the timing sessions: every class net and its aggressors
-    def write_net_lists(self):
-        self.coupling = {}
-        for level in LEVELS:
-            with open(os.path.join(self.work, f'{level}_coupling.json')) as stream:
-                self.coupling[level] = json.load(stream)
-            names = set(self.coupling[level]['class_nets'])
-            for entry in self.coupling[level]['class_nets'].values():
-                names.update(entry['aggressors'])
-            with open(os.path.join(self.work, f'{level}_nets.txt'), 'w') as stream:
-                stream.write(''.join(f'{name}\n' for name in sorted(names)))
+    def session_finish(self, key, log):
+        def finish(code):
+            if code == 'timeout':
+                self.check.fail(f'{" ".join(key)}: timed out after {self.arguments.session_timeout} s, see {log}')
+                return False
+            if code not in (0, 1):
+                self.check.fail(f'{" ".join(key)}: session ended with {code}, see {log}')
+                return False
+            return True
+        return finish
+
+    def tool_finish(self, title, log):
+        def finish(code):
+            if code == 0:
+                return True
+            reasons = []
+            if os.path.isfile(log):
+                with open(log) as stream:
+                    reasons = [text[len('crosstalk_spef: FAIL '):].strip() for text in stream
+                               if text.startswith('crosstalk_spef: FAIL')]
+            if reasons:
+                for reason in reasons:
+                    self.check.fail(f'{title}: {reason}')
+            else:
+                self.check.fail(f'{title} ended with {code}, see {log}')
+            return False
+        return finish
 
     def session_env(self, scope, bound, mode, corner):
         arguments = self.arguments
         env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_PROJECT=arguments.project,
                    FLAT_STDCELL_DIR=arguments.stdcell_dir, FLAT_SRAM_LIB=arguments.sram_lib,
-                   FLAT_LEVEL=scope, FLAT_CLOCK_TREE='0' if bound == 'all' else '1',
+                   FLAT_LEVEL=scope, FLAT_CLOCK_TREE='1',
                    FLAT_TOP_NETLIST=os.path.join(self.work, 'vdp_top.v'),
                    FLAT_PARTITION_NETLIST=os.path.join(self.work, 'vdp_partition.v'),
-                   FLAT_PARTITION_VIEW_DIR=arguments.partition_views)
+                   FLAT_PARTITION_VIEW_DIR=arguments.partition_views,
+                   FLAT_CLOCK_ARRIVALS=self.path('arrivals', scope, bound, mode, corner))
         for level, key in (('vdp_top', 'TOP'), ('vdp_partition', 'PARTITION')):
             if bound == 'nominal':
                 env[f'FLAT_{key}_SPEF'] = os.path.join(self.work, f'{level}.spef')
             else:
-                env[f'FLAT_{key}_SPEF'] = os.path.join(self.work, f'{level}_{bound}_max.spef')
-                env[f'FLAT_{key}_SPEF_MIN'] = os.path.join(self.work, f'{level}_{bound}_min.spef')
-        if bound == 'class':
-            env['FLAT_BOUND_SKEW'] = '1'
-        if scope != 'flat':
+                env[f'FLAT_{key}_SPEF'] = os.path.join(self.work, f'{level}_{bound}_{corner}_max.spef')
+                env[f'FLAT_{key}_SPEF_MIN'] = os.path.join(self.work, f'{level}_{bound}_{corner}_min.spef')
+        if bound == 'nominal':
             env['FLAT_REPORT_SCRIPT'] = os.path.join(arguments.project, 'scripts', 'crosstalk_nets.tcl')
-            env['CROSSTALK_NETS'] = os.path.join(self.work, f'{scope}_nets.txt')
-            env['CROSSTALK_NET_DATA'] = os.path.join(self.work, f'nets_{scope}_{mode}_{corner}.tsv')
-            driver = self.port_driver(scope, mode)
+            env['CROSSTALK_NETS'] = os.path.join(self.work, 'flat_boundary_nets.txt') if scope == 'flat' else 'all'
+            env['CROSSTALK_NET_DATA'] = self.path('nets', scope, mode, corner)
+            driver = self.port_driver('vdp_top' if scope == 'flat' else scope, mode)
             if driver:
                 env['CROSSTALK_PORT_DRIVER'] = driver
         return env
 
-    def port_driver(self, scope, mode):
+    def path(self, kind, *key, suffix='tsv'):
+        return os.path.join(self.work, f'{kind}_{"_".join(key)}.{suffix}')
+
+    def port_driver(self, design, mode):
         # The driving cell that the level's constraints give every input, which holds a port's net
-        path = os.path.join(self.arguments.project, 'constraints', f'{scope}_{mode}.sdc')
+        path = os.path.join(self.arguments.project, 'constraints', f'{design}_{mode}.sdc')
         with open(path) as stream:
             for text in stream:
                 match = re.match(r'^\s*set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)\s+\[all_inputs\]', text)
@@ -397,137 +473,328 @@ class CrosstalkCheck:
                     return f'{match.group(1)} {match.group(2)}'
         return None
 
-    # Time every session, the flat ones first since they take longest
+    # Nets whose slews a flat session gives apart from the level alone: each partition's port nets and
+    # the top's nets at the partition pins
+    def write_boundary(self):
+        names = []
+        for level, kind in (('vdp_top', 'block'), ('vdp_partition', 'port')):
+            with open(os.path.join(self.work, f'{level}_boundary.tsv')) as stream:
+                for text in stream:
+                    fields = text.rstrip('\n').split('\t')
+                    if len(fields) != 2:
+                        raise ValueError(f'{level}_boundary.tsv: not KIND<TAB>NET: {text.strip()[:80]}')
+                    if fields[0] != kind:
+                        continue
+                    name = fields[1].replace('\\', '')
+                    if level == 'vdp_top':
+                        names.append(name)
+                    else:
+                        names += [f'{instance}/{name}' for instance in PARTITIONS]
+        with open(os.path.join(self.work, 'flat_boundary_nets.txt'), 'w') as stream:
+            stream.write(''.join(f'{name}\n' for name in sorted(set(names))))
+        self.check.say(f'  flat sessions give the slews of {len(set(names))} nets at the partition boundary')
+
+    # Merge the slews of one level's nets at one corner over both modes and every session that times it
+    # A net that switches in any of them takes its slowest and fastest slew over those; it is quiet for
+    # the delay bound where it holds a constant in each. A net that holds one constant in all of them
+    # never switches, while one held apart by each mode (scan_en, test_mode) changes between the
+    # modes, so a glitch counts it at the fastest slew that the timer gives it.
+    def merge_slews(self, level, corner):
+        merged = {}
+        records = {}
+        sources = [(scope, mode) for scope in (level, 'flat') for mode in MODES]
+        for scope, mode in sources:
+            path = self.path('nets', scope, mode, corner)
+            if not os.path.isfile(path):
+                self.check.fail(f'{scope} nominal {mode} {corner}: no net data {path}')
+                return False
+            for name, entry in read_net_data(path).items():
+                if scope == 'flat':
+                    head, slash, tail = name.partition('/')
+                    if level == 'vdp_partition':
+                        if not slash or head not in PARTITIONS:
+                            continue
+                        name = tail
+                    elif slash:
+                        continue
+                elif name not in records or mode == 'func':
+                    records[name] = entry
+                fastest = slew(entry['slew_fastest'])
+                slowest = slew(entry['slew_slowest'])
+                item = merged.setdefault(name, {'slowest': None, 'fastest': None, 'fastest_any': None,
+                                                'values': set()})
+                item['values'].add(entry['value'])
+                if fastest is None:
+                    continue
+                if item['fastest_any'] is None or fastest < item['fastest_any']:
+                    item['fastest_any'] = fastest
+                if entry['value'] != 'X':
+                    continue
+                item['slowest'] = slowest if item['slowest'] is None else max(item['slowest'], slowest)
+                item['fastest'] = fastest if item['fastest'] is None else min(item['fastest'], fastest)
+        with open(self.path('slews', level, corner), 'w') as stream:
+            stream.write('net\tslowest\tfastest\tquiet\n')
+            for name, item in sorted(merged.items()):
+                if item['slowest'] is None:
+                    stream.write(f'{name}\t-\t-\t1\n')
+                else:
+                    stream.write(f'{name}\t{item["slowest"]:.6g}\t{item["fastest"]:.6g}\t0\n')
+        self.slews[(level, corner)] = merged
+        self.net_data[(level, corner)] = records
+        return True
+
+    # Time every session, the nominal ones first, since their slews set the factors of the bound
     def time_sessions(self):
-        plan = []
-        for bound in ('class', 'all', 'nominal'):
-            for mode in MODES:
-                for corner in CORNERS:
-                    plan.append(('flat', bound, mode, corner))
-        for scope in LEVELS:
-            for mode in MODES:
-                for corner in CORNERS:
-                    plan.append((scope, 'class', mode, corner))
-        progress(f'timing {len(plan)} sessions, {self.arguments.cores} at a time')
-        script = os.path.join(self.arguments.project, 'scripts', 'flat_timing.tcl')
-
-        def session(key):
+        arguments = self.arguments
+        python = [sys.executable, os.path.join(arguments.project, 'scripts', 'crosstalk_spef.py')]
+        python_env = dict(os.environ, OMP_NUM_THREADS='1', OPENBLAS_NUM_THREADS='1')
+        sta = [arguments.sta, '-no_init', '-no_splash', '-exit', '-threads', '1',
+               os.path.join(arguments.project, 'scripts', 'flat_timing.tcl')]
+        scope_levels = {'flat': LEVELS, 'vdp_partition': ('vdp_partition',), 'vdp_top': ('vdp_top',)}
+        tasks = []
+        for level in LEVELS:
+            log = os.path.join(self.work, f'prepare_{level}.log')
+            tasks.append({'name': f'prepare {level}', 'title': f'reading the extraction of {level}', 'priority': 0,
+                          'needs': [], 'fatal': True, 'log': log, 'env': python_env,
+                          'command': python + ['--spef', os.path.join(self.work, f'{level}.spef'),
+                                               '--classes', os.path.join(self.work, f'{level}_classes.tsv'),
+                                               '--summary', os.path.join(self.work, f'{level}_coupling.json'),
+                                               '--keep', os.path.join(self.work, f'{level}_arrays.pickle')],
+                          'finish': self.tool_finish(f'{level} extraction', log)})
+        plan = [(scope, 'nominal', mode, corner) for scope in SCOPES for corner in CORNERS for mode in MODES]
+        plan += [(scope, 'class', mode, corner) for scope in SCOPES for corner in CORNERS for mode in MODES]
+        plan += [('flat', 'all', mode, corner) for corner in CORNERS for mode in MODES]
+        for key in plan:
             scope, bound, mode, corner = key
-            log = os.path.join(self.work, f'sta_{scope}_{bound}_{mode}_{corner}.log')
-            started = time.monotonic()
-            code = run([self.arguments.sta, '-no_init', '-no_splash', '-exit', '-threads', '1', script], log,
-                       self.session_env(*key), self.arguments.session_timeout)
-            progress(f'  {scope} {bound} {mode} {corner}: ended with {code} after {time.monotonic() - started:.0f} s')
-            return code
+            log = self.path('sta', *key, suffix='log')
+            needs = [] if bound == 'nominal' else [f'transform {level} {corner}' for level in scope_levels[scope]]
+            priority = (1 if bound == 'nominal' else 3) + (scope != 'flat')
+            tasks.append({'name': ' '.join(key), 'title': ' '.join(key), 'priority': priority, 'needs': needs,
+                          'log': log, 'command': sta, 'env': self.session_env(*key),
+                          'finish': self.session_finish(key, log)})
+        for level in LEVELS:
+            for corner in CORNERS:
+                tasks.append({'name': f'slews {level} {corner}', 'title': f'slews of {level} at {corner}',
+                              'priority': 0, 'needs': [f'{scope} nominal {mode} {corner}'
+                                                       for scope in (level, 'flat') for mode in MODES],
+                              'call': lambda level=level, corner=corner: self.merge_slews(level, corner)})
+                log = os.path.join(self.work, f'transform_{level}_{corner}.log')
+                tasks.append({'name': f'transform {level} {corner}', 'priority': 0, 'log': log, 'env': python_env,
+                              'title': f'bounded parasitics of {level} at {corner}',
+                              'needs': [f'prepare {level}', f'slews {level} {corner}'],
+                              'command': python + ['--arrays', os.path.join(self.work, f'{level}_arrays.pickle'),
+                                                   '--classes', os.path.join(self.work, f'{level}_classes.tsv'),
+                                                   '--corner', f'{corner}={self.path("slews", level, corner)}',
+                                                   '--bound', f'class={BOUNDED}', '--bound', 'all=all',
+                                                   '--out', os.path.join(self.work, level),
+                                                   '--statistics', self.path('factors', level, corner,
+                                                                             suffix='json')],
+                              'finish': self.tool_finish(f'bounding {level} at {corner}', log)})
+        progress(f'reading both extractions and timing {len(plan)} sessions, {arguments.cores} tasks at a time')
+        results = self.schedule(tasks)
+        for level in LEVELS:
+            with open(os.path.join(self.work, f'prepare_{level}.log')) as stream:
+                for text in stream:
+                    if 'couplings of' in text:
+                        self.check.say(f'  {level}: {text[len("crosstalk_spef: "):].strip()}')
+        if not results.get('prepare vdp_partition') or not results.get('prepare vdp_top'):
+            return False
+        with open(os.path.join(self.work, 'vdp_partition_coupling.json')) as stream:
+            self.coupling['vdp_partition'] = json.load(stream)
+        with open(os.path.join(self.work, 'vdp_top_coupling.json')) as stream:
+            self.coupling['vdp_top'] = json.load(stream)
 
-        with concurrent.futures.ThreadPoolExecutor(self.arguments.cores) as pool:
-            codes = dict(zip(plan, pool.map(session, plan)))
-        for key, code in codes.items():
-            scope, bound, mode, corner = key
-            log = os.path.join(self.work, f'sta_{scope}_{bound}_{mode}_{corner}.log')
+        for key in plan:
+            log = self.path('sta', *key, suffix='log')
             figures = parse_session(log)
-            self.sessions[key] = figures
-            if code == 'timeout':
-                self.check.fail(f'{scope} {bound} {mode} {corner}: timed out after {self.arguments.session_timeout} s')
-            elif code not in (0, 1) or figures['verdict'] is None:
-                self.check.fail(f'{scope} {bound} {mode} {corner}: session ended with {code} and no verdict, see {log}')
-            for text in figures['failures']:
-                if 'problems, mode' not in text:
-                    self.check.fail(f'{scope} {bound} {mode} {corner}: {text[len("flat_timing: "):]}')
+            if results.get(' '.join(key)):
+                self.sessions[key] = figures
+                if figures['verdict'] is None:
+                    self.check.fail(f'{" ".join(key)}: session gave no verdict, see {log}')
+                for text in figures['failures']:
+                    if 'problems, mode' not in text:
+                        self.check.fail(f'{" ".join(key)}: {text[len("flat_timing: "):]}')
 
         # Every set of parasitics must annotate the nets that the extraction as read by the timer does
         reference = self.sessions.get(('flat', 'nominal', 'func', 'slow'), {}).get('unannotated')
         if not reference:
             self.check.fail('the nominal flat session reported no parasitic annotation')
-            return
+            return True
         for key, figures in self.sessions.items():
             if not figures['unannotated'] or max(figures['unannotated']) > reference[0]:
                 self.check.fail(f'{" ".join(key)}: unannotated drivers {figures["unannotated"]} against '
                                 f'{reference[0]} on the extraction as read')
         self.check.say(f'  unannotated drivers: {reference[0]} in the nominal flat session, at most that in every session')
+        for mode in MODES:
+            for corner in CORNERS:
+                figures = self.sessions.get(('flat', 'nominal', mode, corner), {})
+                if figures.get('boundary_missing'):
+                    self.check.fail(f'flat nominal {mode} {corner}: {figures["boundary_missing"]} boundary nets '
+                                    f'not found by the timer')
+        return True
 
-    # Judge the class bound at each scope
+    # Clock pin latencies of one session, by clock, edge and pin
+    def arrivals(self, key):
+        if key not in self.arrival_cache:
+            path = self.path('arrivals', *key)
+            table = {}
+            if os.path.isfile(path):
+                with open(path) as stream:
+                    header = stream.readline().rstrip('\n').split('\t')
+                    for text in stream:
+                        fields = text.rstrip('\n').split('\t')
+                        entry = dict(zip(header, fields))
+                        if len(fields) != len(header) or number(entry['early']) is None \
+                                or number(entry['late']) is None:
+                            self.check.fail(f'{path}: bad line {text.strip()[:80]}')
+                            continue
+                        table[(entry['clock'], entry['edge'], entry['pin'])] = (
+                            entry['level'], entry['kind'], float(entry['early']), float(entry['late']))
+            else:
+                self.check.fail(f'{" ".join(key)}: no clock pin arrivals {path}')
+            self.arrival_cache[key] = table
+        return self.arrival_cache[key]
+
+    # Pair each clock pin's bounded latencies with its nominal ones
+    def paired_arrivals(self, scope, bound, mode, corner):
+        nominal = self.arrivals((scope, 'nominal', mode, corner))
+        bounded = self.arrivals((scope, bound, mode, corner))
+        if not nominal or not bounded:
+            return None
+        if set(nominal) != set(bounded):
+            self.check.fail(f'{scope} {bound} {mode} {corner}: {len(set(nominal) ^ set(bounded))} clock pins differ '
+                            f'between the nominal and the bounded session')
+            return None
+        return {pin: (nominal[pin], bounded[pin]) for pin in nominal}
+
+    # Largest crosstalk spread of each clock over its register clock pins
+    # The spread is the bound's late less early latency less the nominal one; setup and recovery lose
+    # it, since the timer's common path pessimism removal gives it back for the two edges of a setup
+    # check as for the one edge of a hold check. SRAM and partition clock pins capture too, so they count.
+    def spreads(self, scope, bound, mode, corner):
+        paired = self.paired_arrivals(scope, bound, mode, corner)
+        if paired is None:
+            return None
+        result = {}
+        for (clock, _, pin), ((_, _, nominal_early, nominal_late), (_, _, early, late)) in paired.items():
+            spread = (late - early) - (nominal_late - nominal_early)
+            if clock not in result or spread > result[clock][0]:
+                result[clock] = (max(spread, 0.0), pin)
+        return result
+
+    # Judge the class bound at each scope and corner
     def judge_timing(self):
         check = self.check
-        for scope in ('flat',) + LEVELS:
+        for scope in SCOPES:
             check.say()
-            check.say(f'Class bound (clock and reset nets late x2, early x0), {SCOPE_TITLE[scope]}')
-            check.say(f'  {"mode":5s} {"check":9s} {"clock or class":38s} {"slack_ns":>9s}  endpoint')
-            for mode in MODES:
-                clocks = LEVEL_CLOCKS.get(scope, CLOCKS)[mode]
-                for corner, checks in (('slow', ('setup', 'recovery')), ('fast', ('hold', 'removal'))):
+            check.say(f'Class bound (clock and reset nets at factors from their slews), {SCOPE_TITLE[scope]}')
+            check.say(f'  setup and recovery lose the capture clock\'s largest crosstalk spread; hold and removal '
+                      f'keep the timer\'s pessimism removal')
+            check.say(f'  {"corner":6s} {"mode":5s} {"check":9s} {"clock or class":38s} {"timer_ns":>9s} '
+                      f'{"spread_ns":>9s} {"slack_ns":>9s}  endpoint')
+            for corner in CORNERS:
+                for mode in MODES:
                     figures = self.sessions.get((scope, 'class', mode, corner))
                     if figures is None:
+                        check.fail(f'{scope} class {mode} {corner}: no session figures')
                         continue
+                    spreads = self.spreads(scope, 'class', mode, corner)
+                    if spreads is None:
+                        check.fail(f'{scope} class {mode} {corner}: no crosstalk spread of the clocks')
+                        continue
+                    clocks = LEVEL_CLOCKS.get(scope, CLOCKS)[mode]
                     for clock in clocks:
-                        for name in checks:
-                            self.judge_slack(scope, mode, corner, name, clock, figures['checks'].get((clock, name)))
-                    gating = 'setup' if corner == 'slow' else 'hold'
+                        for name in ('setup', 'recovery', 'hold', 'removal'):
+                            spread = spreads.get(clock, (0.0, ''))[0] if name in ('setup', 'recovery') else None
+                            self.judge_slack(scope, mode, corner, name, clock, figures['checks'].get((clock, name)),
+                                             spread)
+                    gate_spread = max((spreads.get(clock, (0.0, ''))[0] for clock in clocks), default=0.0)
                     for title in GATING_CLASSES[scope]:
                         entry = figures['gating'].get(title)
-                        self.judge_slack(scope, mode, corner, f'{gating}', f'gating, {title}',
-                                         entry[gating] if entry else None)
-                    reset_check = 'recovery' if corner == 'slow' else 'removal'
+                        for name in ('setup', 'hold'):
+                            self.judge_slack(scope, mode, corner, name, f'gating, {title}',
+                                             entry[name] if entry else None, gate_spread if name == 'setup' else None)
                     for title in RESET_CLASSES[(scope, mode)]:
                         entry = figures['reset'].get(title)
-                        value = entry[reset_check] if entry else None
-                        self.judge_slack(scope, mode, corner, reset_check, f'reset {title}',
-                                         None if value is None else (value, ''))
+                        clock = reset_clock(title, mode)
+                        for name in ('recovery', 'removal'):
+                            value = entry[name] if entry else None
+                            spread = spreads.get(clock, (0.0, ''))[0] if name == 'recovery' else None
+                            self.judge_slack(scope, mode, corner, name, f'reset {title}',
+                                             None if value is None else (value, ''), spread)
+                    spread_text = ', '.join(f'{clock} {spreads[clock][0]:.3f} ns at {spreads[clock][1]}'
+                                            for clock in clocks if clock in spreads)
+                    check.say(f'  {corner:6s} {mode:5s} spread: {spread_text}; gates take the largest')
             self.judge_trees(scope)
 
-    def judge_slack(self, scope, mode, corner, name, title, entry):
-        label = f'  {mode:5s} {name:9s} {title:38s}'
+    def judge_slack(self, scope, mode, corner, name, title, entry, spread=None):
+        label = f'  {corner:6s} {mode:5s} {name:9s} {title:38s}'
         if entry is None or entry[0] is None:
             self.check.say(f'{label} {"-":>9s}  missing')
             self.check.fail(f'{scope} {mode} {corner}: no {name} figure for {title}')
             return
-        slack, endpoint = entry
+        timer, endpoint = entry
+        slack = timer - (spread or 0.0)
         verdict = '' if slack >= 0 else '  FAIL'
-        self.check.say(f'{label} {slack:9.3f}  {endpoint}{verdict}')
+        spread_text = f'{spread:9.3f}' if spread is not None else f'{"-":>9s}'
+        self.check.say(f'{label} {timer:9.3f} {spread_text} {slack:9.3f}  {endpoint}{verdict}')
         if slack < 0:
             self.check.fail(f'{scope} {mode} {corner}: {name} {slack:.3f} ns on {title}')
 
+    # Judge skew and insertion under the class bound
+    # Skew moves each register's nominal mid arrival later by its own late increment for the latest
+    # and earlier by its own early increment for the earliest; insertion is the latest late bounded
+    # arrival with the derate, against the limit itself.
     def judge_trees(self, scope):
         check = self.check
-        check.say(f'  Clock trees under the class bound, slow corner, {SCOPE_TITLE[scope]}')
-        check.say(f'  {"clock":8s} {"figure":22s} {"sinks":>6s} {"value_ns":>9s} {"limit_ns":>9s}  verdict')
+        check.say(f'  Clock trees under the class bound, {SCOPE_TITLE[scope]}')
+        check.say(f'  {"corner":6s} {"mode":5s} {"clock":8s} {"figure":22s} {"sinks":>6s} {"value_ns":>9s} '
+                  f'{"limit_ns":>9s}  verdict')
         levels = {'flat': ('partition', 'top'), 'vdp_partition': ('partition',), 'vdp_top': ('top',)}[scope]
-        for mode in MODES:
-            figures = self.sessions.get((scope, 'class', mode, 'slow'))
-            if figures is None:
-                continue
-            for clock in LEVEL_CLOCKS.get(scope, CLOCKS)[mode]:
-                skew_limit, partition_limit, top_limit = TREE_LIMITS[clock]
-                for level in levels:
-                    if clock in ('clk_bf', 'clk_apb') and level == 'partition':
-                        continue
-                    limit = partition_limit if level == 'partition' else top_limit
-                    entry = figures['insertion'].get((clock, level))
-                    if entry is None or entry['late'] is None:
-                        check.fail(f'{scope} {mode}: no insertion of {clock} at {level} registers')
-                        continue
-                    allowed = limit - INSERTION_MARGIN
-                    verdict = 'met' if entry['late'] <= allowed else 'FAIL'
-                    check.say(f'  {clock:8s} {"insertion, " + level:22s} {entry["sinks"]:6d} {entry["late"]:9.3f} '
-                              f'{limit:9.3f}  {verdict} (at most {allowed:.3f})')
-                    if verdict == 'FAIL':
-                        check.fail(f'{scope}: {clock} insertion {entry["late"]:.3f} ns at {level} registers '
-                                   f'against {limit} ns less {INSERTION_MARGIN * 1000:.0f} ps')
-                entry = figures['bound_skew'].get(clock)
-                if entry is None or entry['skew'] is None:
-                    check.fail(f'{scope} {mode}: no bounded skew of {clock}')
+        for corner in CORNERS:
+            for mode in MODES:
+                paired = self.paired_arrivals(scope, 'class', mode, corner)
+                if paired is None:
+                    check.fail(f'{scope} class {mode} {corner}: no clock pin arrivals to measure the trees')
                     continue
-                verdict = 'met' if entry['skew'] <= skew_limit else 'FAIL'
-                check.say(f'  {clock:8s} {"skew, bounded":22s} {entry["sinks"]:6d} {entry["skew"]:9.3f} '
-                          f'{skew_limit:9.3f}  {verdict} (early {entry["early"]:.3f}, late {entry["late"]:.3f})')
-                if verdict == 'FAIL':
-                    check.fail(f'{scope}: {clock} bounded skew {entry["skew"]:.3f} ns against {skew_limit} ns')
-                entry = figures['skew'].get(clock)
-                if entry is not None:
-                    check.say(f'  {clock:8s} {"skew, mid arrivals":22s} {entry["sinks"]:6d} {entry["skew"]:9.3f} '
-                              f'{entry["limit"]:9.3f}  for the record')
+                for clock in LEVEL_CLOCKS.get(scope, CLOCKS)[mode]:
+                    skew_limit, partition_limit, top_limit = TREE_LIMITS[clock]
+                    sinks = [(pin, nominal, bounded) for (pin_clock, _, pin), (nominal, bounded) in paired.items()
+                             if pin_clock == clock and nominal[1] == 'register']
+                    for level in levels:
+                        if clock in ('clk_bf', 'clk_apb') and level == 'partition':
+                            continue
+                        limit = partition_limit if level == 'partition' else top_limit
+                        lates = [(bounded[3], pin) for pin, nominal, bounded in sinks if nominal[0] == level]
+                        if not lates:
+                            check.fail(f'{scope} {mode} {corner}: no {clock} registers at {level} level')
+                            continue
+                        late, pin = max(lates)
+                        verdict = 'met' if late <= limit else 'FAIL'
+                        check.say(f'  {corner:6s} {mode:5s} {clock:8s} {"insertion, " + level:22s} {len(lates):6d} '
+                                  f'{late:9.3f} {limit:9.3f}  {verdict} {pin}')
+                        if verdict == 'FAIL':
+                            check.fail(f'{scope} {mode} {corner}: {clock} insertion {late:.3f} ns at {level} '
+                                       f'registers against {limit} ns')
+                    if not sinks:
+                        check.fail(f'{scope} {mode} {corner}: no {clock} registers for the skew')
+                        continue
+                    latest = max(((nominal[2] + nominal[3]) / 2 + bounded[3] - nominal[3], pin)
+                                 for pin, nominal, bounded in sinks)
+                    earliest = min(((nominal[2] + nominal[3]) / 2 - (nominal[2] - bounded[2]), pin)
+                                   for pin, nominal, bounded in sinks)
+                    middle = [(nominal[2] + nominal[3]) / 2 for _, nominal, _ in sinks]
+                    skew = latest[0] - earliest[0]
+                    verdict = 'met' if skew <= skew_limit else 'FAIL'
+                    check.say(f'  {corner:6s} {mode:5s} {clock:8s} {"skew, bounded":22s} {len(sinks):6d} {skew:9.3f} '
+                              f'{skew_limit:9.3f}  {verdict} (latest {latest[0]:.3f} {latest[1]}, '
+                              f'earliest {earliest[0]:.3f} {earliest[1]})')
+                    check.say(f'  {corner:6s} {mode:5s} {clock:8s} {"skew, nominal":22s} {len(sinks):6d} '
+                              f'{max(middle) - min(middle):9.3f} {skew_limit:9.3f}  for the record')
+                    if verdict == 'FAIL':
+                        check.fail(f'{scope} {mode} {corner}: {clock} bounded skew {skew:.3f} ns against {skew_limit} ns')
 
-    # Report the nominal reset figures against their floors, and the all-nets bound
+    # Report the nominal figures, and the bound on every net
     def report_figures(self):
         check = self.check
         check.say()
@@ -553,22 +820,73 @@ class CrosstalkCheck:
                 tree = self.sessions.get(('flat', 'nominal', mode, corner), {}).get('tree', {})
                 for title, (pins, farthest, nearest) in tree.items():
                     check.say(f'  {mode:5s} {corner:4s} tree {title:33s} farthest {farthest:.3f} nearest {nearest:.3f}')
+        check.say('  Clock trees on nominal wires, flat, registers of both edges (for the record)')
+        for corner in CORNERS:
+            for mode in MODES:
+                figures = self.sessions.get(('flat', 'nominal', mode, corner), {})
+                for (clock, level), entry in sorted(figures.get('insertion', {}).items()):
+                    check.say(f'  {corner:6s} {mode:5s} {clock:8s} insertion, {level:9s} {entry["sinks"]:6d} '
+                              f'{entry["late"]:9.3f} {entry["limit"]:9.3f}')
+                for clock, entry in sorted(figures.get('skew', {}).items()):
+                    check.say(f'  {corner:6s} {mode:5s} {clock:8s} skew, mid arrivals   {entry["sinks"]:6d} '
+                              f'{entry["skew"]:9.3f} {entry["limit"]:9.3f}')
         check.say()
-        check.say('Every net bounded (all couplings late x2, early x0), flat, worst figures (not judged)')
-        for mode in MODES:
-            for corner, name in (('slow', 'setup'), ('fast', 'hold')):
+        check.say('Every net bounded, flat, worst figures (not judged); setup loses the crosstalk spread as above')
+        check.say(f'  {"corner":6s} {"mode":5s} {"check":6s} {"clock":8s} {"timer_ns":>9s} {"spread_ns":>9s} '
+                  f'{"slack_ns":>9s}  endpoint')
+        for corner in CORNERS:
+            for mode in MODES:
                 figures = self.sessions.get(('flat', 'all', mode, corner))
                 if figures is None:
+                    check.fail(f'flat all-nets bound {mode} {corner}: no session figures')
                     continue
-                found = [(figures['checks'][(clock, name)], clock) for clock in CLOCKS[mode]
-                         if (clock, name) in figures['checks'] and figures['checks'][(clock, name)][0] is not None]
-                if not found:
-                    check.fail(f'flat all-nets bound {mode} {corner}: no {name} figure')
-                    continue
-                for (slack, endpoint), clock in sorted(found):
-                    check.say(f'  {mode:5s} {corner:4s} {name:5s} {clock:8s} {slack:9.3f}  {endpoint}')
+                spreads = self.spreads('flat', 'all', mode, corner) or {}
+                for name in ('setup', 'hold'):
+                    for clock in CLOCKS[mode]:
+                        entry = figures['checks'].get((clock, name))
+                        if entry is None or entry[0] is None:
+                            check.fail(f'flat all-nets bound {mode} {corner}: no {name} figure for {clock}')
+                            continue
+                        slack, endpoint = entry
+                        spread = spreads.get(clock, (0.0, ''))[0] if name == 'setup' else 0.0
+                        spread_text = f'{spread:9.3f}' if name == 'setup' else f'{"-":>9s}'
+                        check.say(f'  {corner:6s} {mode:5s} {name:6s} {clock:8s} {slack:9.3f} {spread_text} '
+                                  f'{slack - spread:9.3f}  {endpoint}')
 
-    # Peak glitch by charge sharing on every class net, refined by the holding driver where it is over
+    # Report how much coupling each factor took, by class of the victim
+    def report_factors(self):
+        check = self.check
+        check.say()
+        check.say('Coupling factors: late k = 1 + min(2, 2 tv/ta), early k = 1 - min(2, 2 tv/ta), tv the victim\'s '
+                  'slowest and ta the aggressor\'s fastest pin slew at the corner, merged over both modes and every '
+                  'session of the level')
+        check.say(f'  {"level":13s} {"corner":6s} {"bound":5s} {"class":11s} {"coupling_fF":>11s} {"k>2_late":>8s} '
+                  f'{"largest_k":>9s} {"quiet_aggr_fF":>17s} {"quiet_victim_fF":>17s} {"no_slew_fF":>10s} '
+                  f'{"uncounted_fF":>17s}')
+        for level in LEVELS:
+            for corner in CORNERS:
+                path = self.path('factors', level, corner, suffix='json')
+                if not os.path.isfile(path):
+                    check.fail(f'{level} {corner}: no factor statistics {path}')
+                    continue
+                with open(path) as stream:
+                    statistics = json.load(stream)[corner]
+                for bound, classes in statistics['bounds'].items():
+                    for name, figures in classes.items():
+                        total = figures['coupling_ff']
+                        share = figures['above_two_ff'] / total if total else 0.0
+                        check.say(f'  {level:13s} {corner:6s} {bound:5s} {name:11s} {total:11.1f} {share:8.1%} '
+                                  f'{figures["largest_late"]:9.2f} {with_share(figures["quiet_aggressor_ff"], total)} '
+                                  f'{with_share(figures["quiet_victim_ff"], total)} {figures["unknown_ff"]:10.1f} '
+                                  f'{with_share(figures["uncounted_ff"], total)}')
+                check.say(f'  {level} {corner}: {statistics["unknown_nets"]} nets of the extraction have no slew '
+                          f'from the timer and take the limits')
+        check.say('  k>2_late: share of the coupling whose aggressor is more than twice as fast as the victim '
+                  '(2 tv/ta > 1); quiet_aggr_fF: coupling at factor 1 against an aggressor that holds a constant in '
+                  'each mode; quiet_victim_fF: at factor 1 on a victim that does; no_slew_fF: at the limits for want '
+                  'of a slew; uncounted_fF: early factors below zero at nodes held at zero')
+
+    # Peak glitch on every class net: charge sharing as a screen, then the holding driver
     def judge_glitch(self):
         check = self.check
         thresholds = liberty_thresholds(os.path.join(self.arguments.stdcell_dir, 'sg13g2_stdcell_slow_1p08V_125C.lib'))
@@ -580,168 +898,131 @@ class CrosstalkCheck:
         check.say(f'Glitch on quiet clock and reset nets, threshold {threshold:.0%} of the supply: '
                   f'slew_lower_threshold_pct of {os.path.basename(self.arguments.stdcell_dir)}/'
                   f'sg13g2_stdcell_slow_1p08V_125C.lib (revision of the kit)')
-        check.say(f'  Full-swing transition = Liberty slew / {swing:.2f} ({swing:.0%} of the swing between the slew thresholds)')
-        self.net_data = {}
-        for level in LEVELS:
-            for corner in CORNERS:
-                merged = {}
-                for mode in MODES:
-                    path = os.path.join(self.work, f'nets_{level}_{mode}_{corner}.tsv')
-                    if not os.path.isfile(path):
-                        check.fail(f'{level} {mode} {corner}: no net data {path}')
-                        continue
-                    for name, entry in read_net_data(path).items():
-                        fast = slew(entry['slew_fast'])
-                        slow_value = slew(entry['slew_slow'])
-                        previous = merged.get(name)
-                        capacitance = entry['receiver_capacitance']
-                        record = {'driver': entry['driver'], 'cell': entry['cell'],
-                                  'resistance': slew(entry['drive_resistance']),
-                                  'slew_fast': fast, 'slew_slow': slow_value,
-                                  'receiver_capacitance': None if capacitance == '-' else float(capacitance),
-                                  'receiver_slew': slew(entry['receiver_slew'])}
-                        if previous is None:
-                            merged[name] = record
-                            continue
-                        # Take the fastest transition over both modes, and the slowest for the record
-                        if fast is not None and (previous['slew_fast'] is None or fast < previous['slew_fast']):
-                            previous['slew_fast'] = fast
-                        if slow_value is not None and (previous['slew_slow'] is None or slow_value > previous['slew_slow']):
-                            previous['slew_slow'] = slow_value
-                        if record['receiver_slew'] is not None and (previous['receiver_slew'] is None
-                                                                    or record['receiver_slew'] > previous['receiver_slew']):
-                            previous['receiver_slew'] = record['receiver_slew']
-                self.net_data[(level, corner)] = merged
-
+        check.say(f'  Screen V*Cc/(Cc+Cg), the larger of both corners. Over it: sum of Cc_i/(Cc+Cg) * (tau/t_i) * '
+                  f'(1 - exp(-t_i/tau)) at the fast corner, tau = (R_drive + R_wire) * (Cc + Cg), t_i = the '
+                  f'aggressor\'s fastest slew / {swing:.2f}')
         for level in LEVELS:
             nets = self.coupling[level]['class_nets']
+            records = {corner: self.net_data.get((level, corner), {}) for corner in CORNERS}
+            fast_slews = self.slews.get((level, 'fast'), {})
             worst = {}
             over = []
             failed = []
             table = {}
             quiet_aggressors = 0
+            unknown_aggressors = 0
+            no_driver = 0
             for name, entry in nets.items():
                 cc = entry['cc_ff']
-                ratios = []
-                refined = []
+                grounds = {}
                 for corner in CORNERS:
-                    data = self.net_data.get((level, corner), {})
-                    victim = data.get(name)
-                    if victim is None or victim['receiver_capacitance'] is None:
+                    victim = records[corner].get(name)
+                    if victim is None:
                         check.fail(f'{level} {corner}: no timing data for class net {name}')
                         break
-                    cg = entry['cg_wire_ff'] + victim['receiver_capacitance'] * 1000.0
-                    ratios.append(cc / (cc + cg) if cc + cg > 0 else 0.0)
-                    fastest = None
-                    for aggressor in entry['aggressors']:
-                        record = data.get(aggressor)
-                        value = None if record is None else record['slew_fast']
-                        if value is None or value <= 0:
-                            if corner == 'slow':
-                                quiet_aggressors += 1
-                            continue
-                        fastest = value if fastest is None else min(fastest, value)
-                    if victim['resistance'] is not None and fastest is not None:
-                        transition = fastest / swing
-                        refined.append(victim['resistance'] * cc * 1e-3 / transition)
-                    else:
-                        refined.append(None)
-                if len(ratios) != len(CORNERS):
+                    grounds[corner] = entry['cg_wire_ff'] + float(victim['receiver_capacitance']) * 1000.0
+                if len(grounds) != len(CORNERS):
                     continue
-                sharing = max(ratios)
-                glitch = sharing
-                closer = None
-                if sharing > threshold:
-                    if None in refined:
-                        closer = None
+                screen = max(cc / (cc + ground) if cc + ground > 0 else 0.0 for ground in grounds.values())
+                estimate = None
+                if screen > threshold:
+                    resistance = slew(records['fast'][name]['drive_resistance'])
+                    if resistance is None:
+                        no_driver += 1
                     else:
-                        closer = max(refined)
-                        glitch = min(sharing, closer)
-                    over.append((name, entry['class'], sharing, closer))
-                    if closer is None or glitch > threshold:
-                        failed.append((name, entry['class'], sharing, closer))
-                table[name] = (sharing, closer, None if sharing > threshold and closer is None else glitch)
+                        total = cc + grounds['fast']
+                        tau = (resistance + entry['r_wire_ohm'] / 1000.0) * total * 1e-3
+                        estimate = 0.0
+                        for aggressor, value in entry['aggressors'].items():
+                            item = fast_slews.get(aggressor)
+                            if item is not None and len(item['values']) == 1 and item['values'] != {'X'}:
+                                quiet_aggressors += 1
+                                continue
+                            fastest = None if item is None else item['fastest']
+                            if fastest is None and item is not None:
+                                fastest = item['fastest_any']
+                            if fastest is None:
+                                unknown_aggressors += 1
+                                share = 1.0
+                            else:
+                                edge = fastest / swing
+                                share = 1.0 if edge <= 0 or tau <= 0 else tau / edge * (1.0 - math.exp(-edge / tau))
+                            estimate += value / total * share
+                glitch = screen if estimate is None else min(screen, estimate)
+                if screen > threshold:
+                    over.append((name, entry['class'], screen, estimate))
+                    if glitch > threshold:
+                        failed.append((name, entry['class'], screen, estimate))
+                table[name] = (screen, estimate, glitch)
                 current = worst.get(entry['class'])
                 if current is None or glitch > current[1]:
-                    worst[entry['class']] = (name, glitch, sharing, cc)
-            check.say(f'  {level}: {len(nets)} class nets, {len(over)} over the threshold by charge sharing, '
-                      f'{len(failed)} still over with the holding driver; {quiet_aggressors} aggressor couplings '
-                      f'without a transition (constant in both modes) are taken as quiet')
-            for name, net_class, sharing, closer in sorted(over, key=lambda item: -item[2])[:10]:
-                text = 'no holding driver known' if closer is None else f'holding driver {closer:.1%}'
-                check.say(f'    over: {name} ({net_class}) charge sharing {sharing:.1%}, {text}')
+                    worst[entry['class']] = (name, glitch, screen, estimate, cc)
+            check.say(f'  {level}: {len(nets)} class nets, {len(over)} over the screen, {len(failed)} still over '
+                      f'with the holding driver; {no_driver} over the screen without a known drive resistance; '
+                      f'{quiet_aggressors} couplings of nets over the screen to aggressors that never switch (0), '
+                      f'{unknown_aggressors} to aggressors without a slew (taken at the screen)')
+            for name, net_class, screen, estimate in sorted(failed, key=lambda item: -min(item[2], item[3] or 9))[:10]:
+                text = 'no holding driver known' if estimate is None else f'holding driver {estimate:.1%}'
+                check.say(f'    over: {name} ({net_class}) screen {screen:.1%}, {text}')
             for net_class in CLASSES:
                 if net_class not in worst:
                     check.fail(f'{level}: no glitch figure for {net_class}')
                     continue
-                name, glitch, sharing, cc = worst[net_class]
+                name, glitch, screen, estimate, cc = worst[net_class]
+                estimate_text = '-' if estimate is None else f'{estimate:.1%}'
+                counted = sum(1 for item in over if item[1] == net_class)
+                still = sum(1 for item in failed if item[1] == net_class)
                 check.say(f'    worst {net_class:11s} {glitch:6.1%} of the supply, margin {threshold - glitch:6.1%} '
-                          f'(Cc {cc:.2f} fF, charge sharing {sharing:.1%}) {name}')
+                          f'(Cc {cc:.2f} fF, screen {screen:.1%}, holding driver {estimate_text}) {name}; '
+                          f'{counted} over the screen, {still} still over')
             for net_class in CLASSES:
                 members = [item for item in failed if item[1] == net_class]
+                counted = sum(1 for item in over if item[1] == net_class)
                 if not members:
                     continue
-                name, _, sharing, closer = max(members, key=lambda item: min(item[2], item[3] or item[2]))
-                text = 'no holding driver known' if closer is None else f'{min(sharing, closer):.1%}'
-                check.fail(f'{level}: {len(members)} {net_class} nets over the {threshold:.0%} glitch threshold, '
-                           f'worst {name} {text}')
+                name, _, screen, estimate = max(members, key=lambda item: min(item[2], item[3] or item[2]))
+                glitch = screen if estimate is None else min(screen, estimate)
+                check.fail(f'{level}: {len(members)} of {counted} {net_class} nets over the screen stay over '
+                           f'the {threshold:.0%} glitch threshold, worst {name} {glitch:.1%}')
             path = os.path.join(self.work, f'glitch_{level}.tsv')
             with open(path, 'w') as stream:
-                stream.write('net\tclass\tcc_ff\tcharge_sharing\tholding_driver\tglitch\tverdict\n')
+                stream.write('net\tclass\tcc_ff\tscreen\tholding_driver\tglitch\tverdict\n')
                 for name, entry in sorted(nets.items()):
                     if name not in table:
                         continue
-                    sharing, closer, glitch = table[name]
-                    verdict = 'over' if glitch is None or glitch > threshold else 'under'
-                    stream.write(f'{name}\t{entry["class"]}\t{entry["cc_ff"]:.3f}\t{sharing:.4f}\t'
-                                 f'{"-" if closer is None else f"{closer:.4f}"}\t'
-                                 f'{"-" if glitch is None else f"{glitch:.4f}"}\t{verdict}\n')
+                    screen, estimate, glitch = table[name]
+                    verdict = 'over' if glitch > threshold else 'under'
+                    stream.write(f'{name}\t{entry["class"]}\t{entry["cc_ff"]:.3f}\t{screen:.4f}\t'
+                                 f'{"-" if estimate is None else f"{estimate:.4f}"}\t{glitch:.4f}\t{verdict}\n')
             check.say(f'    every class net: {path}')
 
-    # Record the most coupled clock and reset nets and the share of coupling from faster aggressors
+    # Record the most coupled clock and reset nets with their largest aggressors
     def report_record(self):
         check = self.check
         check.say()
-        check.say('Most coupled class nets, slew at the slow corner, fastest driver transition over both modes')
+        check.say('Most coupled class nets, with slowest (victim) and fastest (aggressor) slews at the slow corner')
         for level in LEVELS:
             nets = self.coupling[level]['class_nets']
-            data = self.net_data.get((level, 'slow'), {})
+            records = self.net_data.get((level, 'slow'), {})
+            slews = self.slews.get((level, 'slow'), {})
             for family in ('clock', 'reset'):
                 members = [(entry['cc_ff'], name) for name, entry in nets.items() if entry['class'].startswith(family)]
                 check.say(f'  {level}, {family} nets by total coupling')
                 for cc, name in sorted(members, reverse=True)[:self.arguments.record_count]:
                     entry = nets[name]
-                    victim = data.get(name, {})
-                    receiver = victim.get('receiver_capacitance') or 0.0
+                    receiver = float(records.get(name, {}).get('receiver_capacitance', 0.0))
                     ratio = cc / (cc + entry['cg_wire_ff'] + receiver * 1000.0)
-                    victim_slew = victim.get('slew_fast')
                     check.say(f'    {name} ({entry["class"]}): Cc {cc:.2f} fF, Cc/(Cc+Cg) {ratio:.1%}, '
-                              f'driver {victim.get("cell", "-")} slew {self.ns(victim_slew)}')
+                              f'driver {records.get(name, {}).get("cell", "-")}, slowest slew '
+                              f'{self.ns(slews.get(name, {}).get("slowest"))}')
                     aggressors = sorted(entry['aggressors'].items(), key=lambda item: -item[1])[:3]
                     for aggressor, value in aggressors:
-                        record = data.get(aggressor, {})
-                        check.say(f'      {aggressor}: {value:.2f} fF, slew {self.ns(record.get("slew_fast"))}')
-            for corner in CORNERS:
-                data = self.net_data.get((level, corner), {})
-                for family in ('clock', 'reset'):
-                    total = 0.0
-                    faster = 0.0
-                    for name, entry in nets.items():
-                        if not entry['class'].startswith(family):
-                            continue
-                        victim_slew = data.get(name, {}).get('slew_fast')
-                        for aggressor, value in entry['aggressors'].items():
-                            total += value
-                            aggressor_slew = data.get(aggressor, {}).get('slew_fast')
-                            if victim_slew is not None and aggressor_slew is not None and aggressor_slew < victim_slew:
-                                faster += value
-                    share = faster / total if total else 0.0
-                    check.say(f'  {level}, {corner}: {share:.1%} of the {family} nets\' coupling ({total:.0f} fF) '
-                              f'is to aggressors faster than the victim')
+                        check.say(f'      {aggressor}: {value:.2f} fF, fastest slew '
+                                  f'{self.ns(slews.get(aggressor, {}).get("fastest"))}')
 
     @staticmethod
     def ns(value):
-        return '-' if value is None else f'{value:.3f} ns'
+        return 'none (quiet)' if value is None else f'{value:.3f} ns'
 
     def execute(self):
         os.makedirs(self.work, exist_ok=True)
@@ -764,17 +1045,21 @@ class CrosstalkCheck:
             return self.finish()
         if not self.extract():
             return self.finish()
-        if not self.transform():
+        try:
+            self.write_boundary()
+            if not self.time_sessions():
+                return self.finish()
+        except (OSError, ValueError) as error:
+            check.fail(f'timing sessions: {error}')
             return self.finish()
-        self.write_net_lists()
-        self.time_sessions()
         self.judge_timing()
         self.report_figures()
         try:
+            self.report_factors()
             self.judge_glitch()
             self.report_record()
         except (OSError, ValueError, KeyError) as error:
-            check.fail(f'glitch and record: {error}')
+            check.fail(f'factors, glitch and record: {error}')
         return self.finish()
 
     def finish(self):

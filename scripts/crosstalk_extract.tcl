@@ -57,7 +57,29 @@ extract_parasitics -ext_model_file $rules -cc_model $tracks -coupling_threshold 
 write_spef $output.spef
 write_verilog $output.v
 
+# List the nets at the partition boundary: the ports' nets, and at the top the nets of each partition pin
+set stream [open ${output}_boundary.tsv w]
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+    puts $stream "port\t[$net getName]"
+  }
+}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      puts $stream "block\t[$net getName]"
+    }
+  }
+}
+close $stream
+
 # Find the classes by query
 source $classes_script
 net_classes_write ${output}_classes.tsv
-puts "crosstalk_extract: wrote $output.spef, $output.v and ${output}_classes.tsv"
+puts "crosstalk_extract: wrote $output.spef, $output.v, ${output}_boundary.tsv and ${output}_classes.tsv"

@@ -1,22 +1,36 @@
-# Drivers, loads and slews of listed nets
+# Drivers, loads and slews of nets
 
-# Write one line for each net of CROSSTALK_NETS to CROSSTALK_NET_DATA:
-# net, driver pin, driver cell, drive resistance, fastest and slowest driver slew, receiver pin
-# capacitance and slowest receiver slew, in the units of the Liberty files
-set names_path [setting CROSSTALK_NETS]
+# Write one line for each net of the session, or of the file CROSSTALK_NETS, to CROSSTALK_NET_DATA:
+# net, driver pin, driver cell, drive resistance, fastest and slowest slew over the net's pins,
+# receiver pin capacitance, and the constant that the net holds (X where none), in the units of the
+# Liberty files
 set data_path [setting CROSSTALK_NET_DATA]
-require_file $names_path "net list"
-set stream [open $names_path]
-set names [split [string trim [read $stream]] "\n"]
-close $stream
-puts "crosstalk_nets: [llength $names] nets from $names_path"
+set started [clock milliseconds]
+set names_path [setting CROSSTALK_NETS all]
+set missing 0
+if { $names_path eq "all" } {
+  set nets [get_nets -hierarchical *]
+} else {
+  require_file $names_path "net list"
+  set stream [open $names_path]
+  set nets {}
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [get_nets -quiet $name]
+    if { [llength $net] == 1 } {
+      lappend nets $net
+    } else {
+      incr missing
+    }
+  }
+  close $stream
+}
 
 proc pin_slews { pin } {
   set slews {}
   foreach property {slew_min_rise slew_min_fall slew_max_rise slew_max_fall} {
-    set value [get_property $pin $property]
-    if { [string is double -strict $value] } {
-      lappend slews $value
+    set slew [get_property $pin $property]
+    if { [string is double -strict $slew] } {
+      lappend slews $slew
     }
   }
   return $slews
@@ -36,26 +50,28 @@ if { $port_driver eq "none" } {
   set port_resistance [get_property $lib_pin drive_resistance]
 }
 
+# Describe each net from its leaf pins and ports
+# The timer gives a net held by case analysis or a tie cell its slews all the same, so such a net is
+# told apart by its simulated value.
 set output [open $data_path w]
-puts $output [join {net driver cell drive_resistance slew_fast slew_slow receiver_capacitance receiver_slew} "\t"]
-set missing 0
-foreach name $names {
-  set net [get_nets -quiet $name]
-  if { [llength $net] != 1 } {
-    incr missing
-    puts $output [join [list $name - - - - - - -] "\t"]
-    continue
-  }
+puts $output [join {net driver cell drive_resistance slew_fastest slew_slowest receiver_capacitance value} "\t"]
+set count 0
+set constants 0
+foreach net $nets {
   set driver -
   set cell -
   set resistance -
-  set driver_slews {}
+  set slews {}
   set receiver_capacitance 0.0
-  set receiver_slews {}
+  set value X
   foreach pin [get_pins -quiet -of_objects $net] {
     if { [get_property $pin is_hierarchical] } {
       continue
     }
+    if { [sta::pin_sim_logic_value $pin] in {0 1} } {
+      set value [sta::pin_sim_logic_value $pin]
+    }
+    lappend slews {*}[pin_slews $pin]
     set lib_pin [$pin liberty_port]
     set known [expr { $lib_pin ne "NULL" && $lib_pin ne "" }]
     if { [get_property $pin direction] eq "output" } {
@@ -64,13 +80,12 @@ foreach name $names {
         set cell [get_property [get_cells -of_objects $pin] ref_name]
         set resistance [get_property $lib_pin drive_resistance]
       }
-      set driver_slews [pin_slews $pin]
     } elseif { $known } {
       set receiver_capacitance [expr { $receiver_capacitance + [get_property $lib_pin capacitance] }]
-      lappend receiver_slews {*}[pin_slews $pin]
     }
   }
   foreach port [get_ports -quiet -of_objects $net] {
+    lappend slews {*}[pin_slews $port]
     if { [get_property $port direction] eq "input" } {
       set driver [get_full_name $port]
       set cell port
@@ -78,13 +93,17 @@ foreach name $names {
         set cell "port:[lindex $port_driver 0]"
         set resistance $port_resistance
       }
-      set driver_slews [pin_slews $port]
     }
   }
-  set fast [expr { [llength $driver_slews] ? [tcl::mathfunc::min {*}$driver_slews] : "-" }]
-  set slow [expr { [llength $driver_slews] ? [tcl::mathfunc::max {*}$driver_slews] : "-" }]
-  set receiver_slew [expr { [llength $receiver_slews] ? [tcl::mathfunc::max {*}$receiver_slews] : "-" }]
-  puts $output [join [list $name $driver $cell $resistance $fast $slow $receiver_capacitance $receiver_slew] "\t"]
+  set fastest [expr { [llength $slews] ? [tcl::mathfunc::min {*}$slews] : "-" }]
+  set slowest [expr { [llength $slews] ? [tcl::mathfunc::max {*}$slews] : "-" }]
+  puts $output [join [list [get_full_name $net] $driver $cell $resistance $fastest $slowest \
+                        $receiver_capacitance $value] "\t"]
+  incr count
+  if { $value ne "X" } {
+    incr constants
+  }
 }
 close $output
-puts "crosstalk_nets: wrote $data_path ($missing of [llength $names] nets not found)"
+puts "crosstalk_nets: wrote $data_path ($count nets, $constants constant, $missing not found) in\
+  [expr { ([clock milliseconds] - $started) / 1000.0 }] s"
