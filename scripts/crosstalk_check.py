@@ -690,7 +690,7 @@ class CrosstalkCheck:
             check.say(f'Class bound (clock and reset nets at factors from their slews), {SCOPE_TITLE[scope]}')
             check.say(f'  setup and recovery lose the capture clock\'s largest crosstalk spread; hold and removal '
                       f'keep the timer\'s pessimism removal')
-            check.say(f'  {"corner":6s} {"mode":5s} {"check":9s} {"clock or class":38s} {"timer_ns":>9s} '
+            check.say(f'  {"corner":6s} {"mode":5s} {"check":9s} {"clock or class":42s} {"timer_ns":>9s} '
                       f'{"spread_ns":>9s} {"slack_ns":>9s}  endpoint')
             for corner in CORNERS:
                 for mode in MODES:
@@ -728,7 +728,7 @@ class CrosstalkCheck:
             self.judge_trees(scope)
 
     def judge_slack(self, scope, mode, corner, name, title, entry, spread=None):
-        label = f'  {corner:6s} {mode:5s} {name:9s} {title:38s}'
+        label = f'  {corner:6s} {mode:5s} {name:9s} {title:42s}'
         if entry is None or entry[0] is None:
             self.check.say(f'{label} {"-":>9s}  missing')
             self.check.fail(f'{scope} {mode} {corner}: no {name} figure for {title}')
