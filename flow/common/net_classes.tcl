@@ -31,7 +31,7 @@ proc net_classes_clock_outputs { iterm } {
 proc net_classes_is_reset_pin { iterm } {
   set master [[$iterm getInst] getMaster]
   set pin [[$iterm getMTerm] getName]
-  if { [$master getType] eq "BLOCK" } {
+  if { [net_classes_is_partition $master] } {
     return [expr { $pin eq "rst_n" }]
   }
   return [expr { $pin in {RESET_B SET_B} }]
@@ -95,13 +95,23 @@ proc net_classes_clock_nets { } {
 proc net_classes_is_clock_sink_pin { iterm } {
   set master [[$iterm getInst] getMaster]
   set pin [[$iterm getMTerm] getName]
+  if { [net_classes_is_sram $master] } {
+    return [string match *_CLK $pin]
+  }
   if { [$master getType] eq "BLOCK" } {
     return [expr { $pin in {clk_dsp clk_bf clk_apb scan_clk} }]
   }
-  if { [string match RM_IHPSG13_* [$master getName]] } {
-    return [string match *_CLK $pin]
-  }
   return [expr { $pin eq "CLK" }]
+}
+
+# The kit's SRAMs are blocks too, but their pins end the nets like a register's
+proc net_classes_is_sram { master } {
+  return [string match RM_IHPSG13_* [$master getName]]
+}
+
+# Hardened partitions: blocks other than the SRAMs
+proc net_classes_is_partition { master } {
+  return [expr { [$master getType] eq "BLOCK" && ![net_classes_is_sram $master] }]
 }
 
 # Split nets into trunks and leaves
@@ -117,7 +127,7 @@ proc net_classes_split { nets is_sink } {
       if { ![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
         continue
       }
-      if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" || ![$is_sink $iterm] } {
+      if { [net_classes_is_partition [[$iterm getInst] getMaster]] || ![$is_sink $iterm] } {
         set leaf 0
         break
       }
