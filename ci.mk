@@ -3,7 +3,8 @@
 UNIT_DIR = $(PROJECT_DIR)/build/unit
 UNIT_VERILATOR = verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: ci unit unit-partition unit-input unit-apb unit-lane unit-reset-gates early-partition early-top bench-64
+.PHONY: ci unit unit-partition unit-input unit-apb unit-lane unit-reset-gates mutant-proofs mutant-refutations \
+  early-partition early-top bench-64
 
 ci:
 	bash $(PROJECT_DIR)/scripts/ci.sh
@@ -45,6 +46,14 @@ unit-reset-gates:
 	cat $(UNIT_DIR)/reset_gates/run.log
 	test $$(grep -c "^PASS: reset gates" $(UNIT_DIR)/reset_gates/run.log) -eq $(words $(RESET_GATES_SEEDS))
 	! grep -q -E "FAIL|Error|ERROR" $(UNIT_DIR)/reset_gates/run.log
+
+# Equivalence proofs of the partition's surviving mutants, and the same proofs on mutations that
+# change the outputs, which must each end with a counterexample (outside CI, about two minutes)
+mutant-proofs:
+	bash $(PROJECT_DIR)/tests/formal/run_mutant_proofs.sh $(PROJECT_DIR)/build/formal/proofs
+
+mutant-refutations:
+	bash $(PROJECT_DIR)/tests/formal/run_mutant_proofs.sh --refute $(PROJECT_DIR)/build/formal/refutations
 
 # Top-level testbench at 64 points, outside CI and the sign-off bench list
 # Runs listed in the design description take their plusargs from there.

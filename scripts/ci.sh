@@ -38,6 +38,9 @@ step unit_apb make unit-apb
 step unit_lane make unit-lane
 step unit_reset_gates make unit-reset-gates
 
+# Proofs of the partition's equivalent mutants
+step mutant_proofs make mutant-proofs
+
 # Specification checks of both levels
 step signoff_partition signoff run signoff/vdp_partition.toml --only lock,design,bench,coverage -j 4 --out "$OUT/signoff_partition"
 step signoff_top signoff run signoff/vdp_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$OUT/signoff_top"
