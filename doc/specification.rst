@@ -113,7 +113,10 @@ the inputs' fan-out, and the worst of them cost the top 0.64 ns of setup on the 
 ``bf_data`` through the sum into the gate FIFO. A stopped clk_bf stops after its falling edge
 too, and the stream is held while it is stopped, so the word in the capture registers is the one
 at the pins when the clock returns. The falling-edge registers lead the clk_bf scan chain
-(section Test).
+(section Test). The timing takes clk_bf with a 50% duty cycle, as its SDC clock is drawn, so the
+beamformer's clock duty becomes part of the port budget: a high phase shorter than 8.33 ns by more
+than the capture registers' setup slack would let the falling edge take the stream before it is
+valid.
 
 Gate FIFO and dealer
 --------------------
