@@ -13,8 +13,8 @@ signoff: top-gds partition-gds partition-abstract
 	status=0
 	signoff run signoff/vdp_partition.toml -D run=$(RUN) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1
 	signoff run signoff/vdp_top.toml -D run=$(RUN) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1
-	$(MAKE) --no-print-directory checks || status=1
-	$(MAKE) --no-print-directory handoff-checks || status=1
+	$(MAKE) --no-print-directory -k checks || status=1
+	$(MAKE) --no-print-directory -k handoff-checks || status=1
 	exit $$status
 
 signoff-partition: partition-gds partition-abstract
