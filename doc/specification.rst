@@ -1533,8 +1533,8 @@ rule: they are short and loaded mostly by pins, and ``make check-crosstalk`` sho
 bound holds without it.
 
 A trunk wire blocks the track on either side of its own, so it takes three tracks where a
-default wire takes one. The rule's cost across the two crowded cuts, on the release layouts
-(``scripts/trunk_tracks.py``):
+default wire takes one. The rule's cost across the two crowded cuts, on the layouts of the
+release run of 1.5 (``scripts/trunk_tracks.py``), is small:
 
 .. list-table::
    :header-rows: 1
@@ -1545,16 +1545,30 @@ default wire takes one. The rule's cost across the two crowded cuts, on the rele
      - Trunk wires
      - Tracks taken
      - Tracks in the cut
-   * - partition west margin at y = 1,300 um
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-   * - top strip at the trunk root
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+   * - partition west margin at y = 1,300 um, beside bank 1
+     - Metal2
+     - 2
+     - 6
+     - 220
+   * - same
+     - Metal4
+     - 7
+     - 21
+     - 220
+   * - top strip at x = 2,078 um, the trunk root
+     - Metal3
+     - 8
+     - 24
+     - 883
+   * - same
+     - Metal5
+     - 13
+     - 39
+     - 883
+
+The width costs insertion: wider trunks carry more capacitance to ground, and in the release run
+of 1.5 scan_clk reached the partition's latest register at 2.731 ns on the sign-off's slow
+extraction (1.4: 2.605 ns), over its 2.7 ns limit (section Clock trees).
 
 Delay bound
 -----------

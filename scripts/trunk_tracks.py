@@ -75,7 +75,8 @@ def main():
     parser.add_argument("--classes", required=True)
     parser.add_argument("--cut", required=True, help="h Y X0 X1 or v X Y0 Y1, in um")
     parser.add_argument("--spacing", type=float, default=0.42)
-    parser.add_argument("--width", type=float, default=0.20)
+    parser.add_argument("--width", type=float, default=0.40, help="trunk width, um")
+    parser.add_argument("--default-width", type=float, default=0.20, help="a default wire's width, um")
     parser.add_argument("--name", default="cut")
     args = parser.parse_args()
 
@@ -104,7 +105,8 @@ def main():
     total_wires = sum(len(items) for items in crossings.values())
     if total_wires == 0:
         fail(f"no wire crosses {args.cut}")
-    reach = args.width + args.spacing
+    # A default neighbour's centre must stand this far from the trunk's centre
+    reach = args.width / 2 + args.spacing + args.default_width / 2
     print(f"{'cut':<24} {'layer':<7} {'wires':>6} {'trunks':>7} {'trunk tracks':>13} {'tracks':>7}")
     for layer in crossing_layers:
         pitch = LAYERS[layer][1]
