@@ -298,7 +298,10 @@ pin because the beamformer forwards the clock with its data. Every input is driv
      - 16.0, 0 ns
      - 16.0, 0 ns
 
-Route ``clk_bf`` and ``bf_*`` so that their delays from the beamformer match. The frame-store
+Route ``clk_bf`` and ``bf_*`` so that their delays from the beamformer match. The block takes the
+stream on the falling edge of ``clk_bf`` and is timed with a 50% duty cycle. The capture
+registers keep +1.334 ns of setup at the slow corner in the release run of 1.5, so the clock's
+high phase must be at least 7.0 ns; keep its duty cycle between 45% and 55%. The frame-store
 controller registers nothing on its side, so the 5.4 ns of ``spectrum_ready`` covers its logic
 and the wire across the die.
 
@@ -318,8 +321,8 @@ Clocks
        the block is at most 3.0 ns to top flops and 5.0 ns to partition flops.
    * - ``clk_bf``
      - 16.667 ns
-     - Forwarded by the beamformer, asynchronous to the others. It may stop at any edge and for
-       any length. Insertion inside the block at most 2.7 ns.
+     - Forwarded by the beamformer, asynchronous to the others, at a duty cycle of 45% to 55%. It
+       may stop at any edge and for any length. Insertion inside the block at most 2.7 ns.
    * - ``clk_apb``
      - 20.0 ns
      - From the control fabric, asynchronous. Insertion inside the block at most 2.7 ns.
@@ -511,8 +514,8 @@ against ``scan_clk``. The soft reset bits are masked in ``shift``, so scan data 
 block.
 
 The recovery and removal slack of each class of reset pin, timed flat over both levels on each
-level's sign-off extraction, on the layouts of the release run of 1.4, commit ``e157605``
-(runs/026, the flat check of ``make checks``), is:
+level's sign-off extraction, on the layouts of the release run of 1.5, commit ``4235d13``
+(runs/028, the flat check of ``make checks``), is:
 
 .. list-table::
    :header-rows: 1
@@ -526,53 +529,54 @@ level's sign-off extraction, on the layouts of the release run of 1.4, commit ``
      - Removal, fast
    * - clk_dsp synchronizer to the top's registers
      - func
-     - +4.707 ns
-     - +1.451 ns
-     - +6.666 ns
-     - +0.551 ns
+     - +4.418 ns
+     - +1.678 ns
+     - +6.514 ns
+     - +0.613 ns
    * - clk_dsp synchronizer to the partitions' registers (``rst_n`` of each partition)
      - func
-     - +3.262 ns
-     - +2.122 ns
-     - +6.058 ns
-     - +0.781 ns
+     - +2.735 ns
+     - +1.924 ns
+     - +5.784 ns
+     - +0.720 ns
    * - clk_bf synchronizer
      - func
-     - +7.713 ns
-     - +1.397 ns
-     - +12.865 ns
-     - +0.491 ns
+     - +10.071 ns
+     - +1.065 ns
+     - +13.798 ns
+     - +0.387 ns
    * - clk_apb synchronizer
      - func
-     - +16.062 ns
-     - +0.924 ns
-     - +18.102 ns
-     - +0.318 ns
+     - +16.709 ns
+     - +0.889 ns
+     - +18.357 ns
+     - +0.296 ns
    * - clk_apb power-on synchronizer to the soft reset timers
      - func
-     - +18.171 ns
-     - +0.968 ns
-     - +18.921 ns
-     - +0.341 ns
+     - +18.012 ns
+     - +0.754 ns
+     - +18.849 ns
+     - +0.261 ns
    * - ``rst_n`` through the bypass to the top's registers
      - shift
-     - +13.533 ns
-     - +0.713 ns
-     - +19.108 ns
-     - +0.312 ns
+     - +15.584 ns
+     - +0.882 ns
+     - +19.882 ns
+     - +0.375 ns
    * - ``rst_n`` through the bypass to the partitions' registers
      - shift
-     - +17.042 ns
-     - +2.738 ns
-     - +20.359 ns
-     - +1.055 ns
+     - +16.156 ns
+     - +2.824 ns
+     - +19.932 ns
+     - +1.111 ns
 
 The classes start at the three domains' synchronizers and, in ``shift``, at ``rst_n``. The
-register file's soft reset timers are reset by the clk_apb power-on synchronizer, which is not a
-class of the table. The flat check's worst removal over every clk_apb reset pin lies there:
-+0.255 ns at the fast corner in ``func``, at ``u_apb_registers.soft_count[1][0]``. Every reset
-pin keeps at least 1.0 ns of recovery at the slow corner and 0.2 ns of removal at the fast corner,
-which stand in for the crosstalk on the long reset nets that was not measured.
+register file's soft reset timers are reset by the clk_apb power-on synchronizer. Every reset pin
+keeps at least 1.0 ns of recovery at the slow corner and 0.2 ns of removal at the fast corner on
+these nominal figures. Under the crosstalk bound on the clock and reset nets (section Signal
+integrity) recovery and removal stay met at every class, flat and at each level: the least are
++0.680 ns of recovery in the partition alone at the slow corner and +0.030 ns of removal at the
+top's clk_dsp synchronizer in ``shift`` at the fast corner.
 
 Start-up and test sequences
 ===========================
@@ -757,11 +761,39 @@ placement, so their lengths come from the layout, here from the release run. A f
      - 1
      - 243, with the soft reset bits at positions 75, 76 and 77
 
+Signal integrity
+================
+
+Inside the block the clock and reset trunks route on the non-default rule ``CLOCK_RESET_TRUNK``:
+0.4 um wide and 0.42 um apart on Metal2 to Metal5, and the default rule on TopMetal1. Clock and
+reset leaves route on the default rule. The classes are found by query on each level's database
+(specification, section Signal integrity): 1,031 clock trunk, 1,292 clock leaf, 351 reset trunk
+and 325 reset leaf nets at the top, and 214, 514, 277 and 635 in each partition, on the final
+layouts of the release run of 1.5.
+
+The block's crosstalk check bounds the coupling of every wire inside each level, and the
+release run of 1.5 misses several of its targets (runs/028): a chip team timing the block with
+crosstalk should expect the clock and reset paths of the top's clk_dsp branches and scan_clk to
+need margin beyond the nominal figures of these notes. The bound does not cover the wires that
+bring ``clk_dsp``, ``clk_bf``, ``clk_apb``, ``scan_clk`` and ``rst_n`` to the pins, nor coupling
+between the chip's wires over the block and the block's own. For the block's figures to hold at
+its pins, the chip must keep:
+
+* each clock and ``rst_n`` driven at least as strongly as the port budgets assume
+  (``sg13g2_buf_4``), so that the pin's edge is no slower than that driver's into the pin's load;
+* each clock and ``rst_n`` routed to its pin at twice the minimum spacing or shielded, as the
+  block's own trunks are;
+* the chip's own wiring over the block on TopMetal2 only (section Chip grid);
+* ``rst_n``, ``test_mode`` and ``scan_en`` free of glitches above 20% of the supply at the pins,
+  since ``rst_n`` reaches the synchronizers' asynchronous clear pins directly and ``test_mode``
+  selects the reset bypass.
+
 What the block needs from the chip
 ==================================
 
 * ``clk_dsp`` from the PLL, stopped only through the power-manager handshake.
-* ``clk_bf`` and the ``bf_*`` stream routed together from the beamformer.
+* ``clk_bf`` and the ``bf_*`` stream routed together from the beamformer, with ``clk_bf`` at a
+  duty cycle of 45% to 55%.
 * ``clk_apb`` and an APB3 requester that accepts ``apb_pslverr``.
 * ``rst_n`` of at least 20 ns, asynchronous.
 * A frame-store controller that meets the ``spectrum_ready`` timing and duty above.

@@ -1566,9 +1566,10 @@ release run of 1.5 (``scripts/trunk_tracks.py``), is small:
      - 39
      - 883
 
-The width costs insertion: wider trunks carry more capacitance to ground, and in the release run
-of 1.5 scan_clk reached the partition's latest register at 2.731 ns on the sign-off's slow
-extraction (1.4: 2.605 ns), over its 2.7 ns limit (section Clock trees).
+In the release run of 1.5 scan_clk reached the partition's latest register at 2.731 ns on the
+sign-off's slow extraction (1.4: 2.605 ns), over its 2.7 ns limit (section Clock trees), and a
+trial with the rule at minimum width read 2.624 ns but missed the partition's setup floor; the
+width is therefore still open (runs/028).
 
 Delay bound
 -----------

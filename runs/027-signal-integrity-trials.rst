@@ -105,18 +105,18 @@ the specification now gives: a factor from the slews of each coupled pair, no pe
 for crosstalk on setup and recovery, skew on mid arrivals, both corners, and a single-pole
 glitch estimate with the holding driver. On t4 the check takes five minutes on 8 cores and fails:
 
-==========================================  ==============  ========================================
-Target under the bound (clock and reset)     t4              Limit
-==========================================  ==============  ========================================
-recovery, worst class                        +0.680 ns       0 (nominal floor 1.0 ns: +2.917 ns)
-removal, worst class                         +0.030 ns       0 (nominal floor 0.2 ns: +0.273 ns)
-setup, clk_dsp flat, less 0.777 ns spread    -0.459 ns       0
-hold, top and flat, slow / fast              -0.299 / -0.182 0
-clk_dsp skew                                 0.849 ns        0.7 ns
-clk_bf skew                                  0.583 ns        0.5 ns
-scan_clk skew / insertion at top flops       0.911 / 2.910   0.5 / 2.7 ns
-nets over 20% with their holding driver      9 (29.3%)       none
-==========================================  ==============  ========================================
+==========================================  ================  ========================================
+Target under the bound (clock and reset)     t4                Limit
+==========================================  ================  ========================================
+recovery, worst class                        +0.680 ns         0 (nominal floor 1.0 ns: +2.917 ns)
+removal, worst class                         +0.030 ns         0 (nominal floor 0.2 ns: +0.273 ns)
+setup, clk_dsp flat, less 0.777 ns spread    -0.459 ns         0
+hold, top and flat, slow / fast              -0.299 / -0.182   0
+clk_dsp skew                                 0.849 ns          0.7 ns
+clk_bf skew                                  0.583 ns          0.5 ns
+scan_clk skew / insertion at top flops       0.911 / 2.910     0.5 / 2.7 ns
+nets over 20% with their holding driver      9 (29.3%)         none
+==========================================  ================  ========================================
 
 The worst spread and the worst hold lie in the output queue's entry 5. Its registers hang on
 the free-running clk_dsp branch of the top, whose stem was scheduled to 2.30 ns (section Insertion
@@ -133,18 +133,18 @@ Three more trials, after the release run had started from the t4 code, looked fo
 the misses. They were judged by the crosstalk check alone (t5 also by the top's sign-off slack
 and clocks checks, setup +0.753 ns and hold +0.084 ns) and none of them was taken:
 
-==========================================  ==============  ==============  ==============
-Target under the bound                       t5              t6              t7
-==========================================  ==============  ==============  ==============
-change against t4                            top tree of     t5, scan_clk    t6, clock nets
-                                             ``buf_4`` to    delay chains    on Metal4 to
-                                             ``buf_16``      of ``buf_4``    TopMetal1
-setup, clk_dsp flat, after the spread        -0.348 ns       -0.361 ns       -0.425 ns
-hold, flat, slow / fast                      -0.092 / -0.067 -0.013 / -0.053 -0.287 / -0.175
-clk_dsp skew                                 0.865 ns        0.870 ns        1.019 ns
-scan_clk insertion at top flops              2.917 ns        2.920 ns        3.051 ns
-nets over 20% with their holding driver      9               11              14
-==========================================  ==============  ==============  ==============
+==========================================  ================  ================  ================
+Target under the bound                       t5                t6                t7
+==========================================  ================  ================  ================
+change against t4                            top tree of       t5, scan_clk      t6, clock nets
+                                             ``buf_4`` to      delay chains      on Metal4 to
+                                             ``buf_16``        of ``buf_4``      TopMetal1
+setup, clk_dsp flat, after the spread        -0.348 ns         -0.361 ns         -0.425 ns
+hold, flat, slow / fast                      -0.092 / -0.067   -0.013 / -0.053   -0.287 / -0.175
+clk_dsp skew                                 0.865 ns          0.870 ns          1.019 ns
+scan_clk insertion at top flops              2.917 ns          2.920 ns          3.051 ns
+nets over 20% with their holding driver      9                 11                14
+==========================================  ================  ================  ================
 
 A tree builder limited to ``buf_4`` and up at the top (t5) took the ``buf_1`` and ``buf_2`` stages
 out of the clk_dsp stems and brought hold under the bound from -0.299 to -0.092 ns. The latest

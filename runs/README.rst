@@ -579,6 +579,28 @@ means that the figure was not measured.
      - 0 / 0
      - 539,027 (partition)
      - 51.05%
+   * - trials t1 to t8
+     - both
+     - 52d2cbc to 4235d13, and trial
+     - GDS, sign-off timing, clocks and electrical (t2 to t5, t8), whole sign-off in t3, crosstalk check (t3 to t7), clock-tree check (t2, t8) (record 027)
+     - partition +0.066 to +0.418, top +0.685 to +0.757
+     - 0
+     - partition +0.010 to +0.072, top +0.079 to +0.085
+     - \-
+     - \-
+     - \-
+     - \-
+   * - release 1.5
+     - both
+     - 4235d13
+     - GDS, whole sign-off PASS at both levels, again with --release; clock-tree and crosstalk checks miss
+     - partition +0.374, top +0.685
+     - 0
+     - partition +0.060, top +0.085
+     - \-
+     - 0 / 0
+     - 538,505 (partition)
+     - 51.00%
 
 The top's runs after 19, made while closing hold in scan shift, are given by
 their sign-off runs A to C. The whole sign-off runs of both levels are in
@@ -588,8 +610,8 @@ except where the commit column says trial; their figures are the sign-off's
 slack and clocks checks only. The release run of 1.0 is in record 014 and that of 1.1 in
 record 020; the trial of 1.1 was the same layouts, in record 018. The trials of 1.2 and its
 release run are in record 021, the trials of 1.3 on the kit's Liberty 0.1.4 and its release
-run in record 023, and the clock-gating trials of 1.4 in record 025 and its release run in record
-026.
+run in record 023, the clock-gating trials of 1.4 in record 025 and its release run in record
+026, and the signal-integrity trials of 1.5 in record 027 and its release run in record 028.
 
 Records
 -------
@@ -623,4 +645,6 @@ Record  Subject
 024     Register activity of the workload run, release 1.3 (generated)
 025     Release 1.4: clock gating trials
 026     Release 1.4: clock gating (release run)
+027     Release 1.5: signal-integrity trials
+028     Release 1.5: signal integrity (release run)
 ======  =========================================================

@@ -47,6 +47,7 @@ RULES = [
     ("clock_tree", None, r"scan_clk_port\d*", ("4_1_cts",)),
     ("clock_tree", None, r"scan_branch_clk_[a-z]+\d*", ("4_1_cts",)),
     ("clock_tree", None, r"scan_delay_clk_[a-z]+\d*", ("4_1_cts",)),
+    ("clock_tree", r"sg13g2_inv_\d+", r".*__\d+", ("4_1_cts",)),
     ("reset_tree", None, r"reset_tree_.*", ("4_1_cts",)),
     ("scan_glue", None, r"scan_(in|out)_buffer_\d+|scan_out_gate_\d+", PLACEMENT_STAGES),
     ("hold_repair", None, r"hold\d+", LATE_REPAIR_STAGES),

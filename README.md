@@ -17,33 +17,45 @@ clk_dsp (120 MHz), clk_bf (60 MHz, forwarded by the beamformer), clk_apb (50 MHz
 
 ![Routed top level](doc/images/vdp_top_routed.png)
 
-The routed top of the release run of 1.4 (commit `e157605`) with the four partitions, drawn by
+The routed top of the release run of 1.5 (commit `4235d13`) with the four partitions, drawn by
 `make pictures` from the final DEFs: cells show the placement density, the sixteen SRAMs stand in
 two strips in each partition, and the clock trunks of both levels are drawn in cyan. The
 partition alone is in [doc/images/vdp_partition_routed.png](doc/images/vdp_partition_routed.png).
 
 ## Status
 
-Both levels are **signed off** in release 1.4, which gates register groups by their load
-conditions to save power (runs/026-release-1.4.rst, trials in runs/025). The release run of commit
-`e157605` from a clean clone, with the locked files beside it, ended in SIGNOFF PASS at
-`vdp_partition` (29 checks) and at `vdp_top` (30 checks), `lock` passed at both, DRC and LVS with
-the partitions merged among them; it wrote both levels' rows of `runs/signoff.csv`, and the
-project's checks and the hand-off checks passed on the same layouts. `signoff run --release` then
-passed on both levels (30 and 31 checks, their figures compared with the recorded rows). The
-workload power at the typical corner is 31.5 mW per partition (target 35.0 mW; 1.3: 39.1 mW) and
-150.0 mW for the top with its four partitions (target 175.0 mW; 1.3: 191.7 mW). `signoff/pending`
-is empty. The commits after `e157605` add records, documents, pictures, a unit mapping of the area
-report and a third module in the reset-gates unit bench; none is an input of the sign-off or of the
-layouts.
+Release 1.5 is **not signed off**; release 1.4 (commit `e157605`, runs/026) stays the signed-off
+release. Release 1.5 routes the clock and reset trunks of both levels on a non-default rule,
+takes the beamformer stream on the falling edge of clk_bf, which removes the 370 hold cells that
+the flow had put on the input paths, and bounds crosstalk on the clock and reset nets with
+`make check-crosstalk` (specification, section Signal integrity; runs/027 and runs/028). Its
+release run, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `4235d13` with
+the locked files beside it, ended in SIGNOFF PASS at `vdp_partition` (29 checks) and at `vdp_top`
+(30 checks), `lock` passed at both, DRC and LVS among them, and `signoff run --release` then
+passed on both levels (30 and 31 checks). Two of the project's checks miss on those layouts, and
+both stand in `signoff/pending`:
 
-RTL freeze was declared at commit `f8fcbec`. Two changes came after it. The clk_dsp stop handshake
+- the clock-tree check: scan_clk reaches the partition's latest register at 2.731 ns against its
+  2.7 ns limit (1.4: 2.605 ns);
+- the crosstalk check: under the bound on the clock and reset nets, setup, hold, skew and
+  scan_clk insertion miss, and nine nets stay over the glitch threshold; recovery and removal
+  under the bound are met.
+
+The workload power at the typical corner is 31.7 mW per partition (target 35.0 mW) and
+150.8 mW for the top with its four partitions (target 175.0 mW). The commits after `4235d13`
+add records, documents, pictures, `make -k` for the project's checks in `make signoff`, a class
+of the area report for the tree builder's copies of the capture clock's inverter, and the track
+count's trunk width; none is an input of the layouts.
+
+RTL freeze was declared at commit `f8fcbec`. Three changes came after it. The clk_dsp stop handshake
 takes a request only while the processing branch's input is idle, with a review finding as its
 reason (commits `631d763`, `47fc1ac` and `c667c1d`, design review T1 to T3 and H1 to H9). Release
 1.4 adds 12 clock gates to each partition and 38 to the top, each with an assertion, and opens the
 new gates in front of registers with an asynchronous reset while that reset is asserted, with 1.3's
 area and power report as its reason (commits `8d07dd9` and `99e7e71`, specification section Clock
-gating, design review G1 to G11). `FFT_POINTS` is 32, chosen from the first synthesis count
+gating, design review G1 to G11). Release 1.5 takes the beamformer stream into registers on the
+falling edge of clk_bf, with the hold cells of 1.4's input paths (runs/027) as its reason
+(commit `20ae0aa`, specification section Front end). `FFT_POINTS` is 32, chosen from the first synthesis count
 (runs/001-first-synthesis.rst).
 
 CI (`.ci/run` from a clean clone under `env -i` with only PATH and an empty HOME) passed
@@ -58,51 +70,61 @@ documents, records and pictures only.
 | 1.2 | `5a24e57`, release run of `aeeb461` | runs/021 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30) | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 | 1.3 | `ffc1159` | runs/023 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30) | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 | 1.4 | `e157605` | runs/025, runs/026 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30) | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
+| 1.5, not signed off | `4235d13` | runs/027, runs/028 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree and crosstalk miss | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 
 Each release builds from its commit with `make signoff`. In the record runs of 1.1 the locked
 limits were not beside the clone, so `lock` did not run there; the `--release` runs, with the
-limits beside the clone, ran and passed it at both levels. In 1.2 to 1.4 `lock` ran and passed in the
+limits beside the clone, ran and passed it at both levels. In 1.2 to 1.5 `lock` ran and passed in the
 record runs and in the `--release` runs. The commits between `5a24e57` and `aeeb461` change only
 the tools' notes and the specification's text. Releases 1.0 to 1.2 time with the flow platform's
-Liberty 0.1.3, and 1.3 and 1.4 with the kit's 0.1.4. The first release run of 1.4 (commit
+Liberty 0.1.3, and 1.3 to 1.5 with the kit's 0.1.4. The first release run of 1.4 (commit
 `509c80c`) failed at the partition's sign-off and was stopped; runs/025 gives its faults.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, integration notes | written (doc/) |
-| Reference model, cases, testbench (12 sign-off runs and an extra bench run), unit benches | all pass at 32 points; gate-level runs (24 at each level) pass; mutants and coverage pass at both levels; at 64 points the workload, stop-restart and stop-edges runs miss (below) |
+| Reference model, cases, testbench (12 sign-off runs and an extra bench run), unit benches, mutant proofs | all pass at 32 points; gate-level runs (24 at each level) pass; mutants and coverage pass at both levels; at 64 points the workload and stop-restart runs miss (below) |
 | Both levels placed, routed, GDS with the hold ECO, views for the top and the hand-off | built by `make signoff` from a clean checkout |
-| Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `e157605`; again with `--release` |
-| Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `e157605`; again with `--release` |
-| Project checks | scan shift (4 partition chains, 22 top chains), four-state reset, flat timing (func and shift, slow and fast) on Liberty 0.1.4 and on 0.1.3 with the reset trees' delays, clock trees (scan_clk in shift too), utilization and channels, IR sources, stop-restart figures: all pass on the release run's layouts |
+| Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `4235d13`; again with `--release` |
+| Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `4235d13`; again with `--release` |
+| Project checks | scan shift (4 partition chains, 22 top chains), four-state reset, flat timing (func and shift, slow and fast) on Liberty 0.1.4 and on 0.1.3, utilization and channels pass on the release run's layouts; **clock trees** and **crosstalk** miss (below); stop-restart figures and IR sources: below |
 | Hand-off views | `make handoff`, checked by `make handoff-checks` on the release run's layouts: the hand-off SDC alone gives the same worst paths as the project's SDC, both abstracts equal their layouts, both GDS lie inside their outlines, and the top's Liberty is within its tolerance of flat timing at three corners |
 
 Figures name their run. "Release run" is `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-of commit `e157605` (runs/026-release-1.4.rst), which rebuilt both levels, signed off the
+of commit `4235d13` (runs/028-release-1.5.rst), which rebuilt both levels, signed off the
 partition and then the top, and ran the project's checks and the hand-off checks on the same
-layouts. Slack is in ns and counts every late or early check of its kind.
+layouts; the checks after the clock-tree check were run on those layouts with `make -k`. Slack
+is in ns and counts every late or early check of its kind. "Bound" means the crosstalk check's
+bound on the clock and reset nets (specification, section Signal integrity).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power, workload, partition | 35.0 mW | 31.5 mW (1.3: 39.1 mW; plan 33.8 mW) | release run, sign-off `power` (typical corner) |
-| Power, workload, top with the four partitions | 175.0 mW | 150.0 mW (1.3: 191.7 mW; plan 160.7 mW); the top's own cells 23.9 mW (1.3: 35.4 mW) | same |
-| Setup, slow corner, func and shift | 0.1 ns or more (the release's floor) | partition +0.391 ns, top +0.119 ns (func; shift +18.642 and +12.612 ns); flat over both levels +0.122 ns (func), +12.611 ns (shift); flat on Liberty 0.1.3 +0.325 ns | release run, sign-off and flat checks |
-| Clock-gate enables, setup at slow and hold at fast | 0.1 ns and 0 ns | sign-off: partition +0.523 and +0.325 ns, top +1.392 and +0.329 ns; flat: partition gates +2.123 and +0.325 ns, top gates +1.391 and +0.329 ns | same |
-| Hold, every corner, func and shift | 0 ns or more | partition +0.058 ns, top +0.084 ns (fast); flat +0.058 ns (func and shift); flat on 0.1.3 +0.087 ns | same |
-| Recovery at slow and removal at fast, every reset pin class | 1.0 ns and 0.2 ns (floors for unmeasured crosstalk) | level sign-off recovery: partition +1.434 ns, top +4.704 ns; removal: partition +0.264 ns, top +0.253 ns; flat worst recovery +3.262 ns (partitions' `rst_n`, func), worst removal +0.253 ns (clk_apb, func), +0.312 ns in shift; clk_apb power-on synchronizer +18.171 and +0.341 ns | release run, sign-off and flat check |
-| clk_dsp skew over both levels | 0.7 ns | 0.336 ns (slow, mid arrivals) | release run, clock-tree check |
-| clk_dsp insertion, partition and top flops | 5.0 ns and 3.0 ns, 50 ps kept | 2.583 ns and 2.497 ns (latest late, derated arrival, slow), through the clock gates | same |
-| clk_bf and clk_apb skew and insertion | 0.5 ns and 2.7 ns, 50 ps kept | 0.067 and 1.463 ns, 0.037 and 1.214 ns | same |
-| scan_clk in shift, skew and insertion over both levels | 0.5 ns and 2.7 ns, 50 ps kept | 0.374 ns; partition flops 2.605 ns, top flops 2.519 ns (1.3: 0.452, 2.644 and 2.495 ns) | same |
-| Stop-restart, 60 stops of clk_bf and of clk_dsp at random points in 40,000 cycles | no beat lost, repeated or wrong | 60 and 60 stops in 37,159 cycles, 1,280 records, 0 lost, 0 repeated, 0 wrong, 0 FIFO overflows; request to acknowledge at most 6 edges (74 with 0.9 us stops back to back, 90 allowed) | testbench runs stop_restart and stop_edges, release run |
-| Refresh of all 128 gates | 4,096 cycles or less | 2,048 cycles (4,096 at 64 points) | testbench run workload, release run; `make bench-64` |
-| Partition utilization | 52% | 51.05% (the check fails above 52.0%, with no allowance) | release run, utilization check |
+| Power, workload, partition | 35.0 mW | 31.7 mW (1.4: 31.5 mW) | release run, sign-off `power` (typical corner) |
+| Power, workload, top with the four partitions | 175.0 mW | 150.8 mW (1.4: 150.0 mW); the top's own cells 24.2 mW (1.4: 23.9 mW) | same |
+| Setup, slow corner, func and shift | 0.1 ns or more (the release's floor) | partition +0.374 ns, top +0.685 ns (func; shift +18.517 and +1.646 ns); flat over both levels +0.374 ns (func), +1.575 ns (shift); flat on Liberty 0.1.3 +0.461 ns | release run, sign-off and flat checks |
+| Top setup in func, slow | 0.25 ns | +0.685 ns (1.4: +0.119 ns), on the `spectrum_data` outputs | release run, sign-off |
+| Hold cells on the `bf_` input paths | none needed | 0 (a rebuild of 1.4's code: 370 cells, 149.7 ns at slow) | release run, `make input-hold-report` |
+| Clock-gate enables, setup at slow and hold at fast | 0.1 ns and 0 ns | flat: partition gates +1.987 and +0.374 ns, top gates +1.784 and +0.335 ns | release run, flat check |
+| Hold, every corner, func and shift | 0 ns or more | partition +0.060 ns, top +0.085 ns (fast); flat +0.073 ns; flat on 0.1.3 +0.103 ns | same |
+| Recovery at slow and removal at fast, every reset pin class, nominal | 1.0 ns and 0.2 ns | level sign-off recovery: partition +1.138 ns, top +4.413 ns; removal: partition +0.309 ns, top +0.261 ns; flat worst recovery +2.735 ns (partitions' `rst_n`, func), worst removal +0.261 ns (clk_apb power-on synchronizer, func), +0.375 ns in shift | release run, sign-off and flat check |
+| Recovery and removal under the bound, every reset pin class, both corners, flat and each level | 0 ns or more | recovery +0.680 ns (partition alone, slow), removal +0.030 ns (top alone, shift, fast) | release run, crosstalk check |
+| Setup and hold under the bound, func and shift | 0 ns or more | **missed**: flat setup -0.460 ns after the capture clock's 0.777 ns crosstalk spread, hold -0.299 ns (slow) and -0.182 ns (fast) | same |
+| Clock skew and insertion under the bound | as nominal (below) | **missed**: clk_dsp skew 0.849 ns, clk_bf 0.583 ns, scan_clk 0.911 ns; scan_clk insertion 2.780 ns at partition and 2.910 ns at top flops; clk_dsp, clk_bf and clk_apb insertion met | same |
+| Glitch on every clock and reset net, charge sharing or holding driver | under 20% of the supply | **missed** on 9 of 4,639 nets, worst `u_clock_reset._01_` 29.3% and `clknet_4_0__f__0992_` 29.1% | same |
+| Setup and hold with every net bounded | figures | setup -2.985 ns (clk_dsp), hold -0.730 ns (slow) at an SRAM data input | same |
+| clk_dsp skew over both levels | 0.7 ns | 0.294 ns (slow, mid arrivals) | release run, clock-tree check |
+| clk_dsp insertion, partition and top flops | 5.0 ns and 3.0 ns, 50 ps kept | 2.663 ns and 2.507 ns (latest late, derated arrival, slow) | same |
+| clk_bf and clk_apb skew and insertion | 0.5 ns and 2.7 ns, 50 ps kept | 0.069 and 1.723 ns, 0.029 and 1.210 ns | same |
+| scan_clk in shift, skew and insertion over both levels | 0.5 ns and 2.7 ns, 50 ps kept | skew 0.421 ns; top flops 2.575 ns; **partition flops 2.731 ns, missed** (1.4: 0.374, 2.519 and 2.605 ns) | same |
+| Stop-restart, 60 stops of clk_bf and of clk_dsp at random points in 40,000 cycles | no beat lost, repeated or wrong | 60 and 60 stops in 37,159 cycles, 1,280 records, 0 lost, 0 repeated, 0 wrong, 0 FIFO overflows; request to acknowledge at most 6 edges | sign-off bench, release run |
+| Refresh of all 128 gates | 4,096 cycles or less | 2,048 cycles (4,096 at 64 points) | same; `make bench-64` |
+| Partition utilization | 52% | 51.00% (the check fails above 52.0%, with no allowance) | release run, utilization check |
 | Plain channels between partitions | 30 um or less | 29.76 um | release run, channel check |
 | Every drawn layer inside the outline | at both levels | both GDS pass the outline check | release run, hand-off checks |
-| IR drop per rail | 2% partition, 1% top, 3% together | partition 0.067% (0.806 mV), top 0.051% (0.610 mV), fed where the chip feeds each level | release run |
+| IR drop per rail | 2% partition, 1% top, 3% together | partition 0.078% (0.941 mV), top 0.043% (0.516 mV), fed where the chip feeds each level | release run |
 | Outline | 2:1 | 4,155.84 x 2,077.92 um (8.64 mm2) | flow/outline.mk, goal `die_area_um2` |
-| Size | 83,000 cells planned | 141,957 logic cells over both levels (28,449 per partition, 28,161 at the top; buffers and ties aside, the sign-off's size check) | release run |
-| Standard-cell area | none | partition 539,027 um2, top 893,911 um2 (1.3: 536,912 and 897,868) | release run, `make area-report` |
+| Size | 83,000 cells planned | 142,022 logic cells over both levels (28,449 per partition, 28,226 at the top; buffers and ties aside, the sign-off's size check) | release run |
+| Standard-cell area | none | partition 538,505 um2, top 894,996 um2 (1.4: 539,027 and 893,911) | release run, `make area-report` |
 
 ## Documents
 
@@ -126,7 +148,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's self-checks, the unit benches, `signoff run --only
+It runs the reference model's self-checks, the unit benches, the mutant proofs, `signoff run --only
 lock,design,bench,coverage` on both levels with the mutants at the top, the partition's flow through
 global placement with the flow's own checks and the floorplan check, the equivalence proof of
 that netlist and of the top's synthesized netlist, and `signoff run --early` on both levels.
@@ -138,7 +160,10 @@ Its last line counts the steps that passed and failed.
 | `make partition-gds partition-abstract` | the routed partition, its GDS and its views for the top |
 | `make top-gds` | the routed top with the partitions merged |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each level, the project's checks and the hand-off views |
-| `make checks` | the project's own checks (scan shift, four-state reset, flat timing, clock trees, utilization and channels, stop-restart figures) |
+| `make checks` | the project's own checks (scan shift, four-state reset, flat timing, clock trees, crosstalk, utilization and channels, stop-restart figures, IR sources) |
+| `make check-crosstalk` | the crosstalk bound on the clock and reset nets of both final layouts, flat and by level (about 9 min on 4 cores); `make check-crosstalk-bad-input` shows it failing on an extraction without coupling |
+| `make mutant-proofs` | the proofs of the partition's surviving mutants 27, 110 and 111 (in CI); `make mutant-refutations` shows each failing on a mutation that changes the outputs |
+| `make input-hold-report` | the hold cells on the `bf_` input paths of the final top and their delay, on the sign-off's extraction |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of each mode of both levels in `build/handoff/`, from the final layouts |
 | `make handoff-checks` | the hand-off SDC against the project's SDC in OpenSTA, the LEF and GDS against the layout, the top's Liberty against flat timing |
 | `make handoff-figures` | the pin sides, clock insertion and budget reference registers of the hand-off views, for doc/integration.rst |
@@ -170,8 +195,8 @@ Its last line counts the steps that passed and failed.
 - At 64 points, outside CI (`make bench-64`), the workload run fails the testbench's record
   latency check in 34 records (242 cycles after the gate closed, against 145 + 1), in 1.3 as with
   the 1.4 gates before their reset terms (runs/025); this was found in 1.4, since the check came
-  with 1.1 and the 64-point runs had last run on 1.0. It is not resolved, and `make bench-64` was
-  not run on the release commit `e157605`. Two more runs miss. The stop-restart run exceeds its own
+  with 1.1 and the 64-point runs had last run on 1.0. It is not resolved; `make bench-64` on the
+  release commit `4235d13` gives the same 34 errors (9 s). Two more runs miss. The stop-restart run exceeds its own
   check of the frozen time per emission (5,229 ns against 4,800 ns), because its stimulus checks
   the budget when it raises a request and the acknowledge can fall in the next emission; no
   record is lost. The stop-edges run drops 6 records of partition 3 at the stated
@@ -183,30 +208,36 @@ Its last line counts the steps that passed and failed.
   point of the partition's pipeline passes it.
 - The overflow run (a 12 us stop) is outside the sign-off's twelve runs; the stop-edges run
   drives the same case against the same records with a 1.05 us stop.
-- Ten mutants stay alive in the release run of 1.4: partition 10, 14, 31 and 106 and top 2 and 93
+- Ten mutants stay alive in the release run of 1.5: partition 10, 14, 31 and 106 and top 2 and 93
   repeat 1.3's survivors, which the design review (M1 to M12) argues equivalent at the ports at
-  32 points; none of these arguments is a proof. Partition 27 (`u_centroid_divider.negative`
-  inverted) is new and not analysed. Partition 110 (`!head.empty` stuck at 1 in `head_write`) and
-  111 (`gate_done` stuck at 1 in the result registers) are new and only reasoned equivalent
-  (runs/026). Top 109 (`u_centroid_divider.busy` without reset) is killed by `make
-  unit-reset-gates`, not by the sign-off's bench.
+  32 points; none of these arguments is a proof. Partition 27, 110 and 111 have proofs in `make
+  mutant-proofs` (runs/028): 27 is equal at every port, 111 only in the cycles in which
+  `result_done` makes the result ports valid, and for 110 the proof shows that no word written
+  from an empty entry is read, while that no port then changes is argued. Top 108
+  (`u_centroid_divider.busy` without reset, 1.4's 109) is killed by `make unit-reset-gates`, not by
+  the sign-off's bench.
 - The sign-off's RTL check leaves register next states to 20,000 random cycles in 64 runs, not to
-  a proof: 575 of 12,859 compare points of the partition and 83 of 27,018 of the top in 1.4 (1.3: 588
-  of 12,844 and 83 of 27,018). At the top
+  a proof: 578 of 12,859 compare points of the partition and 83 of 27,219 of the top in 1.5 (1.4: 575
+  of 12,859 and 83 of 27,018). At the top
   they are bits of `u_lane0.product` to `u_lane3.product`. At the partition they are bits of
   `u_power_log` (`imag_cross`, `real_cross`, the `*_square` registers, `moment_high`,
   `moment_low`, `moment_sum`, `power`), `u_ssb_window` (`imag_high`, `imag_low`, `real_high`,
   `real_low`, `ssb_real`), the twiddle multipliers of transform stages 0 and 1 and
   `u_window_weight` (`blackman_b`, `hamming_b`) (runs/020 lists them).
-- The partition's clock tree may use inverters beside buffers. With the 1.4 gates a buffer-only
-  tree was 71 ps later in a trial (runs/025), and the release layout keeps scan_clk 95 ps under
-  2.7 ns at partition flops, so the inverters stay. The tree builder's choice between inverter
-  and buffer leaves moved the partition's clock power by about 1.2 mW between trial layouts.
-- The top's sign-off setup is +0.119 ns in 1.4 (1.3: +0.759 ns), 19 ps above the release's floor,
-  on the clk_bf paths from `bf_data` into the gate FIFO, which carry about 2.6 ns of delay cells
-  from the flow's hold repair. The top's layouts move between builds: the spectrum_ready path
-  read +0.853 ns in one trial and -0.040 ns in the next, before the top's ECO upsized a weak hold
-  buffer on it; that ECO step is judged on one layout only (runs/025, runs/026).
+- scan_clk reaches the partition's latest register at 2.731 ns in the release run of 1.5, over its
+  2.7 ns limit (1.4: 2.605 ns), with the trunks on the 0.4 um wide rule and a tree of 727 cells
+  against 709. A trial with the rule at minimum width read 2.624 ns but left the partition's setup
+  at +0.066 ns (runs/028). The partition's tree may use inverters beside buffers; a buffer-only
+  tree was 71 ps later in a 1.4 trial (runs/025). The tree builder's choice between inverter and
+  buffer leaves moved the partition's clock power by about 1.2 mW between trial layouts.
+- The beamformer stream is taken on the falling edge of clk_bf, so the timing assumes the
+  beamformer's 50% duty cycle; the capture registers' setup slack (+1.334 ns at slow) bounds how
+  much shorter its high phase may be (integration notes, section Port budgets). In `shift` the
+  falling-edge head of the clk_bf chain leaves `scan_in[20]` half the scan_clk period, and the
+  top's shift setup fell from +12.612 to +1.646 ns. The top's layouts move between builds, and the
+  top's ECO steps are judged on a few layouts only; in trial t7 the hold ECO stopped on a hold miss
+  in front of a kept scan-output buffer (`RSZ-3017`), a case that its script does not skip
+  (runs/027).
 - The plan's per-gate estimates lie above the measured savings (3.9 mW against 5.3 mW per
   partition, 8.4 against 9.9 mW at the top) and were not corrected.
 - The reset terms of the 1.4 clock gates are needed only by simulations from arbitrary start
@@ -214,18 +245,26 @@ Its last line counts the steps that passed and failed.
   them. The sign-off's gate-level runs (start state 2) and `make unit-reset-gates` do.
 - The clk_bf scan chain aims 0.1 ns past its clk_dsp partners from the routed trials, not from a
   derivation, and the crossings it moves keep their hold in shift by the hold ECO alone.
-- The reset trees are kept from repair, and the layout tool warned of coupling onto one long
-  reset net of a trial tree. The sign-off does not check crosstalk, and none was measured.
+- Under the crosstalk bound on the clock and reset nets, setup (-0.460 ns flat after the 0.777 ns
+  spread), hold (-0.299 ns), skew (clk_dsp 0.849, clk_bf 0.583, scan_clk 0.911 ns) and scan_clk
+  insertion (2.910 ns) miss, and 9 nets stay over the 20% glitch threshold (runs/028). The worst
+  spread and hold come from the free-running clk_dsp stem of the top, whose scheduled `buf_1` and
+  `buf_2` stages drive coupled wires with slow edges, and much of the trunks' coupling is to
+  crossing wires, which the rule's spacing does not reach. Trials with strong stem cells, stronger
+  scan_clk delay chains and clock nets on Metal4 and up did not meet the targets (runs/027). The
+  bound leaves out RC corners, coupling between the levels, timing windows and inductance, the
+  setup correction takes one worst spread per clock for every path, and the glitch threshold is a
+  screen from the Liberty's lower slew threshold, not a measured noise margin. The sign-off does
+  not check crosstalk.
 - The hold buffers that remain were not weighed against useful skew or slower cells, and the top
   has no size recovery after routing (a trial left more registers under the hold ECO's margin);
   runs/021 gives the figures.
-- The partition's own sign-off recovery at the slow corner is +1.434 ns in 1.4 (1.3: +1.347 ns, 1.2: +1.474 ns), above
-  the 1.0 ns kept for the unmeasured crosstalk on the reset nets but with less to spare, since the
-  reset tree gave recovery for the removal that Liberty 0.1.4's faster early paths took away.
+- The partition's own sign-off recovery at the slow corner is +1.138 ns in 1.5 (1.4: +1.434 ns,
+  1.3: +1.347 ns), 0.138 ns above the 1.0 ns floor, which stays on the nominal figures beside the
+  crosstalk bound; under the bound the partition alone keeps +0.680 ns.
 - The flat check's table of reset classes has a class for the clk_apb power-on synchronizer,
-  which resets the soft reset timers, since commit `e359ddc` (release run of 1.4: recovery
-  +18.171 ns, removal +0.341 ns). The clk_apb synchronizer's own second stage (+0.253 ns of
-  removal at fast in 1.4) shows only in the per-clock line.
+  which resets the soft reset timers, since commit `e359ddc` (release run of 1.5: recovery
+  +18.012 ns, removal +0.261 ns).
 - The flat check leaves output ports to each level's sign-off, because a flat session counts the
   port budgets from a mean arrival over both levels.
 - The IR figures assume a chip TopMetal2 grid of 10 um straps at 100 um per net, which the
