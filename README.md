@@ -58,10 +58,10 @@ falling edge of clk_bf, with the hold cells of 1.4's input paths (runs/027) as i
 (commit `20ae0aa`, specification section Front end). `FFT_POINTS` is 32, chosen from the first synthesis count
 (runs/001-first-synthesis.rst).
 
-CI (`.ci/run` from a clean clone under `env -i` with only PATH and an empty HOME) passed
-13 of 13 steps, with mutants and coverage at both levels, on commit `47bb135` in 19 min beside
-the release run's checks and on commit `1c6eaea` in 19 min; the commits after `47bb135` change
-documents, records and pictures only.
+CI (`.ci/run` from a clean clone under `env -i` with the machine's PATH, PDK_ROOT, FLOW_HOME and
+PYTHON_EXE and an empty HOME) passed 14 of 14 steps, with the mutant proofs, mutants and coverage,
+on commit `5121544` in 18 min beside the release run's remaining checks; the commits after it
+change documents, records, `signoff/pending` and the area report's classes only.
 
 | Release | Code commit | Record | `vdp_partition` | `vdp_top` |
 |---|---|---|---|---|
