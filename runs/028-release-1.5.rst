@@ -45,7 +45,8 @@ flat timing, Liberty 0.1.3                      PASS: func setup +0.461, hold +0
 clock trees                                     **FAIL**: scan_clk 2.731 ns at partition flops
 crosstalk                                       **FAIL**, 24 reasons (below)
 utilization and channels                        PASS: 51.00%, 29.76 um
-stop-restart figures, IR sources                see the README of this commit
+stop-restart figures, IR sources                PASS (60 and 60 stops, 0 lost;
+                                                both source lists match the layouts)
 hand-off checks                                 PASS: SDC figures equal, both abstracts,
                                                 both GDS outlines, the top's Liberty within
                                                 -0.52 to +0.075 ns of flat timing

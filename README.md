@@ -87,7 +87,7 @@ Liberty 0.1.3, and 1.3 to 1.5 with the kit's 0.1.4. The first release run of 1.4
 | Both levels placed, routed, GDS with the hold ECO, views for the top and the hand-off | built by `make signoff` from a clean checkout |
 | Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `4235d13`; again with `--release` |
 | Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `4235d13`; again with `--release` |
-| Project checks | scan shift (4 partition chains, 22 top chains), four-state reset, flat timing (func and shift, slow and fast) on Liberty 0.1.4 and on 0.1.3, utilization and channels pass on the release run's layouts; **clock trees** and **crosstalk** miss (below); stop-restart figures and IR sources: below |
+| Project checks | scan shift (4 partition chains, 22 top chains), four-state reset, flat timing (func and shift, slow and fast) on Liberty 0.1.4 and on 0.1.3, utilization and channels, IR sources and stop-restart figures pass on the release run's layouts; **clock trees** and **crosstalk** miss (below) |
 | Hand-off views | `make handoff`, checked by `make handoff-checks` on the release run's layouts: the hand-off SDC alone gives the same worst paths as the project's SDC, both abstracts equal their layouts, both GDS lie inside their outlines, and the top's Liberty is within its tolerance of flat timing at three corners |
 
 Figures name their run. "Release run" is `make signoff SIGNOFF_FLAGS=--record` from a clean clone
