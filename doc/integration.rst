@@ -8,6 +8,14 @@ TopMetal2 over it to the chip. The block uses Metal1 to TopMetal1. Its outline i
 rectangle of 4,155.84 x 2,077.92 um (8.64 mm2), derived from the measured cell areas as the
 Nushagak-VDP specification shows in section Outline from the utilization.
 
+Release 1.4 (commit ``e157605``) is the last signed-off release, and the hand-off views,
+figures and checks of these notes are its own unless a section names release 1.5. Release 1.5
+(commit ``4235d13``) adds the trunks' routing rule, the falling-edge capture of the beamformer
+stream and the crosstalk bound. Its sign-off passed at both levels, but the project's clock-tree
+and crosstalk checks miss (runs/028), so it is not signed off. The sections Port budgets (the
+``clk_bf`` duty cycle), Resets and Signal integrity give its figures, and the ``clk_bf`` row of
+section Clocks its duty cycle.
+
 Hand-off views
 ==============
 
