@@ -155,3 +155,19 @@ nominal to 2.917 ns: its path runs down the processing branch's trunk, whose net
 Metal4 and up (t7) made the check worse and left the top's hold ECO stopped by a hold miss in
 front of a kept scan-output buffer (``RSZ-3017`` on ``scan_out_buffer_21/A``), so its figures are
 of the layout before the ECO.
+
+After the release run two partition trials looked at the scan_clk miss at partition flops
+(2.731 ns against 2.7 ns in the release run), each timed flat with the release run's top on the
+sign-off's extraction of the trial partition:
+
+=======  =================================  ===================  ==========================
+Trial    Partition trunk rule               scan_clk, partition  Partition sign-off
+                                                                 setup / hold
+=======  =================================  ===================  ==========================
+t8       0.2 um wide, 0.42 um apart         2.624 ns (own top)   +0.066 / +0.072 ns
+t9       0.3 um wide, 0.42 um apart         2.707 ns             +0.396 / +0.043 ns
+=======  =================================  ===================  ==========================
+
+t8's setup miss is the enable of ``u_corner_turn.u_write_data_gate`` from ``rst_n``. Neither trial
+meets both limits, and the step from 0.4 to 0.3 um gained 24 ps while 0.2 um gained 107 ps on a
+different tree, so the width is not the whole cause; it was not pursued further in this release.
