@@ -21,7 +21,7 @@ module vdp_gate_fifo
   output logic                   read_restart
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = GATE_FIFO_DEPTH;
   localparam int ADDRESS_WIDTH = $clog2(DEPTH);
   localparam int POINTER_WIDTH = ADDRESS_WIDTH + 1;
 

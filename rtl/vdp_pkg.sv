@@ -21,8 +21,9 @@ package vdp_pkg;
   parameter int CENTROID_WIDTH = 10;
   parameter int CODE_WIDTH = 8;
 
-  // gate FIFO entry
+  // gate FIFO entry and depth
   parameter int ENTRY_WIDTH = 72;
+  parameter int GATE_FIFO_DEPTH = 16;
 
   // record length in beats
   parameter int RECORD_BEATS = 2 * FFT_POINTS / 8 + 1;
