@@ -107,12 +107,10 @@ module vdp_gate_fifo
 
     logic [ENTRY_WIDTH-1:0] word;
 
-    always_ff @(posedge row_clk[row] or negedge write_rst_n) begin
-      if (!write_rst_n) begin
-        word <= '0;
-      end else begin
-        word <= write_entry;
-      end
+    // Leave the words without a reset. The read side can still take a word on the first clk_dsp
+    // edges after a clk_bf reset, until read_restart blocks it, so a reset must never change one.
+    always_ff @(posedge row_clk[row]) begin
+      word <= write_entry;
     end
 
     assign storage[row] = word;

@@ -77,8 +77,7 @@ module vdp_handshake_sync #(
   if (SOURCE_GATE) begin : g_held_gate
     logic held_enable;
 
-    // Open in reset too: a simulation whose reset never falls still clocks the reset value in
-    assign held_enable = start || !source_rst_n;
+    assign held_enable = start;
 
     vdp_clock_gate u_held_gate (
       .clk       (source_clk),
@@ -93,10 +92,10 @@ module vdp_handshake_sync #(
     assign held_clk = source_clk;
   end
 
-  always_ff @(posedge held_clk or negedge source_rst_n) begin
-    if (!source_rst_n) begin
-      held <= RESET_VALUE;
-    end else if (start) begin
+  // Leave the held copy without a reset. The destination can still capture it on its first edges
+  // after a source reset, until the reset flag blocks the capture, so a reset must never change it.
+  always_ff @(posedge held_clk) begin
+    if (start) begin
       held <= source_data;
     end
   end

@@ -3,8 +3,9 @@
 // A register behind a clock gate with an asynchronous reset must hold its reset value at the end
 // of a reset that was asserted from time zero, so that no falling edge ever reached it, whatever
 // value it started with. The bench holds rst_n low from time zero, lets the clocks run with every
-// load condition false, and checks the record counters, both gated copies of a handshake and the
-// centroid divider, which must stay idle without a start. It then releases the reset and checks
+// load condition false, and checks the record counters, the destination copy of a handshake and
+// the centroid divider, which must stay idle without a start. The handshake's held copy has no
+// reset and is loaded at the start of every transfer, so it is not checked in reset. It then releases the reset and checks
 // that a record and a transfer still load, and that the divider gives no result without a start.
 // Run it with random start values (Verilator's --x-initial unique, +verilator+rand+reset+2) and
 // several seeds.
@@ -102,7 +103,6 @@ module vdp_reset_gates_tb;
     #1;
     expect16("records in reset", records, 16'h0000);
     expect16("record_drops in reset", record_drops, 16'h0000);
-    expect16("held copy in reset", u_handshake.held, RESET_VALUE);
     expect16("destination copy in reset", destination_data, RESET_VALUE);
     expect16("divider busy in reset", 16'(u_divider.busy), 16'h0000);
     expect16("divider centroid in reset", 16'(unsigned'(divider_centroid)), 16'h0000);
