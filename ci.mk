@@ -4,12 +4,12 @@ UNIT_DIR = $(PROJECT_DIR)/build/unit
 UNIT_VERILATOR = verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: ci unit unit-partition unit-input unit-apb unit-lane unit-reset-gates mutant-proofs mutant-refutations \
-  early-partition early-top bench-64
+  unit-crossing early-partition early-top bench-64
 
 ci:
 	bash $(PROJECT_DIR)/scripts/ci.sh
 
-unit: unit-partition unit-input unit-apb unit-lane unit-reset-gates
+unit: unit-partition unit-input unit-apb unit-lane unit-reset-gates unit-crossing
 
 unit-partition:
 	sh $(PROJECT_DIR)/tests/unit/run_partition_unit.sh 32 $(UNIT_DIR)/partition32
@@ -31,6 +31,10 @@ unit-input:
 
 unit-apb:
 	$(call run_unit_bench,apb,vdp_apb_tb)
+
+# Gate FIFO and held copies against a reset of one side, with synchronizers that take a change late
+unit-crossing:
+	$(call run_unit_bench,crossing,vdp_crossing_tb)
 
 # Gated registers from random start values with the reset held from time zero, eight seeds
 RESET_GATES_SEEDS ?= 1 2 3 4 5 6 7 8
