@@ -481,7 +481,7 @@ What a reset of one domain does
        front end waits for the next emission marker after the reset. Every gate's history
        restarts at zero and the refresh count restarts at 0.
    * - clk_bf
-     - Clears the front end, the gate FIFO write side and the clk_bf held setting, and sets a
+     - Clears the front end, the gate FIFO's write pointer and the clk_bf held setting, and sets a
        restart request (a level in clk_bf). The dealer drops the old FIFO entries and asserts
        ``sample_flush`` to all four partitions. Each partition finishes the gate in progress,
        drops its queued entries, clears every history and returns W and R to emission 0, gate 0,
@@ -589,6 +589,80 @@ clears itself on its first edges after the clock returns and transfers nothing b
 settings and status transfers need no such request. A source starts a transfer only after it has
 seen the acknowledge low, and a destination that missed the flag takes the held copy again,
 already settled, so the four-phase handshake recovers when the stopped clock returns.
+
+The flag blocks the other side only from its third edge after the reset, so that side can still
+read on its first two edges. The registers that it reads without a synchronizer, the gate FIFO's
+words and the held copies, therefore have no reset, and a reset never changes them. A word
+changes only when the front end writes it, which it does not do until the restart or clear
+handshake has blocked the read side. A held copy changes only at the start of a transfer, which
+waits until the previous acknowledge has been seen low, so no capture is under way.
+
+A reset returns a pointer or a request to its reset value in one step, which for a pointer is not
+a Gray step, so a synchronizer can pass a mix of old and reset bits. Counted in edges of the
+reading side after the reset, with every synchronizer taking a change on the first edge after it,
+the flag shows after edge 2 and blocks from edge 3, while the changed value shows after edge 3 and
+would be used at edge 4. A synchronizer that takes a change one edge later moves the flag's block
+to edge 4, which is still no later than the first use of any bit of the changed value, since that
+value can arrive only on time or later. The reads before the block use the old value and take
+words that the reset left unchanged. The crossing unit bench (``make unit-crossing``) sweeps a
+clk_bf reset over every clk_dsp phase of seven cycles after a gate FIFO write, and a source reset
+over a settings and a status transfer, with each of these synchronizers on time and one edge late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Register
+     - Direction
+     - Why a reset of its own domain is safe
+   * - Gate FIFO write pointer (Gray, three stages)
+     - clk_bf to clk_dsp
+     - The restart request blocks the reads before the cleared pointer shows. The write side's
+       clear after a clk_dsp reset comes while the read side is blocked, from its reset until the
+       clear acknowledge has fallen.
+   * - Gate FIFO read pointer (Gray, three stages)
+     - clk_dsp to clk_bf
+     - The clear request blocks the writes and the full flag's use before the cleared pointer
+       shows.
+   * - Gate FIFO words (no reset)
+     - clk_bf to clk_dsp
+     - Only a write changes them. The dealer reads a word only after the synchronized write
+       pointer shows it written.
+   * - Gate FIFO clear request (two stages)
+     - clk_dsp to clk_bf
+     - It is the flag of a clk_dsp reset and is set by it. It stays set until acknowledged.
+   * - Gate FIFO clear acknowledge (two stages)
+     - clk_bf to clk_dsp
+     - A clk_bf reset that clears it before it is seen leaves the request set, and the write
+       side answers again after its reset.
+   * - Front end restart request (two stages)
+     - clk_bf to clk_dsp
+     - It is the flag of a clk_bf reset and is set by it. It stays set until acknowledged.
+   * - Dealer restart acknowledge (three stages)
+     - clk_dsp to clk_bf
+     - A clk_dsp reset that clears it before it is seen leaves the request set, and the dealer
+       flushes and answers again after its reset. The gate FIFO's clear holds the front end
+       meanwhile.
+   * - Out-of-reset flags of the three domains (two stages)
+     - each to the other two
+     - They are the flags.
+   * - Handshake requests (three stages)
+     - source to destination
+     - A reset only lowers it, which ends the captures, and leaves the held copy unchanged.
+   * - Handshake acknowledges (three stages, 1 in reset)
+     - destination to source
+     - The destination's flag clears the request. The source starts again only after it has seen
+       the acknowledge low.
+   * - Held copies (no reset)
+     - source to destination
+     - Only the start of a transfer changes them. The destination captures them only while the
+       synchronized request is high.
+   * - Soft reset terms
+     - clk_apb to every domain
+     - They assert a domain's reset at once, and its own synchronizer releases it.
+
+The status counters (``MARKER_DROPS``, ``FIFO_OVERFLOWS``, ``RECORD_DROPS`` and ``RECORDS``) are
+read by another domain only through the held copies, and the partitions contain no crossing.
 
 Minimum reset lengths
 ---------------------
@@ -1451,18 +1525,19 @@ as in 1.3; they are written before they are read.
 Every gate of this release in front of registers with an asynchronous reset also opens while that
 reset is asserted (its enable ends in ``|| !rst_n``, or the handshake's source or destination
 reset): 12 gates in each partition, and at the top the dealer's head gate, the four dealer stages'
-gates, the two record counters' gates and the six gates of the handshakes. In silicon the
-asynchronous reset alone clears those registers. A simulation that starts from arbitrary register
-values, as the sign-off's gate-level runs do, sees no falling edge where a reset synchronizer's
-output starts low, so a register behind a closed gate kept its start value through the whole
-reset: in the first build of these gates, the gate-level workload run from start state 2 read
-``0x0000cc44`` from ``RECORDS`` after the chip reset. With the gates open in reset, every
-simulation clocks the reset value in at the first edge of the reset, and outside reset each
-enable is its load condition alone. The gate FIFO's row gates, there since 1.0, keep their enables:
-their words are written before they are read. Every enable is a function of registers that
-the same reset clears, so it is valid in the first cycle after each reset ends. A clk_dsp stop
-freezes every register at the root mux and the processing gate, and the enables with them, so
-an enable is valid again in the first cycle after each restart.
+gates, the two record counters' gates and the three destination gates of the handshakes. In silicon
+the asynchronous reset alone clears those registers. A simulation that starts from arbitrary
+register values, as the sign-off's gate-level runs do, sees no falling edge where a reset
+synchronizer's output starts low, so a register behind a closed gate kept its start value through
+the whole reset: in the first build of these gates, the gate-level workload run from start state 2
+read ``0x0000cc44`` from ``RECORDS`` after the chip reset. With the gates open in reset, every
+simulation clocks the reset value in at the first edge of the reset, and outside reset each enable
+is its load condition alone. The gate FIFO's row gates and the handshakes' three held-copy gates
+open only to load, because their registers have no reset (section Crossings) and are written before
+they are read. Every enable is a function of registers that the same reset clears, so it is valid
+in the first cycle after each reset ends. A clk_dsp stop freezes every register at the root mux and
+the processing gate, and the enables with them, so an enable is valid again in the first cycle
+after each restart.
 
 Assertions
 ----------

@@ -79,12 +79,12 @@ reason = "the power manager's request, on its own clock"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_gate_fifo.write_gray", "u_gate_fifo.read_gray"]
-reason = "Gray pointers of the gate FIFO, each into a synchronizer on the other side's clock"
+reason = "Gray pointers of the gate FIFO, each into a three-stage synchronizer on the other side's clock; a reset that clears one in a single step is blocked on the other side by the two-stage restart or clear request before the cleared value arrives"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_gate_fifo.g_row[*].word"]
-reason = "gate FIFO entries, read by the dealer only after the synchronized write pointer shows them written"
+reason = "gate FIFO entries without a reset, changed only by a write; the dealer reads one only after the synchronized write pointer shows it written, and a clk_bf reset leaves it unchanged until read_restart has blocked the reads"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -105,7 +105,7 @@ reason = "four-phase request and acknowledge of each held copy of the settings a
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_registers.u_*.held"]
-reason = "held copies, stable from the request until its acknowledge and captured only while the synchronized request is high"
+reason = "held copies without a reset, changed only at the start of a transfer, which waits until the previous acknowledge is seen low; captured only while the synchronized request is high, so a source reset leaves the copy under capture unchanged"
 
 [[crossing]]
 scheme = "reset"
