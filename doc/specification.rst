@@ -513,10 +513,12 @@ A checker of the output port must accept exactly the following after each reset.
    * - clk_bf
      - Each partition finishes the gate it was reading, so records of the old acquisition may
        follow the reset, in order and unchanged, until that partition's first new record. Gates
-       queued in the partitions and entries in the gate FIFO are lost. New records start from an
-       empty history with refresh count 0, at the first emission marker that the front end sees
-       after the restart acknowledge. A marker that arrives before the acknowledge is ignored, and
-       the records then start at the next marker.
+       queued in the partitions and entries in the gate FIFO are lost, except an entry that the
+       dealer takes on the first two or three clk_dsp edges after the reset (section Crossings),
+       which may still give its record, unchanged. New records start from an empty history with
+       refresh count 0, at the first emission marker that the front end sees after the restart
+       acknowledge. A marker that arrives before the acknowledge is ignored, and the records then
+       start at the next marker.
    * - clk_dsp, ``rst_n``
      - No record from before the reset follows it. A record on the port is cut, and the beats
        that left before the cut are those of that record. Queued gates and FIFO entries are lost.
