@@ -3,13 +3,13 @@
 UNIT_DIR = $(PROJECT_DIR)/build/unit
 UNIT_VERILATOR = verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: ci unit unit-partition unit-input unit-apb unit-lane unit-reset-gates mutant-proofs mutant-refutations \
-  early-partition early-top bench-64
+.PHONY: ci unit unit-partition unit-input unit-apb unit-lane unit-reset-gates unit-settings-split mutant-proofs \
+  mutant-refutations early-partition early-top bench-64
 
 ci:
 	bash $(PROJECT_DIR)/scripts/ci.sh
 
-unit: unit-partition unit-input unit-apb unit-lane unit-reset-gates
+unit: unit-partition unit-input unit-apb unit-lane unit-reset-gates unit-settings-split
 
 unit-partition:
 	sh $(PROJECT_DIR)/tests/unit/run_partition_unit.sh 32 $(UNIT_DIR)/partition32
@@ -46,6 +46,26 @@ unit-reset-gates:
 	cat $(UNIT_DIR)/reset_gates/run.log
 	test $$(grep -c "^PASS: reset gates" $(UNIT_DIR)/reset_gates/run.log) -eq $(words $(RESET_GATES_SEEDS))
 	! grep -q -E "FAIL|Error|ERROR" $(UNIT_DIR)/reset_gates/run.log
+
+# A clk_apb reset and two plain writes 6 us into an emission, each record against whole settings
+SETTINGS_SPLIT_DIR = $(UNIT_DIR)/settings_split
+SETTINGS_SPLIT_POINTS = $(shell sed -n 's/.*parameter int FFT_POINTS = \([0-9]*\).*/\1/p' $(PROJECT_DIR)/rtl/vdp_pkg.sv)
+SETTINGS_SPLIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+unit-settings-split:
+	mkdir -p $(SETTINGS_SPLIT_DIR)
+	$(PYTHON) $(PROJECT_DIR)/tests/unit/settings_split_case.py --points $(SETTINGS_SPLIT_POINTS) --out $(SETTINGS_SPLIT_DIR)
+	cd $(PROJECT_DIR) && $(UNIT_VERILATOR) +define+FUNCTIONAL --top-module vdp_settings_split_tb \
+	  -Mdir $(SETTINGS_SPLIT_DIR)/obj $(SETTINGS_SPLIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  $(SETTINGS_SPLIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v -f tests/unit/vdp_settings_split.f \
+	  > $(SETTINGS_SPLIT_DIR)/build.log 2>&1
+	rm -f $(SETTINGS_SPLIT_DIR)/run.log
+	for variant in reset writes; do \
+	  $(SETTINGS_SPLIT_DIR)/obj/Vvdp_settings_split_tb +variant=$$variant +work=$(SETTINGS_SPLIT_DIR) \
+	    >> $(SETTINGS_SPLIT_DIR)/run.log 2>&1; \
+	done
+	cat $(SETTINGS_SPLIT_DIR)/run.log
+	test $$(grep -c "^PASS: settings split" $(SETTINGS_SPLIT_DIR)/run.log) -eq 2
+	! grep -q -E "FAIL|Error|ERROR" $(SETTINGS_SPLIT_DIR)/run.log
 
 # Equivalence proofs of the partition's surviving mutants, and the same proofs on mutations that
 # change the outputs, which must each end with a counterexample (outside CI, about two minutes)
