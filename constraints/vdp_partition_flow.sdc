@@ -22,7 +22,7 @@ set_timing_derate -late 1.05 -net_delay
 # and sample_data still has to reach the far SRAM strips inside.
 # Outputs keep 50% outside, because each lane registers the result_ stream at once but up to 450 um away in the strip above.
 set dsp [at_mean_arrival clk_dsp]
-set dealer_inputs [get_ports {sample_valid sample_data[*] sample_empty sample_flush config_window[*] config_scale[*] config_log_offset[*]}]
+set dealer_inputs [get_ports {sample_valid sample_data[*] sample_empty sample_flush config_window[*] config_scale[*] config_log_offset[*] config_kz[*] config_kx[*]}]
 set_input_delay {*}$dsp -max 3.333 $dealer_inputs
 set_input_delay {*}$dsp -min 0.0 $dealer_inputs
 

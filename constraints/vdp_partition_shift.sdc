@@ -28,7 +28,7 @@ set_timing_derate -late 1.05 -net_delay
 # Ports keep 40% of the scan period each way, as at the top.
 # rst_n is among them, because the top's test_mode bypass passes the tester's rst_n, driven on scan_clk.
 set scan [at_mean_arrival scan_clk]
-set scan_inputs [get_ports {scan_in[*] rst_n sample_valid sample_data[*] sample_empty sample_flush config_window[*] config_scale[*] config_log_offset[*]}]
+set scan_inputs [get_ports {scan_in[*] rst_n sample_valid sample_data[*] sample_empty sample_flush config_window[*] config_scale[*] config_log_offset[*] config_kz[*] config_kx[*]}]
 set scan_outputs [get_ports {scan_out[*] sample_ready sample_flush_done result_*}]
 set_input_delay {*}$scan -max 16.0 $scan_inputs
 set_input_delay {*}$scan -min 0.0 $scan_inputs

@@ -8,14 +8,13 @@ module vdp_lane
   input  logic                             scan_en,
   input  logic [1:0]                       partition,
 
-  input  logic [15:0]                      setting_kz,
-  input  logic [15:0]                      setting_kx,
-
   input  logic                             result_valid,
   input  logic                             result_first,
   input  logic                             result_sideband,
   input  logic [5:0]                       result_bin,
   input  logic [CODE_WIDTH-1:0]            result_code,
+  input  logic [15:0]                      result_kz,
+  input  logic [15:0]                      result_kx,
   input  logic                             result_done,
   input  logic [4:0]                       result_gate,
   input  logic [7:0]                       result_emission,
@@ -312,9 +311,10 @@ module vdp_lane
     logic [15:0]         vx;
 
     always_ff @(posedge fields_clk) begin
+      // Take Kz and Kx as the partition took them at the gate's start, held until its next gate start
       if (settings_load) begin
-        kz <= setting_kz;
-        kx <= setting_kx;
+        kz <= result_kz;
+        kx <= result_kx;
       end
       if (header_load) begin
         gate <= in_gate;

@@ -20,12 +20,16 @@ module vdp_partition
   input  logic [1:0]  config_window,
   input  logic [5:0]  config_scale,
   input  logic [8:0]  config_log_offset,
+  input  logic [15:0] config_kz,
+  input  logic [15:0] config_kx,
 
   output logic        result_valid,
   output logic        result_first,
   output logic        result_sideband,
   output logic [5:0]  result_bin,
   output logic [7:0]  result_code,
+  output logic [15:0] result_kz,
+  output logic [15:0] result_kx,
   output logic        result_done,
   output logic [4:0]  result_gate,
   output logic [7:0]  result_emission,
@@ -80,6 +84,8 @@ module vdp_partition
     .config_window     (config_window),
     .config_scale      (config_scale),
     .config_log_offset (config_log_offset),
+    .config_kz         (config_kz),
+    .config_kx         (config_kx),
     .read_enable       (read_enable),
     .read_bank         (read_bank),
     .read_address      (read_address),
@@ -91,7 +97,9 @@ module vdp_partition
     .gate_number       (gate_number),
     .gate_emission     (gate_emission),
     .gate_history      (gate_history),
-    .gate_config       (gate_config)
+    .gate_config       (gate_config),
+    .gate_kz           (result_kz),
+    .gate_kx           (result_kx)
   );
 
   vdp_corner_turn u_corner_turn (

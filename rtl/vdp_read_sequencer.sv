@@ -18,6 +18,8 @@ module vdp_read_sequencer
   input  logic [1:0]          config_window,
   input  logic [5:0]          config_scale,
   input  logic [8:0]          config_log_offset,
+  input  logic [15:0]         config_kz,
+  input  logic [15:0]         config_kx,
 
   output logic                read_enable,
   output logic [1:0]          read_bank,
@@ -31,7 +33,9 @@ module vdp_read_sequencer
   output logic [4:0]          gate_number,
   output logic [7:0]          gate_emission,
   output logic [6:0]          gate_history,
-  output logic [14:0]         gate_config
+  output logic [14:0]         gate_config,
+  output logic [15:0]         gate_kz,
+  output logic [15:0]         gate_kx
 );
 
   localparam int STEP_BITS = FFT_BITS + 1;
@@ -52,6 +56,8 @@ module vdp_read_sequencer
   logic [5:0]           current_slot;
   logic [6:0]           current_history;
   logic [1:0]           current_window;
+  logic [15:0]          current_kz;
+  logic [15:0]          current_kx;
   logic [FFT_BITS-1:0]  frame;
   logic [IDLE_BITS-1:0] idle_cycles;
   logic                 flush_request;
@@ -154,6 +160,8 @@ module vdp_read_sequencer
       gate_emission <= '0;
       gate_history <= '0;
       gate_config <= {9'd32, 6'b101010};
+      current_kz <= 16'd256;
+      current_kx <= 16'd256;
     end else begin
       active_count <= start_count;
       current_gate <= head_gate;
@@ -164,11 +172,17 @@ module vdp_read_sequencer
       gate_emission <= start_count[12:5];
       gate_history <= head_history;
       gate_config <= {config_log_offset, config_scale};
+      current_kz <= config_kz;
+      current_kx <= config_kx;
     end
   end
 
   start_gated: assert property (@(posedge clk_dsp) disable iff (!rst_n) start |-> start_enable)
     else $error("vdp_read_sequencer: a gate start found its clock gate closed");
+
+  // Hand Kz and Kx of the gate to its lane, which takes them with the gate's first code
+  assign gate_kz = current_kz;
+  assign gate_kx = current_kx;
 
   // Count valid emissions per gate, an empty entry clears the history
   logic history_enable;

@@ -138,7 +138,7 @@ set port_groups {
   {sample_valid sample_empty sample_flush sample_data*}
   {config_*}
   {sample_ready sample_flush_done}
-  {result_valid result_first result_sideband result_bin* result_code*}
+  {result_valid result_first result_sideband result_bin* result_code* result_kz* result_kx*}
   {result_done result_gate* result_emission* result_history* result_centroid* result_zero*}
 }
 set ports {}

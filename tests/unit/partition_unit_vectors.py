@@ -191,7 +191,9 @@ def random_inputs(rng, emissions, flush_after):
         if emission == 0:
             settings = (1, 0b101010, 32)
         window, scale, offset = settings
-        inputs.append(2 << 64 | window << 56 | scale << 48 | offset << 32)
+        kz = emission * 0x2F1B & 0xFFFF
+        kx = (emission * 0x51D7 + 0x100) & 0xFFFF
+        inputs.append(2 << 64 | window << 56 | scale << 48 | offset << 32 | kz << 16 | kx)
         style = "full" if emission == emissions - 2 else "tone"
         for gate in range(GATES):
             if rng.random() < 0.06:

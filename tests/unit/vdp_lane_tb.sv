@@ -55,8 +55,8 @@ module vdp_lane_tb;
   logic [9:0]      result_centroid_plus [4];
   logic [9:0]      result_centroid_minus [4];
   logic [1:0]      result_zero [4];
-  logic [15:0]     setting_kz [4];
-  logic [15:0]     setting_kx [4];
+  logic [15:0]     result_kz [4];
+  logic [15:0]     result_kx [4];
   logic [3:0]      lane_record_ready;
   logic [3:0]      lane_record_read;
   logic [3:0]      lane_beat_valid;
@@ -71,13 +71,13 @@ module vdp_lane_tb;
       .rst_n                 (rst_n),
       .scan_en               (1'b0),
       .partition             (2'(lane)),
-      .setting_kz            (setting_kz[lane]),
-      .setting_kx            (setting_kx[lane]),
       .result_valid          (result_valid[lane]),
       .result_first          (result_first[lane]),
       .result_sideband       (result_sideband[lane]),
       .result_bin            (result_bin[lane]),
       .result_code           (result_code[lane]),
+      .result_kz             (result_kz[lane]),
+      .result_kx             (result_kx[lane]),
       .result_done           (result_done[lane]),
       .result_gate           (result_gate[lane]),
       .result_emission       (result_emission[lane]),
@@ -166,7 +166,7 @@ module vdp_lane_tb;
     assign {result_valid[lane], result_first[lane], result_sideband[lane], result_bin[lane],
             result_code[lane], result_done[lane], result_gate[lane], result_emission[lane],
             result_history[lane], result_centroid_plus[lane], result_centroid_minus[lane],
-            result_zero[lane], setting_kz[lane], setting_kx[lane]} = word[91:0];
+            result_zero[lane], result_kz[lane], result_kx[lane]} = word[91:0];
 
     always @(posedge processing_clk) begin
       if (rst_n && line < line_count[lane]) begin

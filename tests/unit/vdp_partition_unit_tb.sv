@@ -20,11 +20,15 @@ module vdp_partition_unit_tb;
   logic [1:0]  config_window = 2'd1;
   logic [5:0]  config_scale = 6'b101010;
   logic [8:0]  config_log_offset = 9'd32;
+  logic [15:0] config_kz = 16'd256;
+  logic [15:0] config_kx = 16'd256;
   logic        result_valid;
   logic        result_first;
   logic        result_sideband;
   logic [5:0]  result_bin;
   logic [7:0]  result_code;
+  logic [15:0] result_kz;
+  logic [15:0] result_kx;
   logic        result_done;
   logic [4:0]  result_gate;
   logic [7:0]  result_emission;
@@ -50,11 +54,15 @@ module vdp_partition_unit_tb;
     .config_window         (config_window),
     .config_scale          (config_scale),
     .config_log_offset     (config_log_offset),
+    .config_kz             (config_kz),
+    .config_kx             (config_kx),
     .result_valid          (result_valid),
     .result_first          (result_first),
     .result_sideband       (result_sideband),
     .result_bin            (result_bin),
     .result_code           (result_code),
+    .result_kz             (result_kz),
+    .result_kx             (result_kx),
     .result_done           (result_done),
     .result_gate           (result_gate),
     .result_emission       (result_emission),
@@ -104,6 +112,13 @@ module vdp_partition_unit_tb;
       if (result_first) begin
         code_counts[open_gates % 4] = 0;
         open_gates++;
+
+        // Settings change only between gates here, so the first code shows the present Kz and Kx
+        if (result_kz !== config_kz || result_kx !== config_kx) begin
+          $error("unit: gate %0d starts with Kz %h and Kx %h, expected %h and %h", open_gates - 1,
+                 result_kz, result_kx, config_kz, config_kx);
+          errors++;
+        end
       end
       if (open_gates == 0) begin
         $error("unit: code before the first gate marker");
@@ -248,6 +263,8 @@ module vdp_partition_unit_tb;
           config_window = word[57:56];
           config_scale = word[53:48];
           config_log_offset = word[40:32];
+          config_kz = word[31:16];
+          config_kx = word[15:0];
         end
       end else begin
         send_entry(word);
