@@ -346,9 +346,10 @@ four-phase request and acknowledge, and the destination takes it within about 0.
 and 0.15 us at clk_bf. ``STATUS[0]`` and ``STATUS[1]`` read the pending bits, so a 0 means that
 the latest write has been captured, not that it has arrived.
 
-The clk_dsp settings take effect at each partition's and each lane's next gate start, so every
-record uses one complete setting. ``GATE_SHIFT`` takes effect at the next emission marker. To
-give every gate of an emission the same setting, write the settings between emissions.
+The clk_dsp settings take effect together at each partition's next gate start, which also fixes
+the Kz and Kx of that gate's record, so every record uses one complete setting. ``GATE_SHIFT``
+takes effect at the next emission marker. To give every gate of an emission the same setting,
+write the settings between emissions.
 
 Status
 ------
@@ -428,6 +429,10 @@ register output.
      - in
      - 9
      - subtracted from the raw log code
+   * - ``config_kz``, ``config_kx``
+     - in
+     - 16
+     - axial and lateral velocity factors, signed
    * - ``result_valid``
      - out
      - 1
@@ -449,6 +454,11 @@ register output.
      - out
      - 8
      - log code
+   * - ``result_kz``, ``result_kx``
+     - out
+     - 16
+     - ``config_kz`` and ``config_kx`` as sampled at the gate's start, held until the next gate
+       start, so valid with ``result_first``
    * - ``result_done``
      - out
      - 1
@@ -508,8 +518,11 @@ transform's output order. ``result_first`` comes with the first of them. ``resul
 the last code of the gate, and comes before ``result_first`` of the gate after the next. The
 partition never waits for its output. An empty entry gives no codes and no ``result_done``.
 
-``config_window``, ``config_scale`` and ``config_log_offset`` are sampled when the gate's first
-read starts, and hold for both spectra of the gate.
+``config_window``, ``config_scale``, ``config_log_offset``, ``config_kz`` and ``config_kx`` are
+sampled together when the gate's first read starts, and hold for both spectra of the gate.
+``result_kz`` and ``result_kx`` change only at that sample. The next gate's first read starts at
+least 2 x ``FFT_POINTS`` cycles later, which is 13 cycles or more after the gate's
+``result_first`` at 32 points (45 at 64).
 
 Flush
 -----
@@ -546,8 +559,7 @@ Where requests meet
        clk_apb cycles.
    * - Setting written while a gate is in flight
      - The gate finishes with the setting it started with. The new setting takes effect at each
-       partition's and lane's next gate start, or at the next emission marker for
-       ``GATE_SHIFT``.
+       partition's next gate start, or at the next emission marker for ``GATE_SHIFT``.
    * - Settings write while the previous write is being transferred
      - The held copy stays stable and the transfer completes with the older values. The write
        sets the pending bit, so a second transfer follows with the newest values. The destination

@@ -167,8 +167,10 @@ Each partition sends per gate ``2 x FFT_POINTS`` log codes with their sideband a
 ``result_``, in the transform's output order, followed by a ``result_done`` pulse with the two
 centroids, the zero-power flags and the gate's tags. The partition never stalls on its output.
 
-Settings ``config_window``, ``config_scale`` and ``config_log_offset`` are sampled at each gate
-start, so both spectra of a gate use one setting.
+The settings ``config_window``, ``config_scale``, ``config_log_offset``, ``config_kz`` and
+``config_kx`` are sampled together at each gate start, so both spectra of a gate and its
+velocities use one setting. The partition shows the sampled Kz and Kx on ``result_kz`` and
+``result_kx`` until its next gate start.
 
 Result lanes
 ------------
@@ -180,7 +182,11 @@ the output queue grants it, the lane reads eight consecutive bins of each spectr
 (an 8:1 mux per bank and a byte rotator) and sends the whole record at one beat per cycle.
 A half is busy from the first code of its gate until the last beat of its record has been read.
 If both halves are busy when a gate's first code arrives, that gate's record is dropped whole
-and counted in ``RECORD_DROPS``. Kz and Kx are sampled at each lane's gate start.
+and counted in ``RECORD_DROPS``. Kz and Kx are sampled by the partition at the gate's start
+(section Partition), and the lane takes them from ``result_kz`` and ``result_kx`` with the gate's
+first code. That is 53 clk_dsp edges after the gate start at 32 points and 85 at 64 (counted in
+the RTL simulation), and the partition's next gate start comes at least 2N edges (64 or 128)
+after the last one, so the lane always takes the values of its own gate.
 
 Output queue
 ------------
@@ -1208,7 +1214,7 @@ computes it from the 1.3 sign-off's per-instance power.
      - 98.6%
      - 1.19 mW
    * - ``u_read_sequencer.u_start_gate``
-     - 68
+     - 100
      - a gate start
      - 98.6%
      - 0.38 mW
@@ -1243,7 +1249,7 @@ computes it from the 1.3 sign-off's per-instance power.
      - 98.7%
      - 0.29 mW
    * - Total, 12 gates
-     - 1,030
+     - 1,062
      -
      -
      - 5.29 mW
