@@ -4,7 +4,7 @@ UNIT_DIR = $(PROJECT_DIR)/build/unit
 UNIT_VERILATOR = verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: ci unit unit-partition unit-input unit-apb unit-lane unit-reset-gates mutant-proofs mutant-refutations \
-  early-partition early-top bench-64
+  early-partition early-top bench-64 port-timing
 
 ci:
 	bash $(PROJECT_DIR)/scripts/ci.sh
@@ -65,6 +65,10 @@ bench-64:
 	cd $(PROJECT_DIR) && time $(PYTHON) scripts/bench_points.py --points 64 --design designs/vdp_top.json \
 	  --simulator "$(CHECK_SIM)" $(foreach model,$(BENCH_64_MODELS),--model $(model)) \
 	  $(foreach run,$(BENCH_64_RUNS),--run $(run)) --work $(PROJECT_DIR)/build/bench64
+
+# Output rate, record latency and the first marker after a soft reset, outside CI (about six minutes)
+port-timing:
+	NUM_CORES=$(NUM_CORES) sh $(PROJECT_DIR)/tests/unit/run_port_timing.sh $(PROJECT_DIR)/build/port_timing
 
 # Constraints and taps before routing: the placed partition, the synthesized top
 early-partition:
