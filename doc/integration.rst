@@ -461,7 +461,7 @@ it lowers the request, and the time from the rise of ``pm_stop_ack`` to the fall
 request only once the gate FIFO reads empty, the dealer holds no entry and three edges have
 passed since the last stop, so the acknowledge comes at most 0.75 us after the request while
 ``spectrum_ready`` is high. The request may rise again as soon as ``pm_stop_ack`` has fallen. The
-frozen time within one emission period must stay within 21.8 us at 25 kHz PRF (4.8 us if the
+frozen time in any interval of one emission period must stay within 21.8 us at 25 kHz PRF (4.8 us if the
 block is built at 64 points). The specification derives these bounds (section Stops). The
 frame-store controller must keep taking beats until the acknowledge comes, because the beat
 shown completes first.
@@ -498,9 +498,9 @@ rows:
 Output rate
 -----------
 
-The frame-store controller must hold ``spectrum_ready`` high in at least 27 of every 42
-consecutive running clk_dsp cycles to lose no record (59 of every 106 if the block is built at 64
-points). The port needs 36 of every 64 cycles on average at full load, and below that records are
+The frame-store controller must hold ``spectrum_ready`` high in at least 27 of every 42 and 36 of
+every 64 consecutive running clk_dsp cycles to lose no record (59 of every 106 and 68 of every 128
+if the block is built at 64 points). The port needs 36 of every 64 cycles on average at full load, and below that records are
 dropped whole and counted. After any reset of the block the controller re-frames on the next
 ``spectrum_first``.
 

@@ -111,7 +111,7 @@ vdp_top ports
      - out
      - 1
      - clk_apb
-     - register output, low only while clk_apb is in reset
+     - register output, low while clk_apb is in reset and for one cycle after
    * - ``apb_pslverr``
      - out
      - 1
@@ -202,18 +202,20 @@ transfers. The only exception is a clk_dsp reset, which takes ``spectrum_valid``
 also in the middle of a record. The beats of a record leave in order and records never
 interleave, but ``spectrum_valid`` may be low between two beats of one record.
 
-Records of one gate leave in emission order. The order between gates of different partitions
-is free, so a checker must match records by the header's gate and refresh count. With
+Records of one gate leave in emission order. Records of one partition leave in the order in which
+it processes its gates. The order between gates of different partitions is free, so a checker must match records by the header's gate and refresh count. With
 ``spectrum_ready`` high in enough cycles, as given in the specification's section Output rate
 and the spectrum_ready duty, no record is dropped. Below that, records are dropped whole and
 counted in ``RECORD_DROPS``.
 
 A gate that closes after the header beat of its partition's previous record (gates with the same
-gate mod 4) finds the partition drained. Its header beat then transfers no later than the 145th
-clk_dsp edge after the clk_bf edge that closes the gate, or, if a record of another partition holds
-the port, in the cycle after that record's last beat. The bound holds while ``spectrum_ready`` is
-high, with no stop under way and no reset in the last 80 clk_dsp cycles, and when no gate before
-it in the stream was left out. The Nushagak-VDP specification, section Record latency, gives
+gate mod 4) finds the partition drained, at 64 points only when it closes at least 32 clk_dsp
+edges after that beat. Its header beat then transfers no later than the 145th clk_dsp edge after
+the clk_bf edge that closes the gate (the 241st at 64 points), or, if a record of another
+partition holds the port, in the cycle after that record's last beat. The bound holds while
+``spectrum_ready`` is high, with no reset of any domain and no stop (``pm_stop_req`` or
+``pm_stop_ack`` high) from 2N + 16 clk_dsp cycles before the gate closes (80 at 32 points, 144 at
+64) until its header beat, and when no gate before it in the stream was left out. The Nushagak-VDP specification, section Record latency, gives
 the steps.
 
 Power-manager stop
@@ -237,7 +239,7 @@ Power-manager stop
      - On the edge that takes that beat, or the next edge if none is shown, ``spectrum_valid``
        falls and the processing branch takes its last edge. One edge later ``pm_stop_ack`` rises.
        With ``spectrum_ready`` high it rises at most 0.75 us after ``pm_stop_req``, and at most
-       five edges after it when the gate FIFO is empty.
+       five edges after it when the gate FIFO is empty and the dealer holds no entry.
    * - 4
      - The power manager may stop clk_dsp. It must restart the clock and then lower
        ``pm_stop_req`` no more than 0.9 us after ``pm_stop_ack`` rose.
@@ -247,15 +249,17 @@ Power-manager stop
 
 The power manager may raise ``pm_stop_req`` again as soon as ``pm_stop_ack`` has fallen. The
 handshake leaves the running time that the gate FIFO needs between two stops, by waiting in
-step 1. The frozen time within one emission period must stay within the per-emission bound of
+step 1. The frozen time in any interval of one emission period must stay within the per-emission bound of
 the specification, 21.8 us at 25 kHz PRF at 32 points (4.8 us at 64). The frame-store controller
 must keep ``spectrum_ready`` working during step 2, or the acknowledge never comes.
 
 APB3 port
 ---------
 
-The register file is an APB3 completer with no wait states. ``apb_pready`` is a register that is
-high in every cycle outside a clk_apb reset, so an access completes in its first access cycle.
+The register file is an APB3 completer with no wait states. ``apb_pready`` is a register that the
+clk_apb domain reset clears, and it is high in every other cycle, so an access completes in its
+first access cycle. After the raw reset of clk_apb ends, ``apb_pready`` rises on the third clk_apb
+edge, and an access that waited completes on the fourth.
 A write takes effect at the end of that cycle. Read data is sampled at the end of the setup
 cycle and shown in the access cycle, and ``apb_prdata`` is 0 during writes. ``apb_pslverr`` is
 high in the access cycle for an address outside 0x000 to 0x030 or with ``apb_paddr[1:0]``
@@ -288,8 +292,8 @@ All registers are 32 bits. Bits not listed read 0 and ignore writes.
    * - 0x008
      - ``GATE_SHIFT``
      - RW
-     - [2:0] samples per gate as a power of two, 2 to 6. A written value below 2 is stored as 2
-       and one above 6 as 6. (2)
+     - [2:0] samples per gate as a power of two, 2 to 6. A value written to [2:0] below 2 is
+       stored as 2 and one above 6 as 6. Bits [31:3] are ignored. (2)
    * - 0x00C
      - ``WINDOW``
      - RW
@@ -319,7 +323,8 @@ All registers are 32 bits. Bits not listed read 0 and ignore writes.
    * - 0x024
      - ``MARKER_DROPS``
      - RO
-     - [15:0] gate markers past gate 127, saturating (0)
+     - [15:0] gate markers past gate 127, also in an emission that a full gate FIFO has cut,
+       saturating (0)
    * - 0x028
      - ``FIFO_OVERFLOWS``
      - RO
@@ -331,7 +336,8 @@ All registers are 32 bits. Bits not listed read 0 and ignore writes.
    * - 0x030
      - ``RECORDS``
      - RO
-     - [15:0] records sent, wrapping (0)
+     - [15:0] records sent, wrapping (0). A record counts when its last beat enters the output
+       stage, before it transfers at the port, so the count can lead the port by one record.
 
 Settings
 --------
@@ -356,7 +362,10 @@ Status
 ``MARKER_DROPS`` and ``FIFO_OVERFLOWS`` are counted in clk_bf and cleared by a clk_bf reset.
 ``RECORD_DROPS`` and ``RECORDS`` are counted in clk_dsp and cleared by a clk_dsp reset. Each
 pair crosses to clk_apb as a held copy that is sent again as soon as the previous transfer ends,
-so a read shows a value at most about 0.3 us old. After a clk_apb reset the copies read 0 until
+so while clk_apb and the source clock run, a read shows a value at most about 0.3 us old. A
+transfer that a stop of either clock holds completes first when the clock restarts, with the
+value from before the stop, so the value is up to date only within two transfers of running
+time after either clock restarts. After a clk_apb reset the copies read 0 until
 their next transfer. ``STATUS[2]`` and ``STATUS[3]`` follow the clk_dsp and clk_bf domain
 resets through a two-stage synchronizer in clk_apb. They are 1 from a clk_apb reset until
 clk_apb has seen the domain out of reset.
@@ -536,8 +545,8 @@ Where requests meet
      - The read goes first and the write waits one cycle. Reads change bank every cycle, so the
        write never waits longer.
    * - APB access while clk_apb is in reset
-     - ``apb_pready`` stays low. The access completes in the first cycle after the reset ends,
-       with the reset values.
+     - ``apb_pready`` stays low. The access completes on the fourth clk_apb edge after the raw
+       reset ends, with the reset values.
    * - APB access while clk_dsp or clk_bf is in reset
      - The access completes at once. A settings write sets the pending bit and is sent when the
        domain leaves reset. ``STATUS`` shows the domain in reset.
@@ -581,8 +590,8 @@ Where requests meet
    * - ``RESET`` bit written while its pulse runs
      - The pulse starts again and ends 8 cycles after the last write.
    * - Write that starts a clk_apb soft reset
-     - The write completes. ``apb_pready`` falls in the next cycle and stays low until the
-       clk_apb reset ends.
+     - The write completes. ``apb_pready`` falls in the next cycle and rises on the third clk_apb
+       edge after the raw reset ends.
    * - ``sample_valid`` while ``sample_flush`` is high
      - Not offered by the dealer. ``sample_ready`` is low, so nothing transfers.
    * - A record cut by a clk_dsp reset

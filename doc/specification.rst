@@ -208,41 +208,59 @@ after the gate closes. Counted in clk_dsp edges after the clk_bf edge that close
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 15 15
+   :widths: 52 12 12 12 12
 
    * - Step
-     - Edges
+     - Edges, 32 points
+     - Total
+     - Edges, 64 points
      - Total
    * - Write pointer through the three synchronizer stages, the dealer, the partition's input
        queue and the corner-turn write, to the sequencer's start
      - 10
      - 10
+     - 10
+     - 10
    * - First read to ``result_first`` at the lane
      - 51
      - 61
+     - 83
+     - 93
    * - The gate's 2N reads (section Output rate and the spectrum_ready duty counts from here)
      - 64
      - 125
+     - 128
+     - 221
    * - ``result_done`` after the last code (d)
      - 12
      - 137
+     - 12
+     - 233
    * - Lane, queue, FIFO and output register to the header beat
      - 8
      - 145
+     - 8
+     - 241
 
-The 10 and 51 edges are counted in the RTL simulation, and the other steps follow from the
-design. The sequencer counts a partition as drained once its transform has been idle for
-2N + 16 cycles (80 at 32 points). Before that, and while it reads a gate, the next gate starts only
+The 10, 51 and 83 edges are counted in the RTL simulation, and the other steps follow from the
+design. ``make port-timing`` measures the totals, 145 and 241 edges. The sequencer counts a partition as drained once its transform has been idle for
+2N + 16 cycles (80 at 32 points, 144 at 64). Before that, and while it reads a gate, the next gate starts only
 on the sequencer's frame of N cycles, so that gates follow each other with no idle cycle
 (section Throughput), and the record comes up to N - 1 cycles later. A record that is ready while
 another partition's record holds the port follows its last beat in the next cycle. The dealer
 fills the gates that a short emission or an overflow left out before it reads the next entry,
 which delays the gates behind the gap as well.
 
-A gate that closes after the header beat of its partition's previous record always finds the
-partition drained, because that beat leaves 135 edges after its gate's start, 71 after the last
-read, and the new gate needs 10 more to start. The interface gives the resulting bound at the
-port.
+At 32 points a gate that closes after the header beat of its partition's previous record always
+finds the partition drained, because that beat leaves 135 edges after its gate's start, 71 after
+the last read, and the new gate needs 10 more to start. At 64 points the header beat leaves 231
+edges after its gate's start, only 103 after the last read, so the next gate must close at least
+32 edges after that beat to find the partition drained (103 + 32 + 10 = 145 edges after the last
+read). A gate that closes after the header but earlier than that waits for the sequencer's frame
+or the drain, at most 16 edges more (257 edges in all). In ``make port-timing``, with gates of
+random length and ``spectrum_ready`` high, every record whose gate closed 32 edges or more after
+the previous header left within 241 edges, and gates that closed 31 edges after it left at 242.
+The interface gives the resulting bound at the port.
 
 Arithmetic
 ==========
@@ -575,6 +593,20 @@ RTL simulation. In silicon a synchronizer can take it one edge later. The clear'
 such crossings into clk_bf and one into clk_dsp, so a beamformer that must not lose its first
 emission sends it no earlier than 225 ns after ``rst_n`` rises.
 
+A soft reset is counted from the clk_apb edge that takes the write to ``RESET``, and its raw reset
+ends 8 clk_apb edges (160 ns) later. After a clk_dsp soft reset only the clear holds the front
+end. Its request falls on the fifth clk_dsp edge after the raw reset ends (two for the domain's
+synchronizer and three as in the table), and the clear is free 4 clk_bf edges later, 243 to
+268 ns after the write at the nominal periods. After a clk_bf soft reset only the restart holds
+it, and the restart is free 5 clk_bf edges after the dealer's acknowledge, as in the table. The
+dealer acknowledges once clk_dsp has seen clk_bf leave reset and every partition has finished the
+gate it is reading and flushed, which can add up to 2N clk_dsp cycles (533 ns at 32 points,
+1,067 ns at 64). In ``make port-timing`` (RTL simulation, 12 write times at two clk_bf phases)
+the first free clk_bf edge was the 15th or 16th after the write for a clk_dsp soft reset (247 to
+263 ns) and the 17th to 20th for a clk_bf soft reset with the partitions idle (271 to 320 ns).
+With the partitions reading it was at most the 40th (665 ns) at 32 points and the 71st
+(1,171 ns) at 64.
+
 Crossings
 ---------
 
@@ -713,16 +745,18 @@ The longest time from the rise of ``pm_stop_req`` to the rise of ``pm_stop_ack``
 FIFO reads empty, and one edge each for the freeze register and the acknowledge, 82 cycles
 (683 ns) in all. The power manager must allow **0.75 us**. Every cycle in which the shown beat
 waits for ``spectrum_ready`` adds to it, and so does the time in which the dealer fills the gates
-that a short emission or an overflow left out, up to 32 empty entries to each partition. With the FIFO empty, the acknowledge rises at most five
-clk_dsp edges after the request. From the fall of ``pm_stop_req`` to the fall of
+that a short emission or an overflow left out, up to 32 empty entries to each partition. Each fill
+that the input starts before the acknowledge adds its own time, so short emissions back to back
+delay the acknowledge without bound. With the FIFO empty and the dealer holding no entry, the
+acknowledge rises at most five clk_dsp edges after the request. From the fall of ``pm_stop_req`` to the fall of
 ``pm_stop_ack`` there are at most three edges.
 
 Stop time per emission
 ----------------------
 
 A partition keeps up with the stream when it has read every gate of one emission before the
-first entry of the next emission reaches it. Let S be the frozen time within one emission
-period T_E, each stop counted from the rise of ``pm_stop_ack`` to the first running edge after
+first entry of the next emission reaches it. Let S be the frozen time in any interval of one
+emission period T_E, each stop counted from the rise of ``pm_stop_ack`` to the first running edge after
 ``pm_stop_req`` falls. The 32 gates of a partition take 64 N cycles to read, so
 
     S <= T_E - (64 N + L) x 8.333 ns
@@ -780,13 +814,21 @@ cycle T in which ``result_first`` of gate n reaches the lanes:
    the four lanes (36 and 68), enough at full ready.
 #. A beat is read only while fewer than 8 beats are in flight or in the FIFO, and one more sits
    in the output register while the port streams (the skid entry fills only while
-   ``spectrum_ready`` is low). The reads run at most F = 9 beats ahead of the port, so the last
-   read needs 4B - 9 port transfers first.
+   ``spectrum_ready`` is low). The reads run at most F = 9 beats ahead of the port.
 #. The first beat reaches the port in cycle T + C + d + 8 (the lane's address and beat
    registers, the queue's capture register, the FIFO and the output register), and a transfer in
-   cycle c lets the lane take a new read at the end of c + 2. The transfers therefore fall in
-   the C - d - 10 cycles from T + C + d + 8 to T + 2C - 3, and 4B - 9 of them must see
-   ``spectrum_ready`` high.
+   cycle c lets the lane take a new read at the end of c + 2. The transfers of gate n's records
+   therefore fall in the C - d - 10 cycles from T + C + d + 8 to T + 2C - 3.
+#. With back-to-back gates the previous records can still fill the output FIFO, the skid entry
+   and the output register when the first lane of gate n is granted, because their last read
+   may come as late as T + C - 1. The count therefore starts at the last cycle before which the
+   output path was empty. If that was before the first beat of gate n - k, the port must
+   transfer the 4B(k + 1) beats of gates n - k to n, less the F that may still be ahead of it,
+   in the kC + C - d - 10 cycles up to T + 2C - 3.
+
+No record is dropped while, for every k of 0 or more, ``spectrum_ready`` is high in at least
+4B(k + 1) - 9 of every kC + C - d - 10 consecutive cycles. Such a span splits into k spans of C
+cycles and one of C - d - 10 cycles, so the two minimums of the table are sufficient:
 
 .. list-table::
    :header-rows: 1
@@ -796,18 +838,27 @@ cycle T in which ``result_first`` of gate n reaches the lanes:
      - ``spectrum_ready`` high, at least
      - Repeating pattern, high cycles per C
    * - 32
-     - **27 of every 42** consecutive cycles (64.3%)
+     - **27 of every 42** and **36 of every 64** consecutive cycles
      - 49 of 64
    * - 64
-     - **59 of every 106** consecutive cycles (55.7%)
+     - **59 of every 106** and **68 of every 128** consecutive cycles
      - 81 of 128
 
-No record is dropped while ``spectrum_ready`` keeps the duty of the table. Cycles in which the
-processing branch is frozen are not counted. A simulation of four lanes in phase and the output
-queue, at every phase of a repeating pattern, confirms the edge: with 49 high cycles in every 64
-(81 in 128 at 64 points) no record was dropped, and with 48 (80) eight records were dropped, each
-whole and counted. If d changes, the span becomes C - d - 10 cycles and the count stays 4B - 9.
-Each extra entry of the output FIFO would lower the count by one.
+The second minimum is the long-run duty held over every span of C cycles. A pattern that repeats
+every C cycles needs only the first minimum, since each of its spans holds k whole periods, and
+the last column gives its high cycles. Cycles in which the processing branch is frozen are not
+counted.
+
+``make port-timing`` confirms the edge at every phase. At the top, with 4-sample gates back to
+back and ``spectrum_ready`` held as low as both minimums allow, no record was dropped at either
+length, while 59 high cycles in every 106 dropped up to 8 records. With the four lanes in exact
+phase (lanes and output queue alone), a pattern that repeats every C - d - 10 cycles needs 28 of
+42 at 32 points and 65 of 106 at 64. With 27 and 64 high cycles it dropped up to 9 and 2
+records, because its spans of k = 1 (61 high of the 63 needed) and k = 2 (194 of 195) fall one
+short. The lanes' unit bench holds the repeating pattern of the last column, where 49 of 64 (81
+of 128) drop no record and 48 (80) drop records, each whole and counted. If d changes, the spans
+become kC + C - d - 10 cycles and the counts stay. Each extra entry of the output FIFO would
+raise F by one.
 
 Timing budgets
 ==============

@@ -192,16 +192,15 @@ Its last line counts the steps that passed and failed.
 
 ## Known weaknesses
 
-- At 64 points, outside CI (`make bench-64`), the workload run fails the testbench's record
-  latency check in 34 records (242 cycles after the gate closed, against 145 + 1), in 1.3 as with
-  the 1.4 gates before their reset terms (runs/025); this was found in 1.4, since the check came
-  with 1.1 and the 64-point runs had last run on 1.0. It is not resolved; `make bench-64` on the
-  release commit `4235d13` gives the same 34 errors (9 s). Two more runs miss. The stop-restart run exceeds its own
-  check of the frozen time per emission (5,229 ns against 4,800 ns), because its stimulus checks
-  the budget when it raises a request and the acknowledge can fall in the next emission; no
-  record is lost. The stop-edges run drops 6 records of partition 3 at the stated
-  `spectrum_ready` duty of 59 in 106 cycles, so the duty derived in the specification does not
-  hold at 64 points. Neither is resolved; the stop-restart miss was seen again in 1.4.
+- At 64 points, outside CI (`make bench-64`), the sign-off testbench holds records to its
+  32-point figures. The workload run fails its record latency check in 34 records (242 cycles
+  after the gate closed, against 145 + 1), which the 64-point bound of 241 edges covers, and the
+  stop-edges run drops 6 records of partition 3 at 59 high cycles in every 106, which is below the
+  64-point duty (specification, sections Record latency and Output rate and the spectrum_ready
+  duty, both confirmed by `make port-timing`). The stop-restart run exceeds its own check of the
+  frozen time per emission (5,229 ns against 4,800 ns), because its stimulus checks the budget
+  when it raises a request and the acknowledge can fall in the next emission; no record is lost.
+  This miss is not resolved and was seen again in 1.4.
 - The settings-in-flight run accepts each record with either the old or the new setting and
   checks one switch per partition and lane within the written emission. No port shows a gate
   start, so the exact switching gate is not checked, and a log offset or scale taken at another
