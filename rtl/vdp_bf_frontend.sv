@@ -42,6 +42,7 @@ module vdp_bf_frontend
   logic [SUM_WIDTH-1:0]  total [4];
   logic [SUM_WIDTH-1:0]  closing [4];
   logic [5:0]            last_count;
+  logic [LOST_WIDTH-1:0] lost_emissions;
 
   logic                  in_valid;
   logic                  in_emission;
@@ -57,6 +58,8 @@ module vdp_bf_frontend
   logic close_full;
   logic close;
   logic overflow;
+  logic first_written;
+  logic emission_lost;
 
   // Take the stream on the falling edge of clk_bf
   // The beamformer may change the stream right at its rising edge, so a rising-edge capture would
@@ -123,9 +126,15 @@ module vdp_bf_frontend
     end
   end
 
-  assign fifo_entry[ENTRY_WIDTH-1] = first_pending;
-  assign fifo_entry[ENTRY_WIDTH-2 -: GATE_WIDTH] = gate;
+  assign fifo_entry[ENTRY_WIDTH-1 -: LOST_WIDTH] = lost_emissions;
+  assign fifo_entry[71] = first_pending;
+  assign fifo_entry[70 -: GATE_WIDTH] = gate;
   assign fifo_write = close & ~dropping;
+
+  // An emission whose gate 0 met a full FIFO wrote nothing, so its marker
+  // finds the first entry still pending
+  assign first_written = close & ~dropping & ~fifo_full & first_pending;
+  assign emission_lost = emission_start & tracking & first_pending & (dropping | overflow);
 
   // gate state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,6 +173,17 @@ module vdp_bf_frontend
       end else if (sample) begin
         count <= count + 1'b1;
       end
+    end
+  end
+
+  // Count the emissions lost whole until the next first entry carries the count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_emissions <= '0;
+    end else if (blocked | first_written) begin
+      lost_emissions <= '0;
+    end else if (emission_lost & (lost_emissions != '1)) begin
+      lost_emissions <= lost_emissions + 1'b1;
     end
   end
 

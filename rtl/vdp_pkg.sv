@@ -22,8 +22,12 @@ package vdp_pkg;
   parameter int CODE_WIDTH = 8;
 
   // gate FIFO entry and depth
-  parameter int ENTRY_WIDTH = 72;
+  parameter int LOST_WIDTH = 8;
+  parameter int ENTRY_WIDTH = 72 + LOST_WIDTH;
   parameter int GATE_FIFO_DEPTH = 16;
+
+  // empty entries waiting in a dealer stage, up to 63
+  parameter int FILL_WIDTH = $clog2(2 * LOCAL_GATES);
 
   // record length in beats
   parameter int RECORD_BEATS = 2 * FFT_POINTS / 8 + 1;

@@ -73,12 +73,12 @@ module vdp_top
   logic [15:0]            fifo_overflows;
 
   // dealer stages
-  logic [PARTITIONS-1:0]  stage_load;
-  logic [PARTITIONS-1:0]  stage_empty;
-  logic [63:0]            stage_data;
-  logic                   stage_flush;
-  logic [PARTITIONS-1:0]  stage_accepted;
-  logic [PARTITIONS-1:0]  stage_flush_done;
+  logic [PARTITIONS-1:0]                 stage_load;
+  logic [PARTITIONS-1:0][FILL_WIDTH-1:0] stage_fill;
+  logic [63:0]                           stage_data;
+  logic                                  stage_flush;
+  logic [PARTITIONS-1:0]                 stage_accepted;
+  logic [PARTITIONS-1:0]                 stage_flush_done;
 
   // settings
   logic [2:0]  setting_gate_shift;
@@ -202,7 +202,7 @@ module vdp_top
     .restart_acknowledge (restart_acknowledge),
     .idle                (dealer_idle),
     .stage_load          (stage_load),
-    .stage_empty         (stage_empty),
+    .stage_fill          (stage_fill),
     .stage_data          (stage_data),
     .stage_flush         (stage_flush),
     .stage_accepted      (stage_accepted),
@@ -215,7 +215,7 @@ module vdp_top
     .rst_n             (dsp_rst_n),
     .scan_en           (scan_en),
     .load              (stage_load[0]),
-    .load_empty        (stage_empty[0]),
+    .load_fill         (stage_fill[0]),
     .load_data         (stage_data),
     .flush             (stage_flush),
     .accepted          (stage_accepted[0]),
@@ -292,7 +292,7 @@ module vdp_top
     .rst_n             (dsp_rst_n),
     .scan_en           (scan_en),
     .load              (stage_load[1]),
-    .load_empty        (stage_empty[1]),
+    .load_fill         (stage_fill[1]),
     .load_data         (stage_data),
     .flush             (stage_flush),
     .accepted          (stage_accepted[1]),
@@ -369,7 +369,7 @@ module vdp_top
     .rst_n             (dsp_rst_n),
     .scan_en           (scan_en),
     .load              (stage_load[2]),
-    .load_empty        (stage_empty[2]),
+    .load_fill         (stage_fill[2]),
     .load_data         (stage_data),
     .flush             (stage_flush),
     .accepted          (stage_accepted[2]),
@@ -446,7 +446,7 @@ module vdp_top
     .rst_n             (dsp_rst_n),
     .scan_en           (scan_en),
     .load              (stage_load[3]),
-    .load_empty        (stage_empty[3]),
+    .load_fill         (stage_fill[3]),
     .load_data         (stage_data),
     .flush             (stage_flush),
     .accepted          (stage_accepted[3]),
