@@ -151,6 +151,20 @@ def check_front_end(cycles):
     assert emissions[1][2:] == ["empty"] * 126 and emissions[2][2] is None
 
 
+def check_lost_emissions(lost):
+    # emission 0 of 6 gates, nine emissions lost whole, then emission 10 of 6 gates
+    pack = model.pack_components
+    entries = [model.Entry(gate == 0, gate, pack([100 * gate + 1, 0, 0, 5])) for gate in range(6)]
+    entries += [model.Entry(gate == 0, gate, pack([0, 7, 3, -gate]), lost if gate == 0 else 0) for gate in range(6)]
+    emissions = model.deal(entries)
+    assert len(emissions) == 11, "%d emissions dealt, expected 11" % len(emissions)
+    assert all(emissions[e] == ["empty"] * model.GATES for e in range(1, 10))
+    records = dict(model.run_entries(entries, [model.DEFAULT_SETTINGS], 32))
+    header = records[(10, 0)][0]
+    assert (header >> 8) & 0xFF == 10 and (header >> 56) & 0x7F == 1, \
+        "gate 0 of the last emission has refresh %d and history %d" % ((header >> 8) & 0xFF, (header >> 56) & 0x7F)
+
+
 CASE_FILES = ["%s.%s.hex" % (name, kind)
               for name in ("workload", "settings", "markers", "restart", "sustained", "saturation")
               for kind in ("stim", "settings", "n64.expect", "n32.expect")]
@@ -314,6 +328,7 @@ CHECKS = [
      lambda: check_digit_reversal(binary_reversal)),
     ("front end and dealer", lambda: check_front_end(front_end_stream()),
      lambda: check_front_end(front_end_stream(drop_marker=True))),
+    ("emissions lost whole", lambda: check_lost_emissions(9), lambda: check_lost_emissions(0)),
     ("exact values", lambda: check_exact_values(model.raw_log),
      lambda: check_exact_values(lambda p: 8 * p.bit_length() + (((p << 3) >> p.bit_length()) & 7) if p else 0)),
     ("case files match the generator", lambda: check_cases_current(gen_cases.CASES),

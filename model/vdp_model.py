@@ -330,6 +330,7 @@ class Entry:
     first: bool
     gate: int
     data: int
+    lost: int = 0
 
 
 @dataclass
@@ -418,6 +419,10 @@ def deal(entries):
             if emissions:
                 for gate in range(last_gate + 1, GATES):
                     emissions[-1][gate] = "empty"
+
+                # emissions lost whole at a full gate FIFO, counted in the first entry after them
+                for _ in range(entry.lost):
+                    emissions.append(["empty"] * GATES)
             emissions.append([None] * GATES)
             last_gate = -1
         for gate in range(last_gate + 1, entry.gate):
