@@ -3,13 +3,13 @@
 UNIT_DIR = $(PROJECT_DIR)/build/unit
 UNIT_VERILATOR = verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: ci unit unit-partition unit-input unit-apb unit-lane unit-reset-gates mutant-proofs mutant-refutations \
+.PHONY: ci unit unit-partition unit-input unit-apb unit-lane unit-reset-gates unit-gaps mutant-proofs mutant-refutations \
   early-partition early-top bench-64
 
 ci:
 	bash $(PROJECT_DIR)/scripts/ci.sh
 
-unit: unit-partition unit-input unit-apb unit-lane unit-reset-gates
+unit: unit-partition unit-input unit-apb unit-lane unit-reset-gates unit-gaps
 
 unit-partition:
 	sh $(PROJECT_DIR)/tests/unit/run_partition_unit.sh 32 $(UNIT_DIR)/partition32
@@ -46,6 +46,22 @@ unit-reset-gates:
 	cat $(UNIT_DIR)/reset_gates/run.log
 	test $$(grep -c "^PASS: reset gates" $(UNIT_DIR)/reset_gates/run.log) -eq $(words $(RESET_GATES_SEEDS))
 	! grep -q -E "FAIL|Error|ERROR" $(UNIT_DIR)/reset_gates/run.log
+
+# Gaps in the gate sequence at the top level: a stop at the marker after a short emission, the
+# same over short emissions of 1 to 128 gates and stops of 0.3 to 0.9 us, and emissions lost
+# whole at a full gate FIFO
+GAPS_TESTS ?= short_stop lost_emissions short_stop_sweep
+unit-gaps:
+	mkdir -p $(UNIT_DIR)/gaps
+	cd $(PROJECT_DIR) && $(UNIT_VERILATOR) +define+FUNCTIONAL --top-module vdp_gaps_tb -Mdir $(UNIT_DIR)/gaps/obj \
+	  -f tests/unit/vdp_gaps.f $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(UNIT_DIR)/gaps/build.log 2>&1
+	rm -f $(UNIT_DIR)/gaps/run.log
+	for test in $(GAPS_TESTS); do \
+	  $(UNIT_DIR)/gaps/obj/Vvdp_gaps_tb +test=$$test | tee -a $(UNIT_DIR)/gaps/run.log; \
+	done
+	test $$(grep -c "^UNIT PASS" $(UNIT_DIR)/gaps/run.log) -eq $(words $(GAPS_TESTS))
+	! grep -q -E "FAIL|Error|ERROR" $(UNIT_DIR)/gaps/run.log
 
 # Equivalence proofs of the partition's surviving mutants, and the same proofs on mutations that
 # change the outputs, which must each end with a counterexample (outside CI, about two minutes)

@@ -37,6 +37,7 @@ step unit_input make unit-input
 step unit_apb make unit-apb
 step unit_lane make unit-lane
 step unit_reset_gates make unit-reset-gates
+step unit_gaps make unit-gaps
 
 # Proofs of the partition's equivalent mutants
 step mutant_proofs make mutant-proofs
