@@ -236,8 +236,9 @@ Power-manager stop
    * - 3
      - On the edge that takes that beat, or the next edge if none is shown, ``spectrum_valid``
        falls and the processing branch takes its last edge. One edge later ``pm_stop_ack`` rises.
-       With ``spectrum_ready`` high it rises at most 0.75 us after ``pm_stop_req``, and at most
-       five edges after it when the gate FIFO is empty.
+       With ``spectrum_ready`` high it rises at most 0.75 us after ``pm_stop_req``, plus up to
+       36 edges for each gap that a short emission or an overflow left among the gate FIFO's
+       entries, and at most five edges after it when the gate FIFO is empty.
    * - 4
      - The power manager may stop clk_dsp. It must restart the clock and then lower
        ``pm_stop_req`` no more than 0.9 us after ``pm_stop_ack`` rose.
@@ -323,7 +324,7 @@ All registers are 32 bits. Bits not listed read 0 and ignore writes.
    * - 0x028
      - ``FIFO_OVERFLOWS``
      - RO
-     - [15:0] emissions cut by a full gate FIFO, saturating (0)
+     - [15:0] emissions cut or lost whole at a full gate FIFO, saturating (0)
    * - 0x02C
      - ``RECORD_DROPS``
      - RO
@@ -557,7 +558,8 @@ Where requests meet
        follows. No beat is shown twice or lost.
    * - ``pm_stop_req`` raised again right after a stop
      - The acknowledge waits until the gate FIFO reads empty, at most 77 cycles with
-       ``spectrum_ready`` high. No entry is dropped.
+       ``spectrum_ready`` high, plus up to 36 cycles for each gap among its entries. No entry is
+       dropped.
    * - ``pm_stop_req`` held past 0.9 us
      - The handshake runs as usual. While the beamformer streams, the gate FIFO can fill, and the
        rest of that emission is then dropped as for a full FIFO below.
@@ -568,7 +570,11 @@ Where requests meet
        handshake runs again.
    * - Gate FIFO write against a full FIFO
      - The entry and the rest of that emission are dropped and ``FIFO_OVERFLOWS`` counts one.
-       The dealer sends the lost gates as empty entries when the next emission starts.
+       The dealer sends the lost gates as empty entries when the next emission starts. An
+       emission whose gate 0 finds the FIFO full is lost whole and counted the same way, and the
+       dealer sends it as 128 empty entries before the next emission that is written, so the
+       refresh count still counts it and every gate's history restarts. Up to 255 emissions in a
+       row are counted so.
    * - Emission marker before gate 127
      - The open gate closes and is written. The dealer sends the missing gates of the old
        emission as empty entries.

@@ -45,11 +45,11 @@ Samples flow from the west edge to the east edge. The table lists the units in t
      - Sums 2\ :sup:`GATE_SHIFT` samples per gate and writes one gate FIFO entry per gate.
    * - ``vdp_gate_fifo``
      - top, clk_bf to clk_dsp
-     - 16 entries of 72 bits in flip-flops, Gray pointers.
+     - 16 entries of 80 bits in flip-flops, Gray pointers.
    * - ``vdp_dealer``
      - top, clk_dsp
      - Restores 128 entries per emission and sends gate g to partition g mod 4 as local gate
-       g div 4, through one register stage beside each partition.
+       g div 4, through a stage beside each partition.
    * - corner-turn buffer
      - partition
      - Four banks of 512x64, written across gates and read along slow time.
@@ -121,19 +121,34 @@ valid.
 Gate FIFO and dealer
 --------------------
 
-An entry is 72 bits: ``{first[71], gate[70:64], data[63:0]}``. ``gate`` is the gate number
-(0 to 127) and ``first`` marks the first entry written after an emission marker. ``data`` holds
-the four component averages ``{QR, IR, QL, IL}``, with IL in bits [15:0].
+An entry is 80 bits: ``{lost[79:72], first[71], gate[70:64], data[63:0]}``. ``gate`` is the
+gate number (0 to 127) and ``first`` marks the first entry written after an emission marker.
+``data`` holds the four component averages ``{QR, IR, QL, IL}``, with IL in bits [15:0].
+``lost`` is read only with ``first`` set, and counts the emissions lost whole since the previous
+first entry, saturating at 255.
 
 A write against a full FIFO drops that entry and every later gate of the same emission, and
 increments ``FIFO_OVERFLOWS`` once. The front end writes again from the next emission marker.
+An emission whose gate 0 meets a full FIFO writes nothing and is lost whole. It counts once in
+``FIFO_OVERFLOWS`` like a cut emission, and once in ``lost`` of the next first entry written.
 
 The dealer restores exactly 128 entries per emission. A jump in the gate number, or an entry
 with ``first`` set before gate 127 of the previous emission has been sent, makes it send flagged
-empty entries (``sample_empty``) for the missing gates. Consecutive gates go to different
-partitions, so the dealer sends up to one entry per partition per cycle and fills a gap of 64
-gates in 16 cycles. An entry with a gate number below the next expected one, or any entry
-before the first ``first`` after a reset, is discarded.
+empty entries (``sample_empty``) for the missing gates. A first entry with ``lost`` above 0 then
+makes it send 128 empty entries for each lost emission before the new emission's gate 0, so the
+partitions count the lost emissions and every gate's history restarts. An entry with a gate
+number below the next expected one, or any entry before the first ``first`` after a reset, is
+discarded.
+
+The dealer plans each entry in the cycle after it loads it, and a gap takes one step of that plan,
+in which each partition's stage is given the number of empty entries that fall to it, up to 32
+per emission. The stage sends them at one per cycle while its partition accepts, ahead of the
+data entries behind them, and the dealer reads on meanwhile. A gap of 64 gates thus reaches the
+partitions in 16 cycles, and each lost emission in 32. A stage holds up to 63 empty entries and
+two data entries. The dealer gives a stage empty entries only while it holds no data entry, so
+that they always go out first, and waits for a stage whose two data places are taken. It follows
+each stage's entries from the stage's registered acceptance, so no path from a partition reaches
+its issue logic in the same cycle.
 
 Partition
 ---------
@@ -235,9 +250,10 @@ design. The sequencer counts a partition as drained once its transform has been 
 2N + 16 cycles (80 at 32 points). Before that, and while it reads a gate, the next gate starts only
 on the sequencer's frame of N cycles, so that gates follow each other with no idle cycle
 (section Throughput), and the record comes up to N - 1 cycles later. A record that is ready while
-another partition's record holds the port follows its last beat in the next cycle. The dealer
-fills the gates that a short emission or an overflow left out before it reads the next entry,
-which delays the gates behind the gap as well.
+another partition's record holds the port follows its last beat in the next cycle. Behind a gap
+that a short emission or an overflow left out, a partition takes the gap's empty entries first,
+at one per cycle, so the gates behind the gap reach it up to 32 cycles later for each emission
+that the gap spans.
 
 A gate that closes after the header beat of its partition's previous record always finds the
 partition drained, because that beat leaves 135 edges after its gate's start, 71 after the last
@@ -338,7 +354,7 @@ b = 0 to N/8 - 1, carry A[8b] to A[8b+7] and T[8b] to T[8b+7], with bin 8b + j i
    * - [15:8]
      - refresh count: the emission of this gate's newest entry, counted from 0 at the first
        emission after a reset or flush, 8 bits wrapping (``result_emission``). A cut emission
-       still counts.
+       still counts, and so do up to 255 emissions in a row lost whole at a full gate FIFO.
    * - [31:16]
      - vz, signed
    * - [47:32]
@@ -683,9 +699,18 @@ stages, the freeze register and the clock gate), provided clk_dsp runs by then.
 The longest stop, measured from the rise of ``pm_stop_ack`` to the fall of ``pm_stop_req``, is
 **0.9 us**. The exact limit is 942 - 33 = 909 ns. One entry more in the FIFO at the freeze would
 take 66.7 ns from the cover, so the block freezes only while the FIFO reads empty. The dealer must
-also hold no entry, because an entry that opens a gap (the gates that a short emission or an
-overflow left out) keeps the dealer filling empty gates for many cycles before it reads the FIFO
-again, and those cycles after the restart would add to the stop.
+also hold no entry, because an entry that waits for its stage would delay the first read after
+the restart.
+
+An entry written during the stop can open a gap: the first entry of an emission after a short
+one leaves up to 127 gates to fill. The gap does not shorten the cover, because the dealer hands
+it to the stages in one step and reads on at its usual rate while they send the empty entries
+(section Gate FIFO and dealer). Each stage holds two data entries, so the first entry that can
+wait for its stage is the ninth after the gap. It is read 24 cycles into the drain, when the FIFO
+holds five entries fewer than at the first read, and it waits at most 11 cycles, because its
+stage sends at most 32 empty entries ahead of its first data entry. In those cycles fewer than
+two entries arrive. This assumes, as the drain below does, that each partition accepts the empty
+entries as they come.
 
 The cover assumes gate markers at least 4 samples apart, the shortest gate that ``GATE_SHIFT``
 allows. Markers closer together shorten the cover and lengthen the drain below in proportion.
@@ -712,8 +737,10 @@ The longest time from the rise of ``pm_stop_req`` to the rise of ``pm_stop_ack``
 ``spectrum_ready`` is high, is three edges for the request's synchronizer, 77 cycles until the
 FIFO reads empty, and one edge each for the freeze register and the acknowledge, 82 cycles
 (683 ns) in all. The power manager must allow **0.75 us**. Every cycle in which the shown beat
-waits for ``spectrum_ready`` adds to it, and so does the time in which the dealer fills the gates
-that a short emission or an overflow left out, up to 32 empty entries to each partition. With the FIFO empty, the acknowledge rises at most five
+waits for ``spectrum_ready`` adds to it, and so does every gap that a short emission or an
+overflow left out in the FIFO, up to 36 cycles each while the partitions accept. The dealer then
+waits for a stage that still sends up to 32 empty entries of the gap and two data entries behind
+them, and for the stage's acceptance to return. With the FIFO empty, the acknowledge rises at most five
 clk_dsp edges after the request. From the fall of ``pm_stop_req`` to the fall of
 ``pm_stop_ack`` there are at most three edges.
 
@@ -1266,8 +1293,8 @@ The six gates of the transform's feedback lines stay as they are. The partition 
      - 94.2%
      - 0.32 mW
    * - ``u_dealer_stage0..3.u_data_gate``
-     - 4 x 65
-     - a load into the empty stage
+     - 4 x 64
+     - a data entry into the stage's first data place
      - 94.2%
      - 1.17 mW
    * - ``u_lane0..3.g_half[0..1].u_fields_gate``
@@ -1336,6 +1363,11 @@ it leaves out the gates' and the feed buffers' own power.
 Gates from earlier releases stay as they are: the transform's six feedback-line gates in each
 partition, the gate FIFO's 16 entry gates (clk_bf, 99.3% closed), the output queue's eight entry
 gates (93.5% closed), the lanes' 512 storage gates and the processing gate.
+
+Each dealer stage also holds a second data entry of 64 flops behind its own gate
+(``u_dealer_stage0..3.u_skid_gate``). It opens only for a data entry that reaches a stage whose
+first data place is taken, behind the empty entries of a gap or while the partition holds an
+entry back.
 
 .. list-table:: Groups left without a gate
    :header-rows: 1
@@ -1450,8 +1482,9 @@ as in 1.3; they are written before they are read.
 
 Every gate of this release in front of registers with an asynchronous reset also opens while that
 reset is asserted (its enable ends in ``|| !rst_n``, or the handshake's source or destination
-reset): 12 gates in each partition, and at the top the dealer's head gate, the four dealer stages'
-gates, the two record counters' gates and the six gates of the handshakes. In silicon the
+reset): 12 gates in each partition, and at the top the dealer's head gate, the data and skid
+gates of the four dealer stages, the two record counters' gates and the six gates of the
+handshakes. In silicon the
 asynchronous reset alone clears those registers. A simulation that starts from arbitrary register
 values, as the sign-off's gate-level runs do, sees no falling edge where a reset synchronizer's
 output starts low, so a register behind a closed gate kept its start value through the whole
