@@ -121,7 +121,7 @@ valid.
 Gate FIFO and dealer
 --------------------
 
-An entry is 80 bits: ``{lost[79:72], first[71], gate[70:64], data[63:0]}``. ``gate`` is the
+An entry is 80 bits: ``{first[79], gate[78:72], lost[71:64], data[63:0]}``. ``gate`` is the
 gate number (0 to 127) and ``first`` marks the first entry written after an emission marker.
 ``data`` holds the four component averages ``{QR, IR, QL, IL}``, with IL in bits [15:0].
 ``lost`` is read only with ``first`` set, and counts the emissions lost whole since the previous

@@ -126,9 +126,9 @@ module vdp_bf_frontend
     end
   end
 
-  assign fifo_entry[ENTRY_WIDTH-1 -: LOST_WIDTH] = lost_emissions;
-  assign fifo_entry[71] = first_pending;
-  assign fifo_entry[70 -: GATE_WIDTH] = gate;
+  assign fifo_entry[ENTRY_WIDTH-1] = first_pending;
+  assign fifo_entry[ENTRY_WIDTH-2 -: GATE_WIDTH] = gate;
+  assign fifo_entry[64 +: LOST_WIDTH] = lost_emissions;
   assign fifo_write = close & ~dropping;
 
   // An emission whose gate 0 met a full FIFO wrote nothing, so its marker

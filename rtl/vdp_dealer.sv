@@ -172,8 +172,8 @@ module vdp_dealer
       head_gate <= '0;
       head_data <= '0;
     end else begin
-      head_first <= fifo_entry[71];
-      head_gate <= fifo_entry[70 -: GATE_WIDTH];
+      head_first <= fifo_entry[ENTRY_WIDTH-1];
+      head_gate <= fifo_entry[ENTRY_WIDTH-2 -: GATE_WIDTH];
       head_data <= fifo_entry[63:0];
     end
   end
@@ -186,7 +186,7 @@ module vdp_dealer
     if (!rst_n) begin
       lost_left <= '0;
     end else if (fifo_read) begin
-      lost_left <= fifo_entry[71] ? fifo_entry[ENTRY_WIDTH-1 -: LOST_WIDTH] : '0;
+      lost_left <= fifo_entry[ENTRY_WIDTH-1] ? fifo_entry[64 +: LOST_WIDTH] : '0;
     end else if (step & plan_whole) begin
       lost_left <= lost_left - 1'b1;
     end
