@@ -39,6 +39,7 @@ step unit_lane make unit-lane
 step unit_reset_gates make unit-reset-gates
 step unit_crossing make unit-crossing
 step unit_settings_split make unit-settings-split
+step unit_gaps make unit-gaps
 
 # Proofs of the partition's equivalent mutants
 step mutant_proofs make mutant-proofs
