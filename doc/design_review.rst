@@ -150,8 +150,8 @@ First review
      - Random backpressure could drop records, which pre-computed expected records cannot
        predict.
      - minor
-     - The specification states the ``spectrum_ready`` duty without drops (27 of every 42
-       cycles at 32 points, 59 of every 106 at 64).
+     - The specification states the ``spectrum_ready`` duty without drops (27 of every 42 and
+       36 of every 64 cycles at 32 points, 59 of every 106 and 68 of every 128 at 64).
      - backpressure run (``test=backpressure``), held at 27 of every 38 cycles, inside the duty,
        and overload run (``test=overload``, 97 records dropped whole and counted). Both pass. The
        lane bench confirms the edge (49 high cycles in 64 drop nothing, 48 drop eight records).

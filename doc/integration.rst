@@ -354,7 +354,7 @@ scan_clk to the clk_bf and clk_apb root muxes. The Nushagak-VDP specification gi
 section Clock trees.
 
 Since release 1.4, register groups that hold their value for many cycles take their clock through
-clock gates (``sg13g2_slgcp_1``): 18 in each partition and 38 more at the top than in 1.3. In the
+clock gates (``sg13g2_slgcp_1``): 18 in each partition and 42 more at the top than in 1.3. In the
 partition the gates hang from the trunk through four feed buffers beside its last trunk buffer, so
 that each gate stands where the tree's first level stands and its subtree takes the place of the
 lower levels. At the top the gates stand in the tree where the tree builder balanced them. Every

@@ -501,7 +501,8 @@ The figures are the flat check's, measured along the recovery and removal paths 
 derates, on the release run of 1.3 (runs/023).
 
 No port accepts a transfer while the logic behind it is in reset. ``apb_pready`` is low while
-clk_apb is in reset, and a pending access completes in the first cycle after the reset ends.
+the clk_apb domain is in reset, up to the third clk_apb edge after its raw reset ends, and a
+pending access completes on the fourth.
 ``sample_ready`` is low while a partition is in reset. The front end writes nothing while
 clk_dsp is in reset.
 
@@ -569,8 +570,8 @@ A checker of the output port must accept exactly the following after each reset.
        clk_bf within about 0.2 us and apply from each unit's next gate start or emission marker.
 
 An APB access in the first cycle after any reset completes normally. An access made while
-clk_apb is in reset waits with ``apb_pready`` low and completes in the first cycle after the
-reset ends.
+clk_apb is in reset waits with ``apb_pready`` low and completes on the fourth clk_apb edge after
+the raw reset ends (interface, section APB3 port).
 
 First marker after a chip reset
 -------------------------------
