@@ -54,7 +54,7 @@ module vdp_crossing_tb;
   logic                   restart_seen;
 
   logic [3:0]  stage_load;
-  logic [3:0]  stage_empty;
+  logic [3:0][FILL_WIDTH-1:0] stage_fill;
   logic [63:0] stage_data;
   logic        stage_flush;
   logic [3:0]  stage_accepted;
@@ -150,7 +150,7 @@ module vdp_crossing_tb;
     .restart_acknowledge (restart_acknowledge),
     .idle                (),
     .stage_load          (stage_load),
-    .stage_empty         (stage_empty),
+    .stage_fill          (stage_fill),
     .stage_data          (stage_data),
     .stage_flush         (stage_flush),
     .stage_accepted      (stage_accepted),
@@ -163,7 +163,7 @@ module vdp_crossing_tb;
       .rst_n             (dsp_rst_n),
       .scan_en           (1'b0),
       .load              (stage_load[p]),
-      .load_empty        (stage_empty[p]),
+      .load_fill         (stage_fill[p]),
       .load_data         (stage_data),
       .flush             (stage_flush),
       .accepted          (stage_accepted[p]),
