@@ -134,8 +134,19 @@ dict for {name slack} $misses {
     continue
   }
   set net [get_nets -of_objects $pin]
+
+  # Lift a kept cell's dont_touch for the insertion in front of it, and keep it again after
+  # The resizer refuses a load pin on a kept cell (RSZ-3017); the kept cell itself stays as built.
+  set load_cell [get_cells -of_objects $pin]
+  set load_kept [[$block findInst [get_full_name $load_cell]] isDoNotTouch]
+  if { $load_kept } {
+    unset_dont_touch $load_cell
+  }
   set inserted [insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] \
     -buffer_name eco_hold_delay -net_name eco_hold_delay]
+  if { $load_kept } {
+    set_dont_touch $load_cell
+  }
   set chosen ""
   foreach master $delay_cells {
     replace_cell $inserted $master
