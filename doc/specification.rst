@@ -1369,7 +1369,7 @@ computes it from the 1.3 sign-off's per-instance power.
      - 98.6%
      - 1.19 mW
    * - ``u_read_sequencer.u_start_gate``
-     - 100
+     - 100 (68 in 1.3, which the estimate counts)
      - a gate start
      - 98.6%
      - 0.38 mW
