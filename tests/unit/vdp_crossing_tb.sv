@@ -197,6 +197,26 @@ module vdp_crossing_tb;
     .destination_data          (settings_destination)
   );
 
+  // the same without clock gates, the shape of the clk_bf settings copy
+  logic [15:0] settings_free_destination;
+
+  vdp_handshake_sync #(
+    .WIDTH       (16),
+    .RESET_VALUE (SETTINGS_RESET)
+  ) u_settings_free (
+    .scan_en                   (1'b0),
+    .source_clk                (apb_clk),
+    .source_rst_n              (apb_rst_n),
+    .source_peer_in_reset      (apb_dsp_in_reset),
+    .source_update             (settings_update),
+    .source_data               (settings_source),
+    .source_pending            (),
+    .destination_clk           (dsp_clk),
+    .destination_rst_n         (dsp_rst_n),
+    .destination_peer_in_reset (dsp_apb_in_reset),
+    .destination_data          (settings_free_destination)
+  );
+
   // status shape: clk_dsp to clk_apb, sent again after every transfer
   vdp_handshake_sync #(
     .WIDTH            (16),
@@ -323,6 +343,48 @@ module vdp_crossing_tb;
                  case_name, u_settings.held, $realtime, $realtime - reset_time);
       end
     end
+  end
+
+  // Check that a destination copy changes only on an edge that captures
+  logic        settings_capture_last = 1'b0;
+  logic [15:0] settings_destination_last = '0;
+  logic        status_capture_last = 1'b0;
+  logic [15:0] status_destination_last = '0;
+
+  always @(posedge dsp_clk) begin
+    if (dsp_rst_n && settings_destination !== settings_destination_last && !settings_capture_last) begin
+      if (report("settings")) begin
+        $display("FAIL: %s: the settings copy changed from %h to %h at %0.3f ns on an edge without a capture",
+                 case_name, settings_destination_last, settings_destination, $realtime);
+      end
+    end
+    settings_capture_last <= dsp_rst_n && u_settings.capture;
+    settings_destination_last <= settings_destination;
+  end
+
+  logic        settings_free_capture_last = 1'b0;
+  logic [15:0] settings_free_destination_last = '0;
+
+  always @(posedge dsp_clk) begin
+    if (dsp_rst_n && settings_free_destination !== settings_free_destination_last && !settings_free_capture_last) begin
+      if (report("settings")) begin
+        $display("FAIL: %s: the ungated settings copy changed from %h to %h at %0.3f ns on an edge without a capture",
+                 case_name, settings_free_destination_last, settings_free_destination, $realtime);
+      end
+    end
+    settings_free_capture_last <= dsp_rst_n && u_settings_free.capture;
+    settings_free_destination_last <= settings_free_destination;
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n && status_destination !== status_destination_last && !status_capture_last) begin
+      if (report("status")) begin
+        $display("FAIL: %s: the status copy changed from %h to %h at %0.3f ns on an edge without a capture",
+                 case_name, status_destination_last, status_destination, $realtime);
+      end
+    end
+    status_capture_last <= apb_rst_n && u_status.capture;
+    status_destination_last <= status_destination;
   end
 
   // drive one clk_bf cycle, away from the falling edge that takes the stream
