@@ -8,12 +8,14 @@ TopMetal2 over it to the chip. The block uses Metal1 to TopMetal1. Its outline i
 rectangle of 4,155.84 x 2,077.92 um (8.64 mm2), derived from the measured cell areas as the
 Nushagak-VDP specification shows in section Outline from the utilization.
 
-Release 1.4 (commit ``e157605``) is the last signed-off release, and the hand-off views,
-figures and checks of these notes are its own unless a section names release 1.5. Release 1.5
-(commit ``4235d13``) adds the trunks' routing rule, the falling-edge capture of the beamformer
-stream and the crosstalk bound. Its sign-off passed at both levels, but the project's clock-tree
-and crosstalk checks miss (runs/028), so it is not signed off. The sections Port budgets (the
-``clk_bf`` duty cycle), Resets and Signal integrity give its figures, and the ``clk_bf`` row of
+Release 1.4 (commit ``e157605``) is the last release whose every project check passed, and the
+hand-off views, figures and checks of these notes are its own unless a section names a later
+release. Release 1.5 (commit ``4235d13``) adds the trunks' routing rule, the falling-edge capture
+of the beamformer stream and the crosstalk bound, and release 1.6 (commit ``762ae58``) mends four
+defects of the RTL and adds the partition ports ``config_kz``, ``config_kx``, ``result_kz`` and
+``result_kx``. Both sign off at both levels, but the project's clock-tree and crosstalk checks miss
+(runs/028, runs/029). The sections Pins by edge, Port budgets (the ``clk_bf`` duty cycle), Resets
+and Signal integrity give the figures of 1.5 or 1.6, as each says, and the ``clk_bf`` row of
 section Clocks its duty cycle.
 
 Hand-off views
@@ -200,7 +202,7 @@ Pins by edge
 ------------
 
 The positions are pin centres along the edge, from the west or south corner, in the layouts of
-the release run of 1.4, as ``make handoff-figures`` prints them. The partition's pins
+the release run of 1.6, as ``make handoff-figures`` prints them. The partition's pins
 face the top's strip and are reached only by the top's own wiring.
 
 .. list-table::
@@ -236,9 +238,9 @@ face the top's strip and are reached only by the top's own wiring.
        ``spectrum_ready``
    * - partition, north
      - Metal2
-     - 158
-     - 5.76
-     - 39.84 to 958.08
+     - 222
+     - 3.84
+     - 39.84 to 904.32
      - ``clk_dsp``, ``rst_n``, ``scan_en``, ``scan_in``, ``test_mode``, ``scan_out``, ``sample_*``,
        ``config_*``, ``sample_ready``, ``sample_flush_done``, ``result_*``
 
@@ -308,7 +310,7 @@ pin because the beamformer forwards the clock with its data. Every input is driv
 
 Route ``clk_bf`` and ``bf_*`` so that their delays from the beamformer match. The block takes the
 stream on the falling edge of ``clk_bf`` and is timed with a 50% duty cycle. The capture
-registers keep +1.334 ns of setup at the slow corner in the release run of 1.5, so the clock's
+registers keep +1.496 ns of setup at the slow corner in the release run of 1.6, so the clock's
 high phase must be at least 7.0 ns; keep its duty cycle between 45% and 55%. The frame-store
 controller registers nothing on its side, so the 5.4 ns of ``spectrum_ready`` covers its logic
 and the wire across the die.

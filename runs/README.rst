@@ -601,6 +601,28 @@ means that the figure was not measured.
      - 0 / 0
      - 538,505 (partition)
      - 51.00%
+   * - trials b1, b2 and u1 of 1.6
+     - both
+     - 4dcd4ba to 762ae58, and trial
+     - GDS; b1 stopped in the top's hold ECO (RSZ-3017), b2 and u1 sign-off slack, u1 clock-tree check (record 029)
+     - b2 partition +0.405, top +0.274; u1 partition +0.174, top +0.152
+     - 0
+     - b2 partition +0.055, top +0.081; u1 partition +0.040, top +0.040
+     - \-
+     - \-
+     - 540,533 (partition, b2)
+     - \-
+   * - release 1.6
+     - both
+     - 762ae58
+     - GDS, whole sign-off PASS at both levels, again with --release; clock-tree and crosstalk checks miss
+     - partition +0.405, top +0.274
+     - 0
+     - partition +0.055, top +0.081
+     - \-
+     - 0 / 0
+     - 540,533 (partition)
+     - 51.19%
 
 The top's runs after 19, made while closing hold in scan shift, are given by
 their sign-off runs A to C. The whole sign-off runs of both levels are in
@@ -611,7 +633,8 @@ slack and clocks checks only. The release run of 1.0 is in record 014 and that o
 record 020; the trial of 1.1 was the same layouts, in record 018. The trials of 1.2 and its
 release run are in record 021, the trials of 1.3 on the kit's Liberty 0.1.4 and its release
 run in record 023, the clock-gating trials of 1.4 in record 025 and its release run in record
-026, and the signal-integrity trials of 1.5 in record 027 and its release run in record 028.
+026, and the signal-integrity trials of 1.5 in record 027 and its release run in record 028. The
+trials and the release run of 1.6 are in record 029.
 
 Records
 -------
@@ -647,4 +670,5 @@ Record  Subject
 026     Release 1.4: clock gating (release run)
 027     Release 1.5: signal-integrity trials
 028     Release 1.5: signal integrity (release run)
+029     Release 1.6: four RTL mends (release run)
 ======  =========================================================
