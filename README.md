@@ -170,6 +170,8 @@ Its last line counts the steps that passed and failed.
 | `make checks` | the project's own checks (scan shift, four-state reset, flat timing, clock trees, crosstalk, utilization and channels, stop-restart figures, IR sources) |
 | `make check-crosstalk` | the crosstalk bound on the clock and reset nets of both final layouts, flat and by level (about 9 min on 4 cores); `make check-crosstalk-bad-input` shows it failing on an extraction without coupling |
 | `make mutant-proofs` | the proofs of the partition's surviving mutants 27, 110 and 111 (in CI); `make mutant-refutations` shows each failing on a mutation that changes the outputs |
+| `make unit` | the unit benches (in CI), among them `make unit-gaps`, `make unit-settings-split` and `make unit-crossing`, each of which fails on the RTL of release 1.5 |
+| `make port-timing` | the output rate at every phase, the record latency at 32 and 64 points and the first marker after each soft reset, on the RTL (outside CI, about 6 min on 3 cores) |
 | `make input-hold-report` | the hold cells on the `bf_` input paths of the final top and their delay, on the sign-off's extraction |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and SDC of each mode of both levels in `build/handoff/`, from the final layouts |
 | `make handoff-checks` | the hand-off SDC against the project's SDC in OpenSTA, the LEF and GDS against the layout, the top's Liberty against flat timing |
