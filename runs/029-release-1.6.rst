@@ -6,7 +6,8 @@ interface, and lays out both levels once with them. The release run is
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``762ae58`` with the locked
 files beside it and an empty HOME, on 8 cores. It rebuilt both levels, and the sign-off passed at
 both, then again with ``--release``. The project's clock-tree and crosstalk checks miss as in
-1.5, and the clock-tree check now also finds the top's scan_clk insertion within its 50 ps keep.
+1.5, and the clock-tree check now also finds the top's scan_clk insertion less than 50 ps under its
+limit.
 
 Mends and their tests
 ---------------------
@@ -186,7 +187,7 @@ What failed or was not checked
 ------------------------------
 
 * scan_clk at the partition's latest register, 2.721 ns against 2.7 ns, and at the top's, 2.650 ns,
-  within the 50 ps keep.
+  less than the 50 ps to keep under the limit.
 * Every timing target under the crosstalk bound but recovery and removal, and the glitch target on
   eight nets.
 * ``make unit-gaps`` runs at 32 points. At 64 points its single cases pass; its sweep was run only

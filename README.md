@@ -35,8 +35,8 @@ checks). As in 1.5, two of the project's checks miss on those layouts, and both 
 project check passed:
 
 - the clock-tree check: scan_clk reaches the partition's latest register at 2.721 ns against its
-  2.7 ns limit (1.5: 2.731 ns), and the top's at 2.650 ns, within the 50 ps to keep (1.5:
-  2.575 ns);
+  2.7 ns limit (1.5: 2.731 ns), and the top's at 2.650 ns, under the limit but not by the 50 ps to keep
+  (1.5: 2.575 ns);
 - the crosstalk check: under the bound on the clock and reset nets, setup, hold, skew and clock
   insertion miss, and eight nets stay over the glitch threshold; recovery and removal under the
   bound are met.
@@ -122,7 +122,7 @@ bound on the clock and reset nets (specification, section Signal integrity).
 | clk_dsp skew over both levels | 0.7 ns | 0.386 ns (slow, mid arrivals) | release run, clock-tree check |
 | clk_dsp insertion, partition and top flops | 5.0 ns and 3.0 ns, 50 ps kept | 2.681 ns and 2.610 ns (latest late, derated arrival, slow) | same |
 | clk_bf and clk_apb skew and insertion | 0.5 ns and 2.7 ns, 50 ps kept | 0.146 and 1.936 ns, 0.035 and 1.106 ns | same |
-| scan_clk in shift, skew and insertion over both levels | 0.5 ns and 2.7 ns, 50 ps kept | skew 0.410 ns; **top flops 2.650 ns, within the 50 ps kept**; **partition flops 2.721 ns, missed** (1.5: 0.421, 2.575 and 2.731 ns) | same |
+| scan_clk in shift, skew and insertion over both levels | 0.5 ns and 2.7 ns, 50 ps kept | skew 0.410 ns; **top flops 2.650 ns, less than 50 ps under the limit**; **partition flops 2.721 ns, missed** (1.5: 0.421, 2.575 and 2.731 ns) | same |
 | Stop-restart, 60 stops of clk_bf and of clk_dsp at random points in 40,000 cycles | no beat lost, repeated or wrong | 60 and 60 stops in 37,159 cycles, 1,280 records, 0 lost, 0 repeated, 0 wrong, 0 FIFO overflows; request to acknowledge at most 6 edges | sign-off bench, release run |
 | Refresh of all 128 gates | 4,096 cycles or less | 2,048 cycles (4,096 at 64 points) | same; `make bench-64` |
 | Partition utilization | 52% | 51.19% (the check fails above 52.0%, with no allowance) | release run, utilization check |
@@ -291,12 +291,12 @@ Its last line counts the steps that passed and failed.
 - The hold buffers that remain were not weighed against useful skew or slower cells, and the top
   has no size recovery after routing (a trial left more registers under the hold ECO's margin);
   runs/021 gives the figures.
-- The partition's own sign-off recovery at the slow corner is +1.138 ns in 1.5 (1.4: +1.434 ns,
-  1.3: +1.347 ns), 0.138 ns above the 1.0 ns floor, which stays on the nominal figures beside the
-  crosstalk bound; under the bound the partition alone keeps +0.680 ns.
+- The partition's own sign-off recovery at the slow corner is +1.356 ns in 1.6 (1.5: +1.138 ns,
+  1.4: +1.434 ns), 0.356 ns above the 1.0 ns floor, which stays on the nominal figures beside the
+  crosstalk bound; under the bound the partition alone keeps +0.690 ns.
 - The flat check's table of reset classes has a class for the clk_apb power-on synchronizer,
-  which resets the soft reset timers, since commit `e359ddc` (release run of 1.5: recovery
-  +18.012 ns, removal +0.261 ns).
+  which resets the soft reset timers, since commit `e359ddc` (release run of 1.6: recovery
+  +17.856 ns at slow, removal +0.285 ns at fast, func).
 - The flat check leaves output ports to each level's sign-off, because a flat session counts the
   port budgets from a mean arrival over both levels.
 - The IR figures assume a chip TopMetal2 grid of 10 um straps at 100 um per net, which the
