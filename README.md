@@ -65,9 +65,9 @@ unit-crossing`). `FFT_POINTS` is 32, chosen from the first synthesis count
 (runs/001-first-synthesis.rst).
 
 CI (`.ci/run` from a clean clone under `env -i` with the machine's PATH, PDK_ROOT, FLOW_HOME and
-PYTHON_EXE and an empty HOME) passed 14 of 14 steps, with the mutant proofs, mutants and coverage,
-on commit `5121544` in 18 min beside the release run's remaining checks; the commits after it
-change documents, records, `signoff/pending` and the area report's classes only.
+PYTHON_EXE and an empty HOME) passed 17 of 17 steps, with the new unit benches, the mutant proofs,
+mutants and coverage, on commit `b20cadf` in 23 min; the commits after it change documents and
+records only.
 
 | Release | Code commit | Record | `vdp_partition` | `vdp_top` |
 |---|---|---|---|---|
