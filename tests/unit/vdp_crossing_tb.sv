@@ -434,7 +434,7 @@ module vdp_crossing_tb;
     soft_reset_apb = 1'b0;
   endtask
 
-  // The issue's case: emission k complete, gate 0 of emission k + 1 written, then a clk_bf reset
+  // Reset case: emission k complete, gate 0 of emission k + 1 written, then a clk_bf reset
   // while that entry's write pointer is in the synchronizer
   int fifo_trials = 0;
 
