@@ -66,8 +66,8 @@ unit-crossing`). `FFT_POINTS` is 32, chosen from the first synthesis count
 
 CI (`.ci/run` from a clean clone under `env -i` with the machine's PATH, PDK_ROOT, FLOW_HOME and
 PYTHON_EXE and an empty HOME) passed 17 of 17 steps, with the new unit benches, the mutant proofs,
-mutants and coverage, on commit `b20cadf` in 23 min; the commits after it change documents and
-records only.
+mutants and coverage, on commit `b20cadf` in 23 min; the commits after it change documents, records and one comment
+of the crossing bench only.
 
 | Release | Code commit | Record | `vdp_partition` | `vdp_top` |
 |---|---|---|---|---|
