@@ -13,8 +13,8 @@ hand-off views, figures and checks of these notes are its own unless a section n
 release. Release 1.5 (commit ``4235d13``) adds the trunks' routing rule, the falling-edge capture
 of the beamformer stream and the crosstalk bound, and release 1.6 (commit ``762ae58``) mends four
 defects of the RTL and adds the partition ports ``config_kz``, ``config_kx``, ``result_kz`` and
-``result_kx``. Both sign off at both levels, but the project's clock-tree and crosstalk checks miss
-(runs/028, runs/029). The sections Pins by edge, Port budgets (the ``clk_bf`` duty cycle), Resets
+``result_kx``. Both pass the sign-off command at both levels and neither is signed off, since the
+project's clock-tree and crosstalk checks fail on their layouts (runs/028, runs/029). The sections Pins by edge, Port budgets (the ``clk_bf`` duty cycle), Resets
 and Signal integrity give the figures of 1.5 or 1.6, as each says, and the ``clk_bf`` row of
 section Clocks its duty cycle.
 

@@ -6,7 +6,7 @@ interface, and lays out both levels once with them. The release run is
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``762ae58`` with the locked
 files beside it and an empty HOME, on 8 cores. It rebuilt both levels, and the sign-off passed at
 both, then again with ``--release``. The project's clock-tree and crosstalk checks miss as in
-1.5, and the clock-tree check now also finds the top's scan_clk insertion less than 50 ps under its
+1.5, so 1.6 is not signed off, and the clock-tree check now also finds the top's scan_clk insertion less than 50 ps under its
 limit.
 
 Mends and their tests

@@ -24,15 +24,15 @@ partition alone is in [doc/images/vdp_partition_routed.png](doc/images/vdp_parti
 
 ## Status
 
-Release 1.6 signs off at both levels. It mends four defects of the RTL (the gate FIFO's dealer,
+Release 1.6 passes the sign-off command at both levels but is not signed off, because two of the
+project's checks fail on its layouts. It mends four defects of the RTL (the gate FIFO's dealer,
 emissions lost at a full gate FIFO, the settings of a record, and the reset of the crossings'
 words) and lays both levels out once with them (runs/029). Its release run, `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of commit `762ae58` with the locked files beside it,
 ended in SIGNOFF PASS at `vdp_partition` (29 checks) and at `vdp_top` (30 checks), `lock` passed at
 both, DRC and LVS among them, and `signoff run --release` then passed on both levels (30 and 31
-checks). As in 1.5, two of the project's checks miss on those layouts, and both stand in
-`signoff/pending`, so release 1.4 (commit `e157605`, runs/026) stays the last release whose every
-project check passed:
+checks). As in 1.5, the two checks that fail stand in `signoff/pending`, and release 1.4 (commit
+`e157605`, runs/026) stays the last release that is signed off:
 
 - the clock-tree check: scan_clk reaches the partition's latest register at 2.721 ns against its
   2.7 ns limit (1.5: 2.731 ns), and the top's at 2.650 ns, under the limit but not by the 50 ps to keep
@@ -77,7 +77,7 @@ of the crossing bench only.
 | 1.3 | `ffc1159` | runs/023 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30) | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 | 1.4 | `e157605` | runs/025, runs/026 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30) | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 | 1.5, not signed off | `4235d13` | runs/027, runs/028 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree and crosstalk miss | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
-| 1.6 | `762ae58` | runs/029 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree and crosstalk miss | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
+| 1.6, not signed off | `762ae58` | runs/029 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree and crosstalk miss | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 
 Each release builds from its commit with `make signoff`. In the record runs of 1.1 the locked
 limits were not beside the clone, so `lock` did not run there; the `--release` runs, with the
@@ -98,7 +98,7 @@ Liberty 0.1.3, and 1.3 to 1.6 with the kit's 0.1.4. The first release run of 1.4
 | Hand-off views | `make handoff`, checked by `make handoff-checks` on the release run's layouts: the hand-off SDC alone gives the same worst paths as the project's SDC, both abstracts equal their layouts, both GDS lie inside their outlines, and the top's Liberty is within its tolerance of flat timing at three corners |
 
 Figures name their run. "Release run" is `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-of commit `762ae58` (runs/029-release-1.6.rst), which rebuilt both levels, signed off the
+of commit `762ae58` (runs/029-release-1.6.rst), which rebuilt both levels, ran the sign-off command on the
 partition and then the top, and ran the project's checks and the hand-off checks on the same
 layouts with `make -k`. Slack
 is in ns and counts every late or early check of its kind. "Bound" means the crosstalk check's
