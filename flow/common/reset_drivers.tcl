@@ -4,10 +4,10 @@ source $::env(COMMON_DIR)/net_classes.tcl
 
 # A reset net that spans far behind one of the smallest buffers holds its level through a high
 # resistance, so the glitch bound of its coupling stays high (specification, section Signal
-# integrity). The reset trees' own cells stand within their spans, but the buffers that design
-# repair put on the other reset nets, such as clk_bf's, may stand far from their loads. Each buffer
-# of the two smallest sizes whose net spans more than RESET_DRIVER_SPAN (half perimeter of its
-# pins) takes the cell RESET_DRIVER_CELL, and trunk_rules.tcl spaces the net as a clock leaf.
+# integrity). The reset trees' own cells stand within their spans; the buffers that design repair
+# put on other reset nets, such as clk_bf's, may not. Each such buffer whose net spans more than
+# RESET_DRIVER_SPAN (half perimeter of its pins) takes the cell RESET_DRIVER_CELL. The repair after
+# the global route adds buffers that this rule, run before it, does not see.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strong [[ord::get_db] findMaster $::env(RESET_DRIVER_CELL)]
@@ -16,7 +16,7 @@ if { $strong eq "NULL" } {
 }
 set span_limit $::env(RESET_DRIVER_SPAN)
 set classes [net_classes]
-set ::long_reset_nets [dict create]
+set upsized 0
 foreach class {reset_trunk reset_leaf} {
   foreach net [dict get $classes $class] {
     set driver NULL
@@ -40,12 +40,12 @@ foreach class {reset_trunk reset_leaf} {
                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
     if { $span > $span_limit } {
       $driver swapMaster $strong
-      dict set ::long_reset_nets [$net getName] $class
+      incr upsized
     }
   }
 }
-utl::info FLW 894 "[dict size $::long_reset_nets] reset nets over $span_limit um take a $::env(RESET_DRIVER_CELL) driver"
-if { [dict size $::long_reset_nets] } {
+utl::info FLW 894 "$upsized reset net drivers over $span_limit um of span take $::env(RESET_DRIVER_CELL)"
+if { $upsized } {
   detailed_placement
   check_placement
 }

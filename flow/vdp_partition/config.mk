@@ -70,9 +70,9 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export GATE_FEED ?= 1
 export GATE_FEED_FANOUT ?= 5
 export GATE_FEED_CELL = sg13g2_buf_16
-# The tree is built of strong cells alone (drive 8 and up, buffers of 16): a weaker cell on a long,
-# coupled clock wire leaves a slow edge, which takes the crosstalk bound's largest factor, and a high
-# drive resistance, through which that coupling delays every register behind it (record 030).
+# The tree is built of strong cells alone (inverters of 8 and 16, buffers of 16): a weaker cell on a
+# long, coupled clock wire leaves a slow edge, which takes the crosstalk bound's largest factor, and
+# a high drive resistance, through which that coupling delays every register behind it (record 030).
 # A skew bound of 0.1 ns brought its latest register
 # about 50 ps earlier but left the sign-off's setup at -0.117 ns on the sample_valid input, against
 # +0.364 ns with 0.2 ns, so the bound stays at 0.2 ns.
@@ -112,13 +112,13 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_start.tcl
 export ROUTE_DIODE_TCL = $(COMMON_DIR)/port_diodes.tcl
-# Clock and reset routing rules (flow/common/trunk_rules.tcl, reset_drivers.tcl): trunks 0.4 um wide
-# and 0.7 um from their neighbours, clock leaves and long reset leaves 0.42 um from theirs, and the
-# weak drivers of reset nets over 150 um replaced by a buffer of 16
+# Clock and reset routing rules (flow/common/trunk_rules.tcl): trunks 0.4 um wide and 0.7 um from
+# their neighbours, clock leaves 0.42 um from theirs. Before the global route, a buf_1 or buf_2
+# that drives a reset net spanning over 150 um becomes a buf_8 (flow/common/reset_drivers.tcl).
 export TRUNK_RULE_WIDTH ?= 0.4
 export TRUNK_RULE_SPACING ?= 0.7
 export LEAF_RULE_SPACING ?= 0.42
-export RESET_DRIVER_CELL ?= sg13g2_buf_16
+export RESET_DRIVER_CELL ?= sg13g2_buf_8
 export RESET_DRIVER_SPAN ?= 150
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_done.tcl
 # Cells above drive 1 with at least 1 ns of setup slack on the routed wires take the smallest drive

@@ -105,13 +105,13 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_start.tcl
 export ROUTE_DIODE_TCL = $(LEVEL_DIR)/antenna_diodes.tcl
-# Clock and reset routing rules (flow/common/trunk_rules.tcl, reset_drivers.tcl): trunks 0.4 um wide
-# and 0.7 um from their neighbours, clock leaves and long reset leaves 0.42 um from theirs, and the
-# weak drivers of reset nets over 150 um replaced by a buffer of 16
+# Clock and reset routing rules (flow/common/trunk_rules.tcl): trunks 0.4 um wide and 0.7 um from
+# their neighbours, clock leaves 0.42 um from theirs. Before the global route, a buf_1 or buf_2
+# that drives a reset net spanning over 150 um becomes a buf_8 (flow/common/reset_drivers.tcl).
 export TRUNK_RULE_WIDTH ?= 0.4
 export TRUNK_RULE_SPACING ?= 0.7
 export LEAF_RULE_SPACING ?= 0.42
-export RESET_DRIVER_CELL ?= sg13g2_buf_16
+export RESET_DRIVER_CELL ?= sg13g2_buf_8
 export RESET_DRIVER_SPAN ?= 150
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_done.tcl
 # The top gets no size recovery after routing. Its flow constraints hold test_mode low, so a resize

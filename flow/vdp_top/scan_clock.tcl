@@ -91,10 +91,10 @@ foreach clock {clk_bf clk_apb} {
 # In shift, scan_clk reaches every domain through its root mux and that domain's own tree, and the
 # trees differ by up to 2 ns, which would turn every crossing and every port of another domain into a
 # hold miss. Buffers in front of the scan inputs of the clk_bf and clk_apb muxes make up the
-# difference in shift alone, and leave the functional clocks as they are. Each chain is rounded up to
-# the next buffer: the gate FIFO's clk_dsp synchronizers arrive up to 0.1 ns after the mean of their
-# partners and are the first to miss hold, and with the tree builder's strong cells the clk_apb
-# registers are the earliest of the top in shift, so a chain left short widens scan_clk's skew.
+# difference in shift alone, and leave the functional clocks as they are. The clk_bf chain is rounded
+# up to the next buffer, since the gate FIFO's clk_dsp synchronizers arrive up to 0.1 ns after the
+# mean of their partners and are the first to miss hold. The clk_apb chain may end up to 50 ps short,
+# since its registers are the latest of the top in shift and its few crossings keep ample hold.
 unset_case_analysis [get_ports scan_clk]
 create_clock -name scan_balance -period 40.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_balance]
@@ -104,7 +104,8 @@ foreach clock {clk_bf clk_apb} {
   set delay [dict get $wanted $clock]
   lassign [[$block findInst [dict get $muxes $clock]] getLocation] mux_x mux_y
   set count 0
-  while { [pin_late $pin] - $reference < $delay && $count < 60 } {
+  set short [dict get {clk_bf 0.0 clk_apb 0.05} $clock]
+  while { [pin_late $pin] - $reference < $delay - $short && $count < 60 } {
     insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(SCAN_CLOCK_DELAY_CELL) \
       -location [list [expr { double($mux_x) / $dbu }] [expr { double($mux_y) / $dbu }]] \
       -buffer_name scan_delay_$clock -net_name scan_delay_$clock
