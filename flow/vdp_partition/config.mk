@@ -70,14 +70,11 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export GATE_FEED ?= 1
 export GATE_FEED_FANOUT ?= 5
 export GATE_FEED_CELL = sg13g2_buf_16
-# The tree is built of strong cells alone (inverters of 8 and 16, buffers of 16): a weaker cell on a
-# long, coupled clock wire leaves a slow edge, which takes the crosstalk bound's largest factor, and
-# a high drive resistance, through which that coupling delays every register behind it (record 030).
-# A skew bound of 0.1 ns brought its latest register
+# The tree may use inverters beside buffers. A skew bound of 0.1 ns brought its latest register
 # about 50 ps earlier but left the sign-off's setup at -0.117 ns on the sample_valid input, against
 # +0.364 ns with 0.2 ns, so the bound stays at 0.2 ns.
 PARTITION_CTS_MAX_SKEW ?= 0.2
-export CTS_ARGS ?= -sink_clustering_size 8 -max_skew $(PARTITION_CTS_MAX_SKEW) -no_gate_clones -buf_list {sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_16}
+export CTS_ARGS ?= -sink_clustering_size 8 -max_skew $(PARTITION_CTS_MAX_SKEW) -no_gate_clones -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 # Reset tree from rst_n to every reset pin, built with the trunk
 # Every buffer drives at most eight pins, the Liberty fanout limit. A leaf spans at most 60 um and
@@ -112,14 +109,8 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_start.tcl
 export ROUTE_DIODE_TCL = $(COMMON_DIR)/port_diodes.tcl
-# Clock and reset routing rules (flow/common/trunk_rules.tcl): trunks 0.4 um wide and 0.7 um from
-# their neighbours, clock leaves 0.42 um from theirs. Before the global route, a buf_1 or buf_2
-# that drives a reset net spanning over 150 um becomes a buf_8 (flow/common/reset_drivers.tcl).
 export TRUNK_RULE_WIDTH ?= 0.4
-export TRUNK_RULE_SPACING ?= 0.7
-export LEAF_RULE_SPACING ?= 0.42
-export RESET_DRIVER_CELL ?= sg13g2_buf_8
-export RESET_DRIVER_SPAN ?= 150
+export TRUNK_RULE_SPACING ?= 0.42
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_done.tcl
 # Cells above drive 1 with at least 1 ns of setup slack on the routed wires take the smallest drive
 # that keeps 0.5 ns of setup, the hold margin and 0.3 ns of slew, and their nets are routed again.

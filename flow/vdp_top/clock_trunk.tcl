@@ -78,21 +78,6 @@ set mux_width [expr { double([[$root_mux getMaster] getWidth]) / $dbu }]
 move_to $root_mux [expr { $root_x - $mux_width - 2.0 }] [expr { $trunk_y + 4.0 }] $dbu
 move_to $gate [expr { $root_x + 2.0 }] [expr { $trunk_y + 4.0 }] $dbu
 
-# Put the clk_bf root mux beside the clk_bf pin before the tree is built
-# The pin stands at the die's north-west corner, 0.96 mm from where placement left the mux in 1.6.
-# The tree builder places the mux again as it builds the clk_bf tree, at about 480 um from the pin
-# with or without this move (trials A and C, record 030), and buffers the port's wire at the pin; so
-# the move only sets where the builder starts. It stays because the release layout of 1.7 was
-# built with it.
-set bf_mux [$block findInst u_clock_reset.u_bf_mux.u_mux]
-set bf_pin [$block findBTerm clk_bf]
-if { $bf_mux eq "NULL" || $bf_pin eq "NULL" } {
-  utl::error FLW 807 "no clk_bf root mux or clk_bf pin"
-}
-lassign [center [$bf_pin getBBox] $dbu] bf_x bf_y
-set die [$block getCoreArea]
-move_to $bf_mux [expr { max($bf_x, [$die xMin] / double($dbu)) + 4.0 }] [expr { $bf_y - 12.0 }] $dbu
-
 # Build the trunk as a tree of equal branches
 # Two root buffers side by side feed a branch point between partitions 0 and 1 and another between
 # partitions 2 and 3, one each, since a single root driving both 1 mm wires took 0.24 ns. Each
