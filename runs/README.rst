@@ -623,6 +623,28 @@ means that the figure was not measured.
      - 0 / 0
      - 540,533 (partition)
      - 51.19%
+   * - trials A to L, Fe, Fe2, Le and Ie of 1.7
+     - both
+     - 762ae58 to e435a49, and trial
+     - GDS; crosstalk check on each; sign-off slack on F and from H on (record 030)
+     - partition +0.202 from D on; top F +0.210, Fe2 +0.220, H -0.728, I +0.039, J -0.021, K -0.621, L +0.148, Le +0.284, Ie -0.599
+     - \-
+     - partition +0.041 from D on; top F +0.023, Fe2 +0.025
+     - \-
+     - \-
+     - \-
+     - \-
+   * - release 1.7, not taken
+     - both
+     - ec9ea5f
+     - GDS, whole sign-off PASS at both levels, partition again with --release; clock-tree check misses scan_clk (record 030); layout scripts taken back at 5643065
+     - partition +0.202, top +0.220
+     - 0
+     - partition +0.041, top +0.025
+     - \-
+     - 0 / 0
+     - 547,385 (partition)
+     - 51.84%
 
 The top's runs after 19, made while closing hold in scan shift, are given by
 their sign-off runs A to C. The whole sign-off runs of both levels are in
@@ -634,7 +656,7 @@ record 020; the trial of 1.1 was the same layouts, in record 018. The trials of 
 release run are in record 021, the trials of 1.3 on the kit's Liberty 0.1.4 and its release
 run in record 023, the clock-gating trials of 1.4 in record 025 and its release run in record
 026, and the signal-integrity trials of 1.5 in record 027 and its release run in record 028. The
-trials and the release run of 1.6 are in record 029.
+trials and the release run of 1.6 are in record 029, and those of 1.7 in record 030.
 
 Records
 -------
@@ -671,4 +693,5 @@ Record  Subject
 027     Release 1.5: signal-integrity trials
 028     Release 1.5: signal integrity (release run)
 029     Release 1.6: four RTL mends (release run)
+030     Release 1.7: clock and reset layout under the crosstalk bound (trials and release run)
 ======  =========================================================

@@ -43,8 +43,19 @@ checks). As in 1.5, the two checks that fail stand in `signoff/pending`, and rel
 
 The workload power at the typical corner is 31.6 mW per partition (target 35.0 mW) and
 151.4 mW for the top with its four partitions (target 175.0 mW). The commits after `762ae58`
-add a check to the crossing bench (`0687e11`), records, documents and pictures; none is an input
-of the layouts.
+add a check to the crossing bench (`0687e11`), records, documents, pictures and a report script,
+and the layout scripts of release 1.7, which `5643065` takes back: the layout scripts on main
+equal 1.6's.
+
+A release run of 1.7 (commit `ec9ea5f`, runs/030) changed the clock trees and routing rules of
+both levels: a partition tree of strong cells, the top's tree without `buf_1` and `buf_2` and with
+`buf_16` roots, trunks 0.7 um from their neighbours, clock leaves spaced 0.42 um, and strong
+drivers and spacing on the long reset leaves. Both levels passed the sign-off command, and every
+figure of the crosstalk check came to 1.5's or better (flat setup under the bound -0.078 ns, hold
+-0.016 ns, 2 nets over the glitch threshold). But the clock-tree check on the sign-off's
+extraction read scan_clk at 2.909 ns at the partition's latest register, 2.727 ns at the top's and
+0.719 ns of skew, against 2.7 and 0.5 ns (1.6: 2.721, 2.650 and 0.410 ns), and the top's setup
+fell to +0.220 ns against its 0.25 ns target, so 1.7 was not taken.
 
 RTL freeze was declared at commit `f8fcbec`. Four changes came after it. The clk_dsp stop handshake
 takes a request only while the processing branch's input is idle, with a review finding as its
@@ -65,9 +76,10 @@ unit-crossing`). `FFT_POINTS` is 32, chosen from the first synthesis count
 (runs/001-first-synthesis.rst).
 
 CI (`.ci/run` from a clean clone under `env -i` with the machine's PATH, PDK_ROOT, FLOW_HOME and
-PYTHON_EXE and an empty HOME) passed 17 of 17 steps, with the new unit benches, the mutant proofs,
-mutants and coverage, on commit `b20cadf` in 23 min; the commits after it change documents, records and one comment
-of the crossing bench only.
+PYTHON_EXE and an empty HOME) passed 17 of 17 steps, with the unit benches, the mutant proofs,
+mutants and coverage, on commit `b20cadf` in 23 min, and on `e435a49`, with 1.7's layout scripts,
+in 20 min; the layout scripts at `5643065` equal `b20cadf`'s, and the other later commits change
+documents, records, pictures, one comment of the crossing bench and a report script.
 
 | Release | Code commit | Record | `vdp_partition` | `vdp_top` |
 |---|---|---|---|---|
@@ -78,6 +90,7 @@ of the crossing bench only.
 | 1.4 | `e157605` | runs/025, runs/026 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30) | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 | 1.5, not signed off | `4235d13` | runs/027, runs/028 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree and crosstalk miss | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 | 1.6, not signed off | `762ae58` | runs/029 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree and crosstalk miss | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
+| 1.7, not taken | `ec9ea5f` | runs/030 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree misses by more than 1.6, crosstalk misses less | SIGNOFF PASS (30, `lock` passed); `--release` stopped by hand |
 
 Each release builds from its commit with `make signoff`. In the record runs of 1.1 the locked
 limits were not beside the clone, so `lock` did not run there; the `--release` runs, with the
@@ -257,6 +270,10 @@ Its last line counts the steps that passed and failed.
   them. The sign-off's gate-level runs (start state 2) and `make unit-reset-gates` do.
 - The clk_bf scan chain aims 0.1 ns past its clk_dsp partners from the routed trials, not from a
   derivation, and the crossings it moves keep their hold in shift by the hold ECO alone.
+- The crosstalk check's nominal sessions read the clock trees 0.21 to 0.28 ns earlier than the
+  clock-tree check on the sign-off's extraction. The trials of 1.7 were judged on the former, and
+  their release run then missed scan_clk's limits (runs/030); a layout trial needs `make
+  check-clock-tree` on the sign-off's extraction.
 - Under the crosstalk bound on the clock and reset nets, setup (-1.024 ns flat after the 0.862 ns
   spread), hold (-0.304 ns), skew (clk_dsp 0.988, clk_bf 0.800, scan_clk 0.985 ns) and insertion
   (scan_clk 3.048 ns, clk_dsp 3.016 ns at top registers) miss in the release run of 1.6, and 8
@@ -264,7 +281,9 @@ Its last line counts the steps that passed and failed.
   the free-running clk_dsp stem of the top, whose scheduled `buf_1` and `buf_2` stages drive
   coupled wires with slow edges, and much of the trunks' coupling was to crossing wires, which the
   rule's spacing does not reach (runs/028). Trials with strong stem cells, stronger scan_clk delay
-  chains and clock nets on Metal4 and up did not meet the targets (runs/027). The bound leaves out
+  chains and clock nets on Metal4 and up did not meet the targets (runs/027). The trials of 1.7
+(runs/030) met every 1.5 figure with strong tree cells at both levels and trunks 0.7 um from their
+neighbours, but at the cost of scan_clk's nominal insertion and the top's setup target. The bound leaves out
   RC corners, coupling between the levels, timing windows and inductance, the setup correction
   takes one worst spread per clock for every path, and the glitch threshold is a screen from the
   Liberty's lower slew threshold, not a measured noise margin. The sign-off does not check
