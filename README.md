@@ -77,9 +77,9 @@ unit-crossing`). `FFT_POINTS` is 32, chosen from the first synthesis count
 
 CI (`.ci/run` from a clean clone under `env -i` with the machine's PATH, PDK_ROOT, FLOW_HOME and
 PYTHON_EXE and an empty HOME) passed 17 of 17 steps, with the unit benches, the mutant proofs,
-mutants and coverage, on commit `b20cadf` in 23 min, and on `e435a49`, with 1.7's layout scripts,
-in 20 min; the layout scripts at `5643065` equal `b20cadf`'s, and the other later commits change
-documents, records, pictures, one comment of the crossing bench and a report script.
+mutants and coverage, on commit `b20cadf` in 23 min, on `e435a49`, with 1.7's layout scripts, in
+20 min, and on `38e69d5`, with 1.6's layout scripts again, in 18 min; the commit after it changes
+this paragraph only.
 
 | Release | Code commit | Record | `vdp_partition` | `vdp_top` |
 |---|---|---|---|---|
