@@ -70,7 +70,9 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export GATE_FEED ?= 1
 export GATE_FEED_FANOUT ?= 5
 export GATE_FEED_CELL = sg13g2_buf_16
-# The tree may use inverters beside buffers. A skew bound of 0.1 ns brought its latest register
+# The tree may use inverters beside buffers. A tree of inverters of 8 and 16 and buffers of 16
+# alone moved the clock gates, lengthened the gate feeds and made the latest register 0.09 ns later
+# (records 030 and 031). A skew bound of 0.1 ns brought its latest register
 # about 50 ps earlier but left the sign-off's setup at -0.117 ns on the sample_valid input, against
 # +0.364 ns with 0.2 ns, so the bound stays at 0.2 ns.
 PARTITION_CTS_MAX_SKEW ?= 0.2
@@ -109,8 +111,15 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_start.tcl
 export ROUTE_DIODE_TCL = $(COMMON_DIR)/port_diodes.tcl
+# Clock and reset routing rules (flow/common/trunk_rules.tcl): trunks 0.4 um wide and 0.7 um from
+# their neighbours; clock leaves at the default rule. Before the global route, a buf_1 or buf_2
+# that drives a reset net spanning over 150 um becomes a buf_8 (flow/common/reset_drivers.tcl).
 export TRUNK_RULE_WIDTH ?= 0.4
-export TRUNK_RULE_SPACING ?= 0.42
+export TRUNK_RULE_SPACING ?= 0.7
+export LEAF_RULE_SPACING ?= 0.42
+export CLOCK_LEAF_ASSIGN ?= 0
+export RESET_DRIVER_CELL ?= sg13g2_buf_8
+export RESET_DRIVER_SPAN ?= 150
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_done.tcl
 # Cells above drive 1 with at least 1 ns of setup slack on the routed wires take the smallest drive
 # that keeps 0.5 ns of setup, the hold margin and 0.3 ns of slew, and their nets are routed again.
