@@ -81,9 +81,10 @@ move_to $gate [expr { $root_x + 2.0 }] [expr { $trunk_y + 4.0 }] $dbu
 # Build the trunk as a tree of equal branches
 # Two root buffers side by side feed a branch point between partitions 0 and 1 and another between
 # partitions 2 and 3, one each, since a single root driving both 1 mm wires took 0.24 ns. Each
-# branch point drives its two pins, so every pin lies the same number of buffers and the same wire
-# length from the gate. The branch buffer drives the pins' wires itself, since each partition's
-# trunk starts with a buffer at its pin and a tap buffer beside it would only add a stage.
+# branch point holds two buffers on the same input, one for each of its pins, so every pin lies the
+# same number of buffers and about the same wire length from the gate. The branch buffers drive the
+# pins' wires themselves, since each partition's trunk starts with a buffer at its pin and a tap
+# buffer beside it would only add a stage.
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 set pitch $::env(CLOCK_TRUNK_PITCH)
 set trunk_cells {}
@@ -117,7 +118,27 @@ set west_root [add_buffer $block $trunk_master clock_trunk_root_west $branch_net
 set east_root [add_buffer $block $trunk_master clock_trunk_root_east $branch_net $root_x $trunk_y $dbu]
 set west [add_chain $block $trunk_master clock_trunk_west $west_root $root_x $trunk_y $west_x $trunk_y $pitch $dbu]
 set east [add_chain $block $trunk_master clock_trunk_east $east_root $root_x $trunk_y $east_x $trunk_y $pitch $dbu]
-set branches [list $west $west $east $east]
+
+# Give each partition pin a branch buffer of its own
+# The last stage of each chain gets a twin beside it on the same input, and each of the two drives
+# one partition's pin: one wire of about 0.5 mm instead of two. With one buffer on both wires the
+# eastern pins' wire, detoured around the root, took their registers 0.11 ns after the western
+# ones; with a buffer for each, the four partitions' latest registers lay within 0.04 ns (record 031).
+proc add_twin { block master net name dbu } {
+  upvar trunk_cells trunk_cells
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  set input [[$driver findITerm A] getNet]
+  lassign [$driver getLocation] x y
+  return [add_buffer $block $master $name $input [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] $dbu]
+}
+set west_twin [add_twin $block $trunk_master $west "[[lindex $partitions 1] getName]_clock_branch" $dbu]
+set east_twin [add_twin $block $trunk_master $east "[[lindex $partitions 3] getName]_clock_branch" $dbu]
+set branches [list $west $west_twin $east $east_twin]
 
 for { set index 0 } { $index < 4 } { incr index } {
   set iterm [[lindex $partitions $index] findITerm clk_dsp]
@@ -126,7 +147,7 @@ for { set index 0 } { $index < 4 } { incr index } {
 }
 
 # Keep the tree builder from buffering the branch wires again
-set_dont_touch [get_nets [list [$west getName] [$east getName]]]
+set_dont_touch [get_nets [list [$west getName] [$east getName] [$west_twin getName] [$east_twin getName]]]
 utl::info FLW 806 "clock trunk of [llength $trunk_cells] $::env(CLOCK_TRUNK_CELL) cells to the partitions' clk_dsp pins"
 
 # Legalize the trunk, the gate and the mux, and keep the trunk as built

@@ -63,7 +63,10 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/detail_place_done.tcl
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export CLOCK_TRUNK_PITCH = 1100
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
+# The tree builder takes cells of drive 4 and up: the buf_1 and buf_2 stages that it chose before
+# left slow edges on coupled wires (record 030). A buf_16 at each root loaded the processing clock
+# gate and made every clk_dsp and scan_clk register 0.06 ns later (record 031).
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16}
 # Mean late clk_dsp arrival at the top's registers of each branch at the slow corner, as the layout
 # tool estimates it after the tree. In shift scan_clk takes the same trees and must reach every
 # register within 2.7 ns less 50 ps, and the top's latest derated arrival lies about 0.2 ns after
@@ -103,8 +106,19 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_start.tcl
 export ROUTE_DIODE_TCL = $(LEVEL_DIR)/antenna_diodes.tcl
+# Clock and reset routing rules (flow/common/trunk_rules.tcl): trunks 0.4 um wide and 0.7 um from
+# their neighbours, but the feeds from the trunk's root to the partitions' pins 0.42 um; clock
+# leaves at the default rule, and the leaf rule of 0.42 um for the ECO's long reset leaves. Before
+# the global route, a buf_1 or buf_2 that drives a reset net spanning over 150 um becomes a buf_8
+# (flow/common/reset_drivers.tcl).
 export TRUNK_RULE_WIDTH ?= 0.4
-export TRUNK_RULE_SPACING ?= 0.42
+export TRUNK_RULE_SPACING ?= 0.7
+export LEAF_RULE_SPACING ?= 0.42
+export CLOCK_LEAF_ASSIGN ?= 0
+export CLOCK_FEED_DRIVERS ?= clock_trunk_root_* clock_trunk_east_* clock_trunk_west_* u_partition*_clock_branch
+export CLOCK_FEED_RULE_SPACING ?= 0.42
+export RESET_DRIVER_CELL ?= sg13g2_buf_8
+export RESET_DRIVER_SPAN ?= 150
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_done.tcl
 # The top gets no size recovery after routing. Its flow constraints hold test_mode low, so a resize
 # cannot be judged in scan shift, where scan_clk runs through the clock muxes. A trial gave back

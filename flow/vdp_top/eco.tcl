@@ -304,6 +304,69 @@ foreach miss $setup_misses {
 }
 utl::info FLW 883 "upsized [llength $upsized] cells"
 
+# Long reset nets: the leaf spacing, and strong drivers
+# The reset nets that design repair buffers, such as clk_bf's in the front end, may end far from
+# their loads, and the repair after the global route adds buffers after flow/common/reset_drivers.tcl
+# has run. Their coupling then holds a glitch bound over the threshold (specification, section
+# Signal integrity): in trial F of release 1.7 seven such nets read 20.1 to 25.3%, five of them
+# behind a buf_8, since the bound there is set by the share of coupling more than by the driver.
+# Each reset leaf net whose pins span more than RESET_DRIVER_SPAN (half perimeter) takes the clock
+# leaves' spacing rule and is routed again, and a buf_1 or buf_2 that drives such a reset net takes
+# RESET_DRIVER_CELL (record 030).
+source $::env(COMMON_DIR)/net_classes.tcl
+set reset_classes [net_classes]
+set reset_drivers 0
+set reset_spaced 0
+set leaf_rule [$block findNonDefaultRule CLOCK_LEAF]
+if { $leaf_rule eq "NULL" } {
+  utl::error FLW 887 "no non-default rule CLOCK_LEAF for the long reset nets"
+}
+foreach class {reset_trunk reset_leaf} {
+  foreach net [dict get $reset_classes $class] {
+    set driver NULL
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+    }
+    if { $driver eq "NULL" || [$driver isDoNotTouch] } {
+      continue
+    }
+    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $span <= $::env(RESET_DRIVER_SPAN) } {
+      continue
+    }
+    # Space the net as a clock leaf, and route it again
+    if { $class eq "reset_leaf" } {
+      $net setNonDefaultRule $leaf_rule
+      lappend touched_nets [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+      incr reset_spaced
+    }
+    if { [[$driver getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2} } {
+      continue
+    }
+    set cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]]
+    replace_cell $cell $::env(RESET_DRIVER_CELL)
+    lappend eco_cells [$driver getName]
+    foreach cell_pin [get_pins -of_objects $cell] {
+      set pin_net [get_nets -quiet -of_objects $cell_pin]
+      if { $pin_net ne "" } {
+        lappend touched_nets $pin_net
+      }
+    }
+    incr reset_drivers
+  }
+}
+utl::info FLW 886 "$reset_spaced long reset leaf nets take the leaf spacing"
+
+utl::info FLW 885 "$reset_drivers reset nets over $::env(RESET_DRIVER_SPAN) um take a $::env(RESET_DRIVER_CELL) driver"
+
 # Legalize the new cells alone
 set locked {}
 foreach inst [$block getInsts] {
