@@ -43,6 +43,7 @@ RULES = [
     ("eco", None, r".*", ("eco",)),
     ("clock_tree", None, r"clkbuf_.*", LATE_REPAIR_STAGES),
     ("clock_tree", None, r"clock_trunk_.*", ("4_1_cts",)),
+    ("clock_tree", None, r"u_partition\d+_clock_branch", ("4_1_cts",)),
     ("clock_tree", None, r"clock_gate_feed_buffer_\d+", ("4_1_cts",)),
     ("clock_tree", None, r"scan_clk_port\d*", ("4_1_cts",)),
     ("clock_tree", None, r"scan_branch_clk_[a-z]+\d*", ("4_1_cts",)),
