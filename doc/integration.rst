@@ -13,10 +13,12 @@ hand-off views, figures and checks of these notes are its own unless a section n
 release. Release 1.5 (commit ``4235d13``) adds the trunks' routing rule, the falling-edge capture
 of the beamformer stream and the crosstalk bound, and release 1.6 (commit ``762ae58``) mends four
 defects of the RTL and adds the partition ports ``config_kz``, ``config_kx``, ``result_kz`` and
-``result_kx``. Both pass the sign-off command at both levels and neither is signed off, since the
-project's clock-tree and crosstalk checks fail on their layouts (runs/028, runs/029). The sections Pins by edge, Port budgets (the ``clk_bf`` duty cycle), Resets
-and Signal integrity give the figures of 1.5 or 1.6, as each says, and the ``clk_bf`` row of
-section Clocks its duty cycle.
+``result_kx``. Release 1.7 (commit ``c8275d2``) keeps 1.6's RTL and changes the clock and reset
+layout of both levels against the crosstalk bound. All three pass the sign-off command at both
+levels and none is signed off, since the project's clock-tree and crosstalk checks fail on their
+layouts (runs/028, runs/029, runs/031). The sections Pins by edge, Port budgets (the ``clk_bf``
+duty cycle), Resets and Signal integrity give the figures of 1.5, 1.6 or 1.7, as each says, and the
+``clk_bf`` row of section Clocks its duty cycle.
 
 Hand-off views
 ==============
@@ -202,7 +204,8 @@ Pins by edge
 ------------
 
 The positions are pin centres along the edge, from the west or south corner, in the layouts of
-the release run of 1.6, as ``make handoff-figures`` prints them. The partition's pins
+the release run of 1.6, as ``make handoff-figures`` prints them; the final DEFs of the release run
+of 1.7 place every pin of both levels where 1.6's do. The partition's pins
 face the top's strip and are reached only by the top's own wiring.
 
 .. list-table::
@@ -310,8 +313,8 @@ pin because the beamformer forwards the clock with its data. Every input is driv
 
 Route ``clk_bf`` and ``bf_*`` so that their delays from the beamformer match. The block takes the
 stream on the falling edge of ``clk_bf`` and is timed with a 50% duty cycle. The capture
-registers keep +1.496 ns of setup at the slow corner in the release run of 1.6, so the clock's
-high phase must be at least 7.0 ns; keep its duty cycle between 45% and 55%. The frame-store
+registers keep +1.421 ns of setup at the slow corner in the release run of 1.7 (``make
+input-hold-report``), so the clock's high phase must be at least 7.0 ns; keep its duty cycle between 45% and 55%. The frame-store
 controller registers nothing on its side, so the 5.4 ns of ``spectrum_ready`` covers its logic
 and the wire across the die.
 
@@ -524,8 +527,8 @@ against ``scan_clk``. The soft reset bits are masked in ``shift``, so scan data 
 block.
 
 The recovery and removal slack of each class of reset pin, timed flat over both levels on each
-level's sign-off extraction, on the layouts of the release run of 1.5, commit ``4235d13``
-(runs/028, the flat check of ``make checks``), is:
+level's sign-off extraction, on the layouts of the release run of 1.7, commit ``c8275d2``
+(runs/031, the flat check of ``make checks``), is:
 
 .. list-table::
    :header-rows: 1
@@ -539,54 +542,56 @@ level's sign-off extraction, on the layouts of the release run of 1.5, commit ``
      - Removal, fast
    * - clk_dsp synchronizer to the top's registers
      - func
-     - +4.418 ns
-     - +1.678 ns
-     - +6.514 ns
-     - +0.613 ns
+     - +4.029 ns
+     - +1.636 ns
+     - +6.338 ns
+     - +0.622 ns
    * - clk_dsp synchronizer to the partitions' registers (``rst_n`` of each partition)
      - func
-     - +2.735 ns
-     - +1.924 ns
-     - +5.784 ns
-     - +0.720 ns
+     - +2.979 ns
+     - +2.044 ns
+     - +5.926 ns
+     - +0.723 ns
    * - clk_bf synchronizer
      - func
-     - +10.071 ns
-     - +1.065 ns
-     - +13.798 ns
-     - +0.387 ns
+     - +12.791 ns
+     - +1.078 ns
+     - +14.792 ns
+     - +0.346 ns
    * - clk_apb synchronizer
      - func
-     - +16.709 ns
-     - +0.889 ns
-     - +18.357 ns
-     - +0.296 ns
+     - +15.983 ns
+     - +0.788 ns
+     - +18.040 ns
+     - +0.273 ns
    * - clk_apb power-on synchronizer to the soft reset timers
      - func
-     - +18.012 ns
-     - +0.754 ns
-     - +18.849 ns
-     - +0.261 ns
+     - +18.033 ns
+     - +0.978 ns
+     - +18.861 ns
+     - +0.352 ns
    * - ``rst_n`` through the bypass to the top's registers
      - shift
-     - +15.584 ns
-     - +0.882 ns
-     - +19.882 ns
-     - +0.375 ns
+     - +17.920 ns
+     - +0.743 ns
+     - +20.645 ns
+     - +0.253 ns
    * - ``rst_n`` through the bypass to the partitions' registers
      - shift
-     - +16.156 ns
-     - +2.824 ns
-     - +19.932 ns
-     - +1.111 ns
+     - +16.870 ns
+     - +2.562 ns
+     - +20.233 ns
+     - +0.982 ns
 
 The classes start at the three domains' synchronizers and, in ``shift``, at ``rst_n``. The
 register file's soft reset timers are reset by the clk_apb power-on synchronizer. Every reset pin
 keeps at least 1.0 ns of recovery at the slow corner and 0.2 ns of removal at the fast corner on
-these nominal figures. Under the crosstalk bound on the clock and reset nets (section Signal
-integrity) recovery and removal stay met at every class, flat and at each level: the least are
-+0.680 ns of recovery in the partition alone at the slow corner and +0.030 ns of removal at the
-top's clk_dsp synchronizer in ``shift`` at the fast corner.
+these nominal figures; the top's own sign-off, with the port budget of ``rst_n``, reads +0.1996 ns
+of removal in ``shift`` at the fast corner at ``u_clock_reset.u_bf_reset.first``, 0.4 ps under
+that floor (runs/031). Under the crosstalk bound on the clock and reset nets (section Signal
+integrity) recovery and removal stay met at every class, flat and at each level: in the release
+run of 1.7 the least are +1.039 ns of recovery in the partition alone at the slow corner and
++0.109 ns of removal at the clk_bf synchronizer in ``shift`` at the fast corner (runs/031).
 
 Start-up and test sequences
 ===========================
@@ -775,16 +780,22 @@ Signal integrity
 ================
 
 Inside the block the clock and reset trunks route on the non-default rule ``CLOCK_RESET_TRUNK``:
-0.4 um wide and 0.42 um apart on Metal2 to Metal5, and the default rule on TopMetal1. Clock and
-reset leaves route on the default rule. The classes are found by query on each level's database
-(specification, section Signal integrity): 1,031 clock trunk, 1,292 clock leaf, 351 reset trunk
-and 325 reset leaf nets at the top, and 214, 514, 277 and 635 in each partition, on the final
-layouts of the release run of 1.5.
+0.4 um wide and 0.7 um from their neighbours on Metal2 to Metal5, and the default rule on
+TopMetal1. The top's feeds from the clk_dsp trunk's root to the partitions' pins take
+``CLOCK_FEED``, 0.4 um wide and 0.42 um apart. Clock leaves route on the default rule, and so do
+reset leaves, but the top's reset leaves whose pins span more than 150 um, which take
+``CLOCK_LEAF``, 0.42 um apart at the minimum width. The classes are found by query on each level's
+database (specification, section Signal integrity): 1,059 clock trunk, 1,354 clock leaf, 200 reset
+trunk and 285 reset leaf nets at the top, and 184, 556, 275 and 625 in each partition, when the
+rules are given before the global route in the release run of 1.7.
 
 The block's crosstalk check bounds the coupling of every wire inside each level, and the
-release run of 1.5 misses several of its targets (runs/028): a chip team timing the block with
-crosstalk should expect the clock and reset paths of the top's clk_dsp branches and scan_clk to
-need margin beyond the nominal figures of these notes. The bound does not cover the wires that
+release run of 1.7 still misses some of its targets (runs/031): flat setup by 0.177 ns and the
+top's alone by 0.023 ns on clk_dsp, hold at the fast corner by 0.014 ns, clk_bf and scan_clk skew
+at 0.570 and 0.568 ns against 0.5 ns, and the glitch bound on the ``clk_bf`` port's own wire inside
+the block (24.9%). A chip team timing the block with crosstalk should expect the clock paths of
+the partitions' transform stages, the top's output queue and the beamformer front end to need
+margin beyond the nominal figures of these notes. The bound does not cover the wires that
 bring ``clk_dsp``, ``clk_bf``, ``clk_apb``, ``scan_clk`` and ``rst_n`` to the pins, nor coupling
 between the chip's wires over the block and the block's own. For the block's figures to hold at
 its pins, the chip must keep:

@@ -1270,9 +1270,11 @@ little beside them. The stages come from the floorplan:
   processing gate stand at the root, 360 um below them across the strip. Pin wire, mux and gate
   take about 0.55 ns.
 * The partitions' clock pins lie 1,046 um apart, so the outer pins are 1,570 um from the root. The
-  top's trunk is two ``sg13g2_buf_16`` side by side at the root, one for each half, and one at each
-  of two branch points between partitions 0 and 1 and between 2 and 3. Each branch buffer drives
-  its two pins' 523 um wires itself, since each partition's trunk starts with a buffer at its pin.
+  top's trunk is two ``sg13g2_buf_16`` side by side at the root, one for each half, and two at each
+  of two branch points between partitions 0 and 1 and between 2 and 3, on one input. Each branch
+  buffer drives one pin's 523 um wire itself, since each partition's trunk starts with a buffer at
+  its pin; one buffer on both eastern wires left the eastern partitions 0.11 ns late once the
+  router had detoured one wire (runs/031).
   The two stages take about 0.6 ns. From the root mux to the branch buffers' outputs that is
   0.79 ns, 21 ps less than with one root buffer.
 * The partition's pin stands at its north-west corner. Its trunk is two ``sg13g2_buf_16``, the
@@ -1690,18 +1692,24 @@ Routing rules
 -------------
 
 The clock and reset trunks are routed on the non-default rule ``CLOCK_RESET_TRUNK``: twice the
-minimum width (0.4 um) and twice the minimum spacing (0.42 um) on Metal2 to Metal5, and the
-default rule on TopMetal1. The rule is created and assigned by class before global routing
+minimum width (0.4 um) and 0.7 um from their neighbours on Metal2 to Metal5, and the default rule
+on TopMetal1. The rule is created and assigned by class before global routing
 (``flow/common/trunk_rules.tcl``), in place of the rule that the tree builder gives its own upper
-nets. On the 0.48 um and 0.42 um track grids a default neighbour then stands two tracks from a
-trunk's centre rather than one, 0.76 um or 0.64 um away rather than 0.28 um or 0.22 um, so the
-trunk's side coupling falls, and the width halves its wire resistance. Leaf nets keep the default
-rule: they are short and loaded mostly by pins, and ``make check-crosstalk`` shows whether the
-bound holds without it.
+nets. On the 0.48 um and 0.42 um track grids a default neighbour then stands three tracks from a
+trunk's centre rather than one, 1.14 um or 0.96 um away rather than 0.28 um or 0.22 um, so the
+trunk's side coupling falls, and the width halves its wire resistance. At the top, the feeds from
+the clk_dsp trunk's root buffers to the partitions' pins take ``CLOCK_FEED``, 0.4 um wide and
+0.42 um apart: at 0.7 um the router took the eastern feed 0.85 mm out of its way and the eastern
+partitions' registers 0.13 ns later than the western (runs/031). Leaf nets keep the default rule,
+except the top's reset leaves whose pins span more than 150 um, which the top's ECO routes again
+0.42 um from their neighbours at minimum width (``CLOCK_LEAF``). Spaced clock leaves were tried at
+both levels in release 1.7: they crowded the top's detailed routing and made the partition's
+registers later (runs/030, runs/031), so no clock leaf takes a rule.
 
-A trunk wire blocks the track on either side of its own, so it takes three tracks where a
-default wire takes one. The rule's cost across the two crowded cuts, on the layouts of the
-release run of 1.5 (``scripts/trunk_tracks.py``), is small:
+A trunk wire keeps default wires off the two tracks on either side of its own, so it takes five
+tracks where a default wire takes one. The rule's cost across the two crowded cuts, on the layouts
+of the release run of 1.7 (``scripts/trunk_tracks.py --spacing 0.7``, which counts the top's feeds
+at 0.7 um too), is:
 
 .. list-table::
    :header-rows: 1
@@ -1712,31 +1720,30 @@ release run of 1.5 (``scripts/trunk_tracks.py``), is small:
      - Trunk wires
      - Tracks taken
      - Tracks in the cut
-   * - partition west margin at y = 1,300 um, beside bank 1
+   * - partition west margin at y = 1,300 um, x = 0 to 105.6 um, beside bank 1
      - Metal2
-     - 2
-     - 6
+     - 1
+     - 5
      - 220
    * - same
      - Metal4
      - 7
-     - 21
+     - 34
      - 220
-   * - top strip at x = 2,078 um, the trunk root
+   * - top strip at x = 2,078 um, y = 1,707 to 2,078 um, the trunk root
      - Metal3
-     - 8
-     - 24
+     - 7
+     - 35
      - 883
    * - same
      - Metal5
-     - 13
-     - 39
+     - 16
+     - 79
      - 883
 
-In the release run of 1.5 scan_clk reached the partition's latest register at 2.731 ns on the
-sign-off's slow extraction (1.4: 2.605 ns), over its 2.7 ns limit (section Clock trees), and a
-trial with the rule at minimum width read 2.624 ns but missed the partition's setup floor; the
-width is therefore still open (runs/028).
+In the release run of 1.7 scan_clk reaches the partition's latest register at 2.679 ns on the
+sign-off's slow extraction (1.6: 2.721 ns, 1.4: 2.605 ns), under its 2.7 ns limit but not by the
+50 ps to keep (section Clock trees, runs/031).
 
 Delay bound
 -----------

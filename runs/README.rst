@@ -645,6 +645,28 @@ means that the figure was not measured.
      - 0 / 0
      - 547,385 (partition)
      - 51.84%
+   * - trials M to W of 1.7
+     - both
+     - ec9ea5f to c8275d2, and trial
+     - GDS; crosstalk check, sign-off slack and clocks, and the clock-tree check on each (record 031)
+     - partition +0.341 (M, O), +0.379 (N, P to W); top M +0.469, N +0.443, O -0.175, P +0.633, Q +0.568, R +0.637, S +0.694, T +0.591, U +0.623, W +0.724
+     - \-
+     - partition +0.073; top M +0.029, N +0.066, O +0.035, P +0.010, Q -0.127, R -0.106, S -0.091, T -0.028, U +0.032, W +0.029
+     - \-
+     - \-
+     - \-
+     - \-
+   * - release 1.7
+     - both
+     - c8275d2
+     - GDS, whole sign-off PASS at both levels, again with --release; clock-tree check misses the 50 ps to keep, crosstalk check misses with every figure at 1.5's or better (record 031)
+     - partition +0.379, top +0.623
+     - 0
+     - partition +0.073, top +0.032
+     - \-
+     - 0 / 0
+     - 541,219 (partition)
+     - 51.26%
 
 The top's runs after 19, made while closing hold in scan shift, are given by
 their sign-off runs A to C. The whole sign-off runs of both levels are in
@@ -656,7 +678,8 @@ record 020; the trial of 1.1 was the same layouts, in record 018. The trials of 
 release run are in record 021, the trials of 1.3 on the kit's Liberty 0.1.4 and its release
 run in record 023, the clock-gating trials of 1.4 in record 025 and its release run in record
 026, and the signal-integrity trials of 1.5 in record 027 and its release run in record 028. The
-trials and the release run of 1.6 are in record 029, and those of 1.7 in record 030.
+trials and the release run of 1.6 are in record 029, and those of 1.7 in records 030 (the first
+layout, not taken) and 031.
 
 Records
 -------
@@ -694,4 +717,5 @@ Record  Subject
 028     Release 1.5: signal integrity (release run)
 029     Release 1.6: four RTL mends (release run)
 030     Release 1.7: clock and reset layout under the crosstalk bound (trials and release run)
+031     Release 1.7: second layout, trials and release run
 ======  =========================================================

@@ -14,18 +14,18 @@ vdp_partition,bench_stop_window_cycles,37159
 vdp_partition,bench_stops_at_longest,10
 vdp_partition,bench_stops_clk_bf,60
 vdp_partition,bench_stops_clk_dsp,60
-vdp_partition,cell_area_um2,540533
+vdp_partition,cell_area_um2,541219
 vdp_partition,core_area_um2,1.71615e+06
 vdp_partition,die_area_um2,1.72546e+06
 vdp_partition,excepted_endpoints,0
 vdp_partition,exceptions,5
-vdp_partition,hold_slack_ns,0.055325
+vdp_partition,hold_slack_ns,0.073251
 vdp_partition,period_ns,8.333
-vdp_partition,power_mw,31.6054
-vdp_partition,setup_slack_ns,0.405372
+vdp_partition,power_mw,31.5987
+vdp_partition,setup_slack_ns,0.379235
 vdp_partition,synth_cells,29377
 vdp_partition,timed_endpoints,24308
-vdp_partition,wire_length_um,1.66156e+06
+vdp_partition,wire_length_um,1.67345e+06
 vdp_top,bench_edge_acknowledge_cycles,74
 vdp_top,bench_edge_drops_at_duty,0
 vdp_top,bench_edge_drops_below,9
@@ -58,16 +58,16 @@ vdp_top,bench_stop_window_cycles,37159
 vdp_top,bench_stops_at_longest,10
 vdp_top,bench_stops_clk_bf,60
 vdp_top,bench_stops_clk_dsp,60
-vdp_top,cell_area_um2,949833
+vdp_top,cell_area_um2,950272
 vdp_top,core_area_um2,1.55484e+06
 vdp_top,die_area_um2,8.6355e+06
 vdp_top,excepted_endpoints,486
 vdp_top,exceptions,20
-vdp_top,hold_slack_ns,0.08116
+vdp_top,hold_slack_ns,0.031856
 vdp_top,max_delays_ns,8
 vdp_top,period_ns,8.333
-vdp_top,power_mw,151.425
-vdp_top,setup_slack_ns,0.274272
+vdp_top,power_mw,152.477
+vdp_top,setup_slack_ns,0.622619
 vdp_top,synth_cells,31993
 vdp_top,timed_endpoints,42852
-vdp_top,wire_length_um,3.5371e+06
+vdp_top,wire_length_um,3.50756e+06

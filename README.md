@@ -17,45 +17,49 @@ clk_dsp (120 MHz), clk_bf (60 MHz, forwarded by the beamformer), clk_apb (50 MHz
 
 ![Routed top level](doc/images/vdp_top_routed.png)
 
-The routed top of the release run of 1.6 (commit `762ae58`) with the four partitions, drawn by
+The routed top of the release run of 1.7 (commit `c8275d2`) with the four partitions, drawn by
 `make pictures` from the final DEFs: cells show the placement density, the sixteen SRAMs stand in
 two strips in each partition, and the clock trunks of both levels are drawn in cyan. The
 partition alone is in [doc/images/vdp_partition_routed.png](doc/images/vdp_partition_routed.png).
 
 ## Status
 
-Release 1.6 passes the sign-off command at both levels but is not signed off, because two of the
-project's checks fail on its layouts. It mends four defects of the RTL (the gate FIFO's dealer,
-emissions lost at a full gate FIFO, the settings of a record, and the reset of the crossings'
-words) and lays both levels out once with them (runs/029). Its release run, `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit `762ae58` with the locked files beside it,
-ended in SIGNOFF PASS at `vdp_partition` (29 checks) and at `vdp_top` (30 checks), `lock` passed at
-both, DRC and LVS among them, and `signoff run --release` then passed on both levels (30 and 31
-checks). As in 1.5, the two checks that fail stand in `signoff/pending`, and release 1.4 (commit
-`e157605`, runs/026) stays the last release that is signed off:
+Release 1.7 passes the sign-off command at both levels but is not signed off, because two of the
+project's checks still fail on its layouts. It keeps 1.6's RTL, constraints and testbench and
+lays out both levels again against the crosstalk bound (runs/031): the clock and reset trunks keep
+their neighbours 0.7 um away, the top's feeds to the partitions 0.42 um, each partition pin has a
+branch buffer of its own, the top's tree takes no cell weaker than an inverter of 4 or a buffer of
+8, and long reset nets get strong drivers and, at the top, spaced leaves. Its release run, `make
+signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `c8275d2` with the locked files
+beside it, ended in SIGNOFF PASS at `vdp_partition` (29 checks) and at `vdp_top` (30 checks),
+`lock` passed at both, DRC and LVS among them, and `signoff run --release` then passed on both
+levels (30 and 31 checks). The two checks that fail stand in `signoff/pending`, and release 1.4
+(commit `e157605`, runs/026) stays the last release that is signed off:
 
-- the clock-tree check: scan_clk reaches the partition's latest register at 2.721 ns against its
-  2.7 ns limit (1.5: 2.731 ns), and the top's at 2.650 ns, under the limit but not by the 50 ps to keep
-  (1.5: 2.575 ns);
-- the crosstalk check: under the bound on the clock and reset nets, setup, hold, skew and clock
-  insertion miss, and eight nets stay over the glitch threshold; recovery and removal under the
-  bound are met.
+- the clock-tree check: scan_clk reaches the partition's latest register at 2.679 ns and the
+  top's at 2.652 ns, both under the 2.7 ns limit but not by the 50 ps to keep (1.6: 2.721 ns,
+  over the limit, and 2.650 ns); the skew over both levels is 0.391 ns (1.6: 0.410 ns);
+- the crosstalk check: under the bound on the clock and reset nets every figure is at 1.5's or
+  better, but flat setup (-0.177 ns), hold at fast (-0.014 ns), clk_bf and scan_clk skew (0.570
+  and 0.568 ns against 0.5 ns) and the top's setup alone (-0.023 ns) still miss, and one net, the
+  clk_bf port's wire, stays over the glitch threshold (24.9%).
 
-The workload power at the typical corner is 31.6 mW per partition (target 35.0 mW) and
-151.4 mW for the top with its four partitions (target 175.0 mW). The commits after `762ae58`
-add a check to the crossing bench (`0687e11`), records, documents, pictures and a report script,
-and the layout scripts of release 1.7, which `5643065` takes back: the layout scripts on main
-equal 1.6's.
+Against 1.6, these nominal figures of the release run moved the wrong way, each still inside its
+limit or target except the last: partition setup +0.379 ns (1.6: +0.405 ns), top hold +0.032 ns
+(+0.081 ns), the top's scan_clk insertion 2.652 ns (2.650 ns), clk_bf skew 0.247 ns (0.146 ns),
+the top's workload power with its partitions 152.5 mW (151.4 mW), partition utilization 51.26%
+(51.19%), and the top's own removal at the fast corner in shift, +0.1996 ns from `rst_n` to
+`u_clock_reset.u_bf_reset.first` against the 0.2 ns floor (1.6: +0.288 ns); the flat check, which
+judges the reset floors, reads +0.253 ns for that class. The workload power at the typical corner
+is 31.6 mW per partition (target 35.0 mW). The commits after `c8275d2` change a report script
+(`478ddb4`), records and documents.
 
-A release run of 1.7 (commit `ec9ea5f`, runs/030) changed the clock trees and routing rules of
-both levels: a partition tree of strong cells, the top's tree without `buf_1` and `buf_2` and with
-`buf_16` roots, trunks 0.7 um from their neighbours, clock leaves spaced 0.42 um, and strong
-drivers and spacing on the long reset leaves. Both levels passed the sign-off command, and every
-figure of the crosstalk check came to 1.5's or better (flat setup under the bound -0.078 ns, hold
--0.016 ns, 2 nets over the glitch threshold). But the clock-tree check on the sign-off's
-extraction read scan_clk at 2.909 ns at the partition's latest register, 2.727 ns at the top's and
-0.719 ns of skew, against 2.7 and 0.5 ns (1.6: 2.721, 2.650 and 0.410 ns), and the top's setup
-fell to +0.220 ns against its 0.25 ns target, so 1.7 was not taken.
+A first layout of 1.7 (commit `ec9ea5f`, runs/030) brought the crosstalk figures to 1.5's with a
+partition tree of strong cells, `buf_16` roots at the top and spaced clock leaves, but scan_clk
+then reached the partition's latest register at 2.909 ns on the sign-off's extraction, and it was
+not taken. The second layout keeps 1.6's partition tree, forces no buffer at the top's roots and
+spaces no clock leaf; the trials that led to it were each judged by the clock-tree check on the
+sign-off's extraction as well (runs/031).
 
 RTL freeze was declared at commit `f8fcbec`. Four changes came after it. The clk_dsp stop handshake
 takes a request only while the processing branch's input is idle, with a review finding as its
@@ -77,9 +81,8 @@ unit-crossing`). `FFT_POINTS` is 32, chosen from the first synthesis count
 
 CI (`.ci/run` from a clean clone under `env -i` with the machine's PATH, PDK_ROOT, FLOW_HOME and
 PYTHON_EXE and an empty HOME) passed 17 of 17 steps, with the unit benches, the mutant proofs,
-mutants and coverage, on commit `b20cadf` in 23 min, on `e435a49`, with 1.7's layout scripts, in
-20 min, and on `38e69d5`, with 1.6's layout scripts again, in 18 min; the commit after it changes
-this paragraph only.
+mutants and coverage, on commit `478ddb4`, with 1.7's layout scripts, in 21 min; the commits
+after it change records and documents only.
 
 | Release | Code commit | Record | `vdp_partition` | `vdp_top` |
 |---|---|---|---|---|
@@ -90,14 +93,15 @@ this paragraph only.
 | 1.4 | `e157605` | runs/025, runs/026 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30) | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 | 1.5, not signed off | `4235d13` | runs/027, runs/028 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree and crosstalk miss | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 | 1.6, not signed off | `762ae58` | runs/029 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree and crosstalk miss | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
-| 1.7, not taken | `ec9ea5f` | runs/030 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree misses by more than 1.6, crosstalk misses less | SIGNOFF PASS (30, `lock` passed); `--release` stopped by hand |
+| 1.7, first layout, not taken | `ec9ea5f` | runs/030 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree misses by more than 1.6, crosstalk misses less | SIGNOFF PASS (30, `lock` passed); `--release` stopped by hand |
+| 1.7, not signed off | `c8275d2` | runs/031 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree misses the 50 ps to keep, crosstalk misses, every figure at 1.5's or better | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 
 Each release builds from its commit with `make signoff`. In the record runs of 1.1 the locked
 limits were not beside the clone, so `lock` did not run there; the `--release` runs, with the
-limits beside the clone, ran and passed it at both levels. In 1.2 to 1.6 `lock` ran and passed in the
+limits beside the clone, ran and passed it at both levels. In 1.2 to 1.7 `lock` ran and passed in the
 record runs and in the `--release` runs. The commits between `5a24e57` and `aeeb461` change only
 the tools' notes and the specification's text. Releases 1.0 to 1.2 time with the flow platform's
-Liberty 0.1.3, and 1.3 to 1.6 with the kit's 0.1.4. The first release run of 1.4 (commit
+Liberty 0.1.3, and 1.3 to 1.7 with the kit's 0.1.4. The first release run of 1.4 (commit
 `509c80c`) failed at the partition's sign-off and was stopped; runs/025 gives its faults.
 
 | Item | State |
@@ -105,13 +109,13 @@ Liberty 0.1.3, and 1.3 to 1.6 with the kit's 0.1.4. The first release run of 1.4
 | Specification, interface, review table, integration notes | written (doc/) |
 | Reference model, cases, testbench (12 sign-off runs and an extra bench run), unit benches, mutant proofs | all pass at 32 points; gate-level runs (24 at each level) pass; mutants and coverage pass at both levels; at 64 points the workload and stop-restart runs miss (below) |
 | Both levels placed, routed, GDS with the hold ECO, views for the top and the hand-off | built by `make signoff` from a clean checkout |
-| Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `762ae58`; again with `--release` |
-| Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `762ae58`; again with `--release` |
+| Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `c8275d2`; again with `--release` |
+| Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `c8275d2`; again with `--release` |
 | Project checks | scan shift (4 partition chains, 22 top chains), four-state reset, flat timing (func and shift, slow and fast) on Liberty 0.1.4 and on 0.1.3, utilization and channels, IR sources and stop-restart figures pass on the release run's layouts; **clock trees** and **crosstalk** miss (below) |
 | Hand-off views | `make handoff`, checked by `make handoff-checks` on the release run's layouts: the hand-off SDC alone gives the same worst paths as the project's SDC, both abstracts equal their layouts, both GDS lie inside their outlines, and the top's Liberty is within its tolerance of flat timing at three corners |
 
 Figures name their run. "Release run" is `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-of commit `762ae58` (runs/029-release-1.6.rst), which rebuilt both levels, ran the sign-off command on the
+of commit `c8275d2` (runs/031-release-1.7.rst), which rebuilt both levels, ran the sign-off command on the
 partition and then the top, and ran the project's checks and the hand-off checks on the same
 layouts with `make -k`. Slack
 is in ns and counts every late or early check of its kind. "Bound" means the crosstalk check's
@@ -119,32 +123,32 @@ bound on the clock and reset nets (specification, section Signal integrity).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power, workload, partition | 35.0 mW | 31.6 mW (1.5: 31.7 mW) | release run, sign-off `power` (typical corner) |
-| Power, workload, top with the four partitions | 175.0 mW | 151.4 mW (1.5: 150.8 mW); the top's own cells 25.0 mW (1.5: 24.2 mW) | same |
-| Setup, slow corner, func and shift | 0.1 ns or more (the release's floor) | partition +0.405 ns, top +0.274 ns (func; shift +18.504 and +1.721 ns); flat over both levels +0.244 ns (func), +1.662 ns (shift); flat on Liberty 0.1.3 +0.364 ns | release run, sign-off and flat checks |
-| Top setup in func, slow | 0.25 ns | +0.274 ns (1.5: +0.685 ns), on the `spectrum_data` registers from `spectrum_ready` | release run, sign-off |
-| Hold cells on the `bf_` input paths | none needed | 0 (a rebuild of 1.4's code: 370 cells, 149.7 ns at slow; runs/028) | release run, `make input-hold-report` |
-| Clock-gate enables, setup at slow and hold at fast | 0.1 ns and 0 ns | flat: partition gates +1.527 and +0.338 ns, top gates +1.723 and +0.350 ns | release run, flat check |
-| Hold, every corner, func and shift | 0 ns or more | partition +0.055 ns, top +0.081 ns (fast); flat +0.069 ns; flat on 0.1.3 +0.104 ns | same |
-| Recovery at slow and removal at fast, every reset pin class, nominal | 1.0 ns and 0.2 ns | level sign-off recovery: partition +1.356 ns, top +4.073 ns; removal: partition +0.294 ns, top +0.275 ns; flat worst recovery +2.915 ns (partitions' `rst_n`, func), worst removal +0.275 ns (clk_apb synchronizer, func), +0.357 ns in shift | release run, sign-off and flat check |
-| Recovery and removal under the bound, every reset pin class, both corners, flat and each level | 0 ns or more | recovery +0.690 ns (partition alone, slow), removal +0.024 ns (flat and top alone, shift, fast) | release run, crosstalk check |
-| Setup and hold under the bound, func and shift | 0 ns or more | **missed**: flat setup -1.024 ns after the capture clock's 0.862 ns crosstalk spread, hold -0.304 ns (slow) and -0.167 ns (fast) | same |
-| Clock skew and insertion under the bound | as nominal (below) | **missed**: clk_dsp skew 0.988 ns, clk_bf 0.800 ns, scan_clk 0.985 ns; scan_clk insertion 2.886 ns at partition and 3.048 ns at top flops; clk_dsp insertion 3.016 ns at top flops; clk_bf and clk_apb insertion met | same |
-| Glitch on every clock and reset net, charge sharing or holding driver | under 20% of the supply | **missed** on 8 of 4,559 nets, worst `clknet_7_0_0__1131_` 25.1% (top clock trunk) | same |
-| Setup and hold with every net bounded | figures | setup -3.005 ns (clk_dsp), hold -0.678 ns (slow) at an SRAM data input | same |
-| clk_dsp skew over both levels | 0.7 ns | 0.386 ns (slow, mid arrivals) | release run, clock-tree check |
-| clk_dsp insertion, partition and top flops | 5.0 ns and 3.0 ns, 50 ps kept | 2.681 ns and 2.610 ns (latest late, derated arrival, slow) | same |
-| clk_bf and clk_apb skew and insertion | 0.5 ns and 2.7 ns, 50 ps kept | 0.146 and 1.936 ns, 0.035 and 1.106 ns | same |
-| scan_clk in shift, skew and insertion over both levels | 0.5 ns and 2.7 ns, 50 ps kept | skew 0.410 ns; **top flops 2.650 ns, less than 50 ps under the limit**; **partition flops 2.721 ns, missed** (1.5: 0.421, 2.575 and 2.731 ns) | same |
+| Power, workload, partition | 35.0 mW | 31.6 mW (1.6: 31.6 mW) | release run, sign-off `power` (typical corner) |
+| Power, workload, top with the four partitions | 175.0 mW | 152.5 mW (1.6: 151.4 mW); the top's own cells 26.1 mW (1.6: 25.0 mW) | same |
+| Setup, slow corner, func and shift | 0.1 ns or more (the release's floor) | partition +0.379 ns, top +0.623 ns (func; shift +18.524 and +1.844 ns); flat over both levels +0.379 ns (func), +1.781 ns (shift); flat on Liberty 0.1.3 +0.693 ns | release run, sign-off and flat checks |
+| Top setup in func, slow | 0.25 ns | +0.623 ns (1.6: +0.274 ns), on the `spectrum_data` registers from `spectrum_ready` | release run, sign-off |
+| Hold cells on the `bf_` input paths | none needed | 0; the capture registers keep +1.421 ns of setup at slow | release run, `make input-hold-report` |
+| Clock-gate enables, setup at slow and hold at fast | 0.1 ns and 0 ns | flat: partition gates +1.582 and +0.336 ns, top gates +1.611 and +0.303 ns | release run, flat check |
+| Hold, every corner, func and shift | 0 ns or more | partition +0.073 ns, top +0.032 ns (fast; 1.6: +0.055 and +0.081 ns); flat +0.032 ns; flat on 0.1.3 +0.054 ns | same |
+| Recovery at slow and removal at fast, every reset pin class, nominal | 1.0 ns and 0.2 ns | level sign-off recovery: partition +1.389 ns, top +4.029 ns; removal: partition +0.296 ns, top +0.273 ns in func and **+0.1996 ns in shift** (`rst_n` to `u_clock_reset.u_bf_reset.first`, under the floor by 0.4 ps; 1.6: +0.288 ns); flat worst recovery +2.979 ns (partitions' `rst_n`, func), worst removal +0.273 ns (clk_apb synchronizer, func), +0.253 ns in shift | release run, sign-off and flat check |
+| Recovery and removal under the bound, every reset pin class, both corners, flat and each level | 0 ns or more | recovery +1.039 ns (partition alone, slow), removal +0.109 ns (flat, shift, fast) | release run, crosstalk check |
+| Setup and hold under the bound, func and shift | 0 ns or more | **missed**: flat setup -0.177 ns after the capture clock's 0.424 ns crosstalk spread, top alone -0.023 ns, hold -0.014 ns (fast); hold at slow +0.071 ns, partition alone met; each figure at 1.5's or better (1.5: -0.460, -0.534 and -0.182 ns) | same |
+| Clock skew and insertion under the bound | as nominal (below) | **missed**: clk_bf skew 0.570 ns and scan_clk skew 0.568 ns; met: clk_dsp skew 0.583 ns, scan_clk insertion 2.665 ns at partition and 2.609 ns at top flops, clk_dsp insertion 2.581 ns at top flops, clk_bf and clk_apb insertion | same |
+| Glitch on every clock and reset net, charge sharing or holding driver | under 20% of the supply | **missed** on 1 of 4,562 nets, the clk_bf port's wire at the top, 24.9% (1.6: 8 nets, worst 25.1%) | same |
+| Setup and hold with every net bounded | figures | setup -2.822 ns (clk_dsp), hold -0.538 ns (slow) at an SRAM data input | same |
+| clk_dsp skew over both levels | 0.7 ns | 0.311 ns (slow, mid arrivals) | release run, clock-tree check |
+| clk_dsp insertion, partition and top flops | 5.0 ns and 3.0 ns, 50 ps kept | 2.640 ns and 2.489 ns (latest late, derated arrival, slow) | same |
+| clk_bf and clk_apb skew and insertion | 0.5 ns and 2.7 ns, 50 ps kept | 0.247 and 2.023 ns, 0.043 and 1.037 ns | same |
+| scan_clk in shift, skew and insertion over both levels | 0.5 ns and 2.7 ns, 50 ps kept | skew 0.391 ns; **top flops 2.652 ns and partition flops 2.679 ns, each less than 50 ps under the limit** (1.6: 0.410, 2.650 and 2.721 ns) | same |
 | Stop-restart, 60 stops of clk_bf and of clk_dsp at random points in 40,000 cycles | no beat lost, repeated or wrong | 60 and 60 stops in 37,159 cycles, 1,280 records, 0 lost, 0 repeated, 0 wrong, 0 FIFO overflows; request to acknowledge at most 6 edges | sign-off bench, release run |
-| Refresh of all 128 gates | 4,096 cycles or less | 2,048 cycles (4,096 at 64 points) | same; `make bench-64` |
-| Partition utilization | 52% | 51.19% (the check fails above 52.0%, with no allowance) | release run, utilization check |
+| Refresh of all 128 gates | 4,096 cycles or less | 2,048 cycles (4,096 at 64 points in `make bench-64` on the RTL of 1.6, which 1.7 keeps) | same |
+| Partition utilization | 52% | 51.26% (the check fails above 52.0%, with no allowance) | release run, utilization check |
 | Plain channels between partitions | 30 um or less | 29.76 um | release run, channel check |
 | Every drawn layer inside the outline | at both levels | both GDS pass the outline check | release run, hand-off checks |
-| IR drop per rail | 2% partition, 1% top, 3% together | partition 0.081% (0.972 mV), top 0.044% (0.532 mV), fed where the chip feeds each level | release run |
+| IR drop per rail | 2% partition, 1% top, 3% together | partition 0.079% (0.945 mV), top 0.037% (0.440 mV), fed where the chip feeds each level | release run |
 | Outline | 2:1 | 4,155.84 x 2,077.92 um (8.64 mm2) | flow/outline.mk, goal `die_area_um2` |
 | Size | 83,000 cells planned | 144,016 logic cells over both levels (28,488 per partition, 30,064 at the top; buffers and ties aside, the sign-off's size check) | release run |
-| Standard-cell area | none | partition 540,533 um2, top 949,833 um2 (1.5: 538,505 and 894,996) | release run, `make area-report` |
+| Standard-cell area | none | partition 541,219 um2, top 950,272 um2 (1.6: 540,533 and 949,833) | release run, `make area-report` |
 
 ## Documents
 
@@ -230,7 +234,7 @@ Its last line counts the steps that passed and failed.
   point of the partition's pipeline passes it.
 - The overflow run (a 12 us stop) is outside the sign-off's twelve runs; the stop-edges run
   drives the same case against the same records with a 1.05 us stop.
-- Eleven mutants stay alive in the release run of 1.6: partition 10, 14, 31 and 106 and top 2 and 93
+- Eleven mutants stay alive in the release runs of 1.6 and 1.7 (the same in both): partition 10, 14, 31 and 106 and top 2 and 93
   repeat 1.3's survivors, which the design review (M1 to M12) argues equivalent at the ports at
   32 points; none of these arguments is a proof. Partition 27, 110 and 111 have proofs in `make
   mutant-proofs` (runs/028): 27 is equal at every port, 111 only in the cycles in which
@@ -240,27 +244,29 @@ Its last line counts the steps that passed and failed.
   96 (the clk_bf settings copy taken without its capture condition, new with the held copies
   without reset) by `make unit-crossing`, not by the sign-off's bench.
 - The sign-off's RTL check leaves register next states to 20,000 random cycles in 64 runs, not to
-  a proof: 572 of 12,987 compare points of the partition and 83 of 28,805 of the top in 1.6 (1.5: 578
+  a proof: 572 of 12,987 compare points of the partition and 83 of 28,805 of the top in 1.6 and 1.7 (1.5: 578
   of 12,859 and 83 of 27,219). At the top
   they are bits of `u_lane0.product` to `u_lane3.product`. At the partition they are bits of
   `u_power_log` (`imag_cross`, `real_cross`, the `*_square` registers, `moment_high`,
   `moment_low`, `moment_sum`, `power`), `u_ssb_window` (`imag_high`, `imag_low`, `real_high`,
   `real_low`, `ssb_real`), the twiddle multipliers of transform stages 0 and 1 and
   `u_window_weight` (`blackman_b`, `hamming_b`) (runs/020 lists them).
-- scan_clk reaches the partition's latest register at 2.721 ns in the release run of 1.6, over its
-  2.7 ns limit (1.5: 2.731 ns, 1.4: 2.605 ns), with the trunks on the 0.4 um wide rule, and the
-  top's latest register at 2.650 ns, inside the limit but not by the 50 ps to keep (1.5:
-  2.575 ns), with 9,429 registers on the top's tree against 8,943. A trial of 1.5 with the rule
-  at minimum width read 2.624 ns at the partition but left the partition's setup at +0.066 ns
-  (runs/028). The partition's tree may use inverters beside buffers; a buffer-only tree was 71 ps
+- scan_clk reaches the partition's latest register at 2.679 ns and the top's at 2.652 ns in the
+  release run of 1.7, both inside the 2.7 ns limit but not by the 50 ps to keep (1.6: 2.721 and
+  2.650 ns; 1.4: 2.605 ns at the partition). The partitions' latest registers depend on the top's
+  feeds to their pins, which the router may take out of their way (runs/031), and the top's
+  latest on the clk_bf scan chain's aim. A trial of 1.5 with the trunk rule at minimum width read
+  2.624 ns at the partition but left the partition's setup at +0.066 ns (runs/028). The partition's tree may use inverters beside buffers; a buffer-only tree was 71 ps
   later in a 1.4 trial (runs/025). The tree builder's choice between inverter and buffer leaves
   moved the partition's clock power by about 1.2 mW between trial layouts.
 - The beamformer stream is taken on the falling edge of clk_bf, so the timing assumes the
-  beamformer's 50% duty cycle; the capture registers' setup slack (+1.496 ns at slow in 1.6) bounds how
+  beamformer's 50% duty cycle; the capture registers' setup slack (+1.421 ns at slow in 1.7) bounds how
   much shorter its high phase may be (integration notes, section Port budgets). In `shift` the
   falling-edge head of the clk_bf chain leaves `scan_in[20]` half the scan_clk period, and the
-  top's shift setup fell from +12.612 ns in 1.4 to +1.646 ns in 1.5 (+1.721 ns in 1.6). The top's layouts move between builds, and the
-  top's ECO steps are judged on a few layouts only. A hold miss in front of a kept scan-output
+  top's shift setup fell from +12.612 ns in 1.4 to +1.646 ns in 1.5 (+1.844 ns in 1.7). The top's layouts move between builds, and the
+  top's ECO steps are judged on a few layouts only: four trials of 1.7 missed hold at sign-off by
+  up to 0.127 ns on paths that the hold ECO, on the layout tool's own extraction, read over its
+  0.1 ns margin (runs/031). A hold miss in front of a kept scan-output
   buffer stopped the hold ECO with `RSZ-3017` in trial t7 of 1.5 and in the first build of 1.6;
   the ECO now lifts the kept cell's `dont_touch` for the insertion and sets it again (runs/029).
 - The plan's per-gate estimates lie above the measured savings (3.9 mW against 5.3 mW per
@@ -269,21 +275,21 @@ Its last line counts the steps that passed and failed.
   values; the locked testbench's RTL runs start from zero values in most runs and do not show
   them. The sign-off's gate-level runs (start state 2) and `make unit-reset-gates` do.
 - The clk_bf scan chain aims 0.1 ns past its clk_dsp partners from the routed trials, not from a
-  derivation, and the crossings it moves keep their hold in shift by the hold ECO alone.
+  derivation, and the crossings it moves keep their hold in shift by the hold ECO alone. In 1.7
+  the clk_bf registers are the top's latest in shift (2.652 ns), and the top's own removal in
+  shift at the fast corner, from `rst_n` to `u_clock_reset.u_bf_reset.first`, is +0.1996 ns, 0.4 ps
+  under the 0.2 ns floor at the top's sign-off (the flat check reads +0.253 ns for that class).
 - The crosstalk check's nominal sessions read the clock trees 0.21 to 0.28 ns earlier than the
-  clock-tree check on the sign-off's extraction. The trials of 1.7 were judged on the former, and
-  their release run then missed scan_clk's limits (runs/030); a layout trial needs `make
-  check-clock-tree` on the sign-off's extraction.
-- Under the crosstalk bound on the clock and reset nets, setup (-1.024 ns flat after the 0.862 ns
-  spread), hold (-0.304 ns), skew (clk_dsp 0.988, clk_bf 0.800, scan_clk 0.985 ns) and insertion
-  (scan_clk 3.048 ns, clk_dsp 3.016 ns at top registers) miss in the release run of 1.6, and 8
-  nets stay over the 20% glitch threshold (runs/029). In 1.5 the worst spread and hold came from
-  the free-running clk_dsp stem of the top, whose scheduled `buf_1` and `buf_2` stages drive
-  coupled wires with slow edges, and much of the trunks' coupling was to crossing wires, which the
-  rule's spacing does not reach (runs/028). Trials with strong stem cells, stronger scan_clk delay
-  chains and clock nets on Metal4 and up did not meet the targets (runs/027). The trials of 1.7
-(runs/030) met every 1.5 figure with strong tree cells at both levels and trunks 0.7 um from their
-neighbours, but at the cost of scan_clk's nominal insertion and the top's setup target. The bound leaves out
+  clock-tree check on the sign-off's extraction. The first layout of 1.7 was judged on the former,
+  and its release run then missed scan_clk's limits (runs/030); the trials of the second ran `make
+  check-clock-tree` on the sign-off's extraction as well (runs/031).
+- Under the crosstalk bound on the clock and reset nets, flat setup (-0.177 ns after the 0.424 ns
+  spread), the top's setup alone (-0.023 ns), hold at fast (-0.014 ns) and clk_bf and scan_clk
+  skew (0.570 and 0.568 ns) miss in the release run of 1.7, and the clk_bf port's wire stays over
+  the 20% glitch threshold (24.9%); each figure is at 1.5's or better (runs/031). 1.6's figures
+  came from weak tree cells on long, coupled clock wires and the trunks' side coupling at two
+  tracks' distance (runs/030); 1.7 takes the weak cells out of the top's tree and keeps the
+  trunks' neighbours 0.7 um away. The bound leaves out
   RC corners, coupling between the levels, timing windows and inductance, the setup correction
   takes one worst spread per clock for every path, and the glitch threshold is a screen from the
   Liberty's lower slew threshold, not a measured noise margin. The sign-off does not check
@@ -310,12 +316,12 @@ neighbours, but at the cost of scan_clk's nominal insertion and the top's setup 
 - The hold buffers that remain were not weighed against useful skew or slower cells, and the top
   has no size recovery after routing (a trial left more registers under the hold ECO's margin);
   runs/021 gives the figures.
-- The partition's own sign-off recovery at the slow corner is +1.356 ns in 1.6 (1.5: +1.138 ns,
-  1.4: +1.434 ns), 0.356 ns above the 1.0 ns floor, which stays on the nominal figures beside the
-  crosstalk bound; under the bound the partition alone keeps +0.690 ns.
+- The partition's own sign-off recovery at the slow corner is +1.389 ns in 1.7 (1.6: +1.356 ns,
+  1.4: +1.434 ns), 0.389 ns above the 1.0 ns floor, which stays on the nominal figures beside the
+  crosstalk bound; under the bound the partition alone keeps +1.039 ns.
 - The flat check's table of reset classes has a class for the clk_apb power-on synchronizer,
-  which resets the soft reset timers, since commit `e359ddc` (release run of 1.6: recovery
-  +17.856 ns at slow, removal +0.285 ns at fast, func).
+  which resets the soft reset timers, since commit `e359ddc` (release run of 1.7: recovery
+  +18.033 ns at slow, removal +0.352 ns at fast, func).
 - The flat check leaves output ports to each level's sign-off, because a flat session counts the
   port budgets from a mean arrival over both levels.
 - The IR figures assume a chip TopMetal2 grid of 10 um straps at 100 um per net, which the
