@@ -59,7 +59,10 @@ partition tree of strong cells, `buf_16` roots at the top and spaced clock leave
 then reached the partition's latest register at 2.909 ns on the sign-off's extraction, and it was
 not taken. The second layout keeps 1.6's partition tree, forces no buffer at the top's roots and
 spaces no clock leaf; the trials that led to it were each judged by the clock-tree check on the
-sign-off's extraction as well (runs/031).
+sign-off's extraction as well (runs/031). Every ECO script of 1.6 and 1.7a still runs in 1.7's
+layout (the hold and setup ECO and the long reset leaves' spacing in `flow/vdp_top/eco.tcl`); the
+pieces of 1.7a that 1.7 leaves out, the clk_bf root mux moved beside its pin and a `buf_16` forced
+at each root of the top's tree, are placement and tree settings and stand in commit `ec9ea5f`.
 
 RTL freeze was declared at commit `f8fcbec`. Four changes came after it. The clk_dsp stop handshake
 takes a request only while the processing branch's input is idle, with a review finding as its
