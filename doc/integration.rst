@@ -17,8 +17,8 @@ defects of the RTL and adds the partition ports ``config_kz``, ``config_kx``, ``
 layout of both levels against the crosstalk bound. All three pass the sign-off command at both
 levels and none is signed off, since the project's clock-tree and crosstalk checks fail on their
 layouts (runs/028, runs/029, runs/031). The sections Pins by edge, Port budgets (the ``clk_bf``
-duty cycle), Resets and Signal integrity give the figures of 1.5, 1.6 or 1.7, as each says, and the
-``clk_bf`` row of section Clocks its duty cycle.
+duty cycle), Resets, Scan and Signal integrity give the figures of 1.5, 1.6 or 1.7, as each says,
+and the ``clk_bf`` row of section Clocks its duty cycle.
 
 Hand-off views
 ==============
@@ -618,7 +618,7 @@ For scan shift the tester must:
    each mode and changes only while the clocks are stopped, because it switches the root muxes.
 #. Drive ``rst_n`` as a scan input on ``scan_clk`` and hold it high while shifting, because
    ``test_mode`` passes it straight to every reset pin.
-#. Shift at 25 MHz for the length of the longest chain (1,815 cycles).
+#. Shift at 25 MHz for the length of the longest chain (1,903 cycles).
 #. To leave test, stop ``scan_clk``, lower ``scan_en`` and ``test_mode``, and apply ``rst_n`` as at
    power-up. The chains leave every register with shifted data, the soft reset bits included,
    and only ``rst_n`` clears those bits.
@@ -748,8 +748,8 @@ Scan
 
 Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` at 1. Each chain lies in one clock domain,
 and the scan outputs are 0 while ``test_mode`` is 0. The chains are stitched by location after
-placement, so their lengths come from the layout, here from the release run. A full shift takes
-1,815 ``scan_clk`` cycles.
+placement, so their lengths come from the layout, here from the release run of 1.7. A full shift
+takes 1,903 ``scan_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -762,19 +762,20 @@ placement, so their lengths come from the layout, here from the release run. A f
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - partition p, chain c on bit 4p + c (clk_dsp)
      - 16
-     - 971 or 972
+     - 979 or 980
    * - ``scan_in[19:16]``, ``scan_out[19:16]``
      - top clk_dsp
      - 4
-     - 1,815
+     - 1,902 or 1,903
    * - ``scan_in[20]``, ``scan_out[20]``
      - top clk_bf
      - 1
-     - 1,373
+     - 1,576
    * - ``scan_in[21]``, ``scan_out[21]``
      - top clk_apb
      - 1
-     - 243, with the soft reset bits at positions 75, 76 and 77
+     - 243, with the soft reset bits at positions 8, 11 and 41, counted from ``scan_in[21]``, the
+       first flop 0
 
 Signal integrity
 ================

@@ -1873,15 +1873,15 @@ synchronizer's first stage.
    * - 4 per partition, 16 in all
      - ``scan_in[15:0]``, ``scan_out[15:0]`` (chain 4p + c)
      - partition clk_dsp
-     - 971, 972, 972, 972
+     - 979, 980, 980, 980
    * - 4
      - ``scan_in[19:16]``, ``scan_out[19:16]``
      - top clk_dsp
-     - 1,815, 1,815, 1,815, 1,815
+     - 1,902, 1,903, 1,902, 1,903
    * - 1
      - ``scan_in[20]``, ``scan_out[20]``
      - top clk_bf
-     - 1,440
+     - 1,576
    * - 1
      - ``scan_in[21]``, ``scan_out[21]``
      - top clk_apb
@@ -1895,8 +1895,8 @@ clock gates and SRAMs are used only through their wrappers. The front end's 67 f
 capture registers lead the clk_bf chain: a falling-edge flop behind a rising-edge one would take
 the bit that its neighbour took half a cycle before. They take ``scan_in[20]`` on the falling edge
 of the cycle in which it is applied, so the chain still shifts one bit a cycle. The chain
-lengths are those of the stitched netlists of trial t3 of 1.5 at 32 points (3,887 flops per
-partition, 8,943 at the top), and the longest chain shifts in 1,815 scan_clk cycles (72.6 us).
+lengths are those of the stitched netlists of the release run of 1.7 (3,919 flops per partition,
+9,429 at the top), and the longest chain shifts in 1,903 scan_clk cycles (76.1 us).
 
 Because each soft reset term is masked by ``test_mode``, shifting random values through the soft
 reset bits resets nothing in ``shift``. The scan shift simulation checks this by running every
