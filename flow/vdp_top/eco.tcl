@@ -75,11 +75,12 @@ proc report_scenes { scenes title } {
 
 # Find the misses
 # Keep 0.1 ns of hold margin, because sign-off extracts the wires with another engine and read
-# up to 0.054 ns less hold slack than these scenes on the shift crossings. Reset pins keep 0.25 ns
-# of removal, the 0.2 ns floor that stands in for crosstalk on the long reset nets and the same
-# allowance for extraction.
+# up to 0.054 ns less hold slack than these scenes on the shift crossings. Reset pins keep 0.3 ns
+# of removal: the 0.2 ns floor that stands in for crosstalk on the long reset nets, and 0.1 ns for
+# sign-off, which read 0.068 ns less removal than these scenes at the clk_bf reset synchronizer in
+# shift at the fast corner (0.200 ns against 0.268 ns, record 031).
 set ::hold_margin 0.1
-set ::removal_margin 0.25
+set ::removal_margin 0.3
 set hold_margin $::hold_margin
 set removal_margin $::removal_margin
 set setup_margin $::env(SETUP_SLACK_MARGIN)
