@@ -13,10 +13,10 @@ hand-off views, figures and checks of these notes are its own unless a section n
 release. Release 1.5 (commit ``4235d13``) adds the trunks' routing rule, the falling-edge capture
 of the beamformer stream and the crosstalk bound, and release 1.6 (commit ``762ae58``) mends four
 defects of the RTL and adds the partition ports ``config_kz``, ``config_kx``, ``result_kz`` and
-``result_kx``. Release 1.7 (commit ``c8275d2``) keeps 1.6's RTL and changes the clock and reset
+``result_kx``. Release 1.7 (commit ``5bf3457``) keeps 1.6's RTL and changes the clock and reset
 layout of both levels against the crosstalk bound. All three pass the sign-off command at both
 levels and none is signed off, since the project's clock-tree and crosstalk checks fail on their
-layouts (runs/028, runs/029, runs/031). The sections Pins by edge, Port budgets (the ``clk_bf``
+layouts (runs/028, runs/029, runs/032). The sections Pins by edge, Port budgets (the ``clk_bf``
 duty cycle), Resets, Scan and Signal integrity give the figures of 1.5, 1.6 or 1.7, as each says,
 and the ``clk_bf`` row of section Clocks its duty cycle.
 
@@ -527,8 +527,8 @@ against ``scan_clk``. The soft reset bits are masked in ``shift``, so scan data 
 block.
 
 The recovery and removal slack of each class of reset pin, timed flat over both levels on each
-level's sign-off extraction, on the layouts of the release run of 1.7, commit ``c8275d2``
-(runs/031, the flat check of ``make checks``), is:
+level's sign-off extraction, on the layouts of the release run of 1.7, commit ``5bf3457``
+(runs/032, the flat check of ``make checks``), is:
 
 .. list-table::
    :header-rows: 1
@@ -560,38 +560,38 @@ level's sign-off extraction, on the layouts of the release run of 1.7, commit ``
      - +0.346 ns
    * - clk_apb synchronizer
      - func
-     - +15.983 ns
-     - +0.788 ns
-     - +18.040 ns
-     - +0.273 ns
+     - +15.999 ns
+     - +0.988 ns
+     - +18.047 ns
+     - +0.352 ns
    * - clk_apb power-on synchronizer to the soft reset timers
      - func
      - +18.033 ns
-     - +0.978 ns
+     - +0.984 ns
      - +18.861 ns
-     - +0.352 ns
+     - +0.353 ns
    * - ``rst_n`` through the bypass to the top's registers
      - shift
-     - +17.920 ns
-     - +0.743 ns
-     - +20.645 ns
-     - +0.253 ns
+     - +17.938 ns
+     - +0.821 ns
+     - +20.651 ns
+     - +0.277 ns
    * - ``rst_n`` through the bypass to the partitions' registers
      - shift
-     - +16.870 ns
-     - +2.562 ns
-     - +20.233 ns
-     - +0.982 ns
+     - +16.888 ns
+     - +2.551 ns
+     - +20.239 ns
+     - +0.976 ns
 
 The classes start at the three domains' synchronizers and, in ``shift``, at ``rst_n``. The
 register file's soft reset timers are reset by the clk_apb power-on synchronizer. Every reset pin
 keeps at least 1.0 ns of recovery at the slow corner and 0.2 ns of removal at the fast corner on
-these nominal figures; the top's own sign-off, with the port budget of ``rst_n``, reads +0.1996 ns
-of removal in ``shift`` at the fast corner at ``u_clock_reset.u_bf_reset.first``, 0.4 ps under
-that floor (runs/031). Under the crosstalk bound on the clock and reset nets (section Signal
-integrity) recovery and removal stay met at every class, flat and at each level: in the release
-run of 1.7 the least are +1.039 ns of recovery in the partition alone at the slow corner and
-+0.109 ns of removal at the clk_bf synchronizer in ``shift`` at the fast corner (runs/031).
+these nominal figures; the top's own sign-off, with the port budget of ``rst_n``, reads +0.223 ns
+of removal in ``shift`` at the fast corner at ``u_gate_fifo.clear_acknowledge`` (runs/032). Under
+the crosstalk bound on the clock and reset nets (section Signal integrity) recovery and removal
+stay met at every class, flat and at each level: in the release run of 1.7 the least are
++1.039 ns of recovery in the partition alone at the slow corner and +0.145 ns of removal at the
+clk_bf synchronizer in ``shift`` at the fast corner (runs/032).
 
 Start-up and test sequences
 ===========================
@@ -791,7 +791,7 @@ trunk and 285 reset leaf nets at the top, and 184, 556, 275 and 625 in each part
 rules are given before the global route in the release run of 1.7.
 
 The block's crosstalk check bounds the coupling of every wire inside each level, and the
-release run of 1.7 still misses some of its targets (runs/031): flat setup by 0.177 ns and the
+release run of 1.7 still misses some of its targets (runs/032): flat setup by 0.177 ns and the
 top's alone by 0.023 ns on clk_dsp, hold at the fast corner by 0.014 ns, clk_bf and scan_clk skew
 at 0.570 and 0.568 ns against 0.5 ns, and the glitch bound on the ``clk_bf`` port's own wire inside
 the block (24.9%). A chip team timing the block with crosstalk should expect the clock paths of

@@ -656,10 +656,32 @@ means that the figure was not measured.
      - \-
      - \-
      - \-
-   * - release 1.7
+   * - release 1.7, replaced
      - both
      - c8275d2
-     - GDS, whole sign-off PASS at both levels, again with --release; clock-tree check misses the 50 ps to keep, crosstalk check misses with every figure at 1.5's or better (record 031)
+     - GDS, whole sign-off PASS at both levels, again with --release; clock-tree check misses the 50 ps to keep, crosstalk check misses with every figure at 1.5's or better; the top's removal in shift 0.4 ps under the 0.2 ns floor (record 031)
+     - partition +0.379, top +0.623
+     - 0
+     - partition +0.073, top +0.032
+     - \-
+     - 0 / 0
+     - 541,219 (partition)
+     - 51.26%
+   * - trial X of 1.7
+     - top
+     - 5bf3457
+     - the top's ECO and views on trial U's routed layouts; crosstalk check, sign-off slack and clocks, and the clock-tree check (record 032)
+     - partition +0.379, top +0.623
+     - \-
+     - partition +0.073, top +0.032
+     - \-
+     - \-
+     - \-
+     - \-
+   * - release 1.7
+     - both
+     - 5bf3457
+     - GDS, whole sign-off PASS at both levels, again with --release; clock-tree check misses the 50 ps to keep, crosstalk check misses with every figure at 1.5's or better (record 032)
      - partition +0.379, top +0.623
      - 0
      - partition +0.073, top +0.032
@@ -679,7 +701,7 @@ release run are in record 021, the trials of 1.3 on the kit's Liberty 0.1.4 and 
 run in record 023, the clock-gating trials of 1.4 in record 025 and its release run in record
 026, and the signal-integrity trials of 1.5 in record 027 and its release run in record 028. The
 trials and the release run of 1.6 are in record 029, and those of 1.7 in records 030 (the first
-layout, not taken) and 031.
+layout, not taken), 031 and 032 (the top's removal margin).
 
 Records
 -------
@@ -718,4 +740,5 @@ Record  Subject
 029     Release 1.6: four RTL mends (release run)
 030     Release 1.7: clock and reset layout under the crosstalk bound (trials and release run)
 031     Release 1.7: second layout, trials and release run
+032     Release 1.7: the top's removal margin in the ECO (trial and release run)
 ======  =========================================================

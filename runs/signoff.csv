@@ -58,7 +58,7 @@ vdp_top,bench_stop_window_cycles,37159
 vdp_top,bench_stops_at_longest,10
 vdp_top,bench_stops_clk_bf,60
 vdp_top,bench_stops_clk_dsp,60
-vdp_top,cell_area_um2,950272
+vdp_top,cell_area_um2,950288
 vdp_top,core_area_um2,1.55484e+06
 vdp_top,die_area_um2,8.6355e+06
 vdp_top,excepted_endpoints,486
@@ -67,7 +67,7 @@ vdp_top,hold_slack_ns,0.031856
 vdp_top,max_delays_ns,8
 vdp_top,period_ns,8.333
 vdp_top,power_mw,152.477
-vdp_top,setup_slack_ns,0.622619
+vdp_top,setup_slack_ns,0.62262
 vdp_top,synth_cells,31993
 vdp_top,timed_endpoints,42852
-vdp_top,wire_length_um,3.50756e+06
+vdp_top,wire_length_um,3.50754e+06

@@ -17,7 +17,7 @@ clk_dsp (120 MHz), clk_bf (60 MHz, forwarded by the beamformer), clk_apb (50 MHz
 
 ![Routed top level](doc/images/vdp_top_routed.png)
 
-The routed top of the release run of 1.7 (commit `c8275d2`) with the four partitions, drawn by
+The routed top of the release run of 1.7 (commit `5bf3457`) with the four partitions, drawn by
 `make pictures` from the final DEFs: cells show the placement density, the sixteen SRAMs stand in
 two strips in each partition, and the clock trunks of both levels are drawn in cyan. The
 partition alone is in [doc/images/vdp_partition_routed.png](doc/images/vdp_partition_routed.png).
@@ -29,10 +29,11 @@ project's checks still fail on its layouts. It keeps 1.6's RTL, constraints and 
 lays out both levels again against the crosstalk bound (runs/031): the clock and reset trunks keep
 their neighbours 0.7 um away, the top's feeds to the partitions 0.42 um, each partition pin has a
 branch buffer of its own, the top's tree takes no cell weaker than an inverter of 4 or a buffer of
-8, and long reset nets get strong drivers and, at the top, spaced leaves. Its release run, `make
-signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `c8275d2` with the locked files
-beside it, ended in SIGNOFF PASS at `vdp_partition` (29 checks) and at `vdp_top` (30 checks),
-`lock` passed at both, DRC and LVS among them, and `signoff run --release` then passed on both
+8, and long reset nets get strong drivers and, at the top, spaced leaves. The top's ECO keeps
+0.3 ns of removal slack on every reset pin in its own timing, so that the top's sign-off keeps the
+0.2 ns floor (runs/032). Its release run, `make signoff SIGNOFF_FLAGS=--record` from a clean clone
+of commit `5bf3457` with the locked files beside it, ended in SIGNOFF PASS at `vdp_partition` (29
+checks) and at `vdp_top` (30 checks), `lock` passed at both, DRC and LVS among them, and `signoff run --release` then passed on both
 levels (30 and 31 checks). The two checks that fail stand in `signoff/pending`, and release 1.4
 (commit `e157605`, runs/026) stays the last release that is signed off:
 
@@ -44,15 +45,16 @@ levels (30 and 31 checks). The two checks that fail stand in `signoff/pending`, 
   and 0.568 ns against 0.5 ns) and the top's setup alone (-0.023 ns) still miss, and one net, the
   clk_bf port's wire, stays over the glitch threshold (24.9%).
 
-Against 1.6, these nominal figures of the release run moved the wrong way, each still inside its
-limit or target except the last: partition setup +0.379 ns (1.6: +0.405 ns), top hold +0.032 ns
+Every nominal limit or target that 1.6 met is met again, and scan_clk at the partition's
+registers, which 1.6 missed, is earlier than 1.6's 2.721 ns. Against 1.6's values these moved the
+wrong way, each inside its limit: partition setup +0.379 ns (1.6: +0.405 ns), top hold +0.032 ns
 (+0.081 ns), the top's scan_clk insertion 2.652 ns (2.650 ns), clk_bf skew 0.247 ns (0.146 ns),
-the top's workload power with its partitions 152.5 mW (151.4 mW), partition utilization 51.26%
-(51.19%), and the top's own removal at the fast corner in shift, +0.1996 ns from `rst_n` to
-`u_clock_reset.u_bf_reset.first` against the 0.2 ns floor (1.6: +0.288 ns); the flat check, which
-judges the reset floors, reads +0.253 ns for that class. The workload power at the typical corner
-is 31.6 mW per partition (target 35.0 mW). The commits after `c8275d2` change a report script
-(`478ddb4`), records and documents.
+the top's workload power with its partitions 152.5 mW (151.4 mW; the top's clock tree draws 8.6 mW
+against 7.5 mW), partition utilization 51.26% (51.19%) and the top's own removal at the
+fast corner in shift, +0.223 ns against the 0.2 ns floor (1.6: +0.288 ns). The workload power at
+the typical corner is 31.6 mW per partition (target 35.0 mW). The release run of `c8275d2`
+(runs/031) had the same layouts before the top's ECO, whose 0.25 ns margin left that removal at
++0.1996 ns, 0.4 ps under the floor.
 
 A first layout of 1.7 (commit `ec9ea5f`, runs/030) brought the crosstalk figures to 1.5's with a
 partition tree of strong cells, `buf_16` roots at the top and spaced clock leaves, but scan_clk
@@ -84,7 +86,7 @@ unit-crossing`). `FFT_POINTS` is 32, chosen from the first synthesis count
 
 CI (`.ci/run` from a clean clone under `env -i` with the machine's PATH, PDK_ROOT, FLOW_HOME and
 PYTHON_EXE and an empty HOME) passed 17 of 17 steps, with the unit benches, the mutant proofs,
-mutants and coverage, on commit `478ddb4`, with 1.7's layout scripts, in 21 min; the commits
+mutants and coverage, on commit `5bf3457`, the release commit of 1.7, in 18 min; the commits
 after it change records and documents only.
 
 | Release | Code commit | Record | `vdp_partition` | `vdp_top` |
@@ -97,7 +99,8 @@ after it change records and documents only.
 | 1.5, not signed off | `4235d13` | runs/027, runs/028 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree and crosstalk miss | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 | 1.6, not signed off | `762ae58` | runs/029 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree and crosstalk miss | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 | 1.7, first layout, not taken | `ec9ea5f` | runs/030 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree misses by more than 1.6, crosstalk misses less | SIGNOFF PASS (30, `lock` passed); `--release` stopped by hand |
-| 1.7, not signed off | `c8275d2` | runs/031 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree misses the 50 ps to keep, crosstalk misses, every figure at 1.5's or better | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
+| 1.7, second layout, replaced | `c8275d2` | runs/031 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree misses the 50 ps to keep, crosstalk misses, every figure at 1.5's or better | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31); the top's removal in shift 0.4 ps under the 0.2 ns floor |
+| 1.7, not signed off | `5bf3457` | runs/031, runs/032 | SIGNOFF PASS (29 checks, `lock` passed); `--release` PASS (30); project checks: clock tree misses the 50 ps to keep, crosstalk misses, every figure at 1.5's or better | SIGNOFF PASS (30, `lock` passed); `--release` PASS (31) |
 
 Each release builds from its commit with `make signoff`. In the record runs of 1.1 the locked
 limits were not beside the clone, so `lock` did not run there; the `--release` runs, with the
@@ -112,13 +115,13 @@ Liberty 0.1.3, and 1.3 to 1.7 with the kit's 0.1.4. The first release run of 1.4
 | Specification, interface, review table, integration notes | written (doc/) |
 | Reference model, cases, testbench (12 sign-off runs and an extra bench run), unit benches, mutant proofs | all pass at 32 points; gate-level runs (24 at each level) pass; mutants and coverage pass at both levels; at 64 points the workload and stop-restart runs miss (below) |
 | Both levels placed, routed, GDS with the hold ECO, views for the top and the hand-off | built by `make signoff` from a clean checkout |
-| Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `c8275d2`; again with `--release` |
-| Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `c8275d2`; again with `--release` |
+| Whole sign-off of `vdp_partition` | **SIGNOFF PASS**, release run of `5bf3457`; again with `--release` |
+| Whole sign-off of `vdp_top` | **SIGNOFF PASS**, release run of `5bf3457`; again with `--release` |
 | Project checks | scan shift (4 partition chains, 22 top chains), four-state reset, flat timing (func and shift, slow and fast) on Liberty 0.1.4 and on 0.1.3, utilization and channels, IR sources and stop-restart figures pass on the release run's layouts; **clock trees** and **crosstalk** miss (below) |
 | Hand-off views | `make handoff`, checked by `make handoff-checks` on the release run's layouts: the hand-off SDC alone gives the same worst paths as the project's SDC, both abstracts equal their layouts, both GDS lie inside their outlines, and the top's Liberty is within its tolerance of flat timing at three corners |
 
 Figures name their run. "Release run" is `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-of commit `c8275d2` (runs/031-release-1.7.rst), which rebuilt both levels, ran the sign-off command on the
+of commit `5bf3457` (runs/032-release-1.7.rst), which rebuilt both levels, ran the sign-off command on the
 partition and then the top, and ran the project's checks and the hand-off checks on the same
 layouts with `make -k`. Slack
 is in ns and counts every late or early check of its kind. "Bound" means the crosstalk check's
@@ -128,13 +131,13 @@ bound on the clock and reset nets (specification, section Signal integrity).
 |---|---|---|---|
 | Power, workload, partition | 35.0 mW | 31.6 mW (1.6: 31.6 mW) | release run, sign-off `power` (typical corner) |
 | Power, workload, top with the four partitions | 175.0 mW | 152.5 mW (1.6: 151.4 mW); the top's own cells 26.1 mW (1.6: 25.0 mW) | same |
-| Setup, slow corner, func and shift | 0.1 ns or more (the release's floor) | partition +0.379 ns, top +0.623 ns (func; shift +18.524 and +1.844 ns); flat over both levels +0.379 ns (func), +1.781 ns (shift); flat on Liberty 0.1.3 +0.693 ns | release run, sign-off and flat checks |
+| Setup, slow corner, func and shift | 0.1 ns or more (the release's floor) | partition +0.379 ns, top +0.623 ns (func; shift +18.524 and +1.842 ns); flat over both levels +0.379 ns (func), +1.783 ns (shift); flat on Liberty 0.1.3 +0.693 ns | release run, sign-off and flat checks |
 | Top setup in func, slow | 0.25 ns | +0.623 ns (1.6: +0.274 ns), on the `spectrum_data` registers from `spectrum_ready` | release run, sign-off |
 | Hold cells on the `bf_` input paths | none needed | 0; the capture registers keep +1.421 ns of setup at slow | release run, `make input-hold-report` |
 | Clock-gate enables, setup at slow and hold at fast | 0.1 ns and 0 ns | flat: partition gates +1.582 and +0.336 ns, top gates +1.611 and +0.303 ns | release run, flat check |
 | Hold, every corner, func and shift | 0 ns or more | partition +0.073 ns, top +0.032 ns (fast; 1.6: +0.055 and +0.081 ns); flat +0.032 ns; flat on 0.1.3 +0.054 ns | same |
-| Recovery at slow and removal at fast, every reset pin class, nominal | 1.0 ns and 0.2 ns | level sign-off recovery: partition +1.389 ns, top +4.029 ns; removal: partition +0.296 ns, top +0.273 ns in func and **+0.1996 ns in shift** (`rst_n` to `u_clock_reset.u_bf_reset.first`, under the floor by 0.4 ps; 1.6: +0.288 ns); flat worst recovery +2.979 ns (partitions' `rst_n`, func), worst removal +0.273 ns (clk_apb synchronizer, func), +0.253 ns in shift | release run, sign-off and flat check |
-| Recovery and removal under the bound, every reset pin class, both corners, flat and each level | 0 ns or more | recovery +1.039 ns (partition alone, slow), removal +0.109 ns (flat, shift, fast) | release run, crosstalk check |
+| Recovery at slow and removal at fast, every reset pin class, nominal | 1.0 ns and 0.2 ns | level sign-off recovery: partition +1.389 ns, top +4.030 ns; removal: partition +0.296 ns, top +0.346 ns in func and +0.223 ns in shift (`rst_n` to `u_gate_fifo.clear_acknowledge`; 1.6: +0.288 ns); flat worst recovery +2.979 ns (partitions' `rst_n`, func), worst removal +0.352 ns (clk_apb synchronizers, func), +0.277 ns in shift | release run, sign-off and flat check |
+| Recovery and removal under the bound, every reset pin class, both corners, flat and each level | 0 ns or more | recovery +1.039 ns (partition alone, slow), removal +0.145 ns (flat, shift, fast) | release run, crosstalk check |
 | Setup and hold under the bound, func and shift | 0 ns or more | **missed**: flat setup -0.177 ns after the capture clock's 0.424 ns crosstalk spread, top alone -0.023 ns, hold -0.014 ns (fast); hold at slow +0.071 ns, partition alone met; each figure at 1.5's or better (1.5: -0.460, -0.534 and -0.182 ns) | same |
 | Clock skew and insertion under the bound | as nominal (below) | **missed**: clk_bf skew 0.570 ns and scan_clk skew 0.568 ns; met: clk_dsp skew 0.583 ns, scan_clk insertion 2.665 ns at partition and 2.609 ns at top flops, clk_dsp insertion 2.581 ns at top flops, clk_bf and clk_apb insertion | same |
 | Glitch on every clock and reset net, charge sharing or holding driver | under 20% of the supply | **missed** on 1 of 4,562 nets, the clk_bf port's wire at the top, 24.9% (1.6: 8 nets, worst 25.1%) | same |
@@ -151,7 +154,7 @@ bound on the clock and reset nets (specification, section Signal integrity).
 | IR drop per rail | 2% partition, 1% top, 3% together | partition 0.079% (0.945 mV), top 0.037% (0.440 mV), fed where the chip feeds each level | release run |
 | Outline | 2:1 | 4,155.84 x 2,077.92 um (8.64 mm2) | flow/outline.mk, goal `die_area_um2` |
 | Size | 83,000 cells planned | 144,016 logic cells over both levels (28,488 per partition, 30,064 at the top; buffers and ties aside, the sign-off's size check) | release run |
-| Standard-cell area | none | partition 541,219 um2, top 950,272 um2 (1.6: 540,533 and 949,833) | release run, `make area-report` |
+| Standard-cell area | none | partition 541,219 um2, top 950,288 um2 (1.6: 540,533 and 949,833) | release run, `make area-report` |
 
 ## Documents
 
@@ -266,7 +269,7 @@ Its last line counts the steps that passed and failed.
   beamformer's 50% duty cycle; the capture registers' setup slack (+1.421 ns at slow in 1.7) bounds how
   much shorter its high phase may be (integration notes, section Port budgets). In `shift` the
   falling-edge head of the clk_bf chain leaves `scan_in[20]` half the scan_clk period, and the
-  top's shift setup fell from +12.612 ns in 1.4 to +1.646 ns in 1.5 (+1.844 ns in 1.7). The top's layouts move between builds, and the
+  top's shift setup fell from +12.612 ns in 1.4 to +1.646 ns in 1.5 (+1.842 ns in 1.7). The top's layouts move between builds, and the
   top's ECO steps are judged on a few layouts only: four trials of 1.7 missed hold at sign-off by
   up to 0.127 ns on paths that the hold ECO, on the layout tool's own extraction, read over its
   0.1 ns margin (runs/031). A hold miss in front of a kept scan-output
@@ -279,9 +282,10 @@ Its last line counts the steps that passed and failed.
   them. The sign-off's gate-level runs (start state 2) and `make unit-reset-gates` do.
 - The clk_bf scan chain aims 0.1 ns past its clk_dsp partners from the routed trials, not from a
   derivation, and the crossings it moves keep their hold in shift by the hold ECO alone. In 1.7
-  the clk_bf registers are the top's latest in shift (2.652 ns), and the top's own removal in
-  shift at the fast corner, from `rst_n` to `u_clock_reset.u_bf_reset.first`, is +0.1996 ns, 0.4 ps
-  under the 0.2 ns floor at the top's sign-off (the flat check reads +0.253 ns for that class).
+  the clk_bf registers are the top's latest in shift (2.652 ns). The top's ECO times removal on
+  the layout tool's extraction, which read at least 0.077 ns more than the top's sign-off in the
+  release run (`u_gate_fifo.clear_acknowledge`: no delay cell under the ECO's 0.3 ns margin,
+  +0.223 ns at sign-off); its margin comes from two release runs, not from a derivation (runs/032).
 - The crosstalk check's nominal sessions read the clock trees 0.21 to 0.28 ns earlier than the
   clock-tree check on the sign-off's extraction. The first layout of 1.7 was judged on the former,
   and its release run then missed scan_clk's limits (runs/030); the trials of the second ran `make
